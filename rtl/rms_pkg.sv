@@ -1,0 +1,36 @@
+// Pocono-RMS parameters
+package rms_pkg;
+
+  // engine size
+  localparam int MAC_LANES      = 16;
+  localparam int TILES          = 8;
+  localparam int SLOT_CYCLES    = 60;
+  localparam int MAC_CYCLES     = 56;
+  localparam int SLICES         = 20;
+  localparam int SLICE_FIRST    = 24;
+
+  // pixel and stream widths
+  localparam int PIXEL_BITS     = 12;
+  localparam int SLICE_BITS     = 72;
+  localparam int WEIGHT_BITS    = 128;
+  localparam int QUAD_BITS      = 96;
+
+  // register file
+  localparam int RF_ENTRIES     = 16;
+  localparam int RF_BITS        = 64;
+
+  // parameter words
+  localparam int PARAM_FIRST    = 56;
+  localparam int PARAM_WORDS    = 14;
+
+  // line store
+  localparam int LINE_MACROS    = 5;
+  localparam int LINE_WORDS     = 2048;
+  localparam int LINE_SPACE     = 10240;
+  localparam int MAX_WIDTH      = 6144;
+
+  // configuration ring
+  localparam logic [3:0] RING_NODE_ID = 4'd5;
+  localparam logic [31:0] CHIP_ID     = 32'h524D5301;
+
+endpackage
