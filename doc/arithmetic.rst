@@ -141,7 +141,7 @@ white peak nears clipping. The knee is a 12-bit level and the slope an unsigned 
    alpha  = min(255, (max(0, Wpk - knee) * slope) >> 4)        unsigned 0.8
    out[p] = clip12((F[p] * (256 - alpha) + O[p] * alpha + 128) >> 8)
 
-The final shift rounds half up. Every intermediate value of the guide path and the fusion fits 26 signed bits, and the
+The final shift rounds half up. Every intermediate value of the guide path and the fusion fits 24 signed bits, and the
 RTL keeps each at its full range.
 
 Output beat

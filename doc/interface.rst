@@ -134,6 +134,10 @@ rows. This keeps a new width from overwriting rows that the old frame still need
    * - ``s_axis_tuser`` inside a frame
      - the old frame is completed with zero lines, then the beat starts the new frame, ``STATUS.sof_in_frame`` set
 
+A beat with ``s_axis_tuser`` always starts a frame, also while the rest of a long line is being dropped. A start of
+frame inside a line fills the rest of that line with zero pixels and sets only ``STATUS.sof_in_frame``. Bits [63:48] of
+every beat are ignored, and so are the unused bits and words of the weight bank.
+
 The output frame always has (W/2) x (H/2) quads, so the Bayer front end keeps line and frame sync in every case.
 
 Output stream

@@ -19,6 +19,10 @@ package rms_pkg;
   localparam int RF_ENTRIES     = 16;
   localparam int RF_BITS        = 64;
 
+  // tile schedule
+  localparam int LANE_GROUPS    = 4;
+  localparam int QUAD_CYCLE     = 24;
+
   // parameter words
   localparam int PARAM_FIRST    = 56;
   localparam int PARAM_WORDS    = 14;
@@ -28,6 +32,18 @@ package rms_pkg;
   localparam int LINE_WORDS     = 2048;
   localparam int LINE_SPACE     = 10240;
   localparam int MAX_WIDTH      = 6144;
+
+  // top datapath
+  localparam int SLICE_LAST     = SLICE_FIRST + SLICES - 1;
+  localparam int WORD_BITS      = 39;
+  localparam int WINDOW_ROWS    = 6;
+  localparam int WINDOW_WORDS   = 8;
+  localparam int SPINE_COPIES   = 4;
+  localparam int SKID_DEPTH     = 4;
+  localparam int STAGE_DEPTH    = 8;
+  localparam int OUTPUT_DEPTH   = 16;
+  localparam int OUTPUT_STALL   = 8;
+  localparam int TAG_DEPTH      = 8;
 
   // configuration ring
   localparam logic [3:0] RING_NODE_ID = 4'd5;
