@@ -1,0 +1,164 @@
+# Top pins
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set die [$block getDieArea]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set m5_pitch 0.048
+set m5_offset 0.012
+set pin_depth 0.2
+
+# Find the blocks and the tiles
+set tiles {}
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks $inst
+    if {[[$inst getMaster] getName] eq "rms_tile"} {
+      lappend tiles $inst
+    }
+  }
+}
+
+# Span of the stream pins
+# The pins run under the line store, the west stack and the spine, up to the east stack.
+set lowest_y [lindex [lsort -integer [lmap tile $tiles {[$tile getBBox] yMin}]] 0]
+set east_stack_x [lindex [lsort -integer [lmap tile $tiles {
+  expr {[[$tile getBBox] yMin] == $lowest_y ? [[$tile getBBox] xMin] : 0}
+}]] end]
+set pin_first 2.0
+set pin_last [expr {$east_stack_x / double($dbu) - 2.0}]
+
+# Find the grid's M5 straps within 1 um of the south edge
+set blocked {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"
+          && [$box yMin] < $dbu} {
+        lappend blocked [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+
+# Tell whether a pin at x keeps two tracks clear of every strap
+proc track_is_free {x blocked} {
+  foreach span $blocked {
+    lassign $span low high
+    if {$x + 0.09 > $low && $x - 0.09 < $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Stream pins
+# Read the neighbours' order and spread it evenly, each pin on the nearest free M5 track.
+set order_file [open flow/pin_order.txt]
+set south_pins {}
+foreach line [split [read $order_file] "\n"] {
+  set line [string trim $line]
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend south_pins $line
+  }
+}
+close $order_file
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[regexp {^[sm]_axis_} $name] && $name ni $south_pins} {
+    error "stream port $name is missing from flow/pin_order.txt"
+  }
+}
+set pin_step [expr {($pin_last - $pin_first) / ([llength $south_pins] - 1)}]
+set index 0
+set previous -1.0
+foreach pin $south_pins {
+  if {[$block findBTerm $pin] eq "NULL"} {
+    error "flow/pin_order.txt names $pin, which is no port of the top"
+  }
+  set wanted [expr {round(($pin_first + $index * $pin_step - $m5_offset) / $m5_pitch)}]
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set x [expr {($wanted + $step) * $m5_pitch + $m5_offset}]
+    if {$x > $previous + 2 * $m5_pitch - 1e-6 && [track_is_free $x $blocked]} {
+      break
+    }
+  }
+  if {![track_is_free $x $blocked] || $x <= $previous} {
+    error "no free M5 track for $pin near [format %.3f $x] um"
+  }
+  place_pin -pin_name $pin -layer M5 -location [list $x [expr {$pin_depth / 2}]] \
+    -pin_size [list 0.024 $pin_depth]
+  set previous $x
+  incr index
+}
+
+# Find the register behind a port, through buffers and inverters
+proc port_register {net depth} {
+  if {$net eq "NULL" || $depth > 3} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      return $inst
+    }
+    set inputs {}
+    set outputs {}
+    foreach other [$inst getITerms] {
+      if {[[$other getMTerm] getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} {
+        continue
+      }
+      if {[$other isInputSignal]} {
+        lappend inputs $other
+      } elseif {[$other isOutputSignal]} {
+        lappend outputs $other
+      }
+    }
+    if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+      set next [expr {[$iterm isInputSignal] ? [[lindex $outputs 0] getNet] : [[lindex $inputs 0] getNet]}]
+      if {$next ne $net} {
+        set found [port_register $next [expr {$depth + 1}]]
+        if {$found ne {}} {
+          return $found
+        }
+      }
+    }
+  }
+  return {}
+}
+
+# Port registers
+# Keep the register of each stream port in the south strip, under the span of the stream pins.
+set port_registers {}
+foreach pin $south_pins {
+  set register [port_register [[$block findBTerm $pin] getNet] 0]
+  if {$register ne {} && $register ni $port_registers} {
+    lappend port_registers $register
+  }
+}
+set lowest_block [lindex [lsort -integer [lmap inst $blocks {[$inst getBBox] yMin}]] 0]
+set region [odb::dbRegion_create $block stream_ports]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($pin_first - 1.0) * $dbu)}] 0 \
+  [expr {round(($pin_last + 1.0) * $dbu)}] [expr {$lowest_block - round(1.08 * $dbu)}]
+foreach register $port_registers {
+  $region addInst $register
+}
+puts "pins: [llength $port_registers] stream port registers kept under their pins"
+
+# West pins
+# Ring, clock, reset, scan and test pins go to the west edge wherever no block stands at the core's edge,
+# which is beside the south strip and between the line store and the north row.
+set core [$block getCoreArea]
+set exclusions {-exclude bottom:* -exclude top:* -exclude right:*}
+foreach inst $blocks {
+  set box [$inst getBBox]
+  if {[$box xMin] <= [$core xMin]} {
+    set low [expr {max(0.0, [$box yMin] / double($dbu) - 1.0)}]
+    set high [expr {min($die_height, [$box yMax] / double($dbu) + 1.0)}]
+    lappend exclusions -exclude left:[format %.2f $low]-[format %.2f $high]
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$exclusions
