@@ -1,0 +1,82 @@
+# Tile settings
+
+# Constraints
+set sdc_func constraints/rms_tile.func.sdc
+set sdc_shift constraints/rms_tile.shift.sdc
+
+# Cells
+# Flops, latches, clock gates and clock buffers stay on LVT. DFFHQx4 has no scan twin. The sub-unit
+# drive cells (xp) crowd the M1 pins, so only the hold buffers among them are used.
+set dont_use_cells {
+  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_R *SDF*_ASAP7_75t_SL
+  *DHL*_ASAP7_75t_R *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_R *DLL*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*
+  *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*
+}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# Floorplan
+# Clock tree, hold buffers and repair add about 10% to the placed area before routing, so the core is
+# sized for 54% at 8% over the scan netlist, which puts the placed and the routed tile on either side of it.
+# The top comes out near 4:3 with tiles about 3.5% wider than tall.
+set core_utilization 0.54
+set placement_growth 1.08
+set core_aspect 1.035
+set core_margin 1.08
+set site asap7sc7p5t
+
+# Pins on the west edge, which faces the spine, listed from south to north
+set pin_side west
+set pin_layer M4
+set pin_groups {
+  {wgt_param wgt_index* wgt_data*}
+  {ctl_*}
+  {rst_n scan_en scan_in*}
+  {clk}
+  {win_valid win_index* win_data*}
+  {scan_out*}
+  {quad_valid quad_data*}
+}
+
+# Power grid
+set supply_pin_layer M6
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set rail_width 0.018
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2}
+
+# Scan
+set scan_chains 8
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+
+# Placement
+set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+set routing_adjustment 0.25
+
+# Clock tree
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+
+# Fill
+# Each threshold voltage needs its own filler to keep the implant layers continuous.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

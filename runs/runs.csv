@@ -1,0 +1,6 @@
+run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,note
+001,2026-12-23,rms_tile,views,26.5,0,11.1,,0,3962,first layout of the RTL; core at 54% of the scan netlist; 62% used after routing; overflow not recorded
+002,2026-12-23,rms_tile,views,32.4,0,12.0,2,0,3880.5,core for 15% growth; placed 48.3% and routed 53.0%; placed design below the 51% floor
+003,2026-12-23,rms_tile,views,27.4,0,12.2,5,0,3890.5,core for 8% growth and 1.035 aspect; placed 51.3% and routed 56.5%; hold margin 15 ps took 3300 hold buffers
+004,2026-12-23,rms_tile,views,33.0,0,8.5,4,0,3810.8,hold margin 10 ps; 2230 hold buffers; routed 55.4%
+005,2026-12-23,rms_tile,views,25.9,0,9.3,5,0,3816.3,clock gates moved to LVT after the flop swap; placed WNS -3.5 ps and TNS -5.8 ps before the tree; routed 55.5%
