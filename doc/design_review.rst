@@ -1,0 +1,101 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through
+it. This table keeps each fault they showed, the fix, and the test or run that covers it. Rows R1 to R4 come from a
+second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - The kit's models of ``fakeram7_2048x39`` and ``fakeram_256x128`` OR a write into the old word and start unknown,
+       so a reused row slot or a reloaded weight bank reads back wrong values.
+     - high
+     - The project's own models in ``sim/`` overwrite, start unknown and give X on a read with chip enable low. They are
+       named as the macro models in sign-off.
+     - bench run ``rewrite`` (weight words rewritten from 1 to 0, row slots reused in every frame taller than seven rows)
+   * - DR2
+     - With five row slots (5,120 to 6,144 pixels) six rows do not fit, and writing the newest row behind the oldest
+       never completes a window.
+     - high
+     - At five slots the newest row is taken live from the input's staging buffer, and the other new row is loaded
+       whole between quad rows. The plan states the rate at seven, six and five slots.
+     - wide-line tests at 4,384, 5,104, 5,120 and 6,144 pixels with their measured rate
+   * - DR3
+     - One hold bank cannot take layer 3's sums while layer 1's are still being requantized, which stretches the slot to
+       68 cycles.
+     - high
+     - A separate 4 x 32-bit layer 3 hold register, and the requantizer's order in the tile schedule.
+     - bench run ``workload`` (``quad_cycles``) and the tile schedule in the plan
+   * - DR4
+     - The first floorplan did not add up, and the top's logic region is far below 52% at about 4:3.
+     - high
+     - The outline is derived from the first synthesis and the LEF sizes, and arrangements are compared in the plan. A
+       target that no arrangement meets stays in the pending list with its figure.
+     - floorplan section of the plan and the utilization script on the placed top
+   * - DR5
+     - Sixteen register file entries are all in use in every cycle, so the residual that R2 reads has no entry.
+     - medium
+     - The residual goes into the spare bytes [63:48] of window entries through W1's byte enables, and the tile
+       schedule gives the entry map of every cycle.
+     - tile schedule in the plan and the bench's output comparison over every run
+   * - DR6
+     - The tile's flops alone took half of the earlier area estimate.
+     - medium
+     - The tile is sized from the first synthesis, recorded in the plan.
+     - first synthesis figures in the plan
+   * - DR7
+     - The last batch of a frame ran into the next frame's parameter load and bank switch.
+     - medium
+     - Drain slots until the output collector has captured the last batch, then the switch and the load (see R2).
+     - bench runs ``bankswap`` and ``lastframe``
+   * - DR8
+     - Fewer than 16 lanes with one lane per channel needs two passes, and the rate falls faster than the lane count.
+     - medium
+     - ``MAC_LANES`` stays 16, and the RTL supports 16 lanes only.
+     - ``FIGURE mac_lanes`` of the workload run and the sign-off goal ``quad_cycles_at_16_lanes``
+   * - DR9
+     - The ring node cannot answer a core access within one ring stage, and a core reset could lose a write reported as
+       done.
+     - medium
+     - Responses leave as separate packets, the ring side keeps a synchronized copy of the core reset state, and an
+       access that a core reset meets or interrupts gets status 1.
+     - bench runs ``ring`` and the core reset run
+   * - DR10
+     - The far tiles' broadcast, stall and result nets might not fit the channels' tracks.
+     - watch
+     - Count tracks per channel against the nets that cross it before fixing the tile order and channel widths.
+     - global route of the first top placement, with its congestion map
+   * - R1
+     - A response started while ``ring_in_valid`` is low collides with a packet that arrives three cycles later, and one
+       of them is corrupted.
+     - high
+     - An 8-byte bypass buffer holds packets that arrive during a response, and a response starts only when no packet is
+       passing.
+     - bench run ``ring`` (packets for other nodes sent while a response is due)
+   * - R2
+     - Two drain slots end before layer 3's residual of the last batch is requantized, so the last quads could use the
+       next frame's parameters.
+     - high
+     - Drain slots continue until the output collector has captured the last batch's quads.
+     - bench run ``bankswap`` with different parameters in the two banks
+   * - R3
+     - A new frame of another width overwrites rows that the old frame still reads.
+     - high
+     - Width and height are sampled at the accepted start of frame, and a start of frame is accepted only after the old
+       frame's last window read.
+     - bench run ``bankswap`` and the frame sequence in the plan
+   * - R4
+     - The five-slot scheme cannot reach one quad in 8 cycles at 6,144 pixels (11.5 with a source at 0.5 pixel a cycle).
+     - high
+     - None found. Five macros hold 30,720 pixels, and full rate at 6,144 pixels needs five whole rows plus the window's
+       look-ahead, so the reuse of both oldest rows behind the window does not fit either. The miss stands in the
+       pending list with the measured rate.
+     - wide-line tests with their measured rate
