@@ -319,8 +319,11 @@ Resets
      - ``ring_out_valid`` is low and ring input is ignored. A request in flight may or may not have taken effect in the
        core, and it gets no response. The core keeps streaming.
 
-The first ring cycle after ``ring_rst_n`` is released may carry a packet, and the first core cycle after ``rst_n`` is
-released may carry a beat on either stream, subject to ``CTRL.enable``, which reset clears.
+Each reset passes a two-flop synchronizer, so a domain leaves reset at the second rising edge of its clock after the
+pin rises. The ring node takes a packet whose first byte stands at ``ring_in`` in the cycle that follows, and the core
+can accept a beat or a ring access from the next ``clk`` cycle on, subject to ``CTRL.enable``, which reset clears. A
+response with status 1 means that the access may or may not have taken effect (a weight-store write interrupted by a
+core reset may already be written), so you should repeat it.
 
 Tile interface
 --------------

@@ -128,6 +128,11 @@ Tile schedule
 
 .. include:: tile_schedule.rst
 
+Configuration path
+------------------
+
+.. include:: config_path.rst
+
 Clocks, resets and modes
 ------------------------
 
