@@ -19,7 +19,7 @@ set_case_analysis 0 [get_ports scan_en]
 set data_inputs [get_ports {rst_n scan_en scan_in* ctl_* win_* wgt_*}]
 set data_outputs [get_ports {quad_* scan_out*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports clk]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 4 $data_outputs
 
 # Port budgets

@@ -128,9 +128,6 @@ Tile schedule
 
 .. include:: tile_schedule.rst
 
-Configuration path
-------------------
-
 .. include:: config_path.rst
 
 Clocks, resets and modes
