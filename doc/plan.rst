@@ -28,6 +28,49 @@ fewer lanes would need two passes and the rate would fall faster than the lane c
 lanes, 14.3 cycles a quad against 10.7 for a scaled rate). A lane count from 12 to 15 therefore needs a rotating mapping
 that this plan does not specify, and the RTL supports 16 lanes only.
 
+Tile size
+---------
+
+The first synthesis of the tile (run 001 in ``runs/``, SS, registers kept) gave 18,128 cells, 5,400 flops and
+3,035 um2 before scan. The plan's estimate was about 26,000 cells. Fewer lanes would make the tile smaller still, so
+16 lanes come nearest to the estimate, and ``MAC_LANES`` stays 16.
+
+.. list-table:: Tile at its first synthesis
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - area (um2)
+   * - 16 MAC lanes
+     - 5,487
+     - 889.9
+   * - guide path
+     - 3,434
+     - 531.2
+   * - requantizer
+     - 3,491
+     - 509.6
+   * - parameter registers
+     - 1,194
+     - 332.1
+   * - register file
+     - 1,067
+     - 288.9
+   * - fusion
+     - 1,336
+     - 219.1
+   * - operand select
+     - 713
+     - 112.5
+   * - control and input registers
+     - 1,406
+     - 151.7
+
+The register file holds 864 storage flops. Entries 0 to 11 store bytes [47:0] of a slice, entries 0 and 1 also store
+the residual in bytes [63:48], and entries 12 to 15 are full width. Bytes [63:48] of entries 2 to 11 would have no
+writer and no reader, so they are not built, and they read as zero. Scan flops add about 390 um2, and placement, the
+clock tree and hold repair bring the routed tile to about 3,800 um2, which at 54% sets a core of about 84 x 82 um.
+
 Line store
 ----------
 
@@ -129,6 +172,14 @@ Tile schedule
 .. include:: tile_schedule.rst
 
 .. include:: config_path.rst
+
+Floorplan
+---------
+
+The top's floorplan, its arrangement against the alternatives, the channel track count and the power grid are in
+:doc:`floorplan`. Four tiles stand across the north edge, and below them lie the line store and weight store at the
+south-west, the west stack of two tiles, the spine and the east stack. The stream pins are on the south edge and the
+ring, clock, reset and test pins on the west edge.
 
 Clocks, resets and modes
 ------------------------
