@@ -95,7 +95,7 @@ second reading of the plan.
    * - R4
      - The five-slot scheme cannot reach one quad in 8 cycles at 6,144 pixels (11.5 with a source at 0.5 pixel a cycle).
      - high
-     - None found. Five macros hold 30,720 pixels, and full rate at 6,144 pixels needs five whole rows plus the window's
+     - None found for five slots (six slots reach 8.0). Five macros hold 30,720 pixels, and full rate at 6,144 pixels needs five whole rows plus the window's
        look-ahead, so the reuse of both oldest rows behind the window does not fit either. The miss stands in the
        pending list with the measured rate.
      - wide-line tests with their measured rate

@@ -107,7 +107,8 @@ Sustained rate
 --------------
 
 The window moves 16 columns in a 60-cycle slot, so a quad row takes 3.75W cycles of window time, while a source at 0.5
-pixel per cycle delivers its two rows in 4W cycles.
+pixel per cycle delivers its two rows in 4W cycles. Row y goes to slot y mod S. Word w of a row that reuses a slot is
+written once the window has read word w of every row that the slot's old row still serves.
 
 .. list-table:: Sustained rate
    :header-rows: 1
@@ -119,25 +120,32 @@ pixel per cycle delivers its two rows in 4W cycles.
      - cycles a quad, bursting source
    * - up to 4,384
      - 7
-     - max(3.75W, 4W)
+     - max(3.75W, input time)
      - 8.0
      - 7.5
    * - 4,400 to 5,104
      - 6
-     - 3.75W + 2W
-     - 11.5
-     - 8.17
+     - max(3.75W, input time)
+     - 8.0
+     - 7.5
    * - 5,120 to 6,144
      - 5
-     - 3.75W + 2W
+     - 3.75W + load time of one row
      - 11.5
      - 8.17
 
-With six or five slots one of the two new rows must be loaded while the window waits, because six stored rows leave
-no free slot. The bursting source is limited by the line store's write rate of three pixels a cycle (W/3 cycles for
-the row). The requirement asks for one quad in 8 cycles at every width, and widths above 4,384 pixels miss it. Five
-macros hold 30,720 pixels, while a window over 6,144-pixel rows at full rate needs five whole rows plus the window's
-look-ahead, so no addressing scheme of the five macros reaches 8.0 there. This stands open in the pending list.
+With seven or six slots, the two new rows of a quad row are written behind the window's reads of the rows whose slots
+they take, so the window never waits for a whole row. With five slots, row 2k+3 reuses the slot of row 2k-2 in the same
+quad row, so it is taken live from the staging buffer at the window's pace, and row 2k+4 can only follow once that row
+is complete. It loads whole while the window waits, in 2W cycles from a source at 0.5 pixel a cycle or W/3 cycles from
+a bursting source, which the unpacker's three pixels a cycle limit.
+
+The requirement asks for one quad in 8 cycles at every width, and widths from 5,120 pixels miss it. Five macros hold
+30,720 pixels, while a window over 6,144-pixel rows at full rate needs five whole rows plus the window's look-ahead, so
+no addressing scheme of the five macros reaches 8.0 there. This stands open in the pending list.
+
+Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
+the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
 
 Weight store
 ------------
