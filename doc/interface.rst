@@ -115,9 +115,11 @@ A frame is H lines of W pixels, where W and H are the values of the ``WIDTH`` an
 accepted start-of-frame beat. W is a multiple of 16 from 64 to 6,144 and H a multiple of 4 from 8 to 8,188. A line is W/4
 beats, and ``s_axis_tlast`` marks its last beat. ``s_axis_tuser`` marks the first beat of the frame.
 
-While ``CTRL.enable`` is low, ``s_axis_tready`` is low. A start-of-frame beat is accepted only once the previous frame's
-last window has been read from the line store, so a new frame waits while the old frame finishes its last two quad
-rows. This keeps a new width from overwriting rows that the old frame still needs.
+While ``CTRL.enable`` is low, ``s_axis_tready`` is low. A new frame's pixels enter the line store only once the previous
+frame's last window has been read, so a new frame waits while the old frame finishes its last two quad rows. Its
+start-of-frame beat may already be accepted into the four-beat input buffer, where it waits. This keeps a new width from
+overwriting rows that the old frame still needs. ``WIDTH``, ``HEIGHT`` and ``CTRL.bank`` travel with each accepted
+beat, so a frame uses the values that stood when its start-of-frame beat was accepted.
 
 .. list-table:: Input errors
    :header-rows: 1
@@ -228,11 +230,11 @@ Registers are 32 bits wide and lie in the core domain. Bits not listed read as 0
    * - 0x0008
      - ``WIDTH``
      - RW
-     - [12:0] frame width in pixels, reset 1920
+     - [12:0] frame width in pixels, reset 1920. Bits [3:0] are ignored, and the width is limited to 64..6,144
    * - 0x000C
      - ``HEIGHT``
      - RW
-     - [12:0] frame height in lines, reset 1080
+     - [12:0] frame height in lines, reset 1080. Bits [1:0] are ignored, and the height is at least 8
    * - 0x0010
      - ``STATUS``
      - R, W1C
