@@ -11,3 +11,6 @@ LAYOUT = $(PIN) laypnr -exit
 # Simulation and equivalence
 SIMULATE = $(PIN) poppy
 EQUIVALENCE = $(PIN) eqcheck
+
+# Checks for CI
+include tools/equiv.mk
