@@ -15,7 +15,7 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
 }
-foreach macro [glob -nocomplain -directory $out_dir macros/*.lib] {
+foreach macro [glob -nocomplain -directory $out_dir macros/*_ss.lib] {
   read_liberty $macro
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -42,6 +42,9 @@ set_keep_registers
 set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 set_keep_hierarchy rms_clock_gate
+if {[info exists kept_modules]} {
+  set_keep_hierarchy {*}$kept_modules
+}
 
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
