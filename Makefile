@@ -57,16 +57,20 @@ input_route = groute.odb
 input_finish = route.odb
 output_finish = final.odb
 
+# Hardened blocks of a level
+# Synthesis leaves out the RTL of each block (BLOCK.sv and BLOCK_*.sv) and reads its timing view instead.
+synth_files = $(filter-out $(foreach block,$(HARD_BLOCKS_$(1)),rtl/$(block).sv rtl/$(block)_%.sv),$(call rtl_files,$(1)))
+
 # Synthesis of a level
 define synthesis
-build/$(1)/synth.md5: FORCE $(call rtl_files,$(1)) tools/synth.tcl flow/settings/$(1).tcl constraints/$(1).func.sdc
+build/$(1)/synth.md5: FORCE $(call rtl_files,$(1)) tools/synth.tcl flow/settings/$(1).tcl constraints/$(1).func.sdc $(LEVEL_INPUTS_$(1))
 	$$(call stamp,$$(filter-out FORCE,$$^),$(SYNTH_VERSION))
 
 build/$(1)/synth.v: build/$(1)/synth.md5
 	@test -n "$(call rtl_files,$(1))" || { echo "$(1): no RTL list (designs/$(1).json or RTL_FILES_$(1))"; exit 1; }
 	@echo "$(1): synthesis"
 	@start=$$$$(date +%s); \
-	  $(SYNTH) $(1) build/$(1) $(THREADS) constraints/$(1).func.sdc $(call rtl_files,$(1)) \
+	  $(SYNTH) $(1) build/$(1) $(THREADS) constraints/$(1).func.sdc $(call synth_files,$(1)) \
 	  > build/$(1)/logs/synth.log 2>&1 || { tail -30 build/$(1)/logs/synth.log; exit 1; }; \
 	  echo $$$$(( $$$$(date +%s) - start )) > build/$(1)/logs/synth.seconds
 	@grep -E "FLOW-04[0-2]" build/$(1)/logs/synth.log
@@ -74,7 +78,8 @@ endef
 
 # Layout stage of a level
 define layout_stage
-build/$(1)/$(2).md5: FORCE build/$(1)/$(input_$(2)) flow/$(2).tcl $(FLOW_COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc
+build/$(1)/$(2).md5: FORCE build/$(1)/$(input_$(2)) flow/$(2).tcl $(FLOW_COMMON) flow/settings/$(1).tcl constraints/$(1).func.sdc \
+  $(LEVEL_INPUTS_$(1))
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
 
 build/$(1)/$(or $(output_$(2)),$(2).odb): build/$(1)/$(2).md5
@@ -87,7 +92,8 @@ build/$(1)/views/$(1).views.sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
 	@{ echo "# Generated from $$< without set_driving_cell"; grep -v "^set_driving_cell" $$<; } > $$@
 
-build/$(1)/views.md5: FORCE build/$(1)/final.odb build/$(1)/views/$(1).views.sdc flow/views.tcl $(FLOW_COMMON) flow/settings/$(1).tcl
+build/$(1)/views.md5: FORCE build/$(1)/final.odb build/$(1)/views/$(1).views.sdc flow/views.tcl $(FLOW_COMMON) flow/settings/$(1).tcl \
+  $(LEVEL_INPUTS_$(1))
 	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION))
 
 build/$(1)/views/$(1)_ss.lib: build/$(1)/views.md5
@@ -98,10 +104,10 @@ build/$(1)/views/$(1)_ss.lib: build/$(1)/views.md5
 	done
 	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc build/$(1)/views/
 
-build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py
+build/$(1)/final.gds: build/$(1)/final.odb flow/gds.py $(LEVEL_INPUTS_$(1))
 	@echo "$(1): GDS"
 	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd design=build/$(1)/final.def -rd output=$$@ \
-	  -rd lefs="$(KIT_LEFS) $(wildcard build/$(1)/macros/*.lef)" -rd gds="$(KIT_GDS) $(wildcard build/$(1)/macros/*.gds)" \
+	  -rd lefs="$(KIT_LEFS) $(abspath $(MACRO_LEFS_$(1)))" -rd gds="$(KIT_GDS) $(abspath $(MACRO_GDS_$(1)))" -rd empty="$(EMPTY_MACROS_$(1))" \
 	  -rd tech=$(KIT_LAYERS) > build/$(1)/logs/gds.log 2>&1 || { tail -30 build/$(1)/logs/gds.log; exit 1; }
 endef
 
@@ -118,6 +124,65 @@ rms_tile-route: build/rms_tile/route.odb
 rms_tile-gds: build/rms_tile/final.gds
 rms_tile-views: build/rms_tile/views/rms_tile_ss.lib
 rms_tile: rms_tile-gds rms_tile-views
+
+# Top level
+# The top takes the tile's abstract, timing views and GDS, and the kit's SRAM abstracts and typical views,
+# from its macros folder. The SRAMs have a typical view only, so every corner reads that one.
+HARD_BLOCKS_rms_top = rms_tile
+TOP_SRAMS = fakeram7_2048x39 fakeram_256x128
+TOP_MACROS = build/rms_top/macros
+MACRO_LEFS_rms_top = $(TOP_MACROS)/rms_tile.lef $(foreach sram,$(TOP_SRAMS),$(TOP_MACROS)/$(sram).lef)
+MACRO_GDS_rms_top = $(TOP_MACROS)/rms_tile.gds
+EMPTY_MACROS_rms_top = $(TOP_SRAMS)
+TOP_MACRO_FILES = $(MACRO_LEFS_rms_top) $(MACRO_GDS_rms_top) $(foreach corner,ss tt ff,$(TOP_MACROS)/rms_tile_$(corner).lib \
+  $(foreach sram,$(TOP_SRAMS),$(TOP_MACROS)/$(sram)_$(corner).lib))
+LEVEL_INPUTS_rms_top = build/rms_top/macros.md5 $(wildcard flow/top/*.tcl)
+TILE_VIEWS = build/rms_tile/views
+
+build/rms_top/macros.md5: FORCE $(TILE_VIEWS)/rms_tile_ss.lib build/rms_tile/final.gds
+	@mkdir -p $(TOP_MACROS) build/rms_top/logs
+	@cp $(TILE_VIEWS)/rms_tile.lef $(TILE_VIEWS)/rms_tile_ss.lib $(TILE_VIEWS)/rms_tile_tt.lib \
+	  $(TILE_VIEWS)/rms_tile_ff.lib $(TOP_MACROS)/
+	@cp build/rms_tile/final.gds $(TOP_MACROS)/rms_tile.gds
+	@for sram in $(TOP_SRAMS); do \
+	  cp $(PLATFORM)/lef/$$sram.lef $(TOP_MACROS)/; \
+	  for corner in ss tt ff; do cp $(PLATFORM)/lib/NLDM/$$sram.lib $(TOP_MACROS)/$${sram}_$$corner.lib; done; \
+	done
+	$(call stamp,$(TOP_MACRO_FILES),$(LAYOUT_VERSION))
+
+$(eval $(call synthesis,rms_top))
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,rms_top,$(stage))))
+$(eval $(call views,rms_top))
+
+# Congestion map of the global route
+build/rms_top/groute_congestion.png: build/rms_top/groute.odb flow/congestion_map.py
+	@echo "rms_top: congestion map"
+	@python3 flow/congestion_map.py build/rms_top/groute.guide build/rms_top/placed.def $@ $(firstword $(KIT_LEFS)) $(MACRO_LEFS_rms_top) \
+	  > build/rms_top/logs/congestion_map.log 2>&1 || { tail -30 build/rms_top/logs/congestion_map.log; exit 1; }
+	@tail -1 build/rms_top/logs/congestion_map.log
+
+# Top targets
+.PHONY: rms_top rms_top-synth rms_top-place rms_top-cts rms_top-groute rms_top-route rms_top-gds rms_top-views
+.PHONY: rms_top-power-sources
+rms_top-synth: build/rms_top/synth.v
+rms_top-place: build/rms_top/chains.odb
+rms_top-cts: build/rms_top/cts.odb
+rms_top-groute: build/rms_top/groute_congestion.png
+rms_top-route: build/rms_top/route.odb
+rms_top-gds: build/rms_top/final.gds
+rms_top-views: build/rms_top/views/rms_top_ss.lib
+rms_top: rms_top-groute rms_top-gds rms_top-views
+
+# Write the routed top's supply feed points into its sign-off configuration
+rms_top-power-sources: build/rms_top/final.odb
+	@python3 flow/top/power_sources.py build/rms_top/power_sources.toml signoff/rms_top.toml
+
+# Every level from RTL to GDS and views, then sign-off of each
+# The top's feed points are written again first, so that they lie on the grid that was just built.
+.PHONY: signoff
+signoff: rms_tile rms_top rms_top-power-sources
+	$(PIN) signoff run signoff/rms_tile.toml
+	$(PIN) signoff run signoff/rms_top.toml
 
 # Flow check for CI
 # Place the tile and fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
@@ -137,6 +202,10 @@ ci-flow: build/rms_tile/chains.odb
 help:
 	@echo "make rms_tile          tile from RTL to GDS and views"
 	@echo "make rms_tile-STAGE    tile up to synth, place, cts, route, gds or views"
+	@echo "make rms_top           top from RTL to GDS and views, with the tile's views"
+	@echo "make rms_top-STAGE     top up to synth, place, cts, groute, route, gds or views"
+	@echo "make rms_top-power-sources  supply feed points of the routed top into signoff/rms_top.toml"
+	@echo "make signoff           every level to GDS, then sign-off of each"
 	@echo "make ci-flow           tile through placement, with the placed design check"
 
 .PHONY: FORCE

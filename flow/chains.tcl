@@ -14,37 +14,69 @@ proc output_net {inst} {
   return $net
 }
 
-# Collect the scan flops with their places
+# Collect the scan flops with their places, by clock port where the chains name clocks
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set clock [expr {[info exists scan_chain_clocks] ? [clock_port [[$inst findITerm CLK] getNet]] : "all"}]
+    dict lappend flops $clock [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
-set flops [lsort -integer -index 2 $flops]
-set count [llength $flops]
+if {![info exists scan_chain_clocks]} {
+  set scan_chain_clocks [lrepeat $scan_chains all]
+}
+foreach clock [dict keys $flops] {
+  if {$clock ni $scan_chain_clocks} {
+    error "scan: [llength [dict get $flops $clock]] flops on clock '$clock', which no chain takes"
+  }
+}
+set count 0
 
-# Cut the core into one band a chain, from south to north
+# Cut each clock's flops into one band a chain, from south to north
 # Each chain runs east along the lower half of its band and back west along the upper half, so that
 # both of its ends lie near the pins.
 set report [open $::env(BUILD)/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set first [expr {$chain * $count / $scan_chains}]
-  set last [expr {($chain + 1) * $count / $scan_chains - 1}]
-  set band [lrange $flops $first $last]
+  set clock [lindex $scan_chain_clocks $chain]
+  set domain [lsort -integer -index 2 [dict get $flops $clock]]
+  set chains_of_clock [lsearch -all -exact $scan_chain_clocks $clock]
+  set rank [lsearch -exact $chains_of_clock $chain]
+  set share [llength $chains_of_clock]
+  set first [expr {$rank * [llength $domain] / $share}]
+  set last [expr {($rank + 1) * [llength $domain] / $share - 1}]
+  set band [lrange $domain $first $last]
   set half [expr {[llength $band] / 2}]
   set order [concat \
     [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
 
-  # Feed the chain from its scan input
+  # Keep a synchronizer's first stage off the end of the chain, where it would drive more than its second stage
+  set end_index [expr {[llength $order] - 1}]
+  for {set index $end_index} {$index >= 0} {incr index -1} {
+    if {![string match *first_stage* [[lindex $order $index 0] getName]]} {
+      break
+    }
+  }
+  if {$index >= 0 && $index < $end_index} {
+    set moved [lindex $order $index]
+    set order [concat [lreplace $order $index $index] [list $moved]]
+  }
+
+  # Feed the chain from its scan input, and let the loads that the input already has follow the chain
   set in_port [$block findBTerm "$scan_in\[$chain\]"]
   set net [$in_port getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "$scan_in\[$chain\]"]
     $in_port connect $net
+  }
+  set followers {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend followers $pin
+      $pin disconnect
+    }
   }
 
   # Link each flop to the next
@@ -57,26 +89,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [output_net $inst]
   }
 
-  # Move the scan output off its tie cell onto the last flop
-  set out_port [$block findBTerm "$scan_out\[$chain\]"]
-  set old_net [$out_port getNet]
-  $out_port disconnect
-  $out_port connect $net
-  if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
-    set loads 0
-    foreach pin [$old_net getITerms] {
-      if {[$pin isInputSignal]} {
-        incr loads
-      }
+  if {[llength $followers]} {
+    # Hand the chain on to the block chains that followed the scan input
+    foreach pin $followers {
+      $pin connect $net
     }
-    if {$loads == 0} {
+  } else {
+    # Move the scan output off its tie cell onto the last flop
+    set out_port [$block findBTerm "$scan_out\[$chain\]"]
+    set old_net [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $net
+    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+      set loads 0
       foreach pin [$old_net getITerms] {
-        odb::dbInst_destroy [$pin getInst]
+        if {[$pin isInputSignal]} {
+          incr loads
+        }
       }
-      odb::dbNet_destroy $old_net
+      if {$loads == 0} {
+        foreach pin [$old_net getITerms] {
+          odb::dbInst_destroy [$pin getInst]
+        }
+        odb::dbNet_destroy $old_net
+      }
     }
   }
-  puts "scan: chain $chain has [llength $order] flops"
+  incr count [llength $order]
+  puts "scan: chain $chain has [llength $order] flops[expr {$clock ne "all" ? " on clock $clock" : ""}][expr {[llength $followers] ? ", then [llength $followers] block chain" : ""}]"
 }
 close $report
 puts "scan: $count flops in $scan_chains chains"

@@ -35,3 +35,10 @@ report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set area_report $::env(BUILD)/final_modules.tsv
 source flow/report_area.tcl
+
+# Run the level's own steps on the final database
+if {[info exists finish_scripts]} {
+  foreach script $finish_scripts {
+    source $script
+  }
+}

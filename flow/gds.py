@@ -25,14 +25,19 @@ for name in gds.split():
     layout.read(name, library)
 
 # Refuse a placed macro or cell that has no layout of its own
+# The kit's SRAMs come as abstracts only, so the ones named empty stay as empty cells, as in the kit's own flow.
 macros = set()
 for name in lefs.split():
     with open(name) as lef:
         macros.update(re.findall(r"^MACRO\s+(\S+)", lef.read(), re.MULTILINE))
 placed = set(layout.cell(index).name for index in top.each_child_cell())
-missing = sorted((placed & macros) - drawn)
+empty_cells = set(globals().get("empty", "").split())
+missing = sorted((placed & macros) - drawn - empty_cells)
 if missing:
     raise RuntimeError("gds: placed cells without layout: %s" % " ".join(missing[:20]))
+for name in sorted((placed & empty_cells) - drawn):
+    layout.cell(name).clear()
+    print("gds: %s left empty" % name)
 
 # Drop the library cells that the design does not place
 for index in [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:

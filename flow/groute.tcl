@@ -16,6 +16,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/groute_congestion_final.rpt -verbose
+write_guides $::env(BUILD)/groute.guide
 check_placement -verbose
 
 # Report

@@ -44,6 +44,33 @@ if {[info exists design_input]} {
   }
 }
 
+# Find the clock port behind a clock net, through buffers and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
 # Constraints
 # Leave scan_en free in the flow, so that the scan paths are repaired for hold too. Once the tree is
 # built (::clock_tree_built), the port budgets count from its mean arrival.
@@ -65,6 +92,9 @@ unset_dont_use [get_lib_cells $hold_cells]
 
 # Wires
 source $platform/setRC.tcl
+if {[info exists grid_rc_script]} {
+  source $grid_rc_script
+}
 set_wire_rc -clock -layer $clock_wire_layer
 if {[info exists design_input] && ![string match *.v $design_input]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -18,7 +18,7 @@ set swapped 0
 set left {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] || [string match ICG* [$master getName]]} {
+  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
     continue
   }
   set twin_name [regsub {^DFF([HL])QNx} [$master getName] {SDF\1x}]

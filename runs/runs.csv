@@ -4,3 +4,8 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 003,2026-12-23,rms_tile,views,27.4,0,12.2,5,0,3890.5,core for 8% growth and 1.035 aspect; placed 51.3% and routed 56.5%; hold margin 15 ps took 3300 hold buffers
 004,2026-12-23,rms_tile,views,33.0,0,8.5,4,0,3810.8,hold margin 10 ps; 2230 hold buffers; routed 55.4%
 005,2026-12-23,rms_tile,views,25.9,0,9.3,5,0,3816.3,clock gates moved to LVT after the flop swap; placed WNS -3.5 ps and TNS -5.8 ps before the tree; routed 55.5%
+006,2026-12-23,rms_top,cts,-11.9,-11.9,-71.1,,,4653,first top tree; the SRAM clock detach took 404 data pins as clock pins; a register at 938 ps of latency
+007,2026-12-23,rms_top,route,2.6,0,10.0,3192,3,,macro clock fixed; three M4 spacing markers where macro backs and tile 0 abut the weight store
+008,2026-12-23,rms_top,views,66.9,0,8.2,4248,0,5692.0,blocks 0.072 um apart; sign-off timing failed shift hold on rst_n (-25.1 ps) and clock slew 111 ps at the SRAM leaf
+009,2026-12-23,rms_top,views,47.4,0,8.8,2317,0,5510.7,resets asynchronous in shift; SRAMs on own buffers off ungated nets; sign-off timing passed (SS setup 54.1 ps; FF hold 8.4 ps); logic region 25.6%
+010,2026-12-23,rms_top,views,49.8,0,8.8,3693,0,5657.1,newer RTL with 17161 cells in synthesis; sign-off timing passed (SS setup 44.4 ps; FF hold 8.2 ps; port skew 11.7 ps)

@@ -70,6 +70,10 @@ set pair_channel 9.99
 # Keep the rails on the core's edge rows inside the die
 set core_margin 1.08
 
+# Keep blocks that stand back to back apart by the spacing that wide M4 needs, since their obstructions
+# cover them whole
+set block_gap 0.072
+
 # Outline
 # Four tiles across the north row. Below it, from west to east, the line store, a stack of two tiles,
 # the spine and another stack of two tiles. Tile origins sit on M4 tracks, so the tile pins do too.
@@ -90,21 +94,22 @@ puts [format "Floorplan: die %.3f x %.3f um, tile pitch %.3f x %.3f um" \
 # Line store and weight store
 # Three facing pairs from the west core edge: line macros 0 and 1, 2 and 3, then line macro 4 with the
 # weight store. The west macro of each pair is mirrored, so both turn their pins to the channel between
-# them. Backs of neighbouring pairs abut, and the first macro is flush with the core edge, so that no
-# short row is left beside a macro. Macro bottoms sit on M4 tracks.
+# them. Backs of neighbouring pairs stand a block gap apart, and the first macro is flush with the core
+# edge, so that no short row is left beside a macro. Macro bottoms sit on M4 tracks.
 set store_macros [concat $line_macros $weight_macros]
 set x $core_margin
 foreach {west east} $store_macros {
   place_block $west $x $store_bottom MY
   set x [snap_up [expr {$x + [master_width $west] + $pair_channel}] $site_width]
   place_block $east $x $store_bottom R0
-  set x [snap_up [expr {$x + [master_width $east]}] $site_width]
+  set x [snap_up [expr {$x + [master_width $east] + $block_gap}] $site_width]
 }
 set store_east $x
 
 # Tiles
-# The west stack stands against the back of the weight store and the east stack against the east core
-# edge, with the spine between them. Both stacks turn their pins to the spine, the west one mirrored.
+# The west stack stands a block gap from the back of the weight store and the east stack against the
+# east core edge, with the spine between them. Both stacks turn their pins to the spine, the west one
+# mirrored.
 # In the north row, tiles 4 and 5 face the first channel and tiles 6 and 7 the third one, which opens
 # onto the spine. Each pair of tiles shares one copy of the broadcast.
 set columns [dict create \

@@ -1,0 +1,77 @@
+# Top settings
+
+# Constraints
+set sdc_func constraints/rms_top.func.sdc
+set sdc_shift constraints/rms_top.shift.sdc
+
+# Cells
+# As in the tile: flops, latches, clock gates and clock buffers stay on LVT, DFFHQx4 has no scan twin,
+# and of the sub-unit drive cells only the hold buffers are used.
+set dont_use_cells {
+  *DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL *SDF*_ASAP7_75t_R *SDF*_ASAP7_75t_SL
+  *DHL*_ASAP7_75t_R *DHL*_ASAP7_75t_SL *DLL*_ASAP7_75t_R *DLL*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL DFFHQx4_* DFFLQx4_*
+  *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*
+}
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# Synthesis
+# The reset and crossing synchronizers keep their borders, so that synthesis does not merge the reset
+# bypass mux into the reset logic behind it, and each first stage feeds only its second stage.
+set kept_modules {rms_reset_sync rms_sync}
+
+# Floorplan
+# The outline, the blocks and their halos follow from the tile's abstract.
+set floorplan_script flow/top/floorplan.tcl
+
+# Power grid and pins
+# The pins go in after the grid, so that the stream pins keep clear of its straps, and after the scan
+# swap, so that the stream port registers are found as the scan flops that replace them.
+set pdn_scripts {flow/top/pdn.tcl flow/top/pins.tcl}
+set grid_rc_script flow/top/supply_rc.tcl
+
+# Scan
+# Chains 0 to 7 take the top's core flops and go on through the tiles' chains, as the RTL connects them.
+# Chain 8 takes the ring clock's flops.
+set scan_chains 9
+set scan_chain_clocks {clk clk clk clk clk clk clk clk ring_clk}
+set scan_enable scan_en
+set scan_in scan_in
+set scan_out scan_out
+
+# Placement
+set place_density 0.60
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Routing
+# Over a tile the top has only M7. The router's checker still needs M1 for the pins.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set routing_adjustment 0.25
+
+# Clock tree
+# The SRAMs leave the clock net while the tree is built and then hang on the nearest leaf of the register
+# tree, so that they are clocked with the flops around them. The tiles stay on the tree, which balances
+# their clock pins with the insertion delay of their timing views.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set clock_detached_masters {fakeram7_2048x39 fakeram_256x128}
+
+# Timing repair
+set setup_margin 10
+set hold_margin 10
+
+# Fill
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Supply feed points for sign-off
+set finish_scripts {flow/top/power_sources.tcl}
+set power_sources_file build/rms_top/power_sources.toml
