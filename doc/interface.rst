@@ -205,7 +205,9 @@ node sends a response. A response carries the node's identifier, the request's a
 node starts a response only when no packet is passing through it, and packets that arrive during a response are held in
 an 8-byte bypass buffer and forwarded after it, so both arrive whole. The node holds one request at a time. A request
 that arrives while an earlier one is still in progress is not performed and is answered with status 4 (busy), and the
-master sends it again. A request that follows the previous response is always taken.
+master sends it again. The busy response is made from the request as it passes, so it can leave ahead of the response
+to the earlier request, and you should match each response to its request by its address and operation rather than by
+its order. A request that follows the previous response is always taken.
 
 Registers
 ---------
@@ -318,8 +320,9 @@ Resets
        and other ring traffic passes unchanged.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles and 85 ``clk`` cycles (80 ns), with both clocks running
-     - ``ring_out_valid`` is low and ring input is ignored. A request in flight may or may not have taken effect in the
-       core, and it gets no response. The core keeps streaming.
+     - ``ring_out_valid`` is low and ring input is ignored. A packet that is passing through the node when the reset
+       reaches it is cut short, and so is a response being sent. A request in flight may or may not have taken effect
+       in the core, and it gets no response. The core keeps streaming.
 
 Each reset passes a two-flop synchronizer, so a domain leaves reset at the second rising edge of its clock after the
 pin rises. The ring node takes a packet whose first byte stands at ``ring_in`` in the cycle that follows, and the core
