@@ -12,6 +12,7 @@ CPUS ?= 0-7
 PIN = taskset -c $(CPUS)
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # Kit
 PLATFORM = $(FLOW_HOME)/platforms/asap7

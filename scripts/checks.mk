@@ -1,0 +1,76 @@
+# Project checks
+
+# Inputs
+# CHECK_STAGE picks the layout that the checks read: placed (after scan stitching) or final.
+CHECK_STAGE ?= final
+CHECK_THREADS ?= 2
+TILE_BUILD ?= build/rms_tile
+TOP_BUILD ?= build/rms_top
+CHECK_BUILD = build/checks
+TILE_DEF = $(TILE_BUILD)/$(CHECK_STAGE).def
+TOP_DEF = $(TOP_BUILD)/$(CHECK_STAGE).def
+TOP_LEFS = $(wildcard $(TOP_BUILD)/macros/*.lef)
+TILE_NETLIST = $(TILE_BUILD)/$(CHECK_STAGE).v
+TOP_NETLIST = $(TOP_BUILD)/$(CHECK_STAGE).v
+OPENROAD_CHECK = CHECK_THREADS=$(CHECK_THREADS) $(PIN) scripts/run_openroad.sh
+
+# Parasitics for flat timing
+# The flow extracts one RC corner, and flat timing reads it for both corners.
+TILE_SPEF ?= $(TILE_BUILD)/final.spef
+TOP_SPEF ?= $(TOP_BUILD)/final.spef
+
+.PHONY: checks checks-tile checks-top check-rf-share check-weight-latency check-four-state check-flat-timing
+.PHONY: check-slvt-tile check-slvt-top check-utilization-tile check-utilization-top
+.PHONY: check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top
+
+checks: checks-tile checks-top check-weight-latency check-four-state
+checks-tile: check-rf-share check-slvt-tile check-utilization-tile check-floorplan-tile check-scan-tile
+checks-top: check-slvt-top check-utilization-top check-floorplan-top check-scan-top check-flat-timing
+
+# Register file share of the tile
+check-rf-share:
+	$(OPENROAD_CHECK) scripts/rf_share.tcl $(TILE_DEF) $(TILE_BUILD)/synth.v rms_tile_regfile
+
+# Weight latency from the synthesized netlists
+check-weight-latency:
+	$(PIN) python3 scripts/weight_latency.py $(TOP_BUILD)/synth.v $(TILE_BUILD)/synth.v --operand 'u_lane/weight_operand'
+
+# SLVT share
+check-slvt-tile:
+	$(OPENROAD_CHECK) scripts/slvt_share.tcl $(TILE_DEF)
+check-slvt-top:
+	$(OPENROAD_CHECK) scripts/slvt_share.tcl $(TOP_DEF) $(TOP_LEFS)
+
+# Utilization
+check-utilization-tile:
+	$(OPENROAD_CHECK) scripts/utilization.tcl $(TILE_DEF)
+check-utilization-top:
+	$(OPENROAD_CHECK) scripts/utilization.tcl $(TOP_DEF) $(TOP_LEFS)
+
+# Floorplan, pins, keep-outs, chains and layers against the settings
+check-floorplan-tile:
+	$(OPENROAD_CHECK) scripts/check_floorplan.tcl $(TILE_DEF) flow/settings/rms_tile.tcl
+check-floorplan-top:
+	$(OPENROAD_CHECK) scripts/check_floorplan.tcl $(TOP_DEF) flow/settings/rms_top.tcl $(TOP_LEFS)
+
+# Scan shift through every chain
+check-scan-tile:
+	CHECK_THREADS=$(CHECK_THREADS) $(PIN) scripts/scan_shift_sim.sh $(CHECK_BUILD)/rms_tile/scan_$(CHECK_STAGE) \
+	  rms_tile 8 $(TILE_NETLIST)
+check-scan-top:
+	CHECK_THREADS=$(CHECK_THREADS) $(PIN) scripts/scan_shift_sim.sh $(CHECK_BUILD)/rms_top/scan_$(CHECK_STAGE) \
+	  rms_top 9 $(TOP_NETLIST) $(TILE_NETLIST)
+
+# Four-state simulation of the RTL after reset
+check-four-state:
+	$(PIN) scripts/four_state.sh $(CHECK_BUILD)/four_state
+
+# Flat timing of the routed levels, in both modes
+check-flat-timing:
+	@status=0; \
+	for mode in func shift; do \
+	  $(OPENROAD_CHECK) scripts/flat_timing.tcl mode=$$mode top=$(TOP_BUILD)/final.v tile=$(TILE_BUILD)/final.v \
+	    sdc=constraints/rms_top.$$mode.sdc macros=$(TOP_BUILD)/macros \
+	    spef_top=$(TOP_SPEF) spef_tile=$(TILE_SPEF) || status=1; \
+	done; \
+	exit $$status
