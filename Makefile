@@ -184,6 +184,7 @@ rms_top-power-sources: build/rms_top/final.odb
 signoff: rms_tile rms_top rms_top-power-sources
 	$(PIN) signoff run signoff/rms_tile.toml
 	$(PIN) signoff run signoff/rms_top.toml
+	$(MAKE) checks
 
 # Flow check for CI
 # Place the tile and fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
