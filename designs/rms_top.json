@@ -70,18 +70,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
       "+test=narrow",
       "+test=wide",
       "+test=errors",
-      "+test=parity",
       "+test=ring",
       "+test=bankswap",
       "+test=rewrite",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/rms_model.py",

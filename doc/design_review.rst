@@ -55,7 +55,7 @@ second reading of the plan.
      - The last batch of a frame ran into the next frame's parameter load and bank switch.
      - medium
      - Drain slots until the output collector has captured the last batch, then the switch and the load (see R2).
-     - bench runs ``bankswap`` and ``lastframe``
+     - bench run ``bankswap`` (two frames on banks 0 and 1, the second followed by no input)
    * - DR8
      - Fewer than 16 lanes with one lane per channel needs two passes, and the rate falls faster than the lane count.
      - medium

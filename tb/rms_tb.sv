@@ -1,0 +1,2298 @@
+// Pocono-RMS top testbench
+module rms_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import rms_pkg::*;
+
+  // bench sizes
+  localparam int MAX_BEATS      = 65536;
+  localparam int MAX_QUADS      = 65536;
+  localparam int MAX_CONFIG     = 64;
+  localparam int MAX_REWRITE    = 128;
+  localparam int BANK_WORDS     = 128;
+  localparam int USED_WORDS     = PARAM_FIRST + PARAM_WORDS;
+  localparam int GRACE          = 4;
+  localparam int ERROR_LIMIT    = 20;
+  localparam int RESPONSE_LIMIT = 400;
+  localparam int RESET_CLK      = 85;
+  localparam int RESET_RING     = 4;
+
+  // ring clock periods; 0 selects the core clock itself
+  localparam real RING_NS      = 20.0;
+  localparam real RING_FAST_NS = 0.0;
+
+  // register addresses
+  localparam logic [15:0] ADDR_ID           = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL         = 16'h0004;
+  localparam logic [15:0] ADDR_WIDTH        = 16'h0008;
+  localparam logic [15:0] ADDR_HEIGHT       = 16'h000C;
+  localparam logic [15:0] ADDR_STATUS       = 16'h0010;
+  localparam logic [15:0] ADDR_PARITY_COUNT = 16'h0014;
+  localparam logic [15:0] ADDR_WADDR        = 16'h0018;
+  localparam logic [15:0] ADDR_WDATA0       = 16'h0020;
+  localparam logic [15:0] ADDR_WCMD         = 16'h0030;
+
+  // ring operations and response codes
+  localparam logic [3:0] OP_WRITE          = 4'd1;
+  localparam logic [3:0] OP_READ           = 4'd2;
+  localparam logic [3:0] OP_WRITE_RESPONSE = 4'd9;
+  localparam logic [3:0] OP_READ_RESPONSE  = 4'd10;
+  localparam logic [7:0] RESULT_DONE       = 8'd0;
+  localparam logic [7:0] RESULT_RESET      = 8'd1;
+  localparam logic [7:0] RESULT_REFUSED    = 8'd2;
+  localparam logic [7:0] RESULT_UNKNOWN    = 8'd3;
+  localparam logic [7:0] RESULT_BUSY       = 8'd4;
+  localparam logic [7:0] RESULT_NONE       = 8'hFF;
+
+  // STATUS bits
+  localparam int STATUS_SHORT       = 1;
+  localparam int STATUS_LONG        = 2;
+  localparam int STATUS_SOF_IN      = 3;
+  localparam int STATUS_SOF_MISSING = 5;
+  localparam int STATUS_BANK        = 8;
+
+  // source and sink patterns
+  localparam int SOURCE_PACED  = 0;
+  localparam int SOURCE_BURST  = 1;
+  localparam int SOURCE_RANDOM = 2;
+  localparam int SINK_ALWAYS   = 0;
+  localparam int SINK_RANDOM   = 1;
+  localparam int SINK_SWEEP    = 2;
+
+  // clocks and resets
+  real  clk_ns     = 0.941;
+  real  ring_ns    = RING_NS;
+  logic clk        = 1'b0;
+  wire  ring_clk;
+  logic rst_n      = 1'b0;
+  logic ring_rst_n = 1'b0;
+  int   clk_cycle  = 0;
+  int   ring_cycle = 0;
+
+  // ports
+  logic [63:0] s_axis_tdata  = '0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tuser  = 1'b0;
+  logic        s_axis_tlast  = 1'b0;
+  wire         s_axis_tready;
+  wire  [95:0] m_axis_tdata;
+  wire         m_axis_tvalid;
+  wire         m_axis_tuser;
+  wire         m_axis_tlast;
+  logic        m_axis_tready = 1'b0;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_in_data  = '0;
+  wire         ring_out_valid;
+  wire  [7:0]  ring_out_data;
+  wire  [8:0]  scan_out;
+
+  // run state
+  string test_name    = "workload";
+  string case_name    = "none";
+  string cases_folder = "tests/cases";
+  int    error_count  = 0;
+  int    axis_errors;
+  bit    finished     = 1'b0;
+  bit    bench_live   = 1'b0;
+  bit    ring_live    = 1'b0;
+  int    quads_checked = 0;
+  int    ring_accesses = 0;
+  int    error_limit   = ERROR_LIMIT;
+
+  // core clock at +period_ns
+  initial begin : core_clock
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", clk_ns));
+    period_ps = $rtoi(clk_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #(real'(period_ps - high_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ring clock, free of the core clock's phase, or the core clock itself where a run only needs it fast
+  bit ring_follows_clk = 1'b0;
+  bit ring_free_clk    = 1'b0;
+
+  initial begin : ring_clock
+    #3.3;
+    forever begin
+      wait (!ring_follows_clk);
+      ring_free_clk = 1'b1;
+      #(ring_ns / 2.0);
+      ring_free_clk = 1'b0;
+      #(ring_ns / 2.0);
+    end
+  end
+
+  assign ring_clk = ring_follows_clk ? clk : ring_free_clk;
+
+  always @(posedge clk) clk_cycle <= clk_cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // design under test
+  rms_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ring_clk      (ring_clk),
+    .ring_rst_n    (ring_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data (ring_out_data),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (9'd0),
+    .scan_out      (scan_out)
+  );
+
+  // stream port rules
+  rms_axis_check #(
+    .GRACE(GRACE)
+  ) u_axis_check (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .live         (bench_live),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tdata (m_axis_tdata),
+    .m_axis_tuser (m_axis_tuser),
+    .m_axis_tlast (m_axis_tlast),
+    .errors       (axis_errors)
+  );
+
+  // verdict
+
+  task automatic finish_run();
+    int total;
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    total = error_count + axis_errors;
+    $display("FIGURE cycles %0d", clk_cycle);
+    $display("%s: %0d quads checked, %0d ring accesses, %0d cycles", test_name, quads_checked, ring_accesses,
+             clk_cycle);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in run %s", total, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic report_error(input string text);
+    if (finished) begin
+      return;
+    end
+    error_count++;
+    $display("ERROR %0.3f ns [%s]: %s", $realtime, test_name, text);
+    if (error_count + axis_errors >= error_limit) begin
+      $display("stopping after %0d errors", error_count + axis_errors);
+      finish_run();
+    end
+  endtask
+
+  // Stop on the stream checker's errors too
+  always @(posedge clk) begin
+    if (axis_errors + error_count >= error_limit && !finished) begin
+      finish_run();
+    end
+  end
+
+  initial begin : watchdog
+    real limit_us;
+    limit_us = 1000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    report_error($sformatf("watchdog: the run did not end within %0.0f us", limit_us));
+    finish_run();
+  end
+
+  // test cases
+
+  logic [67:0]  input_beats [0:MAX_BEATS-1];
+  logic [99:0]  expect_quads [0:MAX_QUADS-1];
+  logic [127:0] weight_words [0:2*BANK_WORDS-1];
+  logic [31:0]  case_config [0:MAX_CONFIG-1];
+  logic [135:0] rewrite_words [0:MAX_REWRITE-1];
+  int           case_width;
+  int           case_height;
+  int           case_beats;
+  int           case_quads;
+  int           case_frames;
+  int           case_rewrites;
+  int           frame_quads;
+  int           frame_bank [0:MAX_CONFIG-1];
+  int           frame_first_beat [0:MAX_CONFIG];
+  bit           frame_whole [0:MAX_CONFIG-1];
+
+  // Walk the input as the specification's input rules read it and collect the STATUS bits it raises
+  function automatic logic [5:0] input_flags(input int first, input int last);
+    int          beats_per_line;
+    bit          in_frame;
+    bit          dropping;
+    int          line;
+    int          beat;
+    logic        tuser;
+    logic        tlast;
+    logic [5:0]  flags;
+    beats_per_line = case_width / 4;
+    in_frame = 1'b0;
+    dropping = 1'b0;
+    line = 0;
+    beat = 0;
+    flags = '0;
+    for (int index = 0; index < last; index++) begin
+      logic [5:0] raised;
+      raised = '0;
+      tuser = input_beats[index][65];
+      tlast = input_beats[index][64];
+      if (tuser) begin
+        if (in_frame) begin
+          raised[STATUS_SOF_IN] = 1'b1;
+        end
+        in_frame = 1'b1;
+        dropping = 1'b0;
+        line = 0;
+        beat = 0;
+      end else if (dropping) begin
+        dropping = !tlast;
+        if (index >= first) begin
+          flags |= raised;
+        end
+        continue;
+      end else if (!in_frame) begin
+        raised[STATUS_SOF_MISSING] = 1'b1;
+        if (index >= first) begin
+          flags |= raised;
+        end
+        continue;
+      end
+      beat++;
+      if (tlast && beat < beats_per_line) begin
+        raised[STATUS_SHORT] = 1'b1;
+      end
+      if (beat == beats_per_line && !tlast) begin
+        raised[STATUS_LONG] = 1'b1;
+        dropping = 1'b1;
+      end
+      if (tlast || beat == beats_per_line) begin
+        line++;
+        beat = 0;
+        if (line == case_height) begin
+          in_frame = 1'b0;
+        end
+      end
+      if (index >= first) begin
+        flags |= raised;
+      end
+    end
+    return flags;
+  endfunction
+
+  // Tell whether frame f receives all of its lines before the next start of frame
+  function automatic bit input_frame_whole(input int frame);
+    int lines;
+    int beat;
+    bit dropping;
+    lines = 0;
+    beat = 0;
+    dropping = 1'b0;
+    for (int index = frame_first_beat[frame]; index < frame_first_beat[frame + 1]; index++) begin
+      if (lines == case_height) begin
+        break;
+      end
+      if (dropping) begin
+        dropping = !input_beats[index][64];
+        continue;
+      end
+      beat++;
+      if (beat == case_width / 4 && !input_beats[index][64]) begin
+        dropping = 1'b1;
+      end
+      if (input_beats[index][64] || beat == case_width / 4) begin
+        lines++;
+        beat = 0;
+      end
+    end
+    return lines == case_height;
+  endfunction
+
+  task automatic load_case(input string name);
+    string folder;
+    int    field;
+    int    frame;
+    folder = {cases_folder, "/", name, "/"};
+    case_name = name;
+
+    // Fill with marks that no file line can hold, so short files show
+    for (int i = 0; i < MAX_CONFIG; i++) begin
+      case_config[i] = 32'hFFFF_FFFF;
+    end
+    for (int i = 0; i < MAX_BEATS; i++) begin
+      input_beats[i] = {68{1'b1}};
+    end
+    for (int i = 0; i < MAX_QUADS; i++) begin
+      expect_quads[i] = {100{1'b1}};
+    end
+    for (int i = 0; i < 2 * BANK_WORDS; i++) begin
+      weight_words[i] = 'x;
+    end
+
+    $readmemh({folder, "config.hex"}, case_config);
+    $readmemh({folder, "weights.hex"}, weight_words);
+    $readmemh({folder, "input.hex"}, input_beats);
+    $readmemh({folder, "expect.hex"}, expect_quads);
+
+    // Read the fields
+    case_width = case_config[0];
+    case_height = case_config[1];
+    case_beats = case_config[3];
+    case_quads = case_config[4];
+    case_frames = case_config[5];
+    if (case_width < 64 || case_width > MAX_WIDTH || case_width % 16 != 0 || case_height < 8 ||
+        case_height > 8188 || case_height % 4 != 0 || case_beats < 1 || case_beats >= MAX_BEATS ||
+        case_quads < 1 || case_quads >= MAX_QUADS || case_frames < 1 || case_frames > MAX_CONFIG - 8) begin
+      report_error($sformatf("case %s: config.hex is missing or unreadable", name));
+      finish_run();
+    end
+    if (case_frames > 1) begin
+      for (int f = 0; f < case_frames; f++) begin
+        frame_bank[f] = case_config[6 + f] & 1;
+      end
+      field = 6 + case_frames;
+    end else begin
+      frame_bank[0] = case_config[2] & 1;
+      field = 6;
+    end
+    case_rewrites = case_config[field] == 32'hFFFF_FFFF ? 0 : case_config[field];
+    if (case_rewrites > MAX_REWRITE) begin
+      report_error($sformatf("case %s: %0d rewritten words", name, case_rewrites));
+      finish_run();
+    end
+    if (case_rewrites > 0) begin
+      $readmemh({folder, "rewrite.hex"}, rewrite_words);
+    end
+
+    // Check that every file holds what config.hex announces
+    if (input_beats[case_beats - 1][67:66] != 2'b00 || input_beats[case_beats][67:66] != 2'b11) begin
+      report_error($sformatf("case %s: input.hex does not hold %0d beats", name, case_beats));
+    end
+    if (expect_quads[case_quads - 1][99:98] != 2'b00 || expect_quads[case_quads][99:98] != 2'b11) begin
+      report_error($sformatf("case %s: expect.hex does not hold %0d quads", name, case_quads));
+    end
+    if ($isunknown(weight_words[0]) || $isunknown(weight_words[2 * BANK_WORDS - 1])) begin
+      report_error($sformatf("case %s: weights.hex does not hold %0d words", name, 2 * BANK_WORDS));
+    end
+    frame_quads = (case_width / 2) * (case_height / 2);
+    if (case_quads != case_frames * frame_quads) begin
+      report_error($sformatf("case %s: %0d quads for %0d frames of %0d", name, case_quads, case_frames, frame_quads));
+    end
+
+    // Find the frames
+    frame = 0;
+    for (int i = 0; i < case_beats; i++) begin
+      if (input_beats[i][65]) begin
+        if (frame < case_frames) begin
+          frame_first_beat[frame] = i;
+        end
+        frame++;
+      end
+    end
+    if (frame != case_frames) begin
+      report_error($sformatf("case %s: %0d starts of frame for %0d frames", name, frame, case_frames));
+      finish_run();
+    end
+    frame_first_beat[case_frames] = case_beats;
+    for (int f = 0; f < case_frames; f++) begin
+      frame_whole[f] = input_frame_whole(f);
+    end
+    $display("case %s: W=%0d H=%0d frames=%0d beats=%0d quads=%0d status %02h", name, case_width, case_height,
+             case_frames, case_beats, case_quads, input_flags(0, case_beats));
+  endtask
+
+  // configuration ring
+  localparam int CMD_REQUEST      = 0;
+  localparam int CMD_SEND         = 1;
+  localparam int CMD_FOREIGN      = 2;
+  localparam int CMD_AWAIT        = 3;
+  localparam int CMD_IDLE         = 4;
+  localparam int CMD_DRAIN        = 5;
+  localparam int CMD_WEIGHT_WRITE = 6;
+  localparam int CMD_WEIGHT_READ  = 7;
+  localparam int RESULTS          = 4096;
+  localparam logic [7:0] RESULT_ANY = 8'hFE;
+
+  // resets that a packet can carry, counted in ring cycles from its first byte
+  localparam int CARRY_NONE = 0;
+  localparam int CARRY_RING = 1;
+  localparam int CARRY_CORE = 2;
+
+  typedef struct packed {
+    logic [3:0]   kind;
+    logic [3:0]   op;
+    logic [15:0]  address;
+    logic [31:0]  data;
+    logic [127:0] word;
+    logic [7:0]   expected;
+    logic [7:0]   bytes;
+    logic [15:0]  count;
+    logic [1:0]   carry;
+    logic [7:0]   carry_cycle;
+    logic         in_reset;
+  } ring_command;
+
+  // ring input bytes: {ticket + 1, sent during a ring reset, valid, data}
+  typedef struct packed {
+    logic [31:0] ticket;
+    logic        in_reset;
+    logic        valid;
+    logic [7:0]  data;
+  } ring_byte;
+
+  // the driver's queue of ring input bytes
+  ring_byte     ring_tx [$];
+  int           ring_tx_count = 0;
+  logic [63:0]  ring_rx_packet = '0;
+  int           ring_rx_bytes  = 0;
+  logic [63:0]  response_queue [$];
+  int           responses_seen = 0;
+  logic [63:0]  forward_queue [$];
+  int           forward_ticket [$];
+  int           forward_queue_count = 0;
+  logic [63:0]  ring_last_response = '0;
+  bit           ring_loss_expected = 1'b0;
+  int           forward_delay_last = 0;
+  int           forward_delay_max  = 0;
+  int           forwarded_count    = 0;
+  ring_command  commands [$];
+  int           ring_issued  = 0;
+  int           ring_done    = 0;
+  int           ring_flushes = 0;
+  logic [31:0]  result_value [0:RESULTS-1];
+  logic [7:0]   result_status [0:RESULTS-1];
+  logic [127:0] result_word [0:RESULTS-1];
+  int           result_cycles [0:RESULTS-1];
+  int           ticket_start [0:RESULTS-1];
+  int           ticket_carry [0:RESULTS-1];
+  int           ticket_carry_cycle [0:RESULTS-1];
+
+  // reset controls
+  int ring_reset_left    = 0;
+  int ring_settle        = 0;
+  int ring_reset_length = 0;
+  bit ring_reset_request = 1'b0;
+  bit ring_reset_core    = 1'b0;
+  int ring_carry_left    = -1;
+  int ring_carry_kind    = CARRY_NONE;
+  int core_reset_left    = 0;
+  int core_reset_length = 0;
+  bit core_reset_request = 1'b0;
+  int core_releases      = 0;
+  bit ring_wait_core     = 1'b0;
+  int core_low_clk  = 0;
+  int core_low_ring = 0;
+  int ring_low_ring = 0;
+
+  // Sort a whole packet into a forwarded one or a response
+  task automatic ring_packet_seen(input logic [63:0] packet);
+    int delay;
+    if (forward_queue.size() != 0 && packet === forward_queue[0]) begin
+      delay = ring_cycle - ticket_start[forward_ticket[0] % RESULTS] - 8;
+      forward_delay_last = delay;
+      if (delay > forward_delay_max) begin
+        forward_delay_max = delay;
+      end
+      if (delay < 1 || delay > 9) begin
+        report_error($sformatf("packet %016h forwarded after %0d ring cycles", packet, delay));
+      end
+      void'(forward_queue.pop_front());
+      void'(forward_ticket.pop_front());
+      forward_queue_count--;
+      forwarded_count++;
+    end else if (packet[63:60] == RING_NODE_ID && (packet[59:56] == OP_WRITE_RESPONSE ||
+                                                   packet[59:56] == OP_READ_RESPONSE)) begin
+      response_queue.push_back(packet);
+      responses_seen++;
+    end else if (forward_queue.size() != 0) begin
+      report_error($sformatf("ring packet %016h seen where %016h was to pass", packet, forward_queue[0]));
+    end else begin
+      report_error($sformatf("unexpected ring packet %016h", packet));
+    end
+  endtask
+
+  // Time out a response that does not come
+  bit ring_awaiting = 1'b0;
+  int ring_timeouts = 0;
+  int ring_waited   = 0;
+  int ring_progress = 0;
+
+  always @(posedge ring_clk) begin
+    if (!ring_awaiting || responses_seen + forwarded_count != ring_progress) begin
+      ring_progress = responses_seen + forwarded_count;
+      ring_waited = 0;
+    end else begin
+      ring_waited++;
+    end
+    if (ring_waited == RESPONSE_LIMIT) begin
+      ring_timeouts++;
+    end
+  end
+
+  // ring monitor
+  always @(posedge ring_clk) begin
+    core_low_ring = rst_n === 1'b1 ? 0 : core_low_ring + 1;
+    ring_low_ring = ring_rst_n === 1'b1 ? 0 : ring_low_ring + 1;
+    if (ring_live) begin
+      if (ring_low_ring >= GRACE && ring_out_valid !== 1'b0) begin
+        report_error($sformatf("ring_out_valid is %b on the %0d-th edge of ring_rst_n low", ring_out_valid,
+                               ring_low_ring));
+      end
+      if (ring_low_ring != 0) begin
+        // Drop a packet that a ring reset cuts
+        ring_rx_bytes = 0;
+      end else if (ring_out_valid === 1'b1) begin
+        ring_rx_packet = {ring_rx_packet[55:0], ring_out_data};
+        ring_rx_bytes++;
+        if (ring_rx_bytes == 8) begin
+          ring_rx_bytes = 0;
+          ring_packet_seen(ring_rx_packet);
+        end
+      end else if (ring_out_valid === 1'b0) begin
+        if (ring_rx_bytes != 0) begin
+          report_error($sformatf("ring packet broken off after %0d bytes", ring_rx_bytes));
+        end
+        ring_rx_bytes = 0;
+      end else begin
+        report_error("ring_out_valid is unknown");
+      end
+    end
+    if (ring_low_ring == 1) begin
+      ring_reset_acted();
+    end
+  end
+
+  // ring driver: one queued byte a ring cycle, the ring reset, and resets carried by a packet
+  always @(posedge ring_clk) begin
+    ring_byte entry;
+
+    // Count the synchronizer's two edges after a release
+    if (ring_settle > 0) begin
+      ring_settle--;
+    end
+
+    // Assert or count down the ring reset
+    if (ring_reset_request) begin
+      ring_reset_request = 1'b0;
+      ring_reset_left = ring_reset_length;
+      ring_rst_n <= 1'b0;
+      if (ring_reset_core) begin
+        core_reset_request = 1'b1;
+        ring_reset_core = 1'b0;
+      end
+    end else if (ring_reset_left > 0) begin
+      ring_reset_left--;
+      if (ring_reset_left == 0) begin
+        ring_rst_n <= 1'b1;
+        ring_settle = 2;
+      end
+    end
+
+    // Fire a reset that a packet carries
+    if (ring_carry_left == 0) begin
+      if (ring_carry_kind == CARRY_RING) begin
+        ring_reset_left = ring_reset_length;
+        ring_rst_n <= 1'b0;
+      end else begin
+        core_reset_request = 1'b1;
+      end
+    end
+    if (ring_carry_left >= 0) begin
+      ring_carry_left--;
+    end
+
+    // Drive the next byte; hold normal bytes while the ring reset lasts
+    ring_in_valid <= 1'b0;
+    ring_in_data <= 8'h00;
+    if (ring_tx.size() != 0 && (ring_tx[0].in_reset || ((ring_reset_left == 0 && ring_settle == 0) &&
+                                                        !(ring_wait_core && core_reset_left > 0)))) begin
+      entry = ring_tx.pop_front();
+      ring_tx_count--;
+      ring_in_valid <= entry.valid;
+      ring_in_data <= entry.data;
+      if (entry.ticket != 0) begin
+        ticket_start[(entry.ticket - 1) % RESULTS] = ring_cycle;
+        if (ticket_carry[(entry.ticket - 1) % RESULTS] != CARRY_NONE) begin
+          ring_carry_kind = ticket_carry[(entry.ticket - 1) % RESULTS];
+          ring_carry_left = ticket_carry_cycle[(entry.ticket - 1) % RESULTS];
+          if (ring_carry_left == 0) begin
+            // Fire at once, in the packet's first cycle
+            if (ring_carry_kind == CARRY_RING) begin
+              ring_reset_left = ring_reset_length;
+              ring_rst_n <= 1'b0;
+              ring_in_valid <= 1'b0;
+            end else begin
+              core_reset_request = 1'b1;
+            end
+            ring_carry_left = -1;
+          end else begin
+            ring_carry_left--;
+          end
+        end
+      end
+    end
+  end
+
+  // Queue the bytes of a packet for the driver
+  task automatic ring_send(input logic [63:0] packet, input int bytes, input int ticket, input bit in_reset);
+    ring_byte entry;
+    if (bytes == 0) begin
+      entry = '0;
+      entry.ticket = ticket + 1;
+      entry.in_reset = in_reset;
+      ring_tx.push_back(entry);
+      ring_tx_count++;
+    end
+    for (int i = 0; i < bytes; i++) begin
+      entry.ticket = i == 0 ? ticket + 1 : 0;
+      entry.in_reset = in_reset;
+      entry.valid = 1'b1;
+      entry.data = packet[63 - 8 * i -: 8];
+      ring_tx.push_back(entry);
+      ring_tx_count++;
+    end
+  endtask
+
+  // Wait for the next response; a ring reset that flushes it ends the wait without one
+  task automatic ring_await(input logic [3:0] op, input logic [15:0] address, output logic [31:0] value,
+                            output logic [7:0] result);
+    logic [63:0] response;
+    int          flushes;
+    int          seen;
+    int          timeouts;
+    flushes = ring_flushes;
+    if (response_queue.size() == 0) begin
+      seen = responses_seen;
+      timeouts = ring_timeouts;
+      ring_awaiting = 1'b1;
+      wait (responses_seen != seen || ring_timeouts != timeouts || ring_flushes != flushes);
+      ring_awaiting = 1'b0;
+    end
+    value = '0;
+    result = RESULT_NONE;
+    if (response_queue.size() != 0) begin
+      response = response_queue.pop_front();
+      ring_accesses++;
+      if (op != 4'd0 && (response[59:56] != (op | 4'd8) || response[55:40] != address)) begin
+        report_error($sformatf("response %016h does not answer operation %0d at %04h", response, op, address));
+      end
+      value = response[39:8];
+      result = response[7:0];
+      ring_last_response = response;
+    end else if (ring_flushes == flushes) begin
+      report_error($sformatf("no response to operation %0d at %04h", op, address));
+      if (!ring_loss_expected) begin
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic ring_exchange(input logic [3:0] op, input logic [15:0] address, input logic [31:0] data,
+                               input logic [7:0] expected, input int ticket, output logic [31:0] value,
+                               output logic [7:0] result);
+    int flushes;
+    if (response_queue.size() != 0) begin
+      report_error($sformatf("response %016h came without a request", response_queue[0]));
+      response_queue.delete();
+    end
+    flushes = ring_flushes;
+    ring_send({RING_NODE_ID, op, address, data, 8'h00}, 8, ticket, 1'b0);
+    ring_await(op, address, value, result);
+    if (expected != RESULT_ANY && result != expected && ring_flushes == flushes) begin
+      report_error($sformatf("operation %0d at %04h with data %08h: status %0d, expected %0d", op, address, data,
+                             result, expected));
+    end
+  endtask
+
+  logic [127:0] weight_shadow [0:2*BANK_WORDS-1];
+  bit           weight_known [0:2*BANK_WORDS-1];
+  logic [31:0]  wdata_shadow [0:3];
+  bit           wdata_known [0:3];
+  int           waddr_shadow = -1;
+
+  // Run one command of the agent
+  task automatic ring_execute(input ring_command command, input int ticket);
+    logic [31:0]  value;
+    logic [7:0]   result;
+    logic [127:0] word;
+    ring_byte     idle;
+    int           timeouts;
+    value = '0;
+    result = RESULT_NONE;
+    ticket_carry[ticket % RESULTS] = command.carry;
+    ticket_carry_cycle[ticket % RESULTS] = command.carry_cycle;
+    case (int'(command.kind))
+      CMD_REQUEST: begin
+        ring_exchange(command.op, command.address, command.data, command.expected, ticket, value, result);
+      end
+      CMD_SEND: begin
+        ring_send(command.word[63:0], command.bytes, ticket, command.in_reset);
+      end
+      CMD_FOREIGN: begin
+        forward_queue.push_back(command.word[63:0]);
+        forward_ticket.push_back(ticket);
+        forward_queue_count++;
+        ring_send(command.word[63:0], 8, ticket, command.in_reset);
+      end
+      CMD_AWAIT: begin
+        ring_await(command.op, command.address, value, result);
+        result_word[ticket % RESULTS] = {64'd0, ring_last_response};
+      end
+      CMD_IDLE: begin
+        idle = '0;
+        idle.in_reset = command.in_reset;
+        for (int i = 0; i < command.count; i++) begin
+          ring_tx.push_back(idle);
+          ring_tx_count++;
+        end
+      end
+      CMD_DRAIN: begin
+        wait (ring_tx_count == 0);
+        timeouts = ring_timeouts;
+        ring_awaiting = 1'b1;
+        wait (forward_queue_count == 0 || ring_timeouts != timeouts);
+        ring_awaiting = 1'b0;
+        if (forward_queue.size() != 0) begin
+          report_error($sformatf("%0d ring packets were not passed on, first %016h", forward_queue.size(),
+                                 forward_queue[0]));
+          forward_queue.delete();
+          forward_ticket.delete();
+          forward_queue_count = 0;
+        end
+      end
+      CMD_WEIGHT_WRITE: begin
+        // Set WADDR and the WDATA words that differ, then write
+        if (waddr_shadow != int'(command.address)) begin
+          ring_exchange(OP_WRITE, ADDR_WADDR, 32'(command.address), RESULT_DONE, ticket, value, result);
+          waddr_shadow = command.address;
+        end
+        for (int i = 0; i < 4; i++) begin
+          if (!wdata_known[i] || wdata_shadow[i] !== command.word[32 * i +: 32]) begin
+            ring_exchange(OP_WRITE, ADDR_WDATA0 + 16'(4 * i), command.word[32 * i +: 32], RESULT_DONE, ticket,
+                          value, result);
+            wdata_shadow[i] = command.word[32 * i +: 32];
+            wdata_known[i] = 1'b1;
+          end
+        end
+        ring_exchange(OP_WRITE, ADDR_WCMD, 32'd1, command.expected, ticket, value, result);
+        if (result == RESULT_DONE) begin
+          weight_shadow[command.address[7:0]] = command.word;
+          weight_known[command.address[7:0]] = 1'b1;
+          waddr_shadow = (int'(command.address) + 1) % (2 * BANK_WORDS);
+        end else begin
+          waddr_shadow = -1;
+        end
+      end
+      default: begin
+        // Read a weight word through WDATA
+        ring_exchange(OP_WRITE, ADDR_WADDR, 32'(command.address), RESULT_DONE, ticket, value, result);
+        ring_exchange(OP_WRITE, ADDR_WCMD, 32'd2, RESULT_DONE, ticket, value, result);
+        for (int i = 0; i < 4; i++) begin
+          ring_exchange(OP_READ, ADDR_WDATA0 + 16'(4 * i), 32'd0, RESULT_DONE, ticket, value, result);
+          word[32 * i +: 32] = value;
+          wdata_shadow[i] = value;
+          wdata_known[i] = 1'b1;
+        end
+        waddr_shadow = command.address;
+        result_word[ticket % RESULTS] = word;
+      end
+    endcase
+    result_value[ticket % RESULTS] = value;
+    result_status[ticket % RESULTS] = result;
+  endtask
+
+  // Serve the commands in order
+  initial begin : ring_agent
+    ring_command command;
+    int          start;
+    forever begin
+      wait (ring_issued > ring_done);
+      command = commands.pop_front();
+      start = ring_cycle;
+      ring_execute(command, ring_done);
+      result_cycles[ring_done % RESULTS] = ring_cycle - start;
+      ring_done++;
+    end
+  end
+
+  function automatic ring_command new_command(input int kind);
+    ring_command command;
+    command = '0;
+    command.kind = 4'(kind);
+    command.expected = RESULT_DONE;
+    return command;
+  endfunction
+
+  // Queue a command and hand back its ticket
+  function automatic int ring_push(input ring_command command);
+    commands.push_back(command);
+    ring_issued++;
+    return ring_issued - 1;
+  endfunction
+
+  task automatic ring_wait(input int ticket);
+    wait (ring_done > ticket);
+  endtask
+
+  function automatic int push_request(input logic [3:0] op, input logic [15:0] address, input logic [31:0] data,
+                                      input logic [7:0] expected, input int carry = CARRY_NONE,
+                                      input int carry_cycle = 0);
+    ring_command command;
+    command = new_command(CMD_REQUEST);
+    command.op = op;
+    command.address = address;
+    command.data = data;
+    command.expected = expected;
+    command.carry = 2'(carry);
+    command.carry_cycle = 8'(carry_cycle);
+    return ring_push(command);
+  endfunction
+
+  function automatic int push_packet(input int kind, input logic [63:0] packet, input int bytes,
+                                     input bit in_reset = 1'b0, input int carry = CARRY_NONE,
+                                     input int carry_cycle = 0);
+    ring_command command;
+    command = new_command(kind);
+    command.word = {64'd0, packet};
+    command.bytes = 8'(bytes);
+    command.in_reset = in_reset;
+    command.carry = 2'(carry);
+    command.carry_cycle = 8'(carry_cycle);
+    return ring_push(command);
+  endfunction
+
+  function automatic int push_await(input logic [3:0] op, input logic [15:0] address);
+    ring_command command;
+    command = new_command(CMD_AWAIT);
+    command.op = op;
+    command.address = address;
+    return ring_push(command);
+  endfunction
+
+  function automatic int push_idle(input int cycles, input bit in_reset = 1'b0);
+    ring_command command;
+    command = new_command(CMD_IDLE);
+    command.count = 16'(cycles);
+    command.in_reset = in_reset;
+    return ring_push(command);
+  endfunction
+
+  function automatic int push_weight(input int kind, input int address, input logic [127:0] word,
+                                     input logic [7:0] expected);
+    ring_command command;
+    command = new_command(kind);
+    command.address = 16'(address);
+    command.word = word;
+    command.expected = expected;
+    return ring_push(command);
+  endfunction
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data,
+                            input logic [7:0] expected = RESULT_DONE);
+    ring_wait(push_request(OP_WRITE, address, data, expected));
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] value);
+    int ticket;
+    ticket = push_request(OP_READ, address, 32'd0, RESULT_DONE);
+    ring_wait(ticket);
+    value = result_value[ticket % RESULTS];
+  endtask
+
+  task automatic ring_read_check(input logic [15:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask = 32'hFFFF_FFFF);
+    int ticket;
+    ticket = push_request(OP_READ, address, 32'd0, RESULT_DONE);
+    ring_wait(ticket);
+    if ((result_value[ticket % RESULTS] & mask) !== (expected & mask)) begin
+      report_error($sformatf("register %04h reads %08h, expected %08h under mask %08h", address,
+                             result_value[ticket % RESULTS], expected, mask));
+    end
+  endtask
+
+  // Change the ring clock between accesses
+  task automatic set_ring_period(input real period);
+    int edge_count;
+    wait (ring_tx_count == 0 && ring_done == ring_issued);
+    edge_count = ring_cycle;
+    wait (ring_cycle > edge_count);
+    ring_ns = period;
+    ring_follows_clk = period == RING_FAST_NS;
+    wait (ring_cycle > edge_count + 2);
+  endtask
+
+  // Poll ID until the ring side no longer sees the core in reset
+  task automatic wait_core_ready();
+    int ticket;
+    for (int tries = 0; tries < 40; tries++) begin
+      ticket = push_request(OP_READ, ADDR_ID, 32'd0, RESULT_ANY);
+      ring_wait(ticket);
+      if (result_status[ticket % RESULTS] == RESULT_DONE) begin
+        if (result_value[ticket % RESULTS] !== CHIP_ID) begin
+          report_error($sformatf("ID reads %08h", result_value[ticket % RESULTS]));
+        end
+        return;
+      end
+      if (result_status[ticket % RESULTS] != RESULT_RESET) begin
+        report_error($sformatf("read of ID after a reset: status %0d", result_status[ticket % RESULTS]));
+        return;
+      end
+    end
+    report_error("the ring still reports the core in reset");
+  endtask
+
+  // registers and weight store
+  int ctrl_shadow        = -1;
+  bit tready_must_be_low = 1'b0;
+
+  initial begin
+    for (int i = 0; i < 2 * BANK_WORDS; i++) begin
+      weight_known[i] = 1'b0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      wdata_known[i] = 1'b0;
+    end
+  end
+
+  // Forget the core registers after a core reset
+  task automatic forget_core_registers();
+    for (int i = 0; i < 4; i++) begin
+      wdata_known[i] = 1'b0;
+    end
+    waddr_shadow = -1;
+    ctrl_shadow = 0;
+  endtask
+
+  task automatic set_ctrl(input bit enable, input int bank, input bit inject = 1'b0);
+    logic [31:0] value;
+    value = {29'd0, inject, bank[0], enable};
+    if (ctrl_shadow == int'(value) && !inject) begin
+      return;
+    end
+    if (enable) begin
+      tready_must_be_low = 1'b0;
+    end
+    ring_write(ADDR_CTRL, value);
+    ctrl_shadow = inject ? -1 : int'(value);
+    if (!enable) begin
+      tready_must_be_low = 1'b1;
+    end
+  endtask
+
+  task automatic write_weight(input int address, input logic [127:0] word, input logic [7:0] expected = RESULT_DONE);
+    ring_wait(push_weight(CMD_WEIGHT_WRITE, address, word, expected));
+  endtask
+
+  task automatic check_weight(input int address, input logic [127:0] expected);
+    int ticket;
+    ticket = push_weight(CMD_WEIGHT_READ, address, 128'd0, RESULT_DONE);
+    ring_wait(ticket);
+    if (result_word[ticket % RESULTS] !== expected) begin
+      report_error($sformatf("weight word %0d reads %032h, expected %032h", address, result_word[ticket % RESULTS],
+                             expected));
+    end
+  endtask
+
+  // Read a weight word that may hold either of two values, and tell whether it holds the first
+  task automatic check_weight_either(input int address, input logic [127:0] first, input logic [127:0] second,
+                                     output bit is_first);
+    int ticket;
+    ticket = push_weight(CMD_WEIGHT_READ, address, 128'd0, RESULT_DONE);
+    ring_wait(ticket);
+    is_first = result_word[ticket % RESULTS] === first;
+    if (!is_first && result_word[ticket % RESULTS] !== second) begin
+      report_error($sformatf("weight word %0d reads %032h, expected %032h or %032h", address,
+                             result_word[ticket % RESULTS], first, second));
+    end
+    weight_shadow[address] = result_word[ticket % RESULTS];
+    weight_known[address] = 1'b1;
+  endtask
+
+  // Write the words of a bank that the engine reads, skipping words already in place
+  task automatic load_bank(input int bank);
+    int address;
+    int written;
+    int ticket;
+    written = 0;
+    ticket = -1;
+    for (int word = 0; word < USED_WORDS; word++) begin
+      address = bank * BANK_WORDS + word;
+      if (!weight_known[address] || weight_shadow[address] !== weight_words[address]) begin
+        ticket = push_weight(CMD_WEIGHT_WRITE, address, weight_words[address], RESULT_DONE);
+        written++;
+      end
+    end
+    if (ticket >= 0) begin
+      ring_wait(ticket);
+    end
+    $display("bank %0d: %0d words written at %0.1f us", bank, written, $realtime / 1000.0);
+  endtask
+
+  // Read STATUS, compare the sticky bits and clear them
+  task automatic check_status(input logic [5:0] expected, input string when);
+    logic [31:0] value;
+    ring_read(ADDR_STATUS, value);
+    if (value[5:0] !== expected) begin
+      report_error($sformatf("%s: STATUS reads %08h, expected sticky bits %02h", when, value, expected));
+    end
+    if (value[5:0] != 6'd0) begin
+      ring_write(ADDR_STATUS, {26'd0, value[5:0]});
+      ring_read_check(ADDR_STATUS, 32'd0, 32'h0000_003F);
+    end
+  endtask
+
+  // streams
+
+  bit source_on            = 1'b0;
+  int source_mode          = SOURCE_PACED;
+  int source_percent       = 50;
+  int source_index         = 0;
+  int source_end           = 0;
+  int source_allow         = 0;
+  int source_start_cycle   = 0;
+  int source_offer_cycle   = -1000;
+  bit source_holding       = 1'b0;
+  bit source_restart       = 1'b0;
+  int source_restart_index = 0;
+  int sof_accepted         = 0;
+  bit source_arm           = 1'b0;
+
+  function automatic bit source_may_offer();
+    if (!source_on || source_index >= source_end || clk_cycle < source_start_cycle) begin
+      return 1'b0;
+    end
+    if (input_beats[source_index][65] && sof_accepted >= source_allow) begin
+      return 1'b0;
+    end
+    case (source_mode)
+      SOURCE_PACED: return clk_cycle >= source_offer_cycle + 8;
+      SOURCE_BURST: return 1'b1;
+      default: return $urandom_range(99) < source_percent;
+    endcase
+  endfunction
+
+  // stream source
+  always @(posedge clk) begin
+    // Start an armed source in the cycle that releases the core reset
+    if (source_arm && core_reset_left == 1 && !core_reset_request) begin
+      source_arm = 1'b0;
+      source_start_cycle = 0;
+    end
+    if (source_restart) begin
+      source_index = source_restart_index;
+      source_holding = 1'b0;
+      source_offer_cycle = -1000;
+      sof_accepted = 0;
+      source_restart = 1'b0;
+      s_axis_tvalid <= 1'b0;
+    end else begin
+      if (source_holding && s_axis_tready === 1'b1) begin
+        if (input_beats[source_index][65]) begin
+          sof_accepted++;
+        end
+        source_index++;
+        source_holding = 1'b0;
+      end
+      if (!source_holding) begin
+        if (source_may_offer()) begin
+          s_axis_tvalid <= 1'b1;
+          {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= input_beats[source_index][65:0];
+          source_holding = 1'b1;
+          source_offer_cycle = clk_cycle;
+        end else begin
+          // Fill idle cycles with noise that a beat must never take
+          s_axis_tvalid <= 1'b0;
+          s_axis_tdata <= {$urandom, $urandom};
+          s_axis_tuser <= 1'($urandom_range(1));
+          s_axis_tlast <= 1'($urandom_range(1));
+        end
+      end
+    end
+  end
+
+  int sink_mode    = SINK_ALWAYS;
+  int sink_percent = 100;
+  int sink_step    = 0;
+  int sink_count   = 0;
+
+  // Ready periods of the sweep, each held for 40 pulses; a period above 8 cycles fills the output FIFO
+  function automatic int sweep_period(input int step);
+    case ((step / 40) % 6)
+      0: return 11;
+      1: return 13;
+      2: return 7;
+      3: return 17;
+      4: return 61;
+      default: return 19;
+    endcase
+  endfunction
+
+  // stream sink
+  always @(posedge clk) begin
+    case (sink_mode)
+      SINK_ALWAYS: begin
+        m_axis_tready <= 1'b1;
+      end
+      SINK_RANDOM: begin
+        m_axis_tready <= $urandom_range(99) < sink_percent;
+      end
+      default: begin
+        // Pulse ready once a period
+        if (sink_count <= 0) begin
+          sink_step++;
+          sink_count = sweep_period(sink_step);
+        end
+        sink_count--;
+        m_axis_tready <= sink_count == 0;
+      end
+    endcase
+  end
+
+  // Count the input stalls that output backpressure causes
+  int   input_stalls = 0;
+  logic input_ready_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (bench_live && s_axis_tvalid && !s_axis_tready && input_ready_last) begin
+      input_stalls++;
+    end
+    input_ready_last = s_axis_tready;
+  end
+
+  int scoreboard_index = 0;
+  int scoreboard_end   = 0;
+  int quad_cycle [0:MAX_QUADS-1];
+
+  function automatic string quad_fields(input logic [99:0] expected, input logic [99:0] got);
+    string names [0:7];
+    string text;
+    names = '{"R", "Gr", "Gb", "B", "Y0", "Y1", "Y2", "Y3"};
+    text = "";
+    for (int i = 0; i < 8; i++) begin
+      if (expected[12 * i +: 12] !== got[12 * i +: 12]) begin
+        text = {text, $sformatf(" %s %0d/%0d", names[i], expected[12 * i +: 12], got[12 * i +: 12])};
+      end
+    end
+    if (expected[96] !== got[96]) begin
+      text = {text, $sformatf(" tlast %b/%b", expected[96], got[96])};
+    end
+    if (expected[97] !== got[97]) begin
+      text = {text, $sformatf(" tuser %b/%b", expected[97], got[97])};
+    end
+    return text;
+  endfunction
+
+  task automatic check_quad(input logic [99:0] got);
+    logic [99:0] expected;
+    int          frame;
+    int          position;
+    if (scoreboard_index >= scoreboard_end) begin
+      report_error($sformatf("case %s: extra quad %025h after quad %0d", case_name, got, scoreboard_index));
+      return;
+    end
+    expected = expect_quads[scoreboard_index];
+    if (got !== expected) begin
+      frame = scoreboard_index / frame_quads;
+      position = scoreboard_index % frame_quads;
+      report_error($sformatf("case %s quad %0d (frame %0d, x0 %0d, y0 %0d): expected %025h got %025h, expected/got:%s",
+                             case_name, scoreboard_index, frame, 2 * (position % (case_width / 2)),
+                             2 * (position / (case_width / 2)), expected, got, quad_fields(expected, got)));
+    end
+    quad_cycle[scoreboard_index] = clk_cycle;
+    scoreboard_index++;
+    quads_checked++;
+  endtask
+
+  // scoreboard
+  always @(posedge clk) begin
+    if (bench_live && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      check_quad({2'b00, m_axis_tuser, m_axis_tlast, m_axis_tdata});
+    end
+  end
+
+  // Keep the input closed while the engine is disabled
+  always @(posedge clk) begin
+    if (bench_live && tready_must_be_low && rst_n === 1'b1 && s_axis_tready !== 1'b0) begin
+      report_error("s_axis_tready is high while CTRL.enable is low");
+    end
+  end
+
+  // Point the source and the scoreboard at a range of the case
+  task automatic stream_setup(input int first_beat, input int end_beat, input int first_quad, input int end_quad);
+    source_on = 1'b0;
+    source_restart_index = first_beat;
+    source_restart = 1'b1;
+    wait (!source_restart);
+    source_end = end_beat;
+    source_allow = 0;
+    source_start_cycle = 0;
+    scoreboard_index = first_quad;
+    scoreboard_end = end_quad;
+  endtask
+
+  // End the run when a stream that is waited on makes no progress
+  int stream_waiters  = 0;
+  int stream_progress = 0;
+  int stream_seen     = 0;
+
+  always @(posedge clk) begin
+    if (scoreboard_index + source_index + sof_accepted != stream_seen) begin
+      stream_seen = scoreboard_index + source_index + sof_accepted;
+      stream_progress = clk_cycle;
+    end
+    if (stream_waiters == 0) begin
+      stream_progress = clk_cycle;
+    end else if (clk_cycle - stream_progress > 40000 + 16 * case_width) begin
+      report_error($sformatf("case %s: streams stuck, %0d beats and %0d of %0d quads", case_name, source_index,
+                             scoreboard_index, scoreboard_end));
+      finish_run();
+    end
+  end
+
+  task automatic wait_quads(input int count);
+    stream_waiters++;
+    wait (scoreboard_index >= count);
+    stream_waiters--;
+  endtask
+
+  task automatic wait_sof(input int count);
+    stream_waiters++;
+    wait (sof_accepted >= count);
+    stream_waiters--;
+  endtask
+
+  task automatic wait_beats(input int index);
+    stream_waiters++;
+    wait (source_index >= index);
+    stream_waiters--;
+  endtask
+
+  // Idle and check that nothing more leaves
+  task automatic check_quiet(input int cycles);
+    int last;
+    last = clk_cycle + cycles;
+    wait (clk_cycle >= last);
+  endtask
+
+  // Load the case's banks and frame size with the engine disabled
+  task automatic prepare_case(input string name);
+    bit needed [0:1];
+    load_case(name);
+    needed[0] = case_rewrites > 0;
+    needed[1] = case_rewrites > 0;
+    for (int f = 0; f < case_frames; f++) begin
+      needed[frame_bank[f]] = 1'b1;
+    end
+    set_ctrl(1'b0, 0);
+    for (int bank = 0; bank < 2; bank++) begin
+      if (needed[bank]) begin
+        load_bank(bank);
+      end
+    end
+    ring_write(ADDR_WIDTH, case_width);
+    ring_write(ADDR_HEIGHT, case_height);
+  endtask
+
+  // Stream frames of the case on their banks; back to back, or one at a time with STATUS checked after each
+  task automatic run_frames(input int first, input int count, input bit back_to_back);
+    logic [5:0] flags;
+    int         checked_beat;
+    checked_beat = first == 0 ? 0 : frame_first_beat[first];
+    for (int f = first; f < first + count; f++) begin
+      set_ctrl(1'b1, frame_bank[f]);
+      source_allow = f - first + 1;
+      source_on = 1'b1;
+      wait_sof(f - first + 1);
+      if (!back_to_back && frame_whole[f]) begin
+        wait_quads((f + 1) * frame_quads);
+        wait_beats(frame_first_beat[f + 1]);
+        check_quiet(100);
+        flags = input_flags(checked_beat, frame_first_beat[f + 1]);
+        check_status(flags, $sformatf("case %s frame %0d", case_name, f));
+        checked_beat = frame_first_beat[f + 1];
+      end
+    end
+    wait_quads(scoreboard_end);
+    wait_beats(source_end);
+    check_quiet(200);
+    check_status(input_flags(checked_beat, source_end), $sformatf("case %s", case_name));
+  endtask
+
+  // Run a whole prepared case
+  task automatic run_case(input int source_pattern, input int sink_pattern, input bit back_to_back);
+    source_mode = source_pattern;
+    sink_mode = sink_pattern;
+    stream_setup(0, case_beats, 0, case_quads);
+    run_frames(0, case_frames, back_to_back);
+    $display("case %s: %0d quads checked at %0.1f us", case_name, case_quads, $realtime / 1000.0);
+  endtask
+
+  // Cycles per quad between the first quads of two quad rows of a frame; the last quad row needs no new input rows,
+  // so a window that ends there would show the engine's rate rather than the source's
+  function automatic real quad_rate(input int frame, input int first_row, input int last_row);
+    int per_row;
+    int base;
+    per_row = case_width / 2;
+    base = frame * frame_quads;
+    return real'(quad_cycle[base + last_row * per_row] - quad_cycle[base + first_row * per_row]) /
+           real'((last_row - first_row) * per_row);
+  endfunction
+
+  // resets
+
+  // Book-keeping once a core reset has reached the ports
+  task automatic core_reset_acted();
+    scoreboard_end = scoreboard_index;
+    source_on = 1'b0;
+    source_arm = 1'b0;
+    source_restart_index = 0;
+    source_restart = 1'b1;
+    forget_core_registers();
+  endtask
+
+  // Book-keeping once a ring reset has reached the node
+  logic [63:0] flushed_responses [$];
+
+  task automatic ring_reset_acted();
+    flushed_responses = response_queue;
+    response_queue.delete();
+    forward_queue.delete();
+    forward_ticket.delete();
+    forward_queue_count = 0;
+    ring_flushes++;
+  endtask
+
+  // core reset controller
+  bit core_release_request = 1'b0;
+
+  always @(posedge clk) begin
+    core_low_clk = rst_n === 1'b1 ? 0 : core_low_clk + 1;
+    if (core_low_clk == GRACE && bench_live) begin
+      core_reset_acted();
+    end
+    if (core_reset_request) begin
+      core_reset_request = 1'b0;
+      core_reset_left <= core_reset_length;
+      rst_n <= 1'b0;
+    end else if (core_reset_left > 1 && core_release_request) begin
+      core_release_request = 1'b0;
+      core_reset_left <= 1;
+    end else if (core_reset_left > 0) begin
+      core_reset_left <= core_reset_left - 1;
+      if (core_reset_left == 1) begin
+        rst_n <= 1'b1;
+        core_releases++;
+      end
+    end
+  end
+
+  // Minimum reset lengths in edges of each clock
+  function automatic real ring_period();
+    return ring_follows_clk ? clk_ns : ring_ns;
+  endfunction
+
+  function automatic int core_reset_edges();
+    return RESET_CLK > $rtoi($ceil(RESET_RING * ring_period() / clk_ns)) ?
+           RESET_CLK : $rtoi($ceil(RESET_RING * ring_period() / clk_ns));
+  endfunction
+
+  function automatic int ring_reset_edges();
+    return RESET_RING > $rtoi($ceil(RESET_CLK * clk_ns / ring_period())) ?
+           RESET_RING : $rtoi($ceil(RESET_CLK * clk_ns / ring_period()));
+  endfunction
+
+  // Point the source at the frame's first beat, to be offered in the cycle that ends the core reset
+  task automatic arm_source();
+    scoreboard_index = 0;
+    scoreboard_end = case_quads;
+    source_end = case_beats;
+    source_allow = 1;
+    source_start_cycle = 32'h7FFF_FFFF;
+    source_on = 1'b1;
+    source_arm = 1'b1;
+  endtask
+
+  // Start a core reset, alone or with the ring reset, and wait until it has reached the ports
+  task automatic start_core_reset(input int edges, input bit ring_too);
+    int flushes;
+    flushes = ring_flushes;
+    if (ring_too) begin
+      ring_reset_length = ring_reset_edges();
+      core_reset_length = edges;
+      ring_reset_core = 1'b1;
+      ring_reset_request = 1'b1;
+    end else begin
+      core_reset_length = edges;
+      core_reset_request = 1'b1;
+    end
+    wait (core_low_clk >= GRACE && (!ring_too || ring_flushes > flushes));
+    tready_must_be_low = 1'b1;
+  endtask
+
+  // Queue a register write for the first ring cycles after the core reset and check how it was answered
+  task automatic write_after_core_reset(input logic [15:0] address, input logic [31:0] data);
+    int ticket;
+    ring_wait_core = 1'b1;
+    ring_loss_expected = 1'b1;
+    ticket = push_request(OP_WRITE, address, data, RESULT_ANY);
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+    check_first_access(ticket, OP_WRITE, address, data);
+    ring_wait_core = 1'b0;
+    if (result_status[ticket % RESULTS] == RESULT_RESET) begin
+      $display("write of %04h just after a core reset: status 1", address);
+      wait_core_ready();
+      ring_write(address, data);
+    end else if (result_status[ticket % RESULTS] != RESULT_DONE) begin
+      report_error($sformatf("write of %04h just after a core reset: status %0d", address,
+                             result_status[ticket % RESULTS]));
+    end
+  endtask
+
+  // Check an access sent in the first ring cycle after a ring reset; if the node lost it, reset the ring again,
+  // let it settle and repeat the access, so that the rest of the run still tests something
+  task automatic check_first_access(input int ticket, input logic [3:0] op, input logic [15:0] address,
+                                    input logic [31:0] data);
+    int retry;
+    ring_wait(ticket);
+    ring_loss_expected = 1'b0;
+    if (result_status[ticket % RESULTS] == RESULT_NONE) begin
+      report_error($sformatf("the node lost a packet sent in the first ring cycle after a ring reset (%0d at %04h)",
+                             op, address));
+      start_ring_reset(ring_reset_edges());
+      wait (ring_rst_n === 1'b1);
+      ring_wait(push_idle(RESET_RING + 2));
+      response_queue.delete();
+      retry = push_request(op, address, data, RESULT_DONE);
+      ring_wait(retry);
+      result_value[ticket % RESULTS] = result_value[retry % RESULTS];
+      result_status[ticket % RESULTS] = result_status[retry % RESULTS];
+    end
+  endtask
+
+  // Start a ring reset of the given length and wait until it has flushed the ring
+  task automatic start_ring_reset(input int edges);
+    int flushes;
+    flushes = ring_flushes;
+    ring_reset_length = edges;
+    ring_reset_request = 1'b1;
+    wait (ring_flushes > flushes);
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    real rate;
+    prepare_case("workload");
+    source_mode = SOURCE_PACED;
+    sink_mode = SINK_ALWAYS;
+    stream_setup(0, frame_first_beat[1], 0, frame_quads);
+    run_frames(0, 1, 1'b1);
+    rate = quad_rate(0, 1, case_height / 2 - 2);
+    $display("FIGURE quad_cycles %0.3f", rate);
+    $display("FIGURE mac_lanes %0d", MAC_LANES);
+    $display("FIGURE workload_from_ns %0.1f", real'(quad_cycle[case_width / 2]) * clk_ns);
+    $display("FIGURE workload_to_ns %0.1f", real'(quad_cycle[frame_quads - 1]) * clk_ns);
+    if (rate > 8.0) begin
+      $display("note: %0.3f cycles a quad is above the required 8", rate);
+    end
+  endtask
+
+  // The edges case is 64 pixels wide, so it is also the narrowest frame
+  task automatic test_narrow();
+    prepare_case("edges");
+    source_percent = 40;
+    sink_percent = 60;
+    run_case(SOURCE_RANDOM, SINK_RANDOM, 1'b0);
+  endtask
+
+  task automatic test_wide();
+    prepare_case("wide");
+    run_case(SOURCE_BURST, SINK_ALWAYS, 1'b0);
+    $display("FIGURE quad_cycles_burst_W%0d %0.3f", case_width, quad_rate(0, 1, case_height / 2 - 2));
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] value;
+    int          first_beat;
+    int          first_quad;
+    int          last;
+
+    // Input errors, each with its STATUS bit read back after its frame
+    prepare_case("errors");
+    sink_percent = 70;
+    run_case(SOURCE_BURST, SINK_RANDOM, 1'b0);
+
+    // Parity errors on the case's last frame, which is whole: injected before the frame, so that its first line
+    // store write carries the bad parity, then in mid-frame, then none
+    last = case_frames - 1;
+    first_beat = frame_first_beat[last];
+    first_quad = last * frame_quads;
+    sink_mode = SINK_ALWAYS;
+    for (int pass = 0; pass < 3; pass++) begin
+      stream_setup(first_beat, case_beats, first_quad, case_quads);
+      if (pass == 0) begin
+        set_ctrl(1'b1, frame_bank[last], 1'b1);
+      end
+      source_allow = 1;
+      source_on = 1'b1;
+      if (pass == 1) begin
+        wait_beats(first_beat + (case_beats - first_beat) / 3);
+        set_ctrl(1'b1, frame_bank[last], 1'b1);
+      end
+      wait_quads(case_quads);
+      check_quiet(100);
+      ring_read_check(ADDR_CTRL, {30'd0, frame_bank[last][0], 1'b1});
+      ring_read(ADDR_PARITY_COUNT, value);
+      if (pass < 2 && (value[15:0] == 16'd0 || value[31:16] != 16'd0)) begin
+        report_error($sformatf("PARITY_COUNT reads %08h after an injected error", value));
+      end
+      if (pass == 2 && value != 32'd0) begin
+        report_error($sformatf("PARITY_COUNT reads %08h after a frame without an injected error", value));
+      end
+      $display("parity pass %0d: %0d errors counted", pass, value[15:0]);
+      check_status(pass < 2 ? 6'b000001 : 6'b000000, $sformatf("parity pass %0d", pass));
+      ring_read_check(ADDR_PARITY_COUNT, 32'd0);
+      ctrl_shadow = {30'd0, frame_bank[last][0], 1'b1};
+    end
+  endtask
+
+  task automatic test_ring();
+    logic [31:0]  value;
+    logic [31:0]  other;
+    logic [63:0]  response;
+    logic [15:0]  unknown [0:4];
+    logic [31:0]  written [0:3];
+    int           ticket [0:31];
+    int           bank_in_use;
+    int           length;
+    int           request;
+    int           answer;
+    bit           width_seen;
+    bit           height_seen;
+
+    // A packet for another node passes after one ring cycle
+    void'(push_packet(CMD_FOREIGN, {4'h3, OP_WRITE, ADDR_WIDTH, 32'h1234_5678, 8'h00}, 8));
+    ring_wait(push_packet(CMD_DRAIN, 64'd0, 0));
+    if (forward_delay_last != 1) begin
+      report_error($sformatf("an idle node passed a packet after %0d ring cycles", forward_delay_last));
+    end
+
+    // Write and read at full packet rate, each request right after the previous response
+    for (int i = 0; i < 2; i++) begin
+      written[i] = $urandom;
+      ticket[8 * i + 0] = push_request(OP_WRITE, ADDR_WIDTH, written[i], RESULT_DONE);
+      ticket[8 * i + 1] = push_request(OP_READ, ADDR_WIDTH, 32'd0, RESULT_DONE);
+      ticket[8 * i + 2] = push_request(OP_WRITE, ADDR_HEIGHT, ~written[i], RESULT_DONE);
+      ticket[8 * i + 3] = push_request(OP_READ, ADDR_HEIGHT, 32'd0, RESULT_DONE);
+      ticket[8 * i + 4] = push_request(OP_WRITE, ADDR_WADDR, written[i] >> 8, RESULT_DONE);
+      ticket[8 * i + 5] = push_request(OP_READ, ADDR_WADDR, 32'd0, RESULT_DONE);
+      ticket[8 * i + 6] = push_request(OP_WRITE, ADDR_WDATA0 + 16'(4 * i), written[i] ^ 32'h5A5A_A5A5, RESULT_DONE);
+      ticket[8 * i + 7] = push_request(OP_READ, ADDR_WDATA0 + 16'(4 * i), 32'd0, RESULT_DONE);
+    end
+    ring_wait(ticket[15]);
+    length = 0;
+    for (int i = 0; i < 16; i++) begin
+      length += result_cycles[ticket[i] % RESULTS];
+    end
+    length = length / 16;
+    for (int i = 0; i < 2; i++) begin
+      if (result_value[ticket[8 * i + 1] % RESULTS] != (written[i] & 32'h1FFF) ||
+          result_value[ticket[8 * i + 3] % RESULTS] != (~written[i] & 32'h1FFF) ||
+          result_value[ticket[8 * i + 5] % RESULTS] != ((written[i] >> 8) & 32'hFF) ||
+          result_value[ticket[8 * i + 7] % RESULTS] != (written[i] ^ 32'h5A5A_A5A5)) begin
+        report_error($sformatf("full-rate pass %0d wrote %08h and read WIDTH %08h HEIGHT %08h WADDR %08h WDATA %08h",
+                               i, written[i], result_value[ticket[8 * i + 1] % RESULTS],
+                               result_value[ticket[8 * i + 3] % RESULTS], result_value[ticket[8 * i + 5] % RESULTS],
+                               result_value[ticket[8 * i + 7] % RESULTS]));
+      end
+    end
+    $display("ring access at full packet rate: %0d ring cycles from request to response", length);
+    waddr_shadow = -1;
+    for (int i = 0; i < 4; i++) begin
+      wdata_known[i] = 1'b0;
+    end
+    ring_write(ADDR_WIDTH, 32'd640);
+    ring_write(ADDR_HEIGHT, 32'd480);
+
+    // Two requests with no gap: the second is done or answered busy, in either order, and a busy one has no effect
+    for (int i = 0; i < 2; i++) begin
+      value = 32'd100 + i;
+      other = 32'd200 + i;
+      void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_WRITE, ADDR_WIDTH, value, 8'h00}, 8));
+      void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_WRITE, ADDR_HEIGHT, other, 8'h00}, 8));
+      request = push_await(4'd0, 16'd0);
+      answer = push_await(4'd0, 16'd0);
+      ring_wait(answer);
+      width_seen = 1'b0;
+      height_seen = 1'b0;
+      for (int j = 0; j < 2; j++) begin
+        response = result_word[(j == 0 ? request : answer) % RESULTS][63:0];
+        if (response[59:56] != OP_WRITE_RESPONSE) begin
+          report_error($sformatf("back-to-back writes answered with %016h", response));
+        end else if (response[55:40] == ADDR_WIDTH && !width_seen && response[7:0] == RESULT_DONE) begin
+          width_seen = 1'b1;
+        end else if (response[55:40] == ADDR_HEIGHT && !height_seen &&
+                     (response[7:0] == RESULT_DONE || response[7:0] == RESULT_BUSY)) begin
+          height_seen = 1'b1;
+          $display("back-to-back requests: the second answered with status %0d, %s", response[7:0],
+                   j == 0 ? "first" : "second");
+          if (response[7:0] == RESULT_BUSY) begin
+            other = 32'd480;
+          end
+        end else begin
+          report_error($sformatf("back-to-back writes answered with %016h", response));
+        end
+      end
+      ring_read_check(ADDR_WIDTH, value);
+      ring_read_check(ADDR_HEIGHT, other);
+      ring_write(ADDR_HEIGHT, 32'd480);
+    end
+
+    // Packets for other nodes arriving in every cycle around a due response, on the fast ring clock
+    set_ring_period(RING_FAST_NS);
+    request = push_request(OP_READ, ADDR_ID, 32'd0, RESULT_DONE);
+    ring_wait(request);
+    length = result_cycles[request % RESULTS];
+    for (int gap = 0; gap <= length + 2; gap++) begin
+      void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_READ, ADDR_ID, 32'd0, 8'h00}, 8));
+      void'(push_idle(gap));
+      void'(push_packet(CMD_FOREIGN, {4'h1, OP_WRITE, 16'h0010 + 16'(gap), 32'hC0DE_0000 + gap, 8'h00}, 8));
+      void'(push_packet(CMD_FOREIGN, {RING_NODE_ID, OP_READ_RESPONSE, 16'h00F0, 32'hFACE_0000 + gap, 8'h00}, 8));
+      request = push_await(OP_READ, ADDR_ID);
+      ring_wait(push_packet(CMD_DRAIN, 64'd0, 0));
+      if (result_status[request % RESULTS] != RESULT_DONE || result_value[request % RESULTS] != CHIP_ID) begin
+        report_error($sformatf("read of ID among passing packets (gap %0d): status %0d, value %08h", gap,
+                               result_status[request % RESULTS], result_value[request % RESULTS]));
+      end
+    end
+    $display("passing packets delayed by up to %0d ring cycles", forward_delay_max);
+
+    // A long train of passing packets holds the response back until the ring is idle
+    void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_WRITE, ADDR_WIDTH, 32'd1024, 8'h00}, 8));
+    for (int i = 0; i < 10; i++) begin
+      void'(push_packet(CMD_FOREIGN, {4'(i % 5), OP_WRITE, 16'(i), 32'h7000_0000 + i, 8'h00}, 8));
+    end
+    request = push_await(OP_WRITE, ADDR_WIDTH);
+    ring_wait(push_packet(CMD_DRAIN, 64'd0, 0));
+    if (result_status[request % RESULTS] != RESULT_DONE) begin
+      report_error($sformatf("write behind a packet train: status %0d", result_status[request % RESULTS]));
+    end
+    ring_read_check(ADDR_WIDTH, 32'd1024);
+    $display("forwarded %0d packets", forwarded_count);
+
+    // Registers
+    ring_read_check(ADDR_ID, CHIP_ID);
+    ring_read_check(ADDR_CTRL, 32'd0, 32'h0000_0005);
+    ring_read_check(ADDR_STATUS, 32'd0, 32'h0000_023F);
+    ring_read_check(ADDR_PARITY_COUNT, 32'd0);
+
+    // Unlisted bits read as 0
+    ring_write(ADDR_WIDTH, 32'hFFFF_FFFF);
+    ring_read_check(ADDR_WIDTH, 32'h0000_1FFF);
+    ring_write(ADDR_HEIGHT, 32'hFFFF_E000);
+    ring_read_check(ADDR_HEIGHT, 32'd0);
+    ring_write(ADDR_WADDR, 32'hFFFF_FF5A);
+    ring_read_check(ADDR_WADDR, 32'h0000_005A);
+    ring_write(ADDR_CTRL, 32'hFFFF_FFF8);
+    ring_read_check(ADDR_CTRL, 32'd0);
+    ring_write(ADDR_WIDTH, 32'd640);
+    ring_write(ADDR_HEIGHT, 32'd480);
+
+    // Unknown addresses answer status 3, read 0 and change nothing
+    unknown = '{16'h0002, 16'h001C, 16'h0034, 16'h0104, 16'hFFFC};
+    for (int i = 0; i < 5; i++) begin
+      ticket[2 * i] = push_request(OP_READ, unknown[i], 32'd0, RESULT_UNKNOWN);
+      ticket[2 * i + 1] = push_request(OP_WRITE, unknown[i], 32'hFFFF_FFFF, RESULT_UNKNOWN);
+    end
+    ring_wait(ticket[9]);
+    for (int i = 0; i < 5; i++) begin
+      if (result_value[ticket[2 * i] % RESULTS] != 32'd0) begin
+        report_error($sformatf("read of unknown address %04h gave %08h", unknown[i],
+                               result_value[ticket[2 * i] % RESULTS]));
+      end
+    end
+    ring_read_check(ADDR_WIDTH, 32'd640);
+    ring_read_check(ADDR_HEIGHT, 32'd480);
+    ring_read_check(ADDR_WADDR, 32'h0000_005A);
+    ring_read_check(ADDR_CTRL, 32'd0, 32'h0000_0007);
+
+    // Weight words in both banks, the second through the address increment, then rewritten from 1 to 0
+    waddr_shadow = -1;
+    write_weight(127, {4{32'hFFFF_FFFF}});
+    write_weight(128, {$urandom, $urandom, $urandom, $urandom});
+    ring_read_check(ADDR_WADDR, 32'd129);
+    write_weight(255, {4{32'hFFFF_FFFF}});
+    ring_read_check(ADDR_WADDR, 32'd0);
+    check_weight(127, {4{32'hFFFF_FFFF}});
+    check_weight(128, weight_shadow[128]);
+    write_weight(127, {32'h0000_0001, 32'h8000_0000, 32'h0F0F_0F0F, 32'h0000_0000});
+    write_weight(255, 128'd0);
+    check_weight(127, {32'h0000_0001, 32'h8000_0000, 32'h0F0F_0F0F, 32'h0000_0000});
+    check_weight(255, 128'd0);
+
+    // A write to the bank in use is refused while the engine is enabled, the other bank takes it
+    write_weight(100, 128'h0123_4567_89AB_CDEF_FEDC_BA98_7654_3210);
+    write_weight(228, 128'h0011_2233_4455_6677_8899_AABB_CCDD_EEFF);
+    set_ctrl(1'b1, 0);
+    ring_read(ADDR_STATUS, value);
+    bank_in_use = value[STATUS_BANK];
+    $display("bank in use with the engine idle: %0d", bank_in_use);
+    write_weight(bank_in_use * BANK_WORDS + 100, 128'd0, RESULT_REFUSED);
+    ring_read_check(ADDR_STATUS, 32'h0000_0010, 32'h0000_003F);
+    check_weight(bank_in_use * BANK_WORDS + 100, weight_shadow[bank_in_use * BANK_WORDS + 100]);
+    write_weight((1 - bank_in_use) * BANK_WORDS + 100, 128'd0);
+    check_weight((1 - bank_in_use) * BANK_WORDS + 100, 128'd0);
+    ring_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    ring_read_check(ADDR_STATUS, 32'd0, 32'h0000_003F);
+    set_ctrl(1'b0, 0);
+    write_weight(bank_in_use * BANK_WORDS + 100, 128'd0);
+    check_weight(bank_in_use * BANK_WORDS + 100, 128'd0);
+  endtask
+
+  // Two frames back to back on different banks, the second followed by no input, under output backpressure that
+  // pulses ready at periods coprime with the 60-cycle slot, so that the stall starts in every slot cycle
+  task automatic test_bankswap();
+    prepare_case("bankswap");
+    source_mode = SOURCE_RANDOM;
+    source_percent = 70;
+    sink_mode = SINK_SWEEP;
+    stream_setup(0, case_beats, 0, case_quads);
+
+    // Frame 0 on its bank, which refuses a write
+    set_ctrl(1'b1, frame_bank[0]);
+    source_allow = 1;
+    source_on = 1'b1;
+    wait_sof(1);
+    set_ctrl(1'b1, frame_bank[1]);
+    source_allow = 2;
+    ring_read_check(ADDR_STATUS, {22'd0, 1'b1, frame_bank[0][0], 8'd0}, 32'h0000_0300);
+    write_weight(frame_bank[0] * BANK_WORDS + 3, weight_words[frame_bank[0] * BANK_WORDS + 3], RESULT_REFUSED);
+    check_status(6'b010000, "write to the bank of frame 0");
+
+    // Frame 1 on the other bank, back to back
+    wait_sof(2);
+    wait_quads(frame_quads + 8);
+    ring_read_check(ADDR_STATUS, {22'd0, 1'b1, frame_bank[1][0], 8'd0}, 32'h0000_0300);
+    write_weight(frame_bank[1] * BANK_WORDS + 7, weight_words[frame_bank[1] * BANK_WORDS + 7], RESULT_REFUSED);
+    check_status(6'b010000, "write to the bank of frame 1");
+    write_weight(frame_bank[0] * BANK_WORDS + 3, weight_words[frame_bank[0] * BANK_WORDS + 3]);
+    wait_quads(case_quads);
+    wait_beats(case_beats);
+    check_quiet(200);
+    check_status(6'b000000, "case bankswap");
+    $display("case bankswap: %0d quads checked at %0.1f us, %0d input stalls, the last frame followed by no input",
+             case_quads, $realtime / 1000.0, input_stalls);
+  endtask
+
+  task automatic test_rewrite();
+    logic [31:0] value;
+    prepare_case("rewrite");
+    source_mode = SOURCE_BURST;
+    sink_mode = SINK_ALWAYS;
+
+    // Frame 0 runs on bank 0 while bank 1 holds words with extra bits set
+    stream_setup(0, frame_first_beat[1], 0, frame_quads);
+    run_frames(0, 1, 1'b0);
+
+    // Rewrite bank 1 between the frames, with bits going from 1 to 0
+    ring_read(ADDR_STATUS, value);
+    if (value[STATUS_BANK] == frame_bank[1][0]) begin
+      report_error($sformatf("bank %0d is in use after frame 0 ran on bank %0d", value[STATUS_BANK], frame_bank[0]));
+    end
+    for (int i = 0; i < case_rewrites; i++) begin
+      write_weight(int'(rewrite_words[i][135:128]), rewrite_words[i][127:0]);
+    end
+    check_weight(int'(rewrite_words[0][135:128]), rewrite_words[0][127:0]);
+    check_weight(int'(rewrite_words[case_rewrites - 1][135:128]), rewrite_words[case_rewrites - 1][127:0]);
+    $display("rewrote %0d words of bank 1", case_rewrites);
+
+    // Frame 1 on the rewritten bank reuses the row slots of frame 0
+    stream_setup(frame_first_beat[1], case_beats, frame_quads, case_quads);
+    run_frames(1, 1, 1'b0);
+    $display("case rewrite: %0d quads checked at %0.1f us", case_quads, $realtime / 1000.0);
+  endtask
+
+  // Start the prepared single-frame case
+  task automatic start_frame(input int source_pattern, input int sink_pattern);
+    source_mode = source_pattern;
+    sink_mode = sink_pattern;
+    stream_setup(0, case_beats, 0, case_quads);
+    set_ctrl(1'b1, frame_bank[0]);
+    source_allow = 1;
+    source_on = 1'b1;
+  endtask
+
+  task automatic finish_frame();
+    wait_quads(case_quads);
+    wait_beats(case_beats);
+    check_quiet(100);
+    check_status(input_flags(0, case_beats), $sformatf("case %s", case_name));
+  endtask
+
+  // Set the frame size again after a core reset and let the armed frame run
+  task automatic restart_after_core_reset();
+    ring_write(ADDR_HEIGHT, case_height);
+    ring_read_check(ADDR_WIDTH, case_width);
+    if (source_index != 0 || s_axis_tvalid !== 1'b1) begin
+      report_error("the first beat after the core reset was not held");
+    end
+    set_ctrl(1'b1, frame_bank[0]);
+    finish_frame();
+  endtask
+
+  task automatic test_core_reset();
+    logic [127:0] word;
+    bit           written;
+    bit           cleared;
+    string        note;
+    logic [7:0]   result;
+    int           ticket;
+    int           answer;
+    int           length;
+    int           address;
+    int           releases;
+    int           outcome [0:1];
+    set_ring_period(RING_FAST_NS);
+    prepare_case("narrow");
+    set_ring_period(RING_NS);
+
+    // Core reset in mid-traffic, held while ring accesses meet it
+    sink_percent = 80;
+    start_frame(SOURCE_PACED, SINK_RANDOM);
+    wait_quads(case_quads / 3);
+    start_core_reset(32'h7FFF_FFFF, 1'b0);
+    wait (core_low_ring >= RESET_RING + 3);
+    void'(push_request(OP_READ, ADDR_ID, 32'd0, RESULT_RESET));
+    void'(push_request(OP_WRITE, ADDR_WIDTH, 32'd320, RESULT_RESET));
+    void'(push_packet(CMD_FOREIGN, {4'h2, OP_READ, ADDR_ID, 32'd0, 8'h00}, 8));
+    void'(push_packet(CMD_FOREIGN, {RING_NODE_ID, OP_WRITE_RESPONSE, ADDR_CTRL, 32'd1, 8'h00}, 8));
+    void'(push_request(OP_WRITE, ADDR_WCMD, 32'd1, RESULT_RESET));
+    ring_wait(push_packet(CMD_DRAIN, 64'd0, 0));
+
+    // A beat and a ring access in the first cycle after the release
+    arm_source();
+    core_release_request = 1'b1;
+    write_after_core_reset(ADDR_WIDTH, case_width);
+    set_ring_period(RING_FAST_NS);
+    ring_read_check(ADDR_CTRL, 32'd0, 32'h0000_0005);
+    restart_after_core_reset();
+    $display("core reset in mid-traffic: %0d quads checked at %0.1f us", case_quads, $realtime / 1000.0);
+
+    // Measure a weight write from its first byte to its response, with the engine off
+    set_ctrl(1'b0, 0);
+    write_weight(BANK_WORDS + 70, 128'd0);
+    ring_write(ADDR_WADDR, BANK_WORDS + 70);
+    ticket = push_request(OP_WRITE, ADDR_WCMD, 32'd1, RESULT_DONE);
+    ring_wait(ticket);
+    length = result_cycles[ticket % RESULTS];
+    $display("weight write: %0d ring cycles", length);
+
+    // Assert a core reset in each ring cycle of a weight write; one that comes first clears WADDR and WDATA
+    outcome = '{0, 0};
+    core_reset_length = core_reset_edges();
+    write_weight(0, {4{32'h5A5A_5A5A}});
+    for (int k = 0; k <= length + 1; k++) begin
+      word = {32'hC0DE_0000 + k, $urandom, $urandom, 32'hA500_0000 + k};
+      address = BANK_WORDS + 71 + k % 57;
+      ring_write(ADDR_WADDR, address);
+      for (int i = 0; i < 4; i++) begin
+        ring_write(ADDR_WDATA0 + 16'(4 * i), word[32 * i +: 32]);
+      end
+      releases = core_releases;
+      ticket = push_request(OP_WRITE, ADDR_WCMD, 32'd1, RESULT_ANY, CARRY_CORE, k);
+      ring_wait(ticket);
+      wait (core_releases > releases);
+      result = result_status[ticket % RESULTS];
+      wait_core_ready();
+
+      // See where the write went: to its word, to word 0 with the reset values, or nowhere
+      written = 1'b0;
+      cleared = 1'b0;
+      answer = push_weight(CMD_WEIGHT_READ, address, 128'd0, RESULT_DONE);
+      ring_wait(answer);
+      written = result_word[answer % RESULTS] === word;
+      if (!written) begin
+        check_weight_either(0, 128'd0, {4{32'h5A5A_5A5A}}, cleared);
+      end
+      if (result == RESULT_DONE && !written && !cleared) begin
+        report_error($sformatf("weight write with a core reset in ring cycle %0d: done, but written nowhere", k));
+      end
+      if (result == RESULT_RESET && cleared) begin
+        report_error($sformatf("weight write with a core reset in ring cycle %0d: not done, but performed", k));
+      end
+      if (result != RESULT_DONE && result != RESULT_RESET) begin
+        report_error($sformatf("weight write with a core reset in ring cycle %0d: status %0d", k, result));
+      end else begin
+        outcome[result]++;
+      end
+      if (cleared) begin
+        write_weight(0, {4{32'h5A5A_5A5A}});
+      end
+      note = written ? ", word written" : "";
+      if (cleared) begin
+        note = {note, ", reset registers written to word 0"};
+      end
+      $display("core reset in ring cycle %0d of a weight write: status %0d%s", k, result, note);
+    end
+    $display("core reset in each of %0d ring cycles of a weight write: %0d done, %0d not done", length + 2,
+             outcome[0], outcome[1]);
+    weight_known[0] = 1'b0;
+    load_bank(0);
+
+    // The weight store kept the case's weights through every reset
+    ring_write(ADDR_WIDTH, case_width);
+    ring_write(ADDR_HEIGHT, case_height);
+    start_frame(SOURCE_BURST, SINK_ALWAYS);
+    finish_frame();
+  endtask
+
+  // Stream the prepared frame again and again while background_run is set
+  bit background_run    = 1'b0;
+  bit background_busy   = 1'b0;
+  int background_frames = 0;
+
+  initial begin : background
+    forever begin
+      wait (background_run);
+      background_busy = 1'b1;
+      stream_setup(0, case_beats, 0, case_quads);
+      source_allow = 1;
+      source_on = 1'b1;
+      wait_quads(case_quads);
+      wait_beats(case_beats);
+      background_frames++;
+      background_busy = 1'b0;
+      wait (!background_run || clk_cycle > 0);
+    end
+  end
+
+  task automatic test_ring_reset();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [31:0] previous;
+    int          ticket;
+    int          flushes;
+    int          length;
+    int          outcome [0:1];
+    set_ring_period(RING_FAST_NS);
+    prepare_case("narrow");
+    set_ring_period(RING_NS);
+    source_mode = SOURCE_PACED;
+    sink_mode = SINK_RANDOM;
+    sink_percent = 90;
+    set_ctrl(1'b1, frame_bank[0]);
+    background_run = 1'b1;
+    wait_quads(20);
+
+    // Cut a request with a long ring reset, and send packets that the reset must ignore
+    ring_reset_length = 24;
+    void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_WRITE, ADDR_WDATA0 + 16'd8, 32'h0BAD_0BAD, 8'h00}, 4, 1'b0,
+                      CARRY_RING, 4));
+    void'(push_idle(GRACE, 1'b1));
+    void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_WRITE, ADDR_WIDTH, 32'd1024, 8'h00}, 8, 1'b1));
+    flushes = ring_flushes;
+    ticket = push_packet(CMD_SEND, {4'h2, OP_READ, ADDR_ID, 32'd0, 8'h00}, 8, 1'b1);
+    wait (ring_flushes > flushes);
+    ring_loss_expected = 1'b1;
+    ticket = push_request(OP_WRITE, ADDR_WDATA0 + 16'd12, 32'h1357_9BDF, RESULT_ANY);
+    check_first_access(ticket, OP_WRITE, ADDR_WDATA0 + 16'd12, 32'h1357_9BDF);
+    ring_read_check(ADDR_WIDTH, case_width);
+    ring_read_check(ADDR_CTRL, {30'd0, frame_bank[0][0], 1'b1}, 32'h0000_0003);
+    ring_read_check(ADDR_WDATA0 + 16'd12, 32'h1357_9BDF);
+    if (forwarded_count != 0 || flushed_responses.size() != 0) begin
+      report_error("ring input was not ignored during the ring reset");
+    end
+
+    // Ring reset at its minimum length with a request in flight
+    wait_quads(60);
+    ring_reset_length = ring_reset_edges();
+    flushes = ring_flushes;
+    void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_WRITE, ADDR_WDATA0 + 16'd4, 32'h2468_ACE0, 8'h00}, 8, 1'b0,
+                      CARRY_RING, 10));
+    wait (ring_flushes > flushes);
+    ring_loss_expected = 1'b1;
+    ticket = push_request(OP_WRITE, ADDR_WDATA0 + 16'd12, 32'd0, RESULT_ANY);
+    check_first_access(ticket, OP_WRITE, ADDR_WDATA0 + 16'd12, 32'd0);
+    set_ring_period(RING_FAST_NS);
+    ring_read(ADDR_WDATA0 + 16'd4, value);
+    $display("request in flight at a ring reset: WDATA1 reads %08h", value);
+    ring_read_check(ADDR_HEIGHT, case_height);
+
+    // Measure a write from its first byte to its response
+    ticket = push_request(OP_WRITE, ADDR_WDATA0 + 16'd12, 32'd0, RESULT_DONE);
+    ring_wait(ticket);
+    length = result_cycles[ticket % RESULTS];
+
+    // Assert a ring reset in each ring cycle of a write; the master stops sending when the ring resets
+    previous = 32'd0;
+    outcome = '{0, 0};
+    for (int k = 0; k <= length + 1; k++) begin
+      pattern = 32'h5000_0000 + k;
+      flushes = ring_flushes;
+      void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_WRITE, ADDR_WDATA0 + 16'd12, pattern, 8'h00}, k < 8 ? k : 8,
+                        1'b0, CARRY_RING, k));
+      wait (ring_flushes > flushes);
+      void'(push_idle(RESET_RING + 2));
+      ticket = push_request(OP_READ, ADDR_WDATA0 + 16'd12, 32'd0, RESULT_DONE);
+      ring_wait(ticket);
+      value = result_value[ticket % RESULTS];
+      if (flushed_responses.size() != 0) begin
+        outcome[1]++;
+        if (flushed_responses[0][7:0] != RESULT_DONE || value != pattern) begin
+          report_error($sformatf("write answered %016h before a ring reset in cycle %0d, WDATA3 reads %08h",
+                                 flushed_responses[0], k, value));
+        end
+        flushed_responses.delete();
+      end else begin
+        outcome[0]++;
+        if (value != pattern && value != previous) begin
+          report_error($sformatf("ring reset in cycle %0d of a write: WDATA3 reads %08h", k, value));
+        end
+      end
+      previous = value;
+    end
+    $display("ring reset in each of %0d ring cycles of a write: %0d answered, %0d unanswered", length + 2,
+             outcome[1], outcome[0]);
+    ring_read_check(ADDR_WIDTH, case_width);
+    ring_read_check(ADDR_HEIGHT, case_height);
+    ring_read_check(ADDR_CTRL, {30'd0, frame_bank[0][0], 1'b1}, 32'h0000_0003);
+
+    // Let the stream finish its frame
+    background_run = 1'b0;
+    wait (!background_busy);
+    check_quiet(100);
+    check_status(6'b000000, "ring resets");
+    $display("%0d frames streamed through the ring resets", background_frames);
+  endtask
+
+  task automatic test_resets();
+    int ticket;
+    set_ring_period(RING_FAST_NS);
+    prepare_case("narrow");
+    sink_percent = 85;
+
+    // Core reset alone at its minimum length in mid-traffic, with the ring clock at its own period
+    start_frame(SOURCE_BURST, SINK_RANDOM);
+    set_ring_period(RING_NS);
+    wait_quads(case_quads / 2);
+    start_core_reset(core_reset_edges(), 1'b0);
+    arm_source();
+    write_after_core_reset(ADDR_WIDTH, case_width);
+    set_ring_period(RING_FAST_NS);
+    ring_read_check(ADDR_CTRL, 32'd0, 32'h0000_0005);
+    ring_read_check(ADDR_HEIGHT, 32'd1080);
+    ring_read_check(ADDR_STATUS, 32'd0, 32'h0000_023F);
+    ring_read_check(ADDR_PARITY_COUNT, 32'd0);
+    restart_after_core_reset();
+    $display("core reset alone: frame checked at %0.1f us", $realtime / 1000.0);
+
+    // Ring reset alone at its minimum length in mid-traffic
+    start_frame(SOURCE_BURST, SINK_RANDOM);
+    set_ring_period(RING_NS);
+    wait_quads(case_quads / 2);
+    start_ring_reset(ring_reset_edges());
+    ring_loss_expected = 1'b1;
+    ticket = push_request(OP_WRITE, ADDR_WDATA0, 32'h600D_F00D, RESULT_ANY);
+    check_first_access(ticket, OP_WRITE, ADDR_WDATA0, 32'h600D_F00D);
+    set_ring_period(RING_FAST_NS);
+    ring_read_check(ADDR_WDATA0, 32'h600D_F00D);
+    ring_read_check(ADDR_WIDTH, case_width);
+    ring_read_check(ADDR_HEIGHT, case_height);
+    finish_frame();
+    $display("ring reset alone: frame checked at %0.1f us", $realtime / 1000.0);
+
+    // Both resets together at their minimum length in mid-traffic
+    start_frame(SOURCE_BURST, SINK_RANDOM);
+    set_ring_period(RING_NS);
+    wait_quads(case_quads / 2);
+    start_core_reset(core_reset_edges(), 1'b1);
+    arm_source();
+    write_after_core_reset(ADDR_WIDTH, case_width);
+    set_ring_period(RING_FAST_NS);
+    ring_read_check(ADDR_HEIGHT, 32'd1080);
+    restart_after_core_reset();
+    $display("both resets: frame checked at %0.1f us", $realtime / 1000.0);
+
+    // Both resets together from idle
+    set_ring_period(RING_NS);
+    start_core_reset(core_reset_edges(), 1'b1);
+    arm_source();
+    write_after_core_reset(ADDR_WIDTH, case_width);
+    set_ring_period(RING_FAST_NS);
+    restart_after_core_reset();
+    $display("both resets from idle: frame checked at %0.1f us", $realtime / 1000.0);
+  endtask
+
+  // Long lines outside the short runs: the rate at a source of 0.5 pixel a cycle, then bursting
+  task automatic test_long();
+    string name;
+    name = "slot6144";
+    void'($value$plusargs("case=%s", name));
+    prepare_case(name);
+    run_case(SOURCE_PACED, SINK_ALWAYS, 1'b0);
+    $display("FIGURE quad_cycles_W%0d %0.3f", case_width, quad_rate(0, 1, case_height / 2 - 2));
+    run_case(SOURCE_BURST, SINK_ALWAYS, 1'b0);
+    $display("FIGURE quad_cycles_burst_W%0d %0.3f", case_width, quad_rate(0, 1, case_height / 2 - 2));
+  endtask
+
+  // Start each run in a process of its own, after the common reset
+  bit bench_ready = 1'b0;
+
+  initial begin : run_workload
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_narrow
+    wait (bench_ready);
+    if (test_name == "narrow") begin
+      test_narrow();
+      finish_run();
+    end
+  end
+
+  initial begin : run_wide
+    wait (bench_ready);
+    if (test_name == "wide") begin
+      test_wide();
+      finish_run();
+    end
+  end
+
+  initial begin : run_errors
+    wait (bench_ready);
+    if (test_name == "errors") begin
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ring
+    wait (bench_ready);
+    if (test_name == "ring") begin
+      test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin : run_bankswap
+    wait (bench_ready);
+    if (test_name == "bankswap") begin
+      test_bankswap();
+      finish_run();
+    end
+  end
+
+  initial begin : run_rewrite
+    wait (bench_ready);
+    if (test_name == "rewrite") begin
+      test_rewrite();
+      finish_run();
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (bench_ready);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_ring_reset
+    wait (bench_ready);
+    if (test_name == "ring_reset") begin
+      test_ring_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_resets
+    wait (bench_ready);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin : run_long
+    wait (bench_ready);
+    if (test_name == "long") begin
+      test_long();
+      finish_run();
+    end
+  end
+
+  // main
+  initial begin : main
+    int seed;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_ns));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("cases=%s", cases_folder));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    case (test_name)
+      "workload", "narrow", "wide", "errors", "bankswap", "rewrite", "long": begin
+        ring_ns = RING_FAST_NS;
+      end
+      "ring", "core_reset", "ring_reset", "resets": begin
+        ring_ns = RING_NS;
+      end
+      default: begin
+        report_error($sformatf("unknown run %s", test_name));
+        finish_run();
+      end
+    endcase
+    void'($value$plusargs("ring_ns=%f", ring_ns));
+    ring_follows_clk = ring_ns == RING_FAST_NS;
+    $display("run %s: clk %0.3f ns, ring_clk %0.3f ns", test_name, clk_ns, ring_period());
+
+    // Reset both domains from an unknown start, then judge the ports
+    core_reset_left = core_reset_edges() + 20;
+    ring_reset_left = ring_reset_edges() + 8;
+    wait (core_low_clk >= GRACE && ring_low_ring >= GRACE);
+    bench_live = 1'b1;
+    ring_live = 1'b1;
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+    tready_must_be_low = 1'b1;
+    forget_core_registers();
+
+    // Leave the synchronizers time, since the runs that test the first cycle after a release do so themselves
+    ring_wait(push_idle(RESET_RING));
+    wait_core_ready();
+    bench_ready = 1'b1;
+  end
+
+endmodule

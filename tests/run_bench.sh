@@ -1,0 +1,117 @@
+#!/usr/bin/env bash
+# Build the top testbench once and run each bench run
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+work=build/bench/verilator
+logs=build/bench/logs
+period_ns=0.941
+mkdir -p "$work" "$logs"
+
+# Pick the runs: names select them, --long adds the wide-line rate runs
+long=0
+names=()
+for argument in "$@"; do
+  if [ "$argument" = "--long" ]; then
+    long=1
+  else
+    names+=("$argument")
+  fi
+done
+mapfile -t runs < tb/runs
+if [ "$long" = 1 ]; then
+  mapfile -t -O "${#runs[@]}" runs < tb/long_runs
+fi
+if [ "${#names[@]}" -gt 0 ]; then
+  selected=()
+  for run in "${runs[@]}"; do
+    for name in "${names[@]}"; do
+      case " $run " in
+        *" +test=$name "*) selected+=("$run") ;;
+      esac
+    done
+  done
+  runs=("${selected[@]}")
+fi
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "no run matches: ${names[*]}"
+  exit 1
+fi
+
+# Collect the sources in their compile order
+files=(rtl/rms_pkg.sv)
+for file in rtl/*.sv; do
+  [ "$file" = rtl/rms_pkg.sv ] || files+=("$file")
+done
+files+=(sim/*.v tb/*.sv)
+
+# Model the kit's clock gate cell, which the clock gate wrapper instantiates
+mkdir -p build/bench/cells
+cat > build/bench/cells/ICGx1_ASAP7_75t_R.v <<'MODEL'
+// Clock gate cell, behaviour only
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input ENA, SE, CLK;
+  reg enabled;
+  always @(*) if (!CLK) enabled = ENA | SE;
+  assign GCLK = CLK & enabled;
+endmodule
+MODEL
+files+=(build/bench/cells/ICGx1_ASAP7_75t_R.v)
+
+# Model the AND-OR cell of the reset bypass
+cat > build/bench/cells/AO22x1_ASAP7_75t_R.v <<'MODEL'
+// AND-OR cell, behaviour only
+module AO22x1_ASAP7_75t_R (Y, A1, A2, B1, B2);
+  output Y;
+  input A1, A2, B1, B2;
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+MODEL
+files+=(build/bench/cells/AO22x1_ASAP7_75t_R.v)
+
+# Build once
+echo "building the bench from ${#files[@]} files"
+start=$(date +%s)
+if ! verilator --binary --timing -j 4 --top-module rms_tb --timescale 1ns/1ps -Wno-fatal \
+    -Mdir "$work" -o rms_tb "${files[@]}" > "$logs/build.log" 2>&1; then
+  tail -n 30 "$logs/build.log"
+  echo "build failed, see $logs/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+# Run each entry from the repository root
+passed=0
+failed=0
+index=0
+total_ms=0
+for run in "${runs[@]}"; do
+  index=$((index + 1))
+  name=$(echo "$run" | sed -e 's/^+//' -e 's/ +/,/g')
+  log="$logs/$name.log"
+  read -r -a arguments <<< "$run"
+  begin=$(date +%s%N)
+  "$work/rms_tb" "${arguments[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  elapsed_ms=$(( ($(date +%s%N) - begin) / 1000000 ))
+  total_ms=$((total_ms + elapsed_ms))
+  last=$(grep -v '^- ' "$log" | tail -n 1)
+  figures=$(grep '^FIGURE' "$log" | grep -v 'FIGURE cycles' | sed 's/^FIGURE //' | tr '\n' ' ')
+  seconds=$(echo "$elapsed_ms / 1000" | bc -l)
+  clean=1
+  grep -q -e 'BENCH FAIL' -e '^%Error' -e '^ERROR' "$log" && clean=0
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && [ "$clean" = 1 ]; then
+    passed=$((passed + 1))
+    printf '[%2d/%d] %-26s PASS %6.2f s  %s\n' "$index" "${#runs[@]}" "$name" "$seconds" "$figures"
+  else
+    failed=$((failed + 1))
+    printf '[%2d/%d] %-26s FAIL %6.2f s  %s\n' "$index" "${#runs[@]}" "$name" "$seconds" "$last"
+    grep -m 5 -e '^ERROR' -e '^%Error' "$log" | sed 's/^/        /'
+  fi
+done
+printf 'runs took %.2f s together\n' "$(echo "$total_ms / 1000" | bc -l)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
