@@ -321,7 +321,8 @@ Resets
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles and 85 ``clk`` cycles (80 ns), with both clocks running
      - ``ring_out_valid`` is low and ring input is ignored. A packet that is passing through the node when the reset
-       reaches it is cut short, and so is a response being sent. A request in flight may or may not have taken effect
+       reaches it is cut short, and so is a response being sent. A packet that is still arriving when the node leaves
+       reset is dropped whole, and the node takes packets again from the first idle ring cycle. A request in flight may or may not have taken effect
        in the core, and it gets no response. The core keeps streaming.
 
 Each reset passes a two-flop synchronizer, so a domain leaves reset at the second rising edge of its clock after the

@@ -7,6 +7,7 @@ module rms_reset_sync (
 );
 
   logic rst_n_synced;
+  logic functional_mode;
 
   // Sample the raw reset as data
   rms_sync #(
@@ -18,6 +19,16 @@ module rms_reset_sync (
   );
 
   // Bypass in test mode so that scan controls the reset directly
-  assign rst_n_out = test_mode ? rst_n_in : rst_n_synced;
+  // The bypass is a kit AND-OR cell, so that synthesis cannot add a consensus term that would let the raw reset
+  // reach the registers in functional mode.
+  assign functional_mode = ~test_mode;
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_n_in),
+    .B1(functional_mode),
+    .B2(rst_n_synced),
+    .Y(rst_n_out)
+  );
 
 endmodule

@@ -42,6 +42,21 @@ module rms_ring_node (
   logic        out_valid;
   logic [7:0]  out_data;
 
+  // Wait for a gap after reset
+  // A packet that was passing when the reset ended is dropped whole, so the byte count never starts inside a packet.
+  logic in_aligned;
+  logic in_valid;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      in_aligned <= !ring_in_valid;
+    end else if (!ring_in_valid) begin
+      in_aligned <= 1'b1;
+    end
+  end
+
+  assign in_valid = ring_in_valid && in_aligned;
+
   // Classify the packet at its header
   logic in_header;
   logic header_node;
@@ -51,13 +66,13 @@ module rms_ring_node (
   logic busy_read;
   logic forward_valid;
 
-  assign in_header = ring_in_valid && in_count == 3'd0;
+  assign in_header = in_valid && in_count == 3'd0;
   assign header_node = ring_in_data[7:4] == rms_pkg::RING_NODE_ID;
   assign header_request = header_node && (ring_in_data[3:0] == OPERATION_WRITE || ring_in_data[3:0] == OPERATION_READ);
-  assign take_byte = ring_in_valid && (in_header ? header_request && state == NODE_IDLE : in_take);
-  assign busy_byte = ring_in_valid && (in_header ? header_request && state != NODE_IDLE : in_busy);
+  assign take_byte = in_valid && (in_header ? header_request && state == NODE_IDLE : in_take);
+  assign busy_byte = in_valid && (in_header ? header_request && state != NODE_IDLE : in_busy);
   assign busy_read = in_header ? ring_in_data[3:0] == OPERATION_READ : in_busy_read;
-  assign forward_valid = ring_in_valid && !take_byte;
+  assign forward_valid = in_valid && !take_byte;
 
   // Turn a request met while busy into its busy response in place
   logic [7:0] forward_data;
@@ -81,7 +96,7 @@ module rms_ring_node (
       in_take <= 1'b0;
       in_busy <= 1'b0;
       in_busy_read <= 1'b0;
-    end else if (ring_in_valid) begin
+    end else if (in_valid) begin
       in_count <= in_count + 3'd1;
       if (in_header) begin
         in_take <= take_byte;
