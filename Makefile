@@ -186,6 +186,14 @@ signoff: rms_tile rms_top rms_top-power-sources
 	$(PIN) signoff run signoff/rms_top.toml
 	$(MAKE) checks
 
+# Layout picture for the README, drawn from the routed top
+.PHONY: picture
+picture: build/rms_top/final.def flow/picture.tcl
+	@echo "rms_top: layout picture"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/rms_top/final.def PICTURE_PNG=doc/rms_top.png PICTURE_RESOLUTION=0.5 \
+	  PICTURE_LEFS="$(KIT_LEFS) $(MACRO_LEFS_rms_top)" openroad -exit -no_init flow/picture.tcl \
+	  > build/rms_top/logs/picture.log 2>&1 || { tail -30 build/rms_top/logs/picture.log; exit 1; }
+
 # Flow check for CI
 # Place the tile and fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 # or an unconnected supply.

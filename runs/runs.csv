@@ -9,3 +9,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 008,2026-12-23,rms_top,views,66.9,0,8.2,4248,0,5692.0,blocks 0.072 um apart; sign-off timing failed shift hold on rst_n (-25.1 ps) and clock slew 111 ps at the SRAM leaf
 009,2026-12-23,rms_top,views,47.4,0,8.8,2317,0,5510.7,resets asynchronous in shift; SRAMs on own buffers off ungated nets; sign-off timing passed (SS setup 54.1 ps; FF hold 8.4 ps); logic region 25.6%
 010,2026-12-23,rms_top,views,49.8,0,8.8,3693,0,5657.1,newer RTL with 17161 cells in synthesis; sign-off timing passed (SS setup 44.4 ps; FF hold 8.2 ps; port skew 11.7 ps)
+011,2026-12-23,rms_tile,signoff,33.6,0,8.8,,0,3821.5,SIGNOFF PASS on the layout of run 005; IR 0.20%; power 5.91 mW; mutants 96.7% and 85%

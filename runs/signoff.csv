@@ -1,0 +1,19 @@
+name,figure,value
+rms_tile,bench_cycles,28235
+rms_tile,bench_mac_lanes,16
+rms_tile,bench_quad_cycles,8
+rms_tile,bench_quad_cycles_burst_W4096,7.5
+rms_tile,bench_workload_from_ns,12073
+rms_tile,bench_workload_to_ns,26356.5
+rms_tile,cell_area_um2,3821.48
+rms_tile,core_area_um2,6882.14
+rms_tile,die_area_um2,7245.24
+rms_tile,excepted_endpoints,0
+rms_tile,exceptions,2
+rms_tile,hold_slack_ns,0.008823
+rms_tile,period_ns,0.941
+rms_tile,power_mw,5.90696
+rms_tile,setup_slack_ns,0.033568
+rms_tile,synth_cells,18216
+rms_tile,timed_endpoints,22048
+rms_tile,wire_length_um,108422
