@@ -98,6 +98,11 @@ addresses sP to sP+P-1. A quad row needs six rows, and every quad row brings two
      - 1,707 to 2,048
      - 5
 
+Each macro has an input register for its address and data. When the window assembler's read and a write from the
+input's 8-word staging buffer want the same macro in one cycle, the read goes first and the write waits in the staging
+buffer, so the window never waits for the input. The staging buffer holds the input back through ``s_axis_tready``
+when it fills.
+
 A new row takes a free slot where there is one. Otherwise it takes the slot of the oldest row and is written behind
 that row's last read, so the input is paced to the window. With five slots the window's newest row cannot come from the
 store. The window assembler then takes it live from a staging buffer of the input while it is also written behind the
@@ -156,6 +161,18 @@ store wait for a cycle in which the engine does not read it (slot cycles 56 to 5
 
 Weights reach the lane operand register four cycles after the weight store's address register: the macro's read (1),
 the spine register (2), the tile's input register (3) and the operand register (4). The limit is 5.
+
+Tile port budgets
+-----------------
+
+Every tile input leaves a spine register in the top and enters a tile input register, and every tile output leaves a
+tile output register and enters a register of the output collector. A boundary path therefore holds one register's
+clock-to-output, the wire across the top to the tile's edge, the wire inside the tile and one setup. The tile's
+constraints give each side 450 ps (48% of 941 ps) from the mean clock arrival, which leaves the top 450 ps for the longest
+broadcast wire, about 300 um from a spine copy to the far edge of a north tile, and leaves the tile the rest less the
+30 ps of setup uncertainty. The least input delay is 20 ps, the spine register's clock-to-output at FF. In scan shift each
+side gets 48% of the 10 ns period. The top is timed against the tile's Liberty views, and flat timing across the
+hierarchy (``scripts/flat_timing.tcl``) checks the sum.
 
 Frame sequence
 --------------
