@@ -91,7 +91,7 @@ second reading of the plan.
      - high
      - Width and height are sampled at the accepted start of frame, and a start of frame is accepted only after the old
        frame's last window read.
-     - bench run ``bankswap`` and the frame sequence in the plan
+     - bench run ``bankswap``, which also plays the case ``widthchange`` (128, 256 and 64 pixels wide, back to back)
    * - R4
      - The five-slot scheme cannot reach one quad in 8 cycles at 6,144 pixels (11.5 with a source at 0.5 pixel a cycle).
      - high

@@ -282,13 +282,15 @@ def beat_pixels(data):
     return [(data >> (12 * index)) & 0xFFF for index in range(4)]
 
 
-def split_frames(beats, width, height):
+def split_frames(beats, width, height, sizes=None):
     """Apply the input rules to (tuser, tlast, tdata) beats.
 
-    Return the complete frames as lists of rows, the sticky status bits, and the number of lines of a frame that the
-    beats left unfinished.
+    Each frame is width x height, or takes (width, height) from sizes in the order of the starts of frame, since a
+    frame keeps the size that stood at its start-of-frame beat. Return the complete frames as lists of rows, the sticky
+    status bits, and the number of lines of a frame that the beats left unfinished.
     """
     frames = []
+    starts = 0
     status = set()
     image = None
     line = []
@@ -312,6 +314,11 @@ def split_frames(beats, width, height):
                     close_line()
                 while image is not None:
                     close_line()
+            if sizes is not None:
+                if starts == len(sizes):
+                    raise ValueError(f"the stream starts more than {len(sizes)} frames")
+                width, height = sizes[starts]
+            starts += 1
             image = []
             line = []
             dropping = False
@@ -341,16 +348,16 @@ def split_frames(beats, width, height):
     return frames, status, unfinished
 
 
-def run_stream(beats, width, height, banks):
-    """Return the output quads of a stream, frame f taking its parameters from banks[f]."""
-    frames, status, unfinished = split_frames(beats, width, height)
+def run_stream(beats, width, height, banks, sizes=None):
+    """Return the output quads of a stream, frame f taking its parameters from banks[f] and its size from sizes[f]."""
+    frames, status, unfinished = split_frames(beats, width, height, sizes)
     if unfinished:
         raise ValueError("the stream ends inside a frame")
     if len(frames) != len(banks):
         raise ValueError(f"the stream holds {len(frames)} frames, {len(banks)} banks were given")
     quads = []
     for image, bank in zip(frames, banks):
-        quads.extend(run_frame(image, width, height, bank))
+        quads.extend(run_frame(image, len(image[0]), len(image), bank))
     return quads, status
 
 

@@ -239,13 +239,19 @@ module rms_tb;
   int           case_frames;
   int           case_rewrites;
   int           frame_quads;
+  int           case_widest;
   int           frame_bank [0:MAX_CONFIG-1];
+  int           frame_width [0:MAX_CONFIG-1];
+  int           frame_height [0:MAX_CONFIG-1];
+  int           frame_quad_first [0:MAX_CONFIG];
   int           frame_first_beat [0:MAX_CONFIG];
   bit           frame_whole [0:MAX_CONFIG-1];
 
   // Walk the input as the specification's input rules read it and collect the STATUS bits it raises
   function automatic logic [5:0] input_flags(input int first, input int last);
     int          beats_per_line;
+    int          height;
+    int          started;
     bit          in_frame;
     bit          dropping;
     int          line;
@@ -254,6 +260,8 @@ module rms_tb;
     logic        tlast;
     logic [5:0]  flags;
     beats_per_line = case_width / 4;
+    height = case_height;
+    started = 0;
     in_frame = 1'b0;
     dropping = 1'b0;
     line = 0;
@@ -268,6 +276,9 @@ module rms_tb;
         if (in_frame) begin
           raised[STATUS_SOF_IN] = 1'b1;
         end
+        beats_per_line = frame_width[started] / 4;
+        height = frame_height[started];
+        started++;
         in_frame = 1'b1;
         dropping = 1'b0;
         line = 0;
@@ -296,7 +307,7 @@ module rms_tb;
       if (tlast || beat == beats_per_line) begin
         line++;
         beat = 0;
-        if (line == case_height) begin
+        if (line == height) begin
           in_frame = 1'b0;
         end
       end
@@ -316,7 +327,7 @@ module rms_tb;
     beat = 0;
     dropping = 1'b0;
     for (int index = frame_first_beat[frame]; index < frame_first_beat[frame + 1]; index++) begin
-      if (lines == case_height) begin
+      if (lines == frame_height[frame]) begin
         break;
       end
       if (dropping) begin
@@ -324,21 +335,22 @@ module rms_tb;
         continue;
       end
       beat++;
-      if (beat == case_width / 4 && !input_beats[index][64]) begin
+      if (beat == frame_width[frame] / 4 && !input_beats[index][64]) begin
         dropping = 1'b1;
       end
-      if (input_beats[index][64] || beat == case_width / 4) begin
+      if (input_beats[index][64] || beat == frame_width[frame] / 4) begin
         lines++;
         beat = 0;
       end
     end
-    return lines == case_height;
+    return lines == frame_height[frame];
   endfunction
 
   task automatic load_case(input string name);
     string folder;
     int    field;
     int    frame;
+    int    sizes;
     folder = {cases_folder, "/", name, "/"};
     case_name = name;
 
@@ -391,6 +403,32 @@ module rms_tb;
       $readmemh({folder, "rewrite.hex"}, rewrite_words);
     end
 
+    // Give each frame its own size where the case lists them, else the case's
+    sizes = case_config[field + 1] == 32'hFFFF_FFFF ? 0 : case_config[field + 1];
+    if (sizes != 0 && (sizes != case_frames || field + 2 + 2 * sizes > MAX_CONFIG)) begin
+      report_error($sformatf("case %s: %0d frame sizes for %0d frames", name, sizes, case_frames));
+      finish_run();
+    end
+    case_widest = 0;
+    frame_quad_first[0] = 0;
+    for (int f = 0; f < case_frames; f++) begin
+      frame_width[f] = sizes == 0 ? case_width : case_config[field + 2 + 2 * f];
+      frame_height[f] = sizes == 0 ? case_height : case_config[field + 3 + 2 * f];
+      if (frame_width[f] < 64 || frame_width[f] > MAX_WIDTH || frame_width[f] % 16 != 0 || frame_height[f] < 8 ||
+          frame_height[f] > 8188 || frame_height[f] % 4 != 0) begin
+        report_error($sformatf("case %s: frame %0d is %0d x %0d", name, f, frame_width[f], frame_height[f]));
+        finish_run();
+      end
+      if (frame_width[f] > case_widest) begin
+        case_widest = frame_width[f];
+      end
+      frame_quad_first[f + 1] = frame_quad_first[f] + (frame_width[f] / 2) * (frame_height[f] / 2);
+    end
+    if (frame_width[0] != case_width || frame_height[0] != case_height) begin
+      report_error($sformatf("case %s: frame 0 is %0d x %0d in a case of %0d x %0d", name, frame_width[0],
+                             frame_height[0], case_width, case_height));
+    end
+
     // Check that every file holds what config.hex announces
     if (input_beats[case_beats - 1][67:66] != 2'b00 || input_beats[case_beats][67:66] != 2'b11) begin
       report_error($sformatf("case %s: input.hex does not hold %0d beats", name, case_beats));
@@ -402,8 +440,9 @@ module rms_tb;
       report_error($sformatf("case %s: weights.hex does not hold %0d words", name, 2 * BANK_WORDS));
     end
     frame_quads = (case_width / 2) * (case_height / 2);
-    if (case_quads != case_frames * frame_quads) begin
-      report_error($sformatf("case %s: %0d quads for %0d frames of %0d", name, case_quads, case_frames, frame_quads));
+    if (case_quads != frame_quad_first[case_frames]) begin
+      report_error($sformatf("case %s: %0d quads for %0d frames of %0d in all", name, case_quads, case_frames,
+                             frame_quad_first[case_frames]));
     end
 
     // Find the frames
@@ -1219,11 +1258,14 @@ module rms_tb;
     end
     expected = expect_quads[scoreboard_index];
     if (got !== expected) begin
-      frame = scoreboard_index / frame_quads;
-      position = scoreboard_index % frame_quads;
+      frame = 0;
+      while (frame < case_frames - 1 && scoreboard_index >= frame_quad_first[frame + 1]) begin
+        frame++;
+      end
+      position = scoreboard_index - frame_quad_first[frame];
       report_error($sformatf("case %s quad %0d (frame %0d, x0 %0d, y0 %0d): expected %025h got %025h, expected/got:%s",
-                             case_name, scoreboard_index, frame, 2 * (position % (case_width / 2)),
-                             2 * (position / (case_width / 2)), expected, got, quad_fields(expected, got)));
+                             case_name, scoreboard_index, frame, 2 * (position % (frame_width[frame] / 2)),
+                             2 * (position / (frame_width[frame] / 2)), expected, got, quad_fields(expected, got)));
     end
     quad_cycle[scoreboard_index] = clk_cycle;
     scoreboard_index++;
@@ -1269,7 +1311,7 @@ module rms_tb;
     end
     if (stream_waiters == 0) begin
       stream_progress = clk_cycle;
-    end else if (clk_cycle - stream_progress > 40000 + 16 * case_width) begin
+    end else if (clk_cycle - stream_progress > 40000 + 16 * case_widest) begin
       report_error($sformatf("case %s: streams stuck, %0d beats and %0d of %0d quads", case_name, source_index,
                              scoreboard_index, scoreboard_end));
       finish_run();
@@ -1331,7 +1373,7 @@ module rms_tb;
       source_on = 1'b1;
       wait_sof(f - first + 1);
       if (!back_to_back && frame_whole[f]) begin
-        wait_quads((f + 1) * frame_quads);
+        wait_quads(frame_quad_first[f + 1]);
         wait_beats(frame_first_beat[f + 1]);
         check_quiet(100);
         flags = input_flags(checked_beat, frame_first_beat[f + 1]);
@@ -1359,8 +1401,8 @@ module rms_tb;
   function automatic real quad_rate(input int frame, input int first_row, input int last_row);
     int per_row;
     int base;
-    per_row = case_width / 2;
-    base = frame * frame_quads;
+    per_row = frame_width[frame] / 2;
+    base = frame_quad_first[frame];
     return real'(quad_cycle[base + last_row * per_row] - quad_cycle[base + first_row * per_row]) /
            real'((last_row - first_row) * per_row);
   endfunction
@@ -1553,7 +1595,7 @@ module rms_tb;
     // store write carries the bad parity, then in mid-frame, then none
     last = case_frames - 1;
     first_beat = frame_first_beat[last];
-    first_quad = last * frame_quads;
+    first_quad = frame_quad_first[last];
     sink_mode = SINK_ALWAYS;
     for (int pass = 0; pass < 3; pass++) begin
       stream_setup(first_beat, case_beats, first_quad, case_quads);
@@ -1798,7 +1840,7 @@ module rms_tb;
 
     // Frame 1 on the other bank, back to back
     wait_sof(2);
-    wait_quads(frame_quads + 8);
+    wait_quads(frame_quad_first[1] + 8);
     ring_read_check(ADDR_STATUS, {22'd0, 1'b1, frame_bank[1][0], 8'd0}, 32'h0000_0300);
     write_weight(frame_bank[1] * BANK_WORDS + 7, weight_words[frame_bank[1] * BANK_WORDS + 7], RESULT_REFUSED);
     check_status(6'b010000, "write to the bank of frame 1");
@@ -1809,6 +1851,41 @@ module rms_tb;
     check_status(6'b000000, "case bankswap");
     $display("case bankswap: %0d quads checked at %0.1f us, %0d input stalls, the last frame followed by no input",
              case_quads, $realtime / 1000.0, input_stalls);
+  endtask
+
+  // Frames of different widths, heights and banks back to back from a source that never waits for the engine, so
+  // that each new frame's first lines queue behind the old frame's last two quad rows. The case shares the banks of
+  // bankswap, which are already in place.
+  task automatic test_widthchange();
+    int written_cycle;
+    prepare_case("widthchange");
+    source_mode = SOURCE_BURST;
+    sink_mode = SINK_ALWAYS;
+    stream_setup(0, case_beats, 0, case_quads);
+    set_ctrl(1'b1, frame_bank[0]);
+    source_allow = 1;
+    source_on = 1'b1;
+
+    // Set each next frame's size and bank while the frame before it streams
+    for (int f = 1; f < case_frames; f++) begin
+      wait_sof(f);
+      ring_write(ADDR_WIDTH, frame_width[f]);
+      ring_write(ADDR_HEIGHT, frame_height[f]);
+      set_ctrl(1'b1, frame_bank[f]);
+      written_cycle = clk_cycle;
+      if (source_index >= frame_first_beat[f]) begin
+        report_error($sformatf("case %s: the size of frame %0d was written after the source had sent frame %0d",
+                               case_name, f, f - 1));
+      end
+      source_allow = f + 1;
+      $display("frame %0d: %0d x %0d on bank %0d written at beat %0d of %0d, cycle %0d", f, frame_width[f],
+               frame_height[f], frame_bank[f], source_index, frame_first_beat[f], written_cycle);
+    end
+    wait_quads(case_quads);
+    wait_beats(case_beats);
+    check_quiet(200);
+    check_status(input_flags(0, case_beats), $sformatf("case %s", case_name));
+    $display("case %s: %0d quads checked at %0.1f us", case_name, case_quads, $realtime / 1000.0);
   endtask
 
   task automatic test_rewrite();
@@ -2209,6 +2286,7 @@ module rms_tb;
     wait (bench_ready);
     if (test_name == "bankswap") begin
       test_bankswap();
+      test_widthchange();
       finish_run();
     end
   end
