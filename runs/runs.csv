@@ -10,3 +10,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 009,2026-12-23,rms_top,views,47.4,0,8.8,2317,0,5510.7,resets asynchronous in shift; SRAMs on own buffers off ungated nets; sign-off timing passed (SS setup 54.1 ps; FF hold 8.4 ps); logic region 25.6%
 010,2026-12-23,rms_top,views,49.8,0,8.8,3693,0,5657.1,newer RTL with 17161 cells in synthesis; sign-off timing passed (SS setup 44.4 ps; FF hold 8.2 ps; port skew 11.7 ps)
 011,2026-12-23,rms_tile,signoff,33.6,0,8.8,,0,3821.5,SIGNOFF PASS on the layout of run 005; IR 0.20%; power 5.91 mW; mutants 96.7% and 85%
+012,2026-12-23,rms_top,groute,27.5,0,10.0,4581,,,RTL with the new ring node and reset synchronizer (17229 cells in synthesis); 1580 tracks at the first route; repair split the north tiles' broadcast nets by tile
+013,2026-12-23,rms_top,views,57.4,0,7.2,10,0,5523.9,north broadcast copies in regions under their channel mouths with one unbuffered net a bit; stream port registers over groups of 8 pins; sign-off timing passed (SS setup 65.1 ps; FF hold 6.1 ps)
+014,2026-12-23,rms_top,views,99.1,0,6.3,8,0,5677.0,soft blockages 4 um deep at the channel ends; 9 tracks at the first route; sign-off timing passed (SS setup 107.0 ps; FF hold 7.1 ps)

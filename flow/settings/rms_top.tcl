@@ -29,7 +29,7 @@ set floorplan_script flow/top/floorplan.tcl
 # Power grid and pins
 # The pins go in after the grid, so that the stream pins keep clear of its straps, and after the scan
 # swap, so that the stream port registers are found as the scan flops that replace them.
-set pdn_scripts {flow/top/pdn.tcl flow/top/pins.tcl}
+set pdn_scripts {flow/top/pdn.tcl flow/top/pins.tcl flow/top/broadcast.tcl}
 set grid_rc_script flow/top/supply_rc.tcl
 
 # Scan

@@ -176,3 +176,49 @@ foreach tile $tiles {
   }
   odb::dbBox_create $tile {*}[lmap side {left bottom right top} {expr {round([dict get $halo $side] * $dbu)}}]
 }
+
+# Channel mouths
+# Keep cells out of the logic region in front of each open end of a channel between two tiles, where
+# the channel's nets turn into the spine and the strips. Cells there would take the tracks of the turn,
+# and the global route overflowed there. The blockages are soft, so that repair buffers may still go in.
+set mouth_depth 4.0
+set mouths 0
+set core [$block getCoreArea]
+foreach tile $tiles {
+  set box [$tile getBBox]
+  foreach other $tiles {
+    set near [$other getBBox]
+    if {[$other getName] <= [$tile getName]} {
+      continue
+    }
+    set low_x [expr {max([$box xMin], [$near xMin])}]
+    set high_x [expr {min([$box xMax], [$near xMax])}]
+    set low_y [expr {max([$box yMin], [$near yMin])}]
+    set high_y [expr {min([$box yMax], [$near yMax])}]
+    set depth [expr {round($mouth_depth * $dbu)}]
+    set ends {}
+    if {$high_x > $low_x && $low_y - $high_y > 0 && $low_y - $high_y <= $widest_gap * $dbu} {
+      # Channel between rows, open to the west and the east
+      lappend ends [list [expr {$low_x - $depth}] $high_y $low_x $low_y]
+      lappend ends [list $high_x $high_y [expr {$high_x + $depth}] $low_y]
+    } elseif {$high_y > $low_y && $low_x - $high_x > 0 && $low_x - $high_x <= $widest_gap * $dbu} {
+      # Channel between columns, open to the south and the north
+      lappend ends [list $high_x [expr {$low_y - $depth}] $low_x $low_y]
+      lappend ends [list $high_x $high_y $low_x [expr {$high_y + $depth}]]
+    }
+    foreach end $ends {
+      lassign $end x0 y0 x1 y1
+      set x0 [expr {max($x0, [$core xMin])}]
+      set y0 [expr {max($y0, [$core yMin])}]
+      set x1 [expr {min($x1, [$core xMax])}]
+      set y1 [expr {min($y1, [$core yMax])}]
+      if {$x1 <= $x0 || $y1 <= $y0} {
+        continue
+      }
+      set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+      $blockage setSoft
+      incr mouths
+    }
+  }
+}
+puts "Floorplan: $mouths soft blockages at channel mouths"

@@ -89,6 +89,7 @@ foreach pin $south_pins {
   }
   place_pin -pin_name $pin -layer M5 -location [list $x [expr {$pin_depth / 2}]] \
     -pin_size [list 0.024 $pin_depth]
+  dict set pin_x $pin $x
   set previous $x
   incr index
 }
@@ -130,21 +131,25 @@ proc port_register {net depth} {
 }
 
 # Port registers
-# Keep the register of each stream port in the south strip, under the span of the stream pins.
-set port_registers {}
-foreach pin $south_pins {
-  set register [port_register [[$block findBTerm $pin] getNet] 0]
-  if {$register ne {} && $register ni $port_registers} {
-    lappend port_registers $register
-  }
-}
+# Keep the register of each stream port in the south strip, in a region over its own group of pins.
+# A region over the whole span let the output registers gather at the collector, up to 130 um from
+# their pins, and the port paths then took long buffer chains.
+set pins_per_region 8
 set lowest_block [lindex [lsort -integer [lmap inst $blocks {[$inst getBBox] yMin}]] 0]
-set region [odb::dbRegion_create $block stream_ports]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($pin_first - 1.0) * $dbu)}] 0 \
-  [expr {round(($pin_last + 1.0) * $dbu)}] [expr {$lowest_block - round(1.08 * $dbu)}]
-foreach register $port_registers {
-  $region addInst $register
+set port_registers {}
+for {set first 0} {$first < [llength $south_pins]} {incr first $pins_per_region} {
+  set group [lrange $south_pins $first [expr {$first + $pins_per_region - 1}]]
+  set region [odb::dbRegion_create $block "stream_ports_$first"]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round(([dict get $pin_x [lindex $group 0]] - 1.0) * $dbu)}] 0 \
+    [expr {round(([dict get $pin_x [lindex $group end]] + 1.0) * $dbu)}] [expr {$lowest_block - round(1.08 * $dbu)}]
+  foreach pin $group {
+    set register [port_register [[$block findBTerm $pin] getNet] 0]
+    if {$register ne {} && $register ni $port_registers} {
+      lappend port_registers $register
+      $region addInst $register
+    }
+  }
 }
 puts "pins: [llength $port_registers] stream port registers kept under their pins"
 
