@@ -81,6 +81,7 @@ module rms_tb;
   wire         m_axis_tuser;
   wire         m_axis_tlast;
   logic        m_axis_tready = 1'b0;
+  logic        test_mode     = 1'b0;
   logic        ring_in_valid = 1'b0;
   logic [7:0]  ring_in_data  = '0;
   wire         ring_out_valid;
@@ -156,7 +157,7 @@ module rms_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_data (ring_out_data),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (9'd0),
     .scan_out      (scan_out)
   );
@@ -977,8 +978,12 @@ module rms_tb;
   endtask
 
   // Change the ring clock between accesses
+  // With +ring_full_period the ring clock stays at its specified period, as the power run needs.
   task automatic set_ring_period(input real period);
     int edge_count;
+    if ($test$plusargs("ring_full_period")) begin
+      period = RING_NS;
+    end
     wait (ring_tx_count == 0 && ring_done == ring_issued);
     edge_count = ring_cycle;
     wait (ring_cycle > edge_count);
@@ -1181,14 +1186,16 @@ module rms_tb;
   int sink_step    = 0;
   int sink_count   = 0;
 
-  // Ready periods of the sweep, each held for 40 pulses; a period above 8 cycles fills the output FIFO
+  // Ready periods of the sweep, each held for 40 pulses; a period above 8 cycles fills the output FIFO. The first 16
+  // pulses at 61 come every 127 cycles instead, longer than a slot and its stall, so no quad leaves between the
+  // release of the stall and the next batch, which then needs every FIFO entry that the stall threshold keeps free.
   function automatic int sweep_period(input int step);
     case ((step / 40) % 6)
       0: return 11;
       1: return 13;
       2: return 7;
       3: return 17;
-      4: return 61;
+      4: return step % 40 < 16 ? 127 : 61;
       default: return 19;
     endcase
   endfunction
@@ -1956,6 +1963,7 @@ module rms_tb;
     int           address;
     int           releases;
     int           outcome [0:1];
+    logic [63:0]  response;
     set_ring_period(RING_FAST_NS);
     prepare_case("narrow");
     set_ring_period(RING_NS);
@@ -2040,6 +2048,34 @@ module rms_tb;
     end
     $display("core reset in each of %0d ring cycles of a weight write: %0d done, %0d not done", length + 2,
              outcome[0], outcome[1]);
+
+    // Pulse the core reset for 8 clock edges, below its minimum length, between two ring edges while a read of ID
+    // stands at the crossing. The ring side never sees that reset, so the read may stay unanswered until a ring
+    // reset, but an answer must be right.
+    set_ring_period(RING_NS);
+    releases = core_releases;
+    core_reset_length = 8;
+    void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_READ, ADDR_ID, 32'd0, 8'h00}, 8, 1'b0, CARRY_CORE, 9));
+    ring_wait(push_idle(30));
+    wait (ring_tx_count == 0);
+    if (core_releases == releases) begin
+      report_error("the short core reset did not happen");
+    end
+    if (response_queue.size() != 0) begin
+      response = response_queue.pop_front();
+      if (response[59:56] != OP_READ_RESPONSE || response[55:40] != ADDR_ID ||
+          (response[7:0] != RESULT_RESET && (response[7:0] != RESULT_DONE || response[39:8] != CHIP_ID))) begin
+        report_error($sformatf("read of ID across a short core reset answered with %016h", response));
+      end
+      $display("read of ID across a short core reset: status %0d", response[7:0]);
+    end else begin
+      $display("read of ID across a short core reset: unanswered until the ring reset");
+    end
+    start_ring_reset(ring_reset_edges());
+    wait (ring_rst_n === 1'b1);
+    ring_wait(push_idle(RESET_RING + 2));
+    wait_core_ready();
+    set_ring_period(RING_FAST_NS);
     weight_known[0] = 1'b0;
     load_bank(0);
 
@@ -2171,6 +2207,8 @@ module rms_tb;
 
   task automatic test_resets();
     int ticket;
+    int functional_edges;
+    int test_edges;
     set_ring_period(RING_FAST_NS);
     prepare_case("narrow");
     sink_percent = 85;
@@ -2225,6 +2263,50 @@ module rms_tb;
     set_ring_period(RING_FAST_NS);
     restart_after_core_reset();
     $display("both resets from idle: frame checked at %0.1f us", $realtime / 1000.0);
+
+    // Core reset in test mode, which bypasses the synchronizer, so it reaches the ports two clock edges sooner
+    timed_core_reset(functional_edges);
+    @(posedge clk);
+    test_mode <= 1'b1;
+    timed_core_reset(test_edges);
+    @(posedge clk);
+    test_mode <= 1'b0;
+    $display("core reset reaches s_axis_tready after %0d clock edges, %0d in test mode", functional_edges, test_edges);
+    if (test_edges != functional_edges - 2) begin
+      report_error($sformatf("core reset in test mode reaches s_axis_tready after %0d clock edges, expected %0d",
+                             test_edges, functional_edges - 2));
+    end
+  endtask
+
+  // Reset the core from the pin with the engine enabled and idle, count the clock edges until s_axis_tready falls,
+  // and check that the registers return to their reset values
+  task automatic timed_core_reset(output int edges);
+    set_ctrl(1'b1, 0);
+    ring_write(ADDR_WIDTH, 32'd640);
+    edges = 0;
+    while (s_axis_tready !== 1'b1 && edges < 100) begin
+      @(negedge clk);
+      edges++;
+    end
+    if (s_axis_tready !== 1'b1) begin
+      report_error("s_axis_tready stays low with the engine enabled and idle");
+    end
+    core_reset_length = core_reset_edges();
+    core_reset_request = 1'b1;
+    wait (rst_n === 1'b0);
+    edges = 0;
+    forever begin
+      @(negedge clk);
+      if (s_axis_tready === 1'b0 || edges > 8) begin
+        break;
+      end
+      edges++;
+    end
+    tready_must_be_low = 1'b1;
+    wait (rst_n === 1'b1);
+    wait_core_ready();
+    ring_read_check(ADDR_WIDTH, 32'd1920);
+    ring_read_check(ADDR_CTRL, 32'd0);
   endtask
 
   // Long lines outside the short runs: the rate at a source of 0.5 pixel a cycle, then bursting
