@@ -20,6 +20,13 @@ broadcasts to all tiles, 16 INT8 weights a cycle. The guide path computes the gu
 the luminance, the fusion adds the residual and blends, and the output collector sends the eight quads of each batch
 out in raster order.
 
+RTL freeze
+----------
+
+The RTL froze at commit 0cc4095, the RTL that the sign-off runs 011 (tile) and 015 (top) judged. The outline, the pins
+and the tile's abstract froze with it. A later change to ``rtl/`` needs a reason from a sign-off report, a review
+finding or a failing test, and its commit message names that reason.
+
 Size parameter
 --------------
 

@@ -7,11 +7,40 @@ interpolation, and the result is blended toward colour-only interpolation where 
 hardened on ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) as eight copies of the tile `rms_tile` and the top
 `rms_top` with six SRAM macros.
 
-LAYOUT_PICTURE
+![Routed top: eight tiles, the line store and weight store at the south-west, the spine between the tile stacks](doc/rms_top.png)
+
+The picture is the routed top of the run that the status below names (`make picture` draws it).
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from the whole sign-off runs recorded in `runs/` (run 011 for the tile, run 015 for the top) and from the
+project's own checks in `scripts/` on the same layouts.
+
+| target | limit | tile `rms_tile` | top `rms_top` |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | TILE_VERDICT | TOP_VERDICT |
+| function, bit-exact to the model | every bench run | 10 of 10 runs pass | 10 of 10 runs pass |
+| sustained rate, 16 lanes (`quad_cycles_at_16_lanes`) | 8 cycles a quad | | 8.000 (W = 256, source at 0.5 pixel a cycle) |
+| rate up to 5,104 pixels | 8 | | 8.000 at 4,384 and 5,104 |
+| rate at 5,120 to 6,144 pixels | 8 | | **11.46 (open)**, 8.15 from a bursting source |
+| MAC lanes | 12 to 16 | 16 | |
+| cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 22,024 placed | 17,215 synthesized, 37,835 placed |
+| all levels, placed cells | about 224,000 | | 214,027 |
+| setup slack at SS, 941 ps, 5% OCV | >= 0 | +33.6 ps | TOP_SETUP |
+| hold slack at FF | >= 0 | +8.8 ps | TOP_HOLD |
+| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +30.5 / +1.3 ps (run 010 layout) |
+| register file share of tile cell area | <= 40% | 9.5% | |
+| weight latency, address register to operand register | <= 5 cycles | | 4 cycles |
+| static IR drop | 1% tile, 2% top | 0.20% | TOP_IR |
+| SLVT share of cells | <= 25% | 7.1% | 9.6% |
+| utilization | 54% tile, 52% top logic region | 56.0% | **26.3% (open)** |
+| channels between tiles | <= 10 um | | 9.99 um |
+| outline | about 4:3 | 86.56 x 83.70 um | 378.38 x 284.04 um (1.33:1) |
+| south-edge pin order | as `flow/pin_order.txt` | | 168 pins in order |
+| coverage, lines / branches | 90% | 100% / 100% | 98.7% / 97.3% |
+| mutants, all / control | 85% / 70% | 96.7% / 85% | 90% / 100% |
+| scan chains, shift simulation | every chain | 8 of 8 | 9 of 9 |
+
 
 ## Status
 
