@@ -31,6 +31,7 @@ rms_top,exceptions,20
 rms_top,hold_slack_ns,0.007084
 rms_top,max_delays_ns,5.941
 rms_top,period_ns,0.941
+rms_top,power_mw,96.5206
 rms_top,quad_cycles_at_16_lanes,8
 rms_top,setup_slack_ns,0.107028
 rms_top,synth_cells,17215
