@@ -184,7 +184,7 @@ rms_top-power-sources: build/rms_top/final.odb
 signoff: rms_tile rms_top rms_top-power-sources
 	$(PIN) signoff run signoff/rms_tile.toml
 	$(PIN) signoff run signoff/rms_top.toml
-	$(MAKE) checks
+	$(MAKE) -k checks
 
 # Layout picture for the README, drawn from the routed top
 .PHONY: picture

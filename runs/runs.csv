@@ -14,3 +14,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 013,2026-12-23,rms_top,views,57.4,0,7.2,10,0,5523.9,north broadcast copies in regions under their channel mouths with one unbuffered net a bit; stream port registers over groups of 8 pins; sign-off timing passed (SS setup 65.1 ps; FF hold 6.1 ps)
 014,2026-12-23,rms_top,views,99.1,0,6.3,8,0,5677.0,soft blockages 4 um deep at the channel ends; 9 tracks at the first route; sign-off timing passed (SS setup 107.0 ps; FF hold 7.1 ps)
 015,2026-12-23,rms_top,signoff,107.0,0,7.1,8,0,5677.0,first whole sign-off on run 014: FAIL on equiv and rtl (inserted tile scan inputs) and power and ir (ring clock in the workload); mutants 80%
+016,2026-12-23,both,signoff,107.0,0,7.1,8,0,5677.0,make signoff from a clean checkout of f7d4cfb: SIGNOFF PASS at rms_tile and rms_top; top IR 1.06%; top power 96.5 mW

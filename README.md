@@ -13,12 +13,12 @@ The picture is the routed top of the run that the status below names (`make pict
 
 ## Targets and results
 
-Figures come from the whole sign-off runs recorded in `runs/` (run 011 for the tile, run 015 for the top) and from the
-project's own checks in `scripts/` on the same layouts.
+Figures come from run 016 in `runs/`, a `make signoff` of both levels from a clean checkout of commit f7d4cfb, and from
+the project's own checks in `scripts/` on the same build.
 
 | target | limit | tile `rms_tile` | top `rms_top` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | TILE_VERDICT | TOP_VERDICT |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | function, bit-exact to the model | every bench run | 10 of 10 runs pass | 10 of 10 runs pass |
 | sustained rate, 16 lanes (`quad_cycles_at_16_lanes`) | 8 cycles a quad | | 8.000 (W = 256, source at 0.5 pixel a cycle) |
 | rate up to 5,104 pixels | 8 | | 8.000 at 4,384 and 5,104 |
@@ -26,13 +26,13 @@ project's own checks in `scripts/` on the same layouts.
 | MAC lanes | 12 to 16 | 16 | |
 | cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 22,024 placed | 17,215 synthesized, 37,835 placed |
 | all levels, placed cells | about 224,000 | | 214,027 |
-| setup slack at SS, 941 ps, 5% OCV | >= 0 | +33.6 ps | TOP_SETUP |
-| hold slack at FF | >= 0 | +8.8 ps | TOP_HOLD |
+| setup slack at SS, 941 ps, 5% OCV | >= 0 | +33.6 ps | +107.0 ps |
+| hold slack at FF | >= 0 | +8.8 ps | +7.1 ps |
 | flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +30.5 / +1.3 ps (run 010 layout) |
 | register file share of tile cell area | <= 40% | 9.5% | |
 | weight latency, address register to operand register | <= 5 cycles | | 4 cycles |
-| static IR drop | 1% tile, 2% top | 0.20% | TOP_IR |
-| SLVT share of cells | <= 25% | 7.1% | 9.6% |
+| static IR drop | 1% tile, 2% top | 0.20% | 1.06% |
+| SLVT share of cells | <= 25% | 7.1% | 10.5% |
 | utilization | 54% tile, 52% top logic region | 56.0% | **26.3% (open)** |
 | channels between tiles | <= 10 um | | 9.99 um |
 | outline | about 4:3 | 86.56 x 83.70 um | 378.38 x 284.04 um (1.33:1) |
@@ -44,7 +44,25 @@ project's own checks in `scripts/` on the same layouts.
 
 ## Status
 
-STATUS
+Both levels are signed off: `signoff` gave SIGNOFF PASS at `rms_tile` and at `rms_top` in run 016, one `make signoff`
+of commit f7d4cfb from a clean checkout, which took 42 minutes on 8 cores. The RTL froze at commit 0cc4095
+(doc/plan.rst). Two targets that `signoff` does not measure are missed, and each stands in `signoff/pending` with its
+figure and cause.
+
+- The top's logic region is used to 26.3% against 52%. Eight tiles and the 166.6 um line store fill a grid of four tile
+  places by three at about 4:3, which leaves four times the area that the top's own cells need
+  (doc/floorplan.rst compares the arrangements).
+- Lines from 5,120 to 6,144 pixels run at 11.46 cycles a quad from a source at 0.5 pixel a cycle (8.15 from a bursting
+  source), against 8. Five row slots cannot hold a full-rate window over rows that wide (doc/plan.rst, section
+  Sustained rate). Lines up to 5,104 pixels, which cover the 3,840 and 4,096 pixel video formats, run at 8.0.
+
+Known weaknesses are listed in the run records: three mutants of the top and four of the tile survive because they change
+nothing at the ports, flat timing across the hierarchy keeps only a few ps of FF hold, and the SRAMs have typical
+timing views only, so paths through them and their power are estimates.
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are built by `make rms_top` and listed in
+doc/integration.rst, with the pin order in `flow/pin_order.txt`. `tools/README.rst` lists the tools and which one runs
+each step.
 
 ## Using the repository
 
