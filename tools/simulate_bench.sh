@@ -7,4 +7,4 @@ list=$1
 seed=$2
 shift 2
 exec poppy sim -f "$list" --top rms_tb --timescale 1ns/1ps --seed "$seed" --threads 1 --build-threads 4 \
-  --cache build/bench/poppy/cache "$@"
+  --cache build/bench/four_state/cache "$@"
