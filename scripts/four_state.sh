@@ -3,7 +3,7 @@
 
 set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
-simulator=${FOUR_STATE_SIM:-$root/tools/poppy_four_state.sh}
+simulator=${FOUR_STATE_SIM:-$root/tools/simulate_four_state.sh}
 out_dir=${1:-build/checks/four_state}
 shift || true
 mkdir -p "$out_dir"

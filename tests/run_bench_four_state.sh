@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/bench/poppy
+work=build/bench/four_state
 logs=$work/logs
 period_ns=0.941
 seed=1
@@ -66,7 +66,7 @@ for run in "${runs[@]}"; do
   log="$logs/$name.log"
   read -r -a arguments <<< "$run"
   begin=$(date +%s%N)
-  tools/poppy_bench.sh "$list" "$seed" "${arguments[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+  tools/simulate_bench.sh "$list" "$seed" "${arguments[@]}" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   elapsed_ms=$(( ($(date +%s%N) - begin) / 1000000 ))
   last=$(grep -v -e '^- ' -e '^$' "$log" | tail -n 1)
