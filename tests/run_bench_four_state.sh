@@ -44,6 +44,16 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
 endmodule
 MODEL
 
+# Model the AND-OR cell of the reset bypass
+cat > build/bench/cells/AO22x1_ASAP7_75t_R.v <<'MODEL'
+// AND-OR cell, behaviour only
+module AO22x1_ASAP7_75t_R (Y, A1, A2, B1, B2);
+  output Y;
+  input A1, A2, B1, B2;
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+MODEL
+
 # Write the file list in its compile order
 list=$work/files.f
 {
@@ -53,6 +63,7 @@ list=$work/files.f
   done
   ls sim/*.v
   echo build/bench/cells/ICGx1_ASAP7_75t_R.v
+  echo build/bench/cells/AO22x1_ASAP7_75t_R.v
   ls tb/*.sv
 } > "$list"
 
