@@ -63,8 +63,30 @@ within 2% of ``runs/signoff.csv``, so the clean build gave the same layout as th
      - 0 / 0
 
 ``make signoff`` then ran the project's own checks and stopped at the first failure, the top's logic-region
-utilization (26.3% against 52%), which stands in ``signoff/pending``. The Makefile now runs them with ``-k``, and the
-rest were run on the same build afterwards (see the README).
+utilization (26.3% against 52%), which stands in ``signoff/pending``. The Makefile now runs them with ``-k``, and
+``make -k checks`` on the same build gave these results.
+
+.. code-block:: text
+
+   CHECK rf_share PASS 9.5% 40%
+   CHECK slvt_share PASS 7.1% 25%
+   CHECK utilization_tile PASS 55.5% 54%+-3
+   CHECK floorplan_tile PASS 0 0
+   CHECK scan_shift PASS 8 8
+   CHECK slvt_share PASS 10.5% 25%
+   CHECK utilization_top FAIL 26.3% 52%+-3
+   CHECK floorplan_top FAIL 1 0
+   CHECK scan_shift PASS 9 9
+   CHECK flat_timing_func PASS 5.0ps 0ps
+   CHECK flat_timing_shift PASS 5.0ps 0ps
+   CHECK weight_latency PASS 4 5
+   CHECK four_state FAIL - 0
+
+The top's floorplan check fails only on the same utilization, and it found the 168 south pins in the order of
+``flow/pin_order.txt``. Flat timing gave +30.5 ps of setup at SS and +5.0 ps of hold at FF. The four-state check could not
+compile at f7d4cfb, because its file list had no model of the kit AND-OR cell that the reset synchronizer instantiates.
+Commit 9ed998e adds it, and the check then passed with no unknown control output in 400 core and 18 ring samples after
+reset.
 
 The SRAMs have typical timing views only, so paths through them and their power are estimates, and the top was timed
 by the tile's Liberty views rather than flat.

@@ -28,7 +28,7 @@ the project's own checks in `scripts/` on the same build.
 | all levels, placed cells | about 224,000 | | 214,027 |
 | setup slack at SS, 941 ps, 5% OCV | >= 0 | +33.6 ps | +107.0 ps |
 | hold slack at FF | >= 0 | +8.8 ps | +7.1 ps |
-| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +30.5 / +1.3 ps (run 010 layout) |
+| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +30.5 / +5.0 ps |
 | register file share of tile cell area | <= 40% | 9.5% | |
 | weight latency, address register to operand register | <= 5 cycles | | 4 cycles |
 | static IR drop | 1% tile, 2% top | 0.20% | 1.06% |
