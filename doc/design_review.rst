@@ -67,7 +67,7 @@ second reading of the plan.
      - medium
      - Responses leave as separate packets, the ring side keeps a synchronized copy of the core reset state, and an
        access that a core reset meets or interrupts gets status 1.
-     - bench runs ``ring`` and the core reset run
+     - bench runs ``ring`` and ``core_reset`` (a core reset in each of 33 ring cycles of an access)
    * - DR10
      - The far tiles' broadcast, stall and result nets might not fit the channels' tracks.
      - watch
