@@ -20,3 +20,8 @@ top_layer = "M6"
 
 [limits]
 ir_drop_pct = 1.0
+
+# Outline, fixed at RTL freeze: the tile's cells at 54% of its core.
+[[goal]]
+figure = "die_area_um2"
+max = 7450

@@ -53,3 +53,15 @@ macro_mw = { fakeram7_2048x39 = 3.0, fakeram_256x128 = 2.0 }
 figure = "quad_cycles_at_16_lanes"
 value = "bench_quad_cycles * bench_mac_lanes / 16"
 max = 8.0
+
+# Outline, fixed at RTL freeze: about 4:3 and wider than tall, with the top's own cells at 52% of its
+# logic region and the tiles at 54% of theirs.
+[[goal]]
+figure = "die_area_um2"
+max = 98500
+
+[[goal]]
+figure = "outline_aspect"
+value = "die_width_um / die_height_um"
+min = 1.27
+max = 1.40
