@@ -46,7 +46,7 @@ endef
 FLOW_COMMON = flow/load.tcl flow/report_area.tcl
 
 # Layout stages in order, each with the database that it reads
-LAYOUT_STAGES = floorplan scan pdn place chains cts groute route finish
+LAYOUT_STAGES = floorplan scan pdn place chains cts groute route eco finish
 input_floorplan = synth.v
 input_scan = floorplan.odb
 input_pdn = scan.odb
@@ -55,7 +55,8 @@ input_chains = place.odb
 input_cts = chains.odb
 input_groute = cts.odb
 input_route = groute.odb
-input_finish = route.odb
+input_eco = route.odb
+input_finish = eco.odb
 output_finish = final.odb
 
 # Hardened blocks of a level
@@ -117,11 +118,12 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,rms_tile,$(stage))))
 $(eval $(call views,rms_tile))
 
 # Tile targets
-.PHONY: rms_tile rms_tile-synth rms_tile-place rms_tile-cts rms_tile-route rms_tile-gds rms_tile-views
+.PHONY: rms_tile rms_tile-synth rms_tile-place rms_tile-cts rms_tile-route rms_tile-eco rms_tile-gds rms_tile-views
 rms_tile-synth: build/rms_tile/synth.v
 rms_tile-place: build/rms_tile/chains.odb
 rms_tile-cts: build/rms_tile/cts.odb
 rms_tile-route: build/rms_tile/route.odb
+rms_tile-eco: build/rms_tile/eco.odb
 rms_tile-gds: build/rms_tile/final.gds
 rms_tile-views: build/rms_tile/views/rms_tile_ss.lib
 rms_tile: rms_tile-gds rms_tile-views
@@ -163,13 +165,14 @@ build/rms_top/groute_congestion.png: build/rms_top/groute.odb flow/congestion_ma
 	@tail -1 build/rms_top/logs/congestion_map.log
 
 # Top targets
-.PHONY: rms_top rms_top-synth rms_top-place rms_top-cts rms_top-groute rms_top-route rms_top-gds rms_top-views
+.PHONY: rms_top rms_top-synth rms_top-place rms_top-cts rms_top-groute rms_top-route rms_top-eco rms_top-gds rms_top-views
 .PHONY: rms_top-power-sources
 rms_top-synth: build/rms_top/synth.v
 rms_top-place: build/rms_top/chains.odb
 rms_top-cts: build/rms_top/cts.odb
 rms_top-groute: build/rms_top/groute_congestion.png
 rms_top-route: build/rms_top/route.odb
+rms_top-eco: build/rms_top/eco.odb
 rms_top-gds: build/rms_top/final.gds
 rms_top-views: build/rms_top/views/rms_top_ss.lib
 rms_top: rms_top-groute rms_top-gds rms_top-views
@@ -211,9 +214,9 @@ ci-flow: build/rms_tile/chains.odb
 .PHONY: help
 help:
 	@echo "make rms_tile          tile from RTL to GDS and views"
-	@echo "make rms_tile-STAGE    tile up to synth, place, cts, route, gds or views"
+	@echo "make rms_tile-STAGE    tile up to synth, place, cts, route, eco, gds or views"
 	@echo "make rms_top           top from RTL to GDS and views, with the tile's views"
-	@echo "make rms_top-STAGE     top up to synth, place, cts, groute, route, gds or views"
+	@echo "make rms_top-STAGE     top up to synth, place, cts, groute, route, eco, gds or views"
 	@echo "make rms_top-power-sources  supply feed points of the routed top into signoff/rms_top.toml"
 	@echo "make signoff           every level to GDS, then sign-off of each"
 	@echo "make ci-flow           tile through placement, with the placed design check"

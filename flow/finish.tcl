@@ -1,6 +1,6 @@
 # Fill and final database
 
-set design_input $::env(BUILD)/route.odb
+set design_input $::env(BUILD)/eco.odb
 set ::clock_tree_built 1
 source flow/load.tcl
 
