@@ -164,8 +164,23 @@ build/rms_top/groute_congestion.png: build/rms_top/groute.odb flow/congestion_ma
 	  > build/rms_top/logs/congestion_map.log 2>&1 || { tail -30 build/rms_top/logs/congestion_map.log; exit 1; }
 	@tail -1 build/rms_top/logs/congestion_map.log
 
+# Hand-off views of the block
+# The block's netlist instantiates the tile's, so that goes along, with the south edge's pin order.
+HANDOFF = build/handoff
+HANDOFF_FILES = $(addprefix build/rms_top/views/,rms_top.lef rms_top.v rms_top.spef rms_top_ss.lib rms_top_tt.lib \
+  rms_top_ff.lib rms_top.func.sdc rms_top.shift.sdc) build/rms_tile/views/rms_tile.v flow/pin_order.txt
+
+$(HANDOFF)/rms_top.gds: build/rms_top/final.gds build/rms_top/views/rms_top_ss.lib build/rms_tile/views/rms_tile_ss.lib \
+  flow/pin_order.txt
+	@echo "rms_top: hand-off views"
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@cp $(HANDOFF_FILES) $(HANDOFF)/
+	@cp build/rms_top/final.gds $@
+
 # Top targets
 .PHONY: rms_top rms_top-synth rms_top-place rms_top-cts rms_top-groute rms_top-route rms_top-eco rms_top-gds rms_top-views
+.PHONY: rms_top-handoff
 .PHONY: rms_top-power-sources
 rms_top-synth: build/rms_top/synth.v
 rms_top-place: build/rms_top/chains.odb
@@ -175,7 +190,8 @@ rms_top-route: build/rms_top/route.odb
 rms_top-eco: build/rms_top/eco.odb
 rms_top-gds: build/rms_top/final.gds
 rms_top-views: build/rms_top/views/rms_top_ss.lib
-rms_top: rms_top-groute rms_top-gds rms_top-views
+rms_top-handoff: $(HANDOFF)/rms_top.gds
+rms_top: rms_top-groute rms_top-gds rms_top-views rms_top-handoff
 
 # Write the routed top's supply feed points into its sign-off configuration
 rms_top-power-sources: build/rms_top/final.odb
@@ -215,8 +231,8 @@ ci-flow: build/rms_tile/chains.odb
 help:
 	@echo "make rms_tile          tile from RTL to GDS and views"
 	@echo "make rms_tile-STAGE    tile up to synth, place, cts, route, eco, gds or views"
-	@echo "make rms_top           top from RTL to GDS and views, with the tile's views"
-	@echo "make rms_top-STAGE     top up to synth, place, cts, groute, route, eco, gds or views"
+	@echo "make rms_top           top from RTL to GDS and views, with the tile's, and the hand-off folder"
+	@echo "make rms_top-STAGE     top up to synth, place, cts, groute, route, eco, gds, views or handoff"
 	@echo "make rms_top-power-sources  supply feed points of the routed top into signoff/rms_top.toml"
 	@echo "make signoff           every level to GDS, then sign-off of each"
 	@echo "make ci-flow           tile through placement, with the placed design check"

@@ -8,31 +8,78 @@ run names that run in ``runs/``.
 Hand-off views
 --------------
 
-``make rms_top`` builds every view of the block from a clean checkout, after ``make rms_tile``. None of them is
-committed, because they are rebuilt from the RTL and the scripts.
+``make rms_top`` builds the tile and then the block from a clean checkout and collects the block's views in
+``build/handoff/``. None of them is committed, because make rebuilds them from the RTL and the scripts. The folder
+also holds the tile's netlist, which the block's netlist instantiates eight times, and the south edge's pin order.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file under ``build/rms_top/``
+     - file in ``build/handoff/``
+     - written by
+     - read back in the build or sign-off
    * - layout
-     - ``final.gds``, merged with the tile's and the kit's cells
+     - ``rms_top.gds``
+     - the GDS merge after finish, with the tile's and the kit's cells
+     - the top's sign-off (DRC, LVS). The tile's own GDS is merged into it and read by both sign-offs.
    * - abstract
-     - ``views/rms_top.lef``
-   * - timing models
-     - ``views/rms_top_ss.lib``, ``views/rms_top_tt.lib``, ``views/rms_top_ff.lib``
+     - ``rms_top.lef``
+     - views, SS session
+     - nothing. The tile's abstract is read by every layout stage of the top, the router included, and by the
+       top's sign-off.
    * - netlist
-     - ``views/rms_top.v``
+     - ``rms_top.v``, ``rms_tile.v``
+     - views, SS session, from the final database
+     - the scan shift simulation and flat timing, which read each level's ``final.v``, byte for byte the same file.
+       Sign-off reads the final database as DEF, proves its netlist equal to the synthesized one and matches it
+       to the RTL.
+   * - timing models
+     - ``rms_top_ss.lib``, ``rms_top_tt.lib``, ``rms_top_ff.lib`` (estimates)
+     - views, one session a corner
+     - nothing. The tile's models are read by the top's synthesis (SS), by the timer of every layout stage of the
+       top (SS and FF, and TT for the views) and by the top's sign-off (all three).
    * - parasitics
-     - ``views/rms_top.spef``
+     - ``rms_top.spef``
+     - finish, by extraction of the final database
+     - the views, for the timing models, and flat timing, with the tile's. Sign-off extracts its own.
    * - constraints
-     - ``views/rms_top.func.sdc``, ``views/rms_top.shift.sdc``
+     - ``rms_top.func.sdc``, ``rms_top.shift.sdc``
+     - committed in ``constraints/``, copied by the views
+     - every stage of the flow (functional mode) and the sign-off of each mode
    * - pin order
-     - ``flow/pin_order.txt`` (committed)
+     - ``pin_order.txt``
+     - committed in ``flow/``
+     - the top's pin placement and the floorplan check
 
-Each timing model was written in a session that loaded one corner, from the constraints without
-``set_driving_cell``, so the fast model carries the fast clock-to-output.
+The Liberty headers give these corners. The block's and the tile's models agree with the kit's libraries of the
+same corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - voltage
+     - temperature
+   * - ``rms_top_ss.lib``
+     - 0.63 V
+     - 100 C
+   * - ``rms_top_tt.lib``
+     - 0.70 V
+     - 25 C
+   * - ``rms_top_ff.lib``
+     - 0.77 V
+     - 0 C
+
+Each model was written in a session that loaded only its own corner, from the functional constraints without
+``set_driving_cell``, so the fast model carries the fast clock-to-output. The SRAMs have one timing view, at 0.7 V
+and 25 C, which every corner reads with the 10% derate of the constraints. The block's three models are therefore
+estimates wherever a path meets an SRAM, and its GDS holds the SRAMs as empty cells because the kit ships their
+abstracts only. The tile holds no SRAM, so its views rest on the kit's cells alone.
+
+The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which counts port delays from the
+mean clock arrival at the port registers. If your flow lacks that helper, replace those lines with the delays in
+the section Port budgets.
 
 Pins
 ----
