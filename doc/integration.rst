@@ -78,7 +78,7 @@ estimates wherever a path meets an SRAM, and its GDS holds the SRAMs as empty ce
 abstracts only. The tile holds no SRAM, so its views rest on the kit's cells alone.
 
 The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which counts port delays from the
-mean clock arrival at the port registers. If your flow lacks that helper, replace those lines with the delays in
+mean clock arrival at the port registers. If your flow lacks that file, replace those lines with the delays in
 the section Port budgets.
 
 Pins
