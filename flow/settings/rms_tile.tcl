@@ -20,10 +20,11 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # Floorplan
 # Clock tree, hold buffers and repair add about 10% to the placed area before routing, so the core is
 # sized for 54% at 8% over the scan netlist, which puts the placed and the routed tile on either side of it.
-# The top comes out near 4:3 with tiles about 3.5% wider than tall.
+# The tile's aspect sets the top's: with tiles about 3% taller than wide the top comes to 1.34:1, where
+# tiles 3.5% wider than tall gave 1.42:1 (scripts/arrangements.py).
 set core_utilization 0.54
 set placement_growth 1.08
-set core_aspect 1.035
+set core_aspect 0.97
 set core_margin 1.08
 set site asap7sc7p5t
 
