@@ -60,11 +60,9 @@ set tile_width [master_width [lindex $tiles 0]]
 set tile_height [master_height [lindex $tiles 0]]
 
 # Channels
-# Channels between tiles stay under the 10 um limit. The south strip holds the stream port registers and
-# carries nets from the line store side to the spine under the west stack. The channel of each macro
-# pair holds the hold buffers and the line store control of that pair.
+# Channels between the tiles of a pair stay under the 10 um limit. Each pair of memories that face
+# each other holds its hold buffers and line store control in the channel between them.
 set tile_channel 9.99
-set south_strip 10.8
 set pair_channel 9.99
 
 # Keep the rails on the core's edge rows inside the die
@@ -74,71 +72,125 @@ set core_margin 1.08
 # cover them whole
 set block_gap 0.072
 
+# Leave a channel on the west edge between the two tiles of the west stack for the ring, clock, reset
+# and test pins, which need 42 pins two M4 tracks apart and room for the pin placer's margins. Above the
+# west stack, the pins' nets met the north pair's copy and the global route overflowed there.
+set west_pin_gap 5.4
+
+# Leave a passage of 5.2 um between the memories and the north row, which the rows do not enter
+set passage_height 5.2
+
+# North row
+# Two facing pairs stand back to back across the north edge: tiles 4 and 5 face the first channel and
+# tiles 6 and 7 the second. Tile origins sit on M4 tracks, so the tile pins do too.
+set pair_pitch [snap_down [expr {$tile_width + $tile_channel}] $site_width]
+set back_pitch [snap_up [expr {$tile_width + $block_gap}] $site_width]
+set north_x [list $core_margin]
+foreach step [list $pair_pitch $back_pitch $pair_pitch] {
+  lappend north_x [expr {[lindex $north_x end] + $step}]
+}
+
+# Stacks
+# Tiles 0 and 1 stand over each other at the west core edge and tiles 2 and 3 at the east one, under the
+# outer tiles of the north row. Both stacks turn their pins inwards to a spine.
+set stack_bottom [snap_up $core_margin $m4_pitch]
+set stack_pitch [snap_up [expr {$tile_height + $west_pin_gap}] $m4_pitch]
+set stack_top [expr {$stack_bottom + $stack_pitch + $tile_height}]
+set north_y [snap_up [expr {$stack_top + $block_gap}] $m4_pitch]
+
 # Outline
-# Four tiles across the north row. Below it, from west to east, the line store, a stack of two tiles,
-# the spine and another stack of two tiles. Tile origins sit on M4 tracks, so the tile pins do too.
-set tile_pitch_x [snap_down [expr {$tile_width + $tile_channel}] $site_width]
-set tile_pitch_y [snap_down [expr {$tile_height + $tile_channel}] $m4_pitch]
-set store_bottom [snap_up [expr {$core_margin + $south_strip}] $m4_pitch]
-set north_row [expr {$store_bottom + 2 * $tile_pitch_y}]
-set core_width [snap_up [expr {3 * $tile_pitch_x + $tile_width}] $site_width]
-set core_height [snap_up [expr {$north_row + $tile_height - $core_margin}] $row_height]
+set core_width [snap_up [expr {[lindex $north_x 3] + $tile_width - $core_margin}] $site_width]
+set core_height [snap_up [expr {$north_y + $tile_height - $core_margin}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -site asap7sc7p5t \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-puts [format "Floorplan: die %.3f x %.3f um, tile pitch %.3f x %.3f um" \
-  $die_width $die_height $tile_pitch_x $tile_pitch_y]
-
-# Line store and weight store
-# Three facing pairs from the west core edge: line macros 0 and 1, 2 and 3, then line macro 4 with the
-# weight store. The west macro of each pair is mirrored, so both turn their pins to the channel between
-# them. Backs of neighbouring pairs stand a block gap apart, and the first macro is flush with the core
-# edge, so that no short row is left beside a macro. Macro bottoms sit on M4 tracks.
-set store_macros [concat $line_macros $weight_macros]
-set x $core_margin
-foreach {west east} $store_macros {
-  place_block $west $x $store_bottom MY
-  set x [snap_up [expr {$x + [master_width $west] + $pair_channel}] $site_width]
-  place_block $east $x $store_bottom R0
-  set x [snap_up [expr {$x + [master_width $east] + $block_gap}] $site_width]
-}
-set store_east $x
+puts [format "Floorplan: die %.3f x %.3f um (%.3f:1), tile %.3f x %.3f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height]
 
 # Tiles
-# The west stack stands a block gap from the back of the weight store and the east stack against the
-# east core edge, with the spine between them. Both stacks turn their pins to the spine, the west one
-# mirrored.
-# In the north row, tiles 4 and 5 face the first channel and tiles 6 and 7 the third one, which opens
-# onto the spine. Each pair of tiles shares one copy of the broadcast.
-set columns [dict create \
-  stack_west $store_east \
-  stack_east [expr {$core_margin + 3 * $tile_pitch_x}] \
-  north_0 $core_margin \
-  north_1 [expr {$core_margin + $tile_pitch_x}] \
-  north_2 [expr {$core_margin + 2 * $tile_pitch_x}] \
-  north_3 [expr {$core_margin + 3 * $tile_pitch_x}]]
-set tile_slots {
-  {stack_west 0 MY}
-  {stack_west 1 MY}
-  {stack_east 0 R0}
-  {stack_east 1 R0}
-  {north_0 2 MY}
-  {north_1 2 R0}
-  {north_2 2 MY}
-  {north_3 2 R0}
-}
+set tile_slots [list \
+  [list [lindex $north_x 0] $stack_bottom MY] \
+  [list [lindex $north_x 0] [expr {$stack_bottom + $stack_pitch}] MY] \
+  [list [lindex $north_x 3] $stack_bottom R0] \
+  [list [lindex $north_x 3] [expr {$stack_bottom + $stack_pitch}] R0] \
+  [list [lindex $north_x 0] $north_y MY] \
+  [list [lindex $north_x 1] $north_y R0] \
+  [list [lindex $north_x 2] $north_y MY] \
+  [list [lindex $north_x 3] $north_y R0]]
 foreach tile $tiles slot $tile_slots {
-  lassign $slot column row orient
-  set x [dict get $columns $column]
-  set y [expr {$store_bottom + $row * $tile_pitch_y}]
-  place_block $tile $x $y $orient
+  place_block $tile {*}$slot
 }
-set spine_west [expr {$store_east + $tile_width}]
-set spine_east [dict get $columns stack_east]
-puts [format "Floorplan: line store %.3f um wide, spine %.3f um wide" [expr {$store_east - $core_margin}] \
-  [expr {$spine_east - $spine_west}]]
+
+# Line store and weight store
+# They stand between the stacks, with a spine on each side. Line macro 0 turns its pins west to the
+# west stack, line macros 1 and 2 and line macros 3 and 4 face each other in pairs, and the weight
+# store turns its pins east to the east stack. So no tile stands between a spine and the memories, and
+# nets from one spine to the other pass over the memories on M5 to M7.
+# The line macros' tops sit a passage under the north row, which leaves a strip for the stream port
+# registers below them. The weight store stands across the channel in the east stack, so that it faces
+# both tiles there.
+set store_macros [concat $line_macros $weight_macros]
+set offsets {0.0}
+for {set index 1} {$index < [llength $store_macros]} {incr index} {
+  set gap [expr {$index % 2 ? $block_gap : $pair_channel}]
+  set previous [lindex $store_macros [expr {$index - 1}]]
+  lappend offsets [snap_up [expr {[lindex $offsets end] + [master_width $previous] + $gap}] $site_width]
+}
+set store_width [expr {[lindex $offsets end] + [master_width [lindex $store_macros end]]}]
+set spine_west [expr {[lindex $north_x 0] + $tile_width}]
+set spine_east [lindex $north_x 3]
+set store_west [snap_down [expr {$spine_west + ($spine_east - $spine_west - $store_width) / 2}] $site_width]
+set line_bottom [snap_down [expr {$north_y - $passage_height - [master_height [lindex $line_macros 0]]}] $m4_pitch]
+set index 0
+foreach macro $store_macros offset $offsets {
+  if {$macro in $weight_macros} {
+    set y [snap_down [expr {$stack_bottom + $stack_pitch - [master_height $macro] / 2}] $m4_pitch]
+  } else {
+    set y $line_bottom
+  }
+  place_block $macro [expr {$store_west + $offset}] $y [expr {$index % 2 ? "MY" : "R0"}]
+  incr index
+}
+
+# Passage over the memories
+# Cut the rows between the memories and the north row, so that no cell goes there and nets between
+# the two spines and the tops of the pair channels may cross on M2 and M4 as well as on M6. As rows of
+# logic region, this strip drew buffers and registers and overflowed.
+set passage_west [expr {round($store_west * $dbu)}]
+set passage_east [expr {round(($store_west + $store_width) * $dbu)}]
+set passage_bottom [expr {round(($line_bottom + [master_height [lindex $line_macros 0]]) * $dbu)}]
+set passage_top [expr {round($north_y * $dbu)}]
+set cut_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $passage_bottom || [$box yMin] >= $passage_top || [$box xMax] <= $passage_west \
+      || [$box xMin] >= $passage_east} {
+    continue
+  }
+  set site [$row getSite]
+  set pitch [$site getWidth]
+  set origin_y [$box yMin]
+  set orient [$row getOrient]
+  set name [$row getName]
+  set pieces [list [list [$box xMin] [expr {$passage_west - ($passage_west - [$box xMin]) % $pitch}]] \
+    [list [expr {$passage_east + ($pitch - ($passage_east - [$box xMin]) % $pitch) % $pitch}] [$box xMax]]]
+  odb::dbRow_destroy $row
+  foreach piece $pieces suffix {west east} {
+    lassign $piece low high
+    set sites [expr {($high - $low) / $pitch}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$suffix $site $low $origin_y $orient HORIZONTAL $sites $pitch
+    }
+  }
+  incr cut_rows
+}
+puts "Floorplan: $cut_rows rows cut over the memories"
+
+puts [format "Floorplan: spines %.3f and %.3f um wide, strip %.3f um under the line store" \
+  [expr {$store_west - $spine_west}] [expr {$spine_east - $store_west - $store_width}] \
+  [expr {$line_bottom - $core_margin}]]
 
 # Channels between tiles
 # Give each tile a row halo that fills the channel on every side that faces another tile, so that no
@@ -174,7 +226,12 @@ foreach tile $tiles {
       }
     }
   }
-  odb::dbBox_create $tile {*}[lmap side {left bottom right top} {expr {round([dict get $halo $side] * $dbu)}}]
+  # Give both sides of an axis the wider halo. The database keeps a halo in the block's own frame, so a
+  # mirrored tile swaps its sides, and it sorts each axis, so the narrow side would always come first.
+  # The wider side stands in a channel, and the other then falls on a tile or outside the core.
+  set across [expr {round(max([dict get $halo left], [dict get $halo right]) * $dbu)}]
+  set along [expr {round(max([dict get $halo bottom], [dict get $halo top]) * $dbu)}]
+  odb::dbBox_create $tile $across $along $across $along
 }
 
 # Channel mouths

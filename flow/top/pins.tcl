@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set die_height [expr {[$die yMax] / double($dbu)}]
+set core [$block getCoreArea]
 set m5_pitch 0.048
 set m5_offset 0.012
 set pin_depth 0.2
@@ -21,12 +22,21 @@ foreach inst [$block getInsts] {
 }
 
 # Span of the stream pins
-# The pins run under the line store, the west stack and the spine, up to the east stack.
+# The pins run under the west spine, the memories and the east spine, between the two stacks, which
+# stand on the core's south edge.
 set lowest_y [lindex [lsort -integer [lmap tile $tiles {[$tile getBBox] yMin}]] 0]
-set east_stack_x [lindex [lsort -integer [lmap tile $tiles {
-  expr {[[$tile getBBox] yMin] == $lowest_y ? [[$tile getBBox] xMin] : 0}
-}]] end]
-set pin_first 2.0
+set west_stack_x {}
+set east_stack_x {}
+foreach tile $tiles {
+  set box [$tile getBBox]
+  if {[$box yMin] == $lowest_y} {
+    lappend west_stack_x [$box xMax]
+    lappend east_stack_x [$box xMin]
+  }
+}
+set west_stack_x [lindex [lsort -integer $west_stack_x] 0]
+set east_stack_x [lindex [lsort -integer $east_stack_x] end]
+set pin_first [expr {$west_stack_x / double($dbu) + 2.0}]
 set pin_last [expr {$east_stack_x / double($dbu) - 2.0}]
 
 # Find the grid's M5 straps within 1 um of the south edge
@@ -133,16 +143,24 @@ proc port_register {net depth} {
 # Port registers
 # Keep the register of each stream port in the south strip, in a region over its own group of pins.
 # A region over the whole span let the output registers gather at the collector, up to 130 um from
-# their pins, and the port paths then took long buffer chains.
+# their pins, and the port paths then took long buffer chains. The strip ends one halo under the
+# memories, and under the spines at the same height.
 set pins_per_region 8
-set lowest_block [lindex [lsort -integer [lmap inst $blocks {[$inst getBBox] yMin}]] 0]
+set memory_bottom {}
+foreach inst $blocks {
+  if {$inst ni $tiles} {
+    lappend memory_bottom [[$inst getBBox] yMin]
+  }
+}
+set memory_bottom [lindex [lsort -integer $memory_bottom] 0]
+set strip_top [expr {$memory_bottom - round(1.08 * $dbu)}]
 set port_registers {}
 for {set first 0} {$first < [llength $south_pins]} {incr first $pins_per_region} {
   set group [lrange $south_pins $first [expr {$first + $pins_per_region - 1}]]
   set region [odb::dbRegion_create $block "stream_ports_$first"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round(([dict get $pin_x [lindex $group 0]] - 1.0) * $dbu)}] 0 \
-    [expr {round(([dict get $pin_x [lindex $group end]] + 1.0) * $dbu)}] [expr {$lowest_block - round(1.08 * $dbu)}]
+    [expr {round(([dict get $pin_x [lindex $group end]] + 1.0) * $dbu)}] $strip_top
   foreach pin $group {
     set register [port_register [[$block findBTerm $pin] getNet] 0]
     if {$register ne {} && $register ni $port_registers} {
@@ -155,15 +173,18 @@ puts "pins: [llength $port_registers] stream port registers kept under their pin
 
 # West pins
 # Ring, clock, reset, scan and test pins go to the west edge wherever no block stands at the core's edge,
-# which is beside the south strip and between the line store and the north row.
-set core [$block getCoreArea]
+# which is the channel between the two tiles of the west stack. Each block keeps them 0.2 um off its
+# edge, and the corners of the core margin take none.
+set pin_clearance 0.2
 set exclusions {-exclude bottom:* -exclude top:* -exclude right:*}
+lappend exclusions -exclude left:0-[format %.3f [expr {[$core yMin] / double($dbu)}]]
+lappend exclusions -exclude left:[format %.3f [expr {[$core yMax] / double($dbu)}]]-[format %.3f $die_height]
 foreach inst $blocks {
   set box [$inst getBBox]
   if {[$box xMin] <= [$core xMin]} {
-    set low [expr {max(0.0, [$box yMin] / double($dbu) - 1.0)}]
-    set high [expr {min($die_height, [$box yMax] / double($dbu) + 1.0)}]
-    lappend exclusions -exclude left:[format %.2f $low]-[format %.2f $high]
+    set low [expr {max(0.0, [$box yMin] / double($dbu) - $pin_clearance)}]
+    set high [expr {min($die_height, [$box yMax] / double($dbu) + $pin_clearance)}]
+    lappend exclusions -exclude left:[format %.3f $low]-[format %.3f $high]
   }
 }
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$exclusions
