@@ -29,16 +29,19 @@ set core_margin 1.08
 set site asap7sc7p5t
 
 # Pins on the west edge, which faces the spine, listed from south to north
+# The results come first and the few control, scan and clock pins last. So the north end of a stacked tile,
+# which borders the mouth of a north pair's channel, carries few nets, and a north tile's results leave its
+# channel next to the mouth. With the results at the north end, the global route overflowed at that mouth.
 set pin_side west
 set pin_layer M4
 set pin_groups {
+  {quad_valid quad_data*}
+  {win_valid win_index* win_data*}
   {wgt_param wgt_index* wgt_data*}
   {ctl_*}
   {rst_n scan_en scan_in*}
   {clk}
-  {win_valid win_index* win_data*}
   {scan_out*}
-  {quad_valid quad_data*}
 }
 
 # Power grid
