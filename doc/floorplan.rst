@@ -67,7 +67,9 @@ its pins on the east edge.
 
 The two facing pairs of the north row stand back to back, 0.108 um apart, and their channels of 9.990 um lie right
 over the west and east spines. The stacks stand under the outer tiles of the north row, 0.096 um below it. The
-tiles of each stack are 5.424 um apart, and the west pins use that channel.
+tiles of each stack are 5.424 um apart, and the west pins use that channel. The tile lists its pins from south to
+north as results, window, weights, control, reset and scan inputs, clock and scan outputs, so that the north end of a
+stacked tile, which borders the mouth of a north pair's channel, carries few nets.
 
 The line macros and the weight store stand side by side between the stacks, centred, so that the two spines are
 24.570 and 24.590 um wide. Line macro 0 turns its pins to the west stack and the weight store to the east stack, and
@@ -121,11 +123,11 @@ four capture registers at the north ends of the memories.
      - contents
    * - copy of tiles 0 and 1
      - 86.02 to 108.43
-     - 68.90 to 84.90
+     - 91.58 to 107.58
      - 216 copy registers
    * - copy of tiles 2 and 3
      - 249.24 to 271.67
-     - 68.90 to 84.90
+     - 91.58 to 107.58
      - 216 copy registers
    * - copy of tiles 4 and 5
      - 86.02 to 108.43
@@ -137,12 +139,12 @@ four capture registers at the north ends of the memories.
      - 216 drivers and their copy registers
    * - capture of tiles 0 and 1, 2 and 3
      - as their copies
-     - 114.56 to 124.16
-     - 199 and 196 cells
+     - 56.32 to 65.92
+     - 197 and 196 cells
    * - capture of tiles 4 and 5, 6 and 7
      - as their copies
      - 156.22 to 165.82
-     - 198 and 197 cells
+     - 196 and 197 cells
    * - stream port registers
      - 21 regions, each over its own 8 pins
      - 0 to 6.50
@@ -199,7 +201,7 @@ region against 52%, and 52% would need 10,917 um2 of region, about 2,270 um2 les
 tall memories fill three tile rows, and the north row of four tiles fixes the core's width, so the room beside the
 memories is set by the tiles and not by the top's logic. The paged line store is expected to add 700 to 1,200 um2 of
 cells, which would bring D's region to 48.4% to 52.2%. These figures take the cells of run 016. At the global route of
-run 017 the top's cells took 5,093.6 um2, 38.6% of the region, before detailed routing and its repairs.
+run 017 the top's cells took 5,049.1 um2, 38.3% of the region, before detailed routing and its repairs.
 
 Channels and tracks
 -------------------
@@ -224,15 +226,16 @@ each tile (96 bits and their valid) and the tiles' scan, clock, reset and identi
      - 8
      - B
    * - 017
-     - 1
+     - 4
      - 30
      - D
 
-All 30 tracks of run 017 lie at the mouth of tiles 4 and 5 (x from 84.9 to 95.8 um, y from 173.3 to 178.4 um),
-where the copy's nets turn into the channel among the result nets of tiles 1, 4 and 5 and the tiles' clock and
-scan nets.
-The mouth of tiles 6 and 7 has none. Run 017 was not routed in detail, since the global route did not come out
-clean.
+The 30 tracks of run 017 lie one or two to a gcell edge. Sixteen are on 12 edges at the north end of the west stack's
+copy region (x from 84.9 to 95.2 um, y from 106.6 to 107.7 um), where the copy's nets to tile 1, tile 1's results
+on their way south and the nets from the west pins meet. Eight are at the east side of the channel of line macros 3 and 4 (x 210.3 um, y from 148 to
+165 um) and two at the east side of the channel of line macros 1 and 2, where nets leave those channels eastwards
+over the memories. The mouth of each north pair has one or two. Run 017 was not routed in detail, since the global
+route did not come out clean.
 
 Pins
 ----
