@@ -20,24 +20,28 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # Floorplan
 # Clock tree, hold buffers and repair add about 10% to the placed area before routing, so the core is
 # sized for 54% at 8% over the scan netlist, which puts the placed and the routed tile on either side of it.
-# The top comes out near 4:3 with tiles about 3.5% wider than tall.
+# The tile's aspect sets the top's: with tiles about 3% taller than wide the top comes to 1.34:1, where
+# tiles 3.5% wider than tall gave 1.42:1 (scripts/arrangements.py).
 set core_utilization 0.54
 set placement_growth 1.08
-set core_aspect 1.035
+set core_aspect 0.97
 set core_margin 1.08
 set site asap7sc7p5t
 
 # Pins on the west edge, which faces the spine, listed from south to north
+# The results come first and the few control, scan and clock pins last. So the north end of a stacked tile,
+# which borders the mouth of a north pair's channel, carries few nets, and a north tile's results leave its
+# channel next to the mouth. With the results at the north end, the global route overflowed at that mouth.
 set pin_side west
 set pin_layer M4
 set pin_groups {
+  {quad_valid quad_data*}
+  {win_valid win_index* win_data*}
   {wgt_param wgt_index* wgt_data*}
   {ctl_*}
   {rst_n scan_en scan_in*}
   {clk}
-  {win_valid win_index* win_data*}
   {scan_out*}
-  {quad_valid quad_data*}
 }
 
 # Power grid
