@@ -86,75 +86,172 @@ The line store is five ``fakeram7_2048x39`` macros behind the wrapper ``rms_sram
 and [35:24] and their parity bits in [36], [37] and [38]. The parity bit makes each pixel and its bit even (it is the
 XOR of the pixel's bits). Each macro has one port, so each macro serves at most one read or write a cycle.
 
-A row of W pixels takes P = W/3 words rounded up, and the store holds S = min(7, floor(10,240 / P)) row slots at linear
-addresses sP to sP+P-1. A quad row needs six rows, and every quad row brings two new rows.
+Pages and maps
+~~~~~~~~~~~~~~
 
-.. list-table:: Row slots
-   :header-rows: 1
+The space is divided into 160 pages of 64 words. Page n holds linear addresses 64n to 64n+63, so it lies whole in macro
+n/32. A row of W pixels takes P = W/3 words rounded up, in N = P/64 pages rounded up, and N is at most 32. Word w of a
+row lies in entry w/64 of the row's page map, at offset w mod 64 in that page.
 
-   * - W
-     - P
-     - S
-   * - 64 to 4,384
-     - 22 to 1,462
-     - 7
-   * - 4,400 to 5,104
-     - 1,467 to 1,702
-     - 6
-   * - 5,120 to 6,144
-     - 1,707 to 2,048
-     - 5
+During quad row k the window assembler reads rows 2k-2 to 2k+3, and rows 2k+3 and 2k+4 are written, so seven rows are
+in use at a time. The store therefore keeps seven page maps, and row r uses map r mod 7. Each map has 32 entries of
+8 bits, which makes 1,792 flops.
 
-Each macro has an input register for its address and data. When the window assembler's read and a write from the
-input's 8-word staging buffer want the same macro in one cycle, the read goes first and the write waits in the staging
-buffer, so the window never waits for the input. The staging buffer holds the input back through ``s_axis_tready``
-when it fills.
+Which page a row takes depends only on its position in the frame:
 
-A new row takes a free slot where there is one. Otherwise it takes the slot of the oldest row and is written behind
-that row's last read, so the input is paced to the window. With five slots the window's newest row cannot come from the
-store. The window assembler then takes it live from a staging buffer of the input while it is also written behind the
-oldest row, and the other new row of the quad row is loaded whole between quad rows.
+* Rows 0 to 4 take pages in order from page 0, so page j of row r is page rN + j.
+* Rows 2k+3 and 2k+4, for k from 1, share the 2N pages of rows 2k-2 and 2k-1, which quad row k reads for the last
+  time. They take them in the order in which the window reaches them, alternating between the two rows: page 0 of
+  row 2k-2, page 0 of row 2k-1, page 1 of row 2k-2 and so on. Page j of row 2k+3 has index i = j in this order and
+  page j of row 2k+4 has index i = N + j. Index i is page i/2 of row 2k-2 when i is even and of row 2k-1 when it is
+  odd.
+
+The map entry of a page is written when the first word of that page reaches the head of the staging buffer. At that time
+the row that last used the same map has been read for the last time, because the words of the row before have all
+been written and the last of them waits for the end of that quad row.
+
+Five rows of pages are enough because the window frees the two oldest rows while the two new rows arrive. Over a quad
+row the window reads 16 columns in each 60-cycle slot, which frees 2 x 16 pixels of the two oldest rows, while a source
+at 0.5 pixel a cycle brings 30 pixels. The store then needs five rows of pages, and the new words that arrive before
+the window has fetched their old words wait in the staging buffer. At 6,144 pixels five rows take all 160 pages, and at
+5,120 pixels they take 135, so 25 pages are never used.
+
+Writes in place
+~~~~~~~~~~~~~~~
+
+A word of a row that takes an old row's page overwrites word x = 64 x (i/2) + (w mod 64) of the old row. It is written
+once the window has fetched word x of the old row in quad row k, or at once when x is P or more (the rest of a last page
+that the old row did not fill). The window keeps the words that it has fetched in its own buffer, so the old word is no
+longer needed after its read. Reads go to the macro a cycle ahead of any write in the same cycle.
+
+Only the first page of row 2k+3 cannot be written before the window needs it. Its x equals w, so the old word is
+fetched in the same step as the new one. The window takes these words live from the head of the staging buffer, as
+they wait there, and they are written into the store right after. Every other word that the window reads has an x
+below its w, so it is written before the window reaches it.
+
+The window cannot wait for a word that waits for the window. When the window needs word w of row 2k+3, every older word
+in the staging buffer belongs to an earlier row, whose old words were fetched in an earlier quad row, or to row 2k+3
+below w, whose x is below w. Each of these can be written, so the word the window needs becomes the head.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+Words from the input unpacker wait in a staging buffer of 48 words in arrival order. An entry holds the word and its
+parity bits only. The address is formed at the head from the written row and word and the page map.
+
+The depth follows from the first page of row 2k+3. At 6,144 pixels and a source at 0.5 pixel a cycle a word arrives
+every 6 cycles, while the window fetches a word of each row every 11.25 cycles, at most 8 words ahead of the slice
+that it broadcasts. The first page's words leave only as fast as the window fetches, and the words of the second page
+wait behind them although their old words in row 2k-1 are already free. The rate model gives a peak of 49 words. With
+48 words the input is held back for a few cycles and the rate stays at 8.0. Two buffers, one for each old row, would
+peak at 25 and 1 words (``model/line_store_rate.py --split``) and save some 900 flops, but they need a second write
+head with its own page lookup and free check, and the window would then see the words of a row written out of order.
+The single buffer is used.
+
+A full buffer holds the input back through ``s_axis_tready``. The words of the first page always reach the head, so a
+full buffer never stops the window.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each macro has an input register for its address and data. In a cycle in which the window's read and the write at the
+head of the staging buffer want the same macro, the read goes first and the write waits, so the window never waits for
+the input. The worst case is the six current pages of the window in one macro, which is always so below 192 pixels
+(every page of the frame then lies in macro 0). A batch reads at most 6 x 7 = 42 words and on average 6 x 16/3 = 32 words
+a slot, and a source at 0.5 pixel a cycle brings 10 words a slot. The rate model counts at most 46 reads of one macro in
+60 cycles (at 1,920 pixels, where the fetch catches up after a wait), which still leaves 14 cycles for writes.
+
+The page map is looked up in the read path, one register stage after the window's address register, so a read reaches
+the window buffer five cycles after its issue.
+
+Frames and special cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new frame's pixels enter the store only after the previous frame's last window has been read. Every page is then
+free, and the new frame takes pages from page 0 again with its own N, so a width change between frames needs nothing
+further.
+
+Quad row 0 reads rows 2, 3, 0, 1, 2, 3, which lie in fresh pages, and row 4 is fresh too. Row 5 is the first row that
+takes freed pages, those of rows 0 and 1 in quad row 1. The last quad row reads rows H-4 to H-1 and repeats rows H-4 and
+H-3 below them. No row follows, so no write goes to the pages that it frees.
+
+A last page with fewer than 64 words leaves its other words unused, and new words that land on them are written at
+once. WIDTH ignores bits [3:0], so a width of 5,105 is taken as 5,104.
+
+A source that stalls holds the window only where it waits for the newest row. When the source then bursts, the staging
+buffer fills and holds it back, and the window continues at its own pace. A stall from the output collector freezes the
+slot count, so the window stops 8 words ahead of its last slice. Words that wait for their old words stay in the
+staging buffer, the buffer fills and the input is held back. Nothing is lost, and everything continues when the stall
+ends.
 
 Sustained rate
 --------------
 
 The window moves 16 columns in a 60-cycle slot, so a quad row takes 3.75W cycles of window time, while a source at 0.5
-pixel per cycle delivers its two rows in 4W cycles. Row y goes to slot y mod S. Word w of a row that reuses a slot is
-written once the window has read word w of every row that the slot's old row still serves.
+pixel a cycle delivers its two rows in 4W cycles. The window waits for the newest row's words as they arrive, so the rate
+is the source's 8 cycles a quad at every width, provided the staging buffer never holds the source back for long.
 
-.. list-table:: Sustained rate
+The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 8`` for an 8-row frame (with
+``--width W`` for the narrower widths). The rate is measured from the first quad of quad row 1 to the first of quad
+row 2, as the testbench's wide-line runs measure it. The model follows the input path, the staging buffer, the page lookups, the write arbitration, the window's
+fetch and release and the sequencer's slots cycle by cycle. The bursting source offers a beat every cycle, and the
+backpressure column adds output stalls of 250 cycles in every 997 to a source at 0.5 pixel a cycle.
+
+.. list-table:: Sustained rate, cycles a quad
    :header-rows: 1
 
    * - W
-     - slots
-     - cycles a quad row
-     - cycles a quad, source at 0.5 pixel a cycle
-     - cycles a quad, bursting source
-   * - up to 4,384
-     - 7
-     - max(3.75W, input time)
-     - 8.0
-     - 7.5
-   * - 4,400 to 5,104
-     - 6
-     - max(3.75W, input time)
-     - 8.0
-     - 7.5
-   * - 5,120 to 6,144
-     - 5
-     - 3.75W + load time of one row
-     - 11.5
-     - 8.17
+     - source at 0.5 pixel a cycle
+     - bursting source
+     - with output stalls
+     - staging peak (words)
+     - reads of one macro in 60 cycles, at most
+   * - 256
+     - 8.000
+     - 7.680
+     - 9.633
+     - 47
+     - 44
+   * - 1,920
+     - 8.000
+     - 7.511
+     - 10.116
+     - 47
+     - 46
+   * - 4,384
+     - 8.000
+     - 7.505
+     - 10.014
+     - 47
+     - 24
+   * - 5,104
+     - 8.000
+     - 7.504
+     - 10.051
+     - 47
+     - 24
+   * - 5,120
+     - 8.000
+     - 7.504
+     - 10.043
+     - 47
+     - 24
+   * - 5,632
+     - 8.000
+     - 7.504
+     - 9.990
+     - 47
+     - 24
+   * - 6,144
+     - 8.000
+     - 7.503
+     - 9.944
+     - 47
+     - 18
 
-With seven or six slots, the two new rows of a quad row are written behind the window's reads of the rows whose slots
-they take, so the window never waits for a whole row. With five slots, row 2k+3 reuses the slot of row 2k-2 in the same
-quad row, so it is taken live from the staging buffer at the window's pace, and row 2k+4 can only follow once that row
-is complete. It loads whole while the window waits, in 2W cycles from a source at 0.5 pixel a cycle or W/3 cycles from
-a bursting source, which the unpacker's three pixels a cycle limit.
-
-The requirement asks for one quad in 8 cycles at every width, and widths from 5,120 pixels miss it. Five macros hold
-30,720 pixels, while a window over 6,144-pixel rows at full rate needs five whole rows plus the window's look-ahead, so
-no addressing scheme of the five macros reaches 8.0 there. This stands open in the pending list.
+A bursting source gives the window's own 7.5 cycles a quad, and output stalls give the window's rate slowed by the
+stalls. The staging peak of 47 is the buffer full, since the input is held back at 47 of 48 words to leave room for the
+unpacker's output register.
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
