@@ -6,6 +6,7 @@ import unittest
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
+import line_store_rate
 import rms_model as model
 
 
@@ -226,6 +227,21 @@ class Stream(unittest.TestCase):
         self.assertEqual(frames[1][1], [12] * 12 + [0] * 52)
         self.assertEqual(frames[1][2:], [[0] * 64] * 6)
         self.assertEqual([row[63] for row in frames[2]], list(range(21, 29)))
+
+
+class LineStoreRate(unittest.TestCase):
+
+    def test_full_rate_at_wide_lines(self):
+        for width in (5120, 6144):
+            rate, run = line_store_rate.measure(width, 8, "paced", line_store_rate.STAGE_DEPTH)
+            print(f"line store at {width} pixels: {rate:.3f} cycles a quad, staging peak {run.stage_peak}")
+            self.assertIsNotNone(rate, width)
+            self.assertLessEqual(rate, 8.0, width)
+
+    def test_bursting_source_and_output_stalls_finish(self):
+        for source in ("burst", "backpressure"):
+            rate, _ = line_store_rate.measure(6144, 8, source, line_store_rate.STAGE_DEPTH)
+            self.assertIsNotNone(rate, source)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,453 @@
+#!/usr/bin/env python3
+# Line store rate model
+
+import argparse
+import collections
+import sys
+
+PAGE_WORDS = 64
+PAGES = 160
+MACRO_PAGES = 32
+FRESH_ROWS = 5
+WINDOW_WORDS = 8
+SLOT_CYCLES = 60
+SLICES = 20
+SLICE_FIRST = 24
+PARAM_WORDS = 14
+SKID_DEPTH = 4
+STAGE_DEPTH = 48
+READ_LATENCY = 5
+
+WIDTHS = (5104, 5105, 5120, 5632, 6144)
+SOURCES = ("paced", "burst", "backpressure")
+
+
+class Frame:
+    def __init__(self, width, height):
+        self.width = width
+        self.height = height
+        self.words = -(-width // 3)
+        self.pages = -(-self.words // PAGE_WORDS)
+        self.passes = height // 2
+        self.batches = width // 16
+        self.batch_ending = {self.batch_last_word(batch): batch for batch in range(self.batches)}
+
+    def batch_last_word(self, batch):
+        return min((16 * batch + 17) // 3, self.words - 1)
+
+    def pass_rows(self, index):
+        if index == 0:
+            return [2, 3, 0, 1, 2, 3]
+        rows = [2 * index - 2 + u for u in range(6)]
+        if index == self.passes - 1:
+            rows[4], rows[5] = rows[0], rows[1]
+        return rows
+
+    def freeing_pass(self, row):
+        # Rows 2k+3 and 2k+4 take the pages that pass k frees
+        return (row - 3) // 2
+
+    def sequence_index(self, row, word):
+        first = (row % 2 == 1)
+        return (0 if first else self.pages) + word // PAGE_WORDS
+
+    def old_word(self, row, word):
+        return (self.sequence_index(row, word) // 2) * PAGE_WORDS + word % PAGE_WORDS
+
+
+class Model:
+    def __init__(self, frame, source, stage_depth, split=False):
+        self.frame = frame
+        self.split = split
+        self.queues = [collections.deque(), collections.deque()]
+        self.queue_peak = [0, 0]
+        self.written_at = {}
+        self.arrival = 0
+        self.source = source
+        self.stage_depth = stage_depth
+        self.cycle = 0
+
+        # pages of each row, and the fresh page counter
+        self.table = {}
+        self.fresh = 0
+
+        # input side
+        self.beats_per_row = frame.width // 4
+        self.beats_total = self.beats_per_row * frame.height
+        self.beats_offered = 0
+        self.offer_cycle = -1000
+        self.holding = False
+        self.port = None
+        self.ready = True
+        self.skid = collections.deque()
+        self.pixels = 0
+        self.unpack_row = 0
+        self.unpack_word = 0
+        self.row_pixels = 0
+        self.word_register = None
+        self.stage = collections.deque()
+        self.stage_peak = 0
+
+        # write side
+        self.written_row = 0
+        self.written_word = 0
+        self.head_page = None
+        self.write_free_registered = False
+
+        # window
+        self.fetch_pass = 0
+        self.fetch_word = 0
+        self.fetch_row = 0
+        self.fetch_state = "settle"
+        self.settle = 2
+        self.fetch_done = False
+        self.fetched_words = 0
+        self.landed = {}
+        self.row_compare = None
+
+        # sequencer and release
+        self.seq_state = "wait"
+        self.seq_count = 0
+        self.slot_cycle = 0
+        self.slot_batch = 0
+        self.slot_pass = 0
+        self.count_pass = 0
+        self.count_batch = 0
+        self.count_slice = 0
+        self.count_base = 0
+        self.release = 0
+        self.pass_start = {}
+
+        # macro load over each slot
+        self.slot_load = [0] * (PAGES // MACRO_PAGES)
+        self.worst_load = 0
+        self.worst_reads = 0
+        self.slot_reads = [0] * (PAGES // MACRO_PAGES)
+        self.slot_writes = [0] * (PAGES // MACRO_PAGES)
+
+    # pages
+
+    def page_of(self, row, word):
+        return self.table[(row, word // PAGE_WORDS)]
+
+    def allocate(self, row, page):
+        frame = self.frame
+        if row < FRESH_ROWS:
+            number = self.fresh
+            self.fresh += 1
+        else:
+            index = frame.sequence_index(row, page * PAGE_WORDS)
+            pair = row - 5 if row % 2 == 1 else row - 6
+            number = self.table[(pair + index % 2, index // 2)]
+        self.table[(row, page)] = number
+        return number
+
+    # input
+
+    def source_offers(self):
+        if self.beats_offered >= self.beats_total:
+            return False
+        if self.source == "paced":
+            return self.cycle >= self.offer_cycle + 8
+        return True
+
+    def step_input(self):
+        # port register and skid buffer, with the ready registered
+        if self.port is not None:
+            self.skid.append(self.port)
+            self.port = None
+        if self.holding and self.ready:
+            self.port = self.beats_offered
+            self.beats_offered += 1
+            self.holding = False
+        if not self.holding and self.source_offers():
+            self.holding = True
+            self.offer_cycle = self.cycle
+
+    def step_unpacker(self):
+        frame = self.frame
+        if self.word_register is not None:
+            if self.split:
+                row, word = self.word_register
+                self.queues[self.queue_of(row, word)].append((self.arrival, row, word))
+                self.arrival += 1
+            else:
+                self.stage.append(self.word_register)
+            self.word_register = None
+        word_ready = self.stage_fill() + 1 <= self.stage_depth - 1
+        if not word_ready or self.unpack_row >= frame.height:
+            return
+        remaining = frame.width - self.row_pixels
+        if self.pixels >= 3 or (self.pixels > 0 and remaining == 0):
+            emit = True
+        elif self.skid:
+            self.skid.popleft()
+            self.pixels += 4
+            self.row_pixels += 4
+            emit = True
+        else:
+            emit = False
+        if emit:
+            self.pixels -= min(3, self.pixels)
+            self.word_register = (self.unpack_row, self.unpack_word)
+            self.unpack_word += 1
+            if self.unpack_word == frame.words:
+                self.unpack_row += 1
+                self.unpack_word = 0
+                self.row_pixels = 0
+                self.pixels = 0
+
+    def stage_fill(self):
+        return len(self.queues[0]) + len(self.queues[1]) if self.split else len(self.stage)
+
+    def queue_of(self, row, word):
+        if row < FRESH_ROWS:
+            return (word // PAGE_WORDS) % 2
+        return self.frame.sequence_index(row, word) % 2
+
+    # write side
+
+    def step_write_split(self, read_macro):
+        heads = sorted(queue[0] for queue in self.queues if queue)
+        for _, row, word in heads:
+            if (row, word // PAGE_WORDS) not in self.table:
+                self.allocate(row, word // PAGE_WORDS)
+            if not self.target_free(row, word):
+                continue
+            macro = self.page_of(row, word) // MACRO_PAGES
+            if macro == read_macro:
+                continue
+            self.queues[self.queue_of(row, word)].popleft()
+            self.slot_writes[macro] += 1
+            self.written_at[(row, word)] = self.cycle
+            return
+
+    def target_free(self, row, word):
+        frame = self.frame
+        if row < FRESH_ROWS:
+            return True
+        old = frame.old_word(row, word)
+        if old >= frame.words:
+            return True
+        freeing = frame.freeing_pass(row)
+        if self.fetch_pass > freeing:
+            return True
+        return self.fetch_pass == freeing and self.fetch_word > old
+
+    def step_write(self, read_macro):
+        if not self.stage:
+            self.write_free_registered = False
+            return
+        row, word = self.stage[0]
+
+        # look the page up once at its first word
+        if self.head_page != (row, word // PAGE_WORDS):
+            self.allocate(row, word // PAGE_WORDS)
+            self.head_page = (row, word // PAGE_WORDS)
+            self.write_free_registered = False
+            return
+        if not self.write_free_registered:
+            self.write_free_registered = self.target_free(row, word)
+            return
+        macro = self.page_of(row, word) // MACRO_PAGES
+        if macro == read_macro:
+            return
+        self.stage.popleft()
+        self.slot_writes[macro] += 1
+        self.written_word = word + 1
+        if self.written_word == self.frame.words:
+            self.written_row = row + 1
+            self.written_word = 0
+        self.write_free_registered = bool(self.stage) and self.target_free(*self.stage[0])
+
+    # window
+
+    def row_ready(self, row, word, compare):
+        if self.split:
+            return self.written_at.get((row, word), self.cycle) < self.cycle
+        written_row, written_word = compare
+        return row < written_row or (row == written_row and word < written_word)
+
+    def step_fetch(self):
+        frame = self.frame
+        compare = self.row_compare
+        self.row_compare = (self.written_row, self.written_word)
+        if self.fetch_done or compare is None:
+            return None
+        if self.fetch_state == "settle":
+            self.settle -= 1
+            if self.settle == 0:
+                self.fetch_state = "fetch"
+            return None
+        rows = frame.pass_rows(self.fetch_pass)
+        row = rows[self.fetch_row]
+        sequence = self.fetched_words
+        if sequence - self.release >= WINDOW_WORDS:
+            return None
+        live = False
+        if not self.row_ready(row, self.fetch_word, compare):
+            if self.split:
+                queue = self.queues[self.queue_of(row, self.fetch_word)]
+                head = queue[0][1:] if queue else None
+            else:
+                head = self.stage[0] if self.stage else None
+            if self.fetch_row != 5 or head != (row, self.fetch_word):
+                return None
+            live = True
+        macro = None if live else self.page_of(row, self.fetch_word) // MACRO_PAGES
+        if macro is not None:
+            self.slot_reads[macro] += 1
+
+        # step to the next row, word, batch or pass
+        if self.fetch_row < 5:
+            self.fetch_row += 1
+            return macro
+        self.fetch_row = 0
+        self.fetched_words += 1
+        batch = frame.batch_ending.get(self.fetch_word)
+        if batch is not None:
+            self.landed[(self.fetch_pass, batch)] = self.cycle + READ_LATENCY
+        if self.fetch_word == frame.words - 1:
+            self.fetch_pass += 1
+            self.fetch_word = 0
+            if self.fetch_pass == frame.passes:
+                self.fetch_done = True
+            else:
+                self.fetch_state = "settle"
+                self.settle = 2
+        else:
+            self.fetch_word += 1
+        return macro
+
+    # sequencer
+
+    def update_release(self):
+        frame = self.frame
+        column = 16 * self.count_batch - 2 + self.count_slice
+        word = -1 if column < 0 else column // 3
+        if word < 0:
+            release = 0
+        elif self.count_batch != frame.batches - 1:
+            release = min(word, (16 * (self.count_batch + 1) - 2) // 3)
+        else:
+            release = min(word, frame.words - 2)
+        self.release = self.count_base + release
+
+    def output_stalled(self):
+        return self.source == "backpressure" and self.cycle % 997 < 250
+
+    def step_sequencer(self):
+        frame = self.frame
+        if self.seq_state == "wait":
+            if self.landed.get((0, 0)) is not None:
+                self.seq_state = "param"
+                self.seq_count = PARAM_WORDS
+            return
+        if self.output_stalled():
+            return
+        if self.seq_state == "param":
+            self.seq_count -= 1
+            if self.seq_count == 0:
+                self.seq_state = "slot"
+                self.slot_cycle = 0
+            return
+        if self.seq_state != "slot":
+            return
+        if self.slot_cycle == SLICE_FIRST - 1:
+            landed = self.landed.get((self.slot_pass, self.slot_batch))
+            if landed is None or landed > self.cycle:
+                return
+        if self.slot_cycle == SLICE_FIRST and self.slot_batch == 0:
+            self.pass_start.setdefault(self.slot_pass, self.cycle)
+        if SLICE_FIRST <= self.slot_cycle < SLICE_FIRST + SLICES:
+            self.count_slice += 1
+            if self.count_slice == SLICES:
+                self.count_slice = 0
+                if self.count_batch == frame.batches - 1:
+                    self.count_batch = 0
+                    self.count_base += frame.words
+                else:
+                    self.count_batch += 1
+            self.update_release()
+        self.slot_cycle += 1
+        if self.slot_cycle == SLOT_CYCLES:
+            self.slot_cycle = 0
+            if self.slot_batch == frame.batches - 1:
+                self.slot_batch = 0
+                self.slot_pass += 1
+                if self.slot_pass == frame.passes:
+                    self.seq_state = "done"
+            else:
+                self.slot_batch += 1
+
+    def close_slot(self):
+        for macro in range(len(self.slot_reads)):
+            self.worst_load = max(self.worst_load, self.slot_reads[macro] + self.slot_writes[macro])
+            self.worst_reads = max(self.worst_reads, self.slot_reads[macro])
+        self.slot_reads = [0] * len(self.slot_reads)
+        self.slot_writes = [0] * len(self.slot_writes)
+
+    # run
+
+    def run(self, limit):
+        frame = self.frame
+        self.update_release()
+        while self.seq_state != "done":
+            self.step_input()
+            self.step_unpacker()
+            read_macro = self.step_fetch()
+            if self.split:
+                self.step_write_split(read_macro)
+                for index in range(2):
+                    self.queue_peak[index] = max(self.queue_peak[index], len(self.queues[index]))
+            else:
+                self.step_write(read_macro)
+            self.step_sequencer()
+            self.stage_peak = max(self.stage_peak, self.stage_fill() + (self.word_register is not None))
+            if self.cycle % SLOT_CYCLES == SLOT_CYCLES - 1:
+                self.close_slot()
+            self.ready = len(self.skid) + (self.port is not None) + 1 <= SKID_DEPTH - 1
+            self.cycle += 1
+            if self.cycle > limit:
+                return None
+        first, last = 1, frame.passes - 2
+        return (self.pass_start[last] - self.pass_start[first]) / ((last - first) * frame.width / 2)
+
+
+def measure(width, height, source, stage_depth, split=False):
+    frame = Frame(width, height)
+    model = Model(frame, source, stage_depth, split)
+    rate = model.run(limit=40 * width * height)
+    return rate, model
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="cycles a quad of the paged line store")
+    parser.add_argument("--height", type=int, default=16)
+    parser.add_argument("--stage-depth", type=int, default=STAGE_DEPTH)
+    parser.add_argument("--width", type=int, action="append")
+    parser.add_argument("--source", choices=SOURCES, action="append")
+    parser.add_argument("--split", action="store_true", help="stage in two queues, one for each freed row")
+    options = parser.parse_args(arguments)
+    widths = options.width or WIDTHS
+    sources = options.source or SOURCES
+    print(f"staging depth {options.stage_depth} words, page {PAGE_WORDS} words, height {options.height}")
+    print(f"{'width':>6} {'source':>13} {'cycles a quad':>14} {'staging peak':>13} {'macro reads':>12} {'macro load':>11}")
+    failed = False
+    for asked in widths:
+        width = max(64, min(6144, asked & ~15))
+        if width != asked:
+            print(f"WIDTH {asked} is taken as {width}")
+        for source in sources:
+            rate, model = measure(width, options.height, source, options.stage_depth, options.split)
+            if rate is None:
+                print(f"{asked:>6} {source:>13} {'no progress':>14}")
+                failed = True
+                continue
+            print(f"{asked:>6} {source:>13} {rate:>14.3f} {model.stage_peak:>13} {model.worst_reads:>12} "
+                  f"{model.worst_load:>11}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
