@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through
 it. This table keeps each fault they showed, the fix, and the test or run that covers it. Rows R1 to R4 come from a
-second reading of the plan.
+second reading of the plan, and rows P1 to P7 from the review of the paged line store, which replaced the five row
+slots of R4.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +100,53 @@ second reading of the plan.
        look-ahead, so the reuse of both oldest rows behind the window does not fit either. The miss stands in the
        pending list with the measured rate.
      - wide-line tests with their measured rate
+   * - P1
+     - The paged store's plan let the window read words of the newest row beyond its first page from the store without
+       checking that they were written. At 256 pixels every page lies in macro 0, the window's reads win over the
+       write of word 64 of row 5, and the window reads row 1's old pixels (also with a source stall before that word).
+     - high
+     - The window reads a word from the store only once the line store reports it written, takes an unwritten word of
+       the newest row live when it is the head of the staging buffer, and waits otherwise. A waiting window issues no
+       read, so the write goes ahead.
+     - bench run ``workload`` (256 pixels, every page in macro 0, bit-exact) and a run at 256 pixels with a source
+       stall before word 64 of row 5, asked of the bench
+   * - P2
+     - The plan did not say when an old word counts as fetched, so a write could reach the macro before the read of the
+       word that it overwrites.
+     - medium
+     - A word counts as fetched once the fetch position has moved past it. The plan gives the read and write stages, and
+       the read of an old word reaches the macro at least four cycles before the write of the new word.
+     - bench runs ``workload`` and ``narrow`` (one macro, reads and writes of the same words a few cycles apart)
+   * - P3
+     - The rate and bank figures came from 8-row frames, in which the recycled pages never come back to the window, and
+       the plan put six rows in one macro only below 192 pixels.
+     - medium
+     - The rate table comes from 64-row frames, and the bank count from 8,188-row frames. Every page lies in macro 0 up
+       to 1,152 pixels, and six rows in one macro is taken as possible at any width.
+     - ``model/line_store_rate.py --height 64`` and ``--banks --height 8188``, and the bench's wide-line runs
+   * - P4
+     - The staging peak (49) was above the depth (48) and the source model was not stated, so a source with a fixed
+       gap after a hold could lose rate.
+     - medium
+     - The plan states the source model (a fixed 8-cycle gap from the last offer, as in the testbench) and the rate
+       model counts the cycles in which the source is held: none at any width with a source at 0.5 pixel a cycle.
+     - rate model (held cycles) and the bench's wide-line runs at 0.5 pixel a cycle
+   * - P5
+     - Words taken live from the staging buffer skipped the parity check, so one injected error counted two or three
+       times depending on where it landed.
+     - medium
+     - Parity is checked on live words at the same stage as on macro reads, and the interface gives the count of one
+       error by row (two, three or four reads).
+     - bench run ``errors`` (parity inject before and in mid-frame)
+   * - P6
+     - The plan gave no top size with the paged store (about 3,700 new flops).
+     - medium
+     - The plan estimates the added flops and gates and the top's cells and area against the fixed outline, and the
+       synthesis of the top measures them.
+     - synthesis of the top (``make rms_top-synth``)
+   * - P7
+     - A batch was said to read 6 x 7 = 42 words, but the window keeps fetched words, so it reads 5 or 6 words a row.
+       The bursting figure at 256 pixels is 7.68, not 7.5.
+     - low
+     - Corrected to at most 36 reads a slot (32 on average) and the narrow-line burst figure explained.
+     - rate model table

@@ -262,6 +262,11 @@ Registers are 32 bits wide and lie in the core domain. Bits not listed read as 0
 A write to the weight bank in use while ``CTRL.enable`` is high is refused (status 2, ``STATUS[4]`` set). The bank in
 use changes only between frames.
 
+``CTRL[2]`` flips the parity bit of pixel 0 in the next word that the input unpacker writes into the line store. A word
+with a parity error counts once in ``PARITY_COUNT`` each time the window assembler reads it, whether from a macro or
+live from the staging buffer. A word of rows 0, 1, H-2 or H-1 is read twice in a frame, a word of rows 2, 3, H-4 or
+H-3 four times, because the first and the last quad row repeat those rows, and a word of any other row three times.
+
 Weight bank layout
 ------------------
 

@@ -122,16 +122,35 @@ Writes in place
 A word of a row that takes an old row's page overwrites word x = 64 x (i/2) + (w mod 64) of the old row. It is written
 once the window has fetched word x of the old row in quad row k, or at once when x is P or more (the rest of a last page
 that the old row did not fill). The window keeps the words that it has fetched in its own buffer, so the old word is no
-longer needed after its read. Reads go to the macro a cycle ahead of any write in the same cycle.
+longer needed after its read.
 
-Only the first page of row 2k+3 cannot be written before the window needs it. Its x equals w, so the old word is
-fetched in the same step as the new one. The window takes these words live from the head of the staging buffer, as
-they wait there, and they are written into the store right after. Every other word that the window reads has an x
-below its w, so it is written before the window reaches it.
+A word counts as fetched once the window's fetch position has moved past it, which happens in the cycle after the read
+of its last row (row 5) is issued, or once the window has moved past quad row k. The check is registered, so a write
+is decided one cycle after the position moves, and it loads the macro's input register in the cycle after that. A
+read loads the macro's input register three cycles after its issue (window address register, map lookup, macro input
+register). The reads of rows 2k-2 and 2k-1 are rows 0 and 1 of a step and are issued at least four cycles before the
+read of row 5, so the read of an old word reaches the macro at least four cycles before the write of the new word.
+
+Reading the newest row
+~~~~~~~~~~~~~~~~~~~~~~
+
+The window reads a word from the store only once it has been written. The line store reports the row and word of the
+next word that it will write (the head of the staging buffer), and the window compares every row and word that it
+fetches with them, registered for the rows and direct for the word. A word of the newest row that is not yet written
+is taken live from the staging buffer when it is the head, and otherwise the window waits. While the window waits it
+issues no read, so the write at the head goes ahead.
+
+The first page of row 2k+3 is always taken live, because its x equals w and the old word is fetched in the same step
+as the new one. These words are written into the store right after the window has taken them. Later words of the
+newest row are usually written before the window reaches them, since their x is below their w, but a read of the same
+macro can delay their write and the source can stall, and the window then takes them live or waits in the same way.
 
 The window cannot wait for a word that waits for the window. When the window needs word w of row 2k+3, every older word
 in the staging buffer belongs to an earlier row, whose old words were fetched in an earlier quad row, or to row 2k+3
 below w, whose x is below w. Each of these can be written, so the word the window needs becomes the head.
+
+Parity is checked on every read of a word, from a macro or live from the staging buffer, at the same pipeline stage,
+so ``PARITY_COUNT`` counts one error for each read of a bad word. The counts are given in :doc:`interface`.
 
 Staging buffer
 ~~~~~~~~~~~~~~
@@ -142,11 +161,12 @@ parity bits only. The address is formed at the head from the written row and wor
 The depth follows from the first page of row 2k+3. At 6,144 pixels and a source at 0.5 pixel a cycle a word arrives
 every 6 cycles, while the window fetches a word of each row every 11.25 cycles, at most 8 words ahead of the slice
 that it broadcasts. The first page's words leave only as fast as the window fetches, and the words of the second page
-wait behind them although their old words in row 2k-1 are already free. The rate model gives a peak of 49 words. With
-48 words the input is held back for a few cycles and the rate stays at 8.0. Two buffers, one for each old row, would
-peak at 25 and 1 words (``model/line_store_rate.py --split``) and save some 900 flops, but they need a second write
-head with its own page lookup and free check, and the window would then see the words of a row written out of order.
-The single buffer is used.
+wait behind them although their old words in row 2k-1 are already free. Without a limit the rate model gives a peak of
+49 words. With 48 words the buffer fills for a few cycles in each quad row, while the input's four-beat buffer and the
+unpacker's output register absorb the beats that arrive, so the source is never held back (the held cycles in the rate
+table are 0). Two buffers, one for each old row, would peak at 25 and 1 words (``model/line_store_rate.py --split``)
+and save some 900 flops, but they need a second write head with its own page lookup and free check, and the window
+would then see the words of a row written out of order. The single buffer is used.
 
 A full buffer holds the input back through ``s_axis_tready``. The words of the first page always reach the head, so a
 full buffer never stops the window.
@@ -156,13 +176,27 @@ Bank arbitration
 
 Each macro has an input register for its address and data. In a cycle in which the window's read and the write at the
 head of the staging buffer want the same macro, the read goes first and the write waits, so the window never waits for
-the input. The worst case is the six current pages of the window in one macro, which is always so below 192 pixels
-(every page of the frame then lies in macro 0). A batch reads at most 6 x 7 = 42 words and on average 6 x 16/3 = 32 words
-a slot, and a source at 0.5 pixel a cycle brings 10 words a slot. The rate model counts at most 46 reads of one macro in
-60 cycles (at 1,920 pixels, where the fetch catches up after a wait), which still leaves 14 cycles for writes.
+the input. The worst case is the six current pages of the window in one macro. Up to 1,152 pixels (5N of 32 or less)
+every page of the frame lies in macro 0, and at any width the allocation can bring six rows into one macro. Because the
+window keeps the words that it has fetched, a batch adds 5 or 6 words a row, so a slot reads at most 36 words of one
+macro and 32 on average, and a source at 0.5 pixel a cycle brings 10 words a slot. After a wait the fetch catches up
+across two batches, and the rate model then counts up to 46 reads of one macro in 60 cycles, which still leaves 14
+cycles for writes. Over frames of 8,188 rows the allocation brings at most four window rows into one macro from 4,384
+pixels up (``--banks``).
 
 The page map is looked up in the read path, one register stage after the window's address register, so a read reaches
-the window buffer five cycles after its issue.
+the window buffer five cycles after its issue. The map has one read port, which the window's reads use first. The
+head of the staging buffer uses it for its page lookup in a cycle without a read.
+
+Size
+~~~~
+
+The window buffer keeps 8 words of each of the six rows (20 columns of a batch and the fetch ahead of them), which is
+1,728 flops and does not change. The paged store adds the seven page maps (1,792 flops) and grows the staging buffer
+from 8 words of 53 bits (424 flops) to 48 words of 39 bits (1,872 flops), about 3,300 flops with the counters, and its
+map read port and buffer read multiplexers add about 1,500 gates. The top's own cells therefore rise from 17,229 at
+synthesis to about 22,000, above the estimate of about 16,000, and its cell area by about 1,300 um2. At 52% that takes
+some 2,500 um2 of a logic region that is now used to 26.3%, so the fixed outline holds it.
 
 Frames and special cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,13 +223,19 @@ Sustained rate
 
 The window moves 16 columns in a 60-cycle slot, so a quad row takes 3.75W cycles of window time, while a source at 0.5
 pixel a cycle delivers its two rows in 4W cycles. The window waits for the newest row's words as they arrive, so the rate
-is the source's 8 cycles a quad at every width, provided the staging buffer never holds the source back for long.
+is the source's 8 cycles a quad at every width, provided the staging buffer never holds the source back.
 
-The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 8`` for an 8-row frame (with
-``--width W`` for the narrower widths). The rate is measured from the first quad of quad row 1 to the first of quad
-row 2, as the testbench's wide-line runs measure it. The model follows the input path, the staging buffer, the page lookups, the write arbitration, the window's
-fetch and release and the sequencer's slots cycle by cycle. The bursting source offers a beat every cycle, and the
-backpressure column adds output stalls of 250 cycles in every 997 to a source at 0.5 pixel a cycle.
+The source at 0.5 pixel a cycle offers each beat 8 cycles after it offered the one before, as the testbench's does, so
+every cycle in which it is held back delays all later beats and lengthens the frame. It is never held back in the rate
+model, at any of the widths below.
+
+The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 64`` (with ``--width W`` for
+the narrower widths). The rate is measured from the first quad of quad row 1 to the first quad of quad row 30, as the
+testbench's wide-line runs measure it over their 8-row frames. With a source at 0.5 pixel a cycle, 8-row frames
+(``--height 8``) give the same rates.
+The model follows the input path, the staging buffer, the page lookups, the write arbitration, the window's fetch and
+release and the sequencer's slots cycle by cycle. The bursting source offers a beat every cycle, and the output stalls
+hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a cycle.
 
 .. list-table:: Sustained rate, cycles a quad
    :header-rows: 1
@@ -209,49 +249,50 @@ backpressure column adds output stalls of 250 cycles in every 997 to a source at
    * - 256
      - 8.000
      - 7.680
-     - 9.633
+     - 10.213
      - 47
      - 44
    * - 1,920
      - 8.000
      - 7.511
-     - 10.116
+     - 10.025
      - 47
      - 46
    * - 4,384
      - 8.000
      - 7.505
-     - 10.014
+     - 10.017
      - 47
-     - 24
+     - 30
    * - 5,104
      - 8.000
      - 7.504
-     - 10.051
+     - 10.017
      - 47
-     - 24
+     - 30
    * - 5,120
      - 8.000
      - 7.504
-     - 10.043
+     - 10.015
      - 47
      - 24
    * - 5,632
      - 8.000
      - 7.504
-     - 9.990
+     - 10.013
      - 47
-     - 24
+     - 29
    * - 6,144
      - 8.000
      - 7.503
-     - 9.944
+     - 10.011
      - 47
-     - 18
+     - 30
 
-A bursting source gives the window's own 7.5 cycles a quad, and output stalls give the window's rate slowed by the
-stalls. The staging peak of 47 is the buffer full, since the input is held back at 47 of 48 words to leave room for the
-unpacker's output register.
+A bursting source gives the window's own 7.5 cycles a quad at wide lines, and at narrow lines the fixed cost of each
+quad row (the step to the next rows and the first batch's wait) weighs more, which gives 7.68 at 256 pixels. Output
+stalls give the window's rate slowed by the stalls, and the source is then held back, as it must be. A staging peak of
+47 is the buffer full, since the unpacker holds back at 47 of 48 words to leave room for its output register.
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
