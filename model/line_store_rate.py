@@ -77,6 +77,7 @@ class Model:
         self.beats_offered = 0
         self.offer_cycle = -1000
         self.holding = False
+        self.held = 0
         self.port = None
         self.ready = True
         self.skid = collections.deque()
@@ -156,6 +157,8 @@ class Model:
         if self.port is not None:
             self.skid.append(self.port)
             self.port = None
+        if self.holding and not self.ready:
+            self.held += 1
         if self.holding and self.ready:
             self.port = self.beats_offered
             self.beats_offered += 1
@@ -421,18 +424,44 @@ def measure(width, height, source, stage_depth, split=False):
     return rate, model
 
 
+def bank_scan(width, height):
+    # Count the window rows whose current pages share one macro
+    frame = Frame(width, height)
+    model = Model(frame, "paced", STAGE_DEPTH)
+    for row in range(height):
+        for page in range(frame.pages):
+            model.allocate(row, page)
+    worst = (0, 0, 0)
+    for index in range(frame.passes):
+        rows = sorted(set(frame.pass_rows(index)))
+        for page in range(frame.pages):
+            macros = collections.Counter(model.table[(row, page)] // MACRO_PAGES for row in frame.pass_rows(index))
+            count = max(macros.values())
+            if count > worst[0]:
+                worst = (count, index, page)
+    return worst
+
+
 def main(arguments):
     parser = argparse.ArgumentParser(description="cycles a quad of the paged line store")
-    parser.add_argument("--height", type=int, default=16)
+    parser.add_argument("--height", type=int, default=64)
     parser.add_argument("--stage-depth", type=int, default=STAGE_DEPTH)
     parser.add_argument("--width", type=int, action="append")
     parser.add_argument("--source", choices=SOURCES, action="append")
     parser.add_argument("--split", action="store_true", help="stage in two queues, one for each freed row")
+    parser.add_argument("--banks", action="store_true", help="only count the window rows that share a macro")
     options = parser.parse_args(arguments)
     widths = options.width or WIDTHS
     sources = options.source or SOURCES
+    if options.banks:
+        print(f"height {options.height}: most window rows in one macro, at quad row and page")
+        for asked in widths:
+            count, index, page = bank_scan(max(64, min(6144, asked & ~15)), options.height)
+            print(f"{asked:>6} {count:>3} rows, quad row {index}, page {page}")
+        return 0
     print(f"staging depth {options.stage_depth} words, page {PAGE_WORDS} words, height {options.height}")
-    print(f"{'width':>6} {'source':>13} {'cycles a quad':>14} {'staging peak':>13} {'macro reads':>12} {'macro load':>11}")
+    print(f"{'width':>6} {'source':>13} {'cycles a quad':>14} {'staging peak':>13} {'held cycles':>12} "
+          f"{'macro reads':>12} {'macro load':>11}")
     failed = False
     for asked in widths:
         width = max(64, min(6144, asked & ~15))
@@ -444,7 +473,8 @@ def main(arguments):
                 print(f"{asked:>6} {source:>13} {'no progress':>14}")
                 failed = True
                 continue
-            print(f"{asked:>6} {source:>13} {rate:>14.3f} {model.stage_peak:>13} {model.worst_reads:>12} "
+            held = "-" if source == "burst" else model.held
+            print(f"{asked:>6} {source:>13} {rate:>14.3f} {model.stage_peak:>13} {held:>12} {model.worst_reads:>12} "
                   f"{model.worst_load:>11}")
     return 1 if failed else 0
 
