@@ -34,13 +34,11 @@ module rms_input_unpacker
   output logic [12:0] frame_width,
   output logic [12:0] frame_height,
   output logic [11:0] frame_words,
-  output logic [2:0]  frame_slots,
 
   // line store words
   input  wire         word_ready,
   output logic        word_valid,
-  output logic [38:0] word_data,
-  output logic [13:0] word_address
+  output logic [38:0] word_data
 );
 
   typedef enum logic [2:0] {
@@ -86,9 +84,6 @@ module rms_input_unpacker
   logic [10:0] last_beat;
   logic [12:0] line_count;
   logic [12:0] last_line;
-  logic [13:0] line_base;
-  logic [2:0]  line_slot;
-  logic [13:0] next_address;
   logic        first_beat;
   logic        zero_frame;
   logic        drop_after;
@@ -252,13 +247,12 @@ module rms_input_unpacker
     inject = emit && cfg_parity_inject && !inject_used;
   end
 
-  // Emit words with their parity and address
+  // Emit words with their parity
   always_ff @(posedge clk) begin
     word_data[35:0] <= {emit_pixel[2][11:0], emit_pixel[1][11:0], emit_pixel[0][11:0]};
     word_data[36] <= emit_pixel[0][12] ^ inject;
     word_data[37] <= emit_pixel[1][12];
     word_data[38] <= emit_pixel[2][12];
-    word_address <= next_address;
   end
 
   // Keep the accumulator
@@ -424,47 +418,25 @@ module rms_input_unpacker
     end
   end
 
-  // Derive words and row slots after the last quotient bit
+  // Derive the words of a row after the last quotient bit
   always_ff @(posedge clk) begin
     if (state == GEOMETRY && divide_count == 4'd13) begin
       frame_words <= words_rounded;
-      if (words_rounded <= 12'd1462) begin
-        frame_slots <= 3'd7;
-      end else if (words_rounded <= 12'd1706) begin
-        frame_slots <= 3'd6;
-      end else begin
-        frame_slots <= 3'd5;
-      end
     end
   end
 
-  // Count beats, lines and addresses
+  // Count beats and lines
   always_ff @(posedge clk) begin
     if (state == GEOMETRY) begin
       beat_count <= 11'd0;
       line_count <= 13'd0;
-      line_base <= 14'd0;
-      line_slot <= 3'd0;
-      next_address <= 14'd0;
     end else begin
       if (take_beat || take_zero) begin
         beat_count <= beat_count + 11'd1;
       end
-      if (emit) begin
-        next_address <= next_address + 14'd1;
-      end
       if (line_end && line_count != last_line) begin
         beat_count <= 11'd0;
         line_count <= line_count + 13'd1;
-        if (line_slot == frame_slots - 3'd1) begin
-          line_slot <= 3'd0;
-          line_base <= 14'd0;
-          next_address <= 14'd0;
-        end else begin
-          line_slot <= line_slot + 3'd1;
-          line_base <= line_base + {2'b00, frame_words};
-          next_address <= line_base + {2'b00, frame_words};
-        end
       end
     end
   end

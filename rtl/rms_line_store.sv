@@ -9,12 +9,10 @@ module rms_line_store
   // input frame
   input  wire         frame_toggle,
   input  wire [11:0]  frame_words,
-  input  wire [2:0]   frame_slots,
 
   // words from the unpacker
   input  wire         word_valid,
   input  wire [38:0]  word_data,
-  input  wire [13:0]  word_address,
   output wire         word_ready,
 
   // written position and staging head
@@ -31,34 +29,67 @@ module rms_line_store
 
   // reads
   input  wire         read_valid,
-  input  wire [13:0]  read_address,
+  input  wire [2:0]   read_map,
+  input  wire [10:0]  read_word,
+  input  wire         live_take,
   output logic [35:0] read_pixels,
   output logic        ev_parity_error
 );
 
-  localparam int STAGE_BITS = 53;
+  typedef enum logic [1:0] {
+    PAGE_NONE,
+    PAGE_LOOK,
+    PAGE_SETTLE,
+    PAGE_READY
+  } page_state_t;
 
   // staging buffer
-  logic [STAGE_BITS-1:0] head;
-  logic                  stage_empty;
-  logic [3:0]            stage_fill;
-  logic [2:0]            head_macro;
-  logic [10:0]           head_address;
-  logic [38:0]           head_data;
+  logic [38:0] head_data;
+  logic        stage_empty;
+  logic [5:0]  stage_fill;
+
+  // frame
+  logic        seen_toggle;
+  logic [5:0]  frame_pages;
+
+  // head page
+  page_state_t page_state;
+  logic [2:0]  map_slot;
+  logic [7:0]  fresh_page;
+  logic [7:0]  head_page;
+  logic [2:0]  source_map;
+  logic [4:0]  source_entry;
+  logic [5:0]  pair_index;
+  logic [3:0]  pair_slot;
+  logic [2:0]  pair_map;
+  logic        page_ready;
+  logic        map_write;
 
   // write side
-  logic        seen_toggle;
-  logic        row_free;
+  logic        fresh_row;
   logic [11:0] reuse_pass;
   logic        reuse_odd;
-  logic        reuse_done;
-  logic        reuse_head;
-  logic        reuse_next;
+  logic [10:0] old_word;
+  logic [10:0] old_next;
+  logic        free_head;
+  logic        free_next;
   logic        wrote;
-  logic        row_changed;
   logic        row_end;
+  logic        page_end;
+  logic        head_free;
   logic        write_go;
   logic        conflict;
+
+  // page maps and their read port
+  wire  [7:0]  map_entry [MAP_ROWS][MAP_PAGES];
+  logic [2:0]  lookup_map;
+  logic [4:0]  lookup_entry;
+  logic [7:0]  lookup_page;
+
+  // read stage after the lookup
+  logic        read_page_valid;
+  logic [7:0]  read_page;
+  logic [5:0]  read_offset;
 
   // macro ports
   logic [LINE_MACROS-1:0] read_hit;
@@ -75,80 +106,192 @@ module rms_line_store
   logic [38:0]            return_merged;
   logic [38:0]            return_word;
   logic                   return_valid;
+  logic [5:1]             live_error;
 
-  // Stage the words until their slot is free
+  // Stage the words in arrival order until their place is free
   rms_flop_fifo #(
-    .WIDTH(STAGE_BITS),
+    .WIDTH(39),
     .DEPTH(STAGE_DEPTH),
-    .FILL_BITS(4)
+    .FILL_BITS(6)
   ) u_stage (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .push(word_valid),
-    .push_data({word_address, word_data}),
+    .push_data(word_data),
     .pop(write_go),
-    .head_data(head),
+    .head_data(head_data),
     .empty(stage_empty),
     .fill(stage_fill)
   );
 
   // Leave room for the word in the unpacker's output register
-  assign word_ready = ({1'b0, stage_fill} + {4'd0, word_valid}) <= 5'(STAGE_DEPTH - 1);
+  assign word_ready = ({1'b0, stage_fill} + {6'd0, word_valid}) <= 7'(STAGE_DEPTH - 1);
 
-  assign head_macro = head[52:50];
-  assign head_address = head[49:39];
-  assign head_data = head[38:0];
   assign head_valid = !stage_empty;
   assign head_pixels = head_data[35:0];
 
-  // Write a reused slot only behind the fetch of its old row's last pass. The check is registered for the
-  // head word and for the word after it, which is the head after a write, and is dropped after a row change.
-  assign row_free = (written_row < {10'd0, frame_slots});
+  // Count the pages of a row
+  always_ff @(posedge clk) begin
+    frame_pages <= frame_words[11:6] + {5'd0, (frame_words[5:0] != 6'd0)};
+  end
+
+  // Find the old page that the head's page takes. Page j of an odd row has index j in the order in which the
+  // window frees the two oldest rows, page j of an even row index N + j, and even indices lie in the older row.
+  always_comb begin
+    if (written_row[0]) begin
+      pair_index = {1'b0, written_word[10:6]};
+      pair_slot = {1'b0, map_slot} + 4'd2 + {3'd0, pair_index[0]};
+    end else begin
+      pair_index = frame_pages + {1'b0, written_word[10:6]};
+      pair_slot = {1'b0, map_slot} + 4'd1 + {3'd0, pair_index[0]};
+    end
+    if (pair_slot >= 4'(MAP_ROWS)) begin
+      pair_map = 3'(pair_slot - 4'(MAP_ROWS));
+    end else begin
+      pair_map = pair_slot[2:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    source_map <= pair_map;
+    source_entry <= pair_index[5:1];
+  end
+
+  // Share the map read port, the window's reads first
+  assign lookup_map = read_valid ? read_map : source_map;
+  assign lookup_entry = read_valid ? read_word[10:6] : source_entry;
+
+  always_comb begin
+    lookup_page = '0;
+    for (int s = 0; s < MAP_ROWS; s++) begin
+      for (int e = 0; e < MAP_PAGES; e++) begin
+        lookup_page = lookup_page | (map_entry[s][e] & {8{(lookup_map == 3'(s)) && (lookup_entry == 5'(e))}});
+      end
+    end
+  end
+
+  // Look up the head's page, write it into the row's map, then let the free check settle
+  assign fresh_row = (written_row < 13'(FRESH_ROWS));
   assign row_end = ({1'b0, written_word} == frame_words - 12'd1);
-  assign conflict = read_valid && (read_address[13:11] == head_macro);
-  assign reuse_done = !row_changed && (wrote ? reuse_next : reuse_head);
-  assign write_go = head_valid && (row_free || reuse_done) && !conflict;
+  assign page_end = (written_word[5:0] == 6'd63) || row_end;
+  assign page_ready = (page_state == PAGE_READY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_state <= PAGE_NONE;
+      map_write <= 1'b0;
+    end else if (frame_toggle != seen_toggle) begin
+      page_state <= PAGE_NONE;
+      map_write <= 1'b0;
+    end else begin
+      map_write <= 1'b0;
+      case (page_state)
+        PAGE_NONE: begin
+          page_state <= PAGE_LOOK;
+        end
+        PAGE_LOOK: begin
+          if (!read_valid) begin
+            page_state <= PAGE_SETTLE;
+            map_write <= 1'b1;
+          end
+        end
+        PAGE_SETTLE: begin
+          page_state <= PAGE_READY;
+        end
+        default: begin
+          if (write_go && page_end) begin
+            page_state <= PAGE_NONE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_toggle != seen_toggle) begin
+      fresh_page <= 8'd0;
+    end else if (page_state == PAGE_LOOK && !read_valid) begin
+      if (fresh_row) begin
+        head_page <= fresh_page;
+        fresh_page <= fresh_page + 8'd1;
+      end else begin
+        head_page <= lookup_page;
+      end
+    end
+  end
+
+  // Page maps, one entry of a row written at each page lookup
+  for (genvar s = 0; s < MAP_ROWS; s++) begin : g_map
+    for (genvar e = 0; e < MAP_PAGES; e++) begin : g_entry
+      wire        entry_clk;
+      logic [7:0] page;
+
+      rms_clock_gate u_gate (
+        .clk(clk),
+        .enable(map_write && (map_slot == 3'(s)) && (written_word[10:6] == 5'(e))),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        page <= head_page;
+      end
+
+      assign map_entry[s][e] = page;
+    end
+  end
+
+  // Write a word once the window has fetched the old word in its place. The check is registered for the head word
+  // and for the word after it, which is the head after a write, and a new page waits for it to settle.
+  assign old_word = {source_entry, written_word[5:0]};
+  assign old_next = old_word + 11'd1;
+  assign conflict = read_page_valid && (read_page[7:5] == head_page[7:5]);
+  assign head_free = fresh_row || (wrote ? free_next : free_head);
+  assign write_go = head_valid && page_ready && head_free && !conflict;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wrote <= 1'b0;
-      row_changed <= 1'b0;
-      reuse_head <= 1'b0;
-      reuse_next <= 1'b0;
+      free_head <= 1'b0;
+      free_next <= 1'b0;
     end else begin
       wrote <= write_go;
-      row_changed <= write_go && row_end;
-      reuse_head <= (fetch_toggle == frame_toggle)
-                 && (fetch_idle
-                     || (fetch_pass > reuse_pass)
-                     || (fetch_pass == reuse_pass && fetch_word > written_word));
-      reuse_next <= (fetch_toggle == frame_toggle)
-                 && (fetch_idle
-                     || (fetch_pass > reuse_pass)
-                     || (fetch_pass == reuse_pass && fetch_word > written_word + 11'd1));
+      free_head <= ({1'b0, old_word} >= frame_words)
+                || ((fetch_toggle == frame_toggle)
+                    && (fetch_idle
+                        || (fetch_pass > reuse_pass)
+                        || (fetch_pass == reuse_pass && fetch_word > old_word)));
+      free_next <= ({1'b0, old_next} >= frame_words)
+                || ((fetch_toggle == frame_toggle)
+                    && (fetch_idle
+                        || (fetch_pass > reuse_pass)
+                        || (fetch_pass == reuse_pass && fetch_word > old_next)));
     end
   end
 
-  // Count the written words
+  // Count the written words and rows
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_toggle <= 1'b0;
       written_row <= 13'd0;
       written_word <= 11'd0;
+      map_slot <= 3'd0;
       reuse_pass <= 12'd1;
       reuse_odd <= 1'b0;
     end else if (frame_toggle != seen_toggle) begin
       seen_toggle <= frame_toggle;
       written_row <= 13'd0;
       written_word <= 11'd0;
+      map_slot <= 3'd0;
       reuse_pass <= 12'd1;
       reuse_odd <= 1'b0;
     end else if (write_go) begin
       if (row_end) begin
         written_word <= 11'd0;
         written_row <= written_row + 13'd1;
-        if (!row_free) begin
+        map_slot <= (map_slot == 3'(MAP_ROWS - 1)) ? 3'd0 : map_slot + 3'd1;
+        if (!fresh_row) begin
           reuse_pass <= reuse_pass + {11'd0, reuse_odd};
           reuse_odd <= !reuse_odd;
         end
@@ -158,11 +301,25 @@ module rms_line_store
     end
   end
 
+  // Register the read's page
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_page_valid <= 1'b0;
+    end else begin
+      read_page_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_page <= lookup_page;
+    read_offset <= read_word[5:0];
+  end
+
   // Give reads priority at each macro
   always_comb begin
     for (int m = 0; m < LINE_MACROS; m++) begin
-      read_hit[m] = read_valid && (read_address[13:11] == 3'(m));
-      write_hit[m] = write_go && (head_macro == 3'(m));
+      read_hit[m] = read_page_valid && (read_page[7:5] == 3'(m));
+      write_hit[m] = write_go && (head_page[7:5] == 3'(m));
     end
   end
 
@@ -185,7 +342,7 @@ module rms_line_store
   always_ff @(posedge clk) begin
     macro_write_data <= head_data;
     for (int m = 0; m < LINE_MACROS; m++) begin
-      macro_address[m] <= read_hit[m] ? read_address[10:0] : head_address;
+      macro_address[m] <= read_hit[m] ? {read_page[4:0], read_offset} : {head_page[4:0], written_word[5:0]};
     end
   end
 
@@ -215,15 +372,22 @@ module rms_line_store
 
   assign read_pixels = return_word[35:0];
 
-  // Check parity on every read
+  // Check parity on every read, and on each word taken live at the stage where its read would have returned
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      live_error <= '0;
       ev_parity_error <= 1'b0;
     end else begin
-      ev_parity_error <= return_valid
-                      && (((^return_word[11:0]) != return_word[36])
-                          || ((^return_word[23:12]) != return_word[37])
-                          || ((^return_word[35:24]) != return_word[38]));
+      live_error[1] <= live_take
+                    && (((^head_data[11:0]) != head_data[36])
+                        || ((^head_data[23:12]) != head_data[37])
+                        || ((^head_data[35:24]) != head_data[38]));
+      live_error[5:2] <= live_error[4:1];
+      ev_parity_error <= live_error[5]
+                      || (return_valid
+                          && (((^return_word[11:0]) != return_word[36])
+                              || ((^return_word[23:12]) != return_word[37])
+                              || ((^return_word[35:24]) != return_word[38])));
     end
   end
 

@@ -32,6 +32,9 @@ package rms_pkg;
   localparam int LINE_WORDS     = 2048;
   localparam int LINE_SPACE     = 10240;
   localparam int MAX_WIDTH      = 6144;
+  localparam int MAP_ROWS       = 7;
+  localparam int MAP_PAGES      = 32;
+  localparam int FRESH_ROWS     = 5;
 
   // top datapath
   localparam int SLICE_LAST     = SLICE_FIRST + SLICES - 1;
@@ -40,7 +43,7 @@ package rms_pkg;
   localparam int WINDOW_WORDS   = 8;
   localparam int SPINE_COPIES   = 4;
   localparam int SKID_DEPTH     = 4;
-  localparam int STAGE_DEPTH    = 8;
+  localparam int STAGE_DEPTH    = 48;
   localparam int OUTPUT_DEPTH   = 16;
   localparam int OUTPUT_STALL   = 8;
   localparam int TAG_DEPTH      = 8;

@@ -66,11 +66,9 @@ module rms_top
   wire [12:0]  in_width;
   wire [12:0]  in_height;
   wire [11:0]  in_words;
-  wire [2:0]   in_slots;
   wire         word_ready;
   wire         word_valid;
   wire [38:0]  word_data;
-  wire [13:0]  word_address;
 
   // line store
   wire [12:0]  written_row;
@@ -85,7 +83,9 @@ module rms_top
   wire [11:0]  fetch_pass;
   wire [10:0]  fetch_word;
   wire         read_valid;
-  wire [13:0]  read_address;
+  wire [2:0]   read_map;
+  wire [10:0]  read_word;
+  wire         live_take;
   wire         batch_landed;
   wire         frame_bank;
   wire [8:0]   frame_last_batch;
@@ -218,11 +218,9 @@ module rms_top
     .frame_width(in_width),
     .frame_height(in_height),
     .frame_words(in_words),
-    .frame_slots(in_slots),
     .word_ready(word_ready),
     .word_valid(word_valid),
-    .word_data(word_data),
-    .word_address(word_address)
+    .word_data(word_data)
   );
 
   // Line store
@@ -232,10 +230,8 @@ module rms_top
     .scan_en(scan_en),
     .frame_toggle(in_toggle),
     .frame_words(in_words),
-    .frame_slots(in_slots),
     .word_valid(word_valid),
     .word_data(word_data),
-    .word_address(word_address),
     .word_ready(word_ready),
     .written_row(written_row),
     .written_word(written_word),
@@ -246,7 +242,9 @@ module rms_top
     .fetch_pass(fetch_pass),
     .fetch_word(fetch_word),
     .read_valid(read_valid),
-    .read_address(read_address),
+    .read_map(read_map),
+    .read_word(read_word),
+    .live_take(live_take),
     .read_pixels(read_pixels),
     .ev_parity_error(ev_parity_error)
   );
@@ -262,7 +260,6 @@ module rms_top
     .in_width(in_width),
     .in_height(in_height),
     .in_words(in_words),
-    .in_slots(in_slots),
     .written_row(written_row),
     .written_word(written_word),
     .head_valid(head_valid),
@@ -273,7 +270,9 @@ module rms_top
     .fetch_pass(fetch_pass),
     .fetch_word(fetch_word),
     .read_valid(read_valid),
-    .read_address(read_address),
+    .read_map(read_map),
+    .read_word(read_word),
+    .live_take(live_take),
     .sel_load(sel_load),
     .slice_count(slice_count),
     .batch_landed(batch_landed),

@@ -13,7 +13,6 @@ module rms_window
   input  wire [12:0]  in_width,
   input  wire [12:0]  in_height,
   input  wire [11:0]  in_words,
-  input  wire [2:0]   in_slots,
 
   // line store
   input  wire [12:0]  written_row,
@@ -26,7 +25,9 @@ module rms_window
   output logic [11:0] fetch_pass,
   output logic [10:0] fetch_word,
   output logic        read_valid,
-  output logic [13:0] read_address,
+  output logic [2:0]  read_map,
+  output logic [10:0] read_word,
+  output wire         live_take,
 
   // broadcast
   input  wire         sel_load,
@@ -49,14 +50,11 @@ module rms_window
   fetch_state_t fetch_state;
   logic [12:0]  width;
   logic [11:0]  words;
-  logic [2:0]   slots;
   logic         broadcast_active;
 
-  // window rows of the pass
+  // window rows of the pass and their page maps
   logic [12:0]  row_line [WINDOW_ROWS];
-  logic [13:0]  row_base [WINDOW_ROWS];
-  logic [2:0]   row_slot [WINDOW_ROWS];
-  logic         live;
+  logic [2:0]   row_map [WINDOW_ROWS];
 
   // fetch position
   logic [8:0]   fetch_batch;
@@ -74,7 +72,7 @@ module rms_window
   // fetch decision
   logic [WINDOW_ROWS-1:0] row_before;
   logic [WINDOW_ROWS-1:0] row_current;
-  logic [13:0]  current_base;
+  logic [2:0]   current_map;
   logic         word_written;
   logic         live_step;
   logic         stored_ready;
@@ -84,25 +82,21 @@ module rms_window
   logic [4:0]   release_sequence;
   logic [4:0]   sequence_distance;
 
-  // next rows of a pass
-  logic [13:0]  words_double;
-  logic [2:0]   slot_plus_one;
-  logic [2:0]   slot_plus_two;
-  logic [2:0]   new_slot [2];
-  logic [13:0]  new_base [2];
+  // maps of the next two rows
+  logic [2:0]   new_map [2];
 
   // read pipeline
-  logic         stage_valid [2:4];
-  logic [5:0]   stage_row [2:4];
-  logic         stage_last [2:4];
-  logic         stage_live [2:4];
-  logic [2:0]   stage_entry [2:3];
+  logic         stage_valid [2:5];
+  logic [5:0]   stage_row [2:5];
+  logic         stage_last [2:5];
+  logic         stage_live [2:5];
+  logic [2:0]   stage_entry [2:4];
   logic         stage1_valid;
   logic [5:0]   stage1_row;
   logic [2:0]   stage1_entry;
   logic         stage1_last;
   logic         stage1_live;
-  logic [7:0]   stage4_entry;
+  logic [7:0]   stage5_entry;
   logic [35:0]  live_pixels;
   logic [35:0]  store_pixels;
 
@@ -149,22 +143,25 @@ module rms_window
 
   // Select the row of this step
   always_comb begin
-    current_base = '0;
+    current_map = '0;
     for (int u = 0; u < WINDOW_ROWS; u++) begin
-      current_base = current_base | (row_base[u] & {14{fetch_row[u]}});
+      current_map = current_map | (row_map[u] & {3{fetch_row[u]}});
     end
   end
 
-  // Read a stored word once written, and take the newest row live from the staging head
+  // Read a word from the store once written. A word of the newest row that is not yet written is taken live when it
+  // is the staging head, and otherwise the fetch waits for it.
   always_comb begin
-    live_step = live && fetch_row[5];
     word_written = (fetch_word < written_word);
     stored_ready = |(fetch_row & (row_before | (row_current & {WINDOW_ROWS{word_written}})));
-    live_ready = head_valid && row_current[5] && (written_word == fetch_word);
+    live_ready = fetch_row[5] && head_valid && row_current[5] && (written_word == fetch_word);
+    live_step = !stored_ready;
     sequence_distance = fetch_sequence - release_sequence;
     entry_free = (sequence_distance[4:3] == 2'b00);
-    issue = (fetch_state == FETCH) && entry_free && (live_step ? live_ready : stored_ready);
+    issue = (fetch_state == FETCH) && entry_free && (stored_ready || live_ready);
   end
+
+  assign live_take = issue && live_step;
 
   // Advance the right edge of the batch by 16 columns
   always_comb begin
@@ -188,26 +185,17 @@ module rms_window
     in_last_pass <= (fetch_pass == frame_last_pass);
   end
 
-  // Step two rows forward around the ring of slots
+  // Step two rows forward around the ring of page maps, row r using map r mod 7
   always_comb begin
-    words_double = {1'b0, words, 1'b0};
-    slot_plus_one = row_slot[5] + 3'd1;
-    slot_plus_two = row_slot[5] + 3'd2;
-    if (slot_plus_one == slots) begin
-      new_slot[0] = 3'd0;
-      new_base[0] = 14'd0;
-      new_slot[1] = 3'd1;
-      new_base[1] = {2'b00, words};
-    end else if (slot_plus_two == slots) begin
-      new_slot[0] = slot_plus_one;
-      new_base[0] = row_base[5] + {2'b00, words};
-      new_slot[1] = 3'd0;
-      new_base[1] = 14'd0;
+    if (row_map[5] == 3'(MAP_ROWS - 1)) begin
+      new_map[0] = 3'd0;
+      new_map[1] = 3'd1;
+    end else if (row_map[5] == 3'(MAP_ROWS - 2)) begin
+      new_map[0] = row_map[5] + 3'd1;
+      new_map[1] = 3'd0;
     end else begin
-      new_slot[0] = slot_plus_one;
-      new_base[0] = row_base[5] + {2'b00, words};
-      new_slot[1] = slot_plus_two;
-      new_base[1] = row_base[5] + words_double;
+      new_map[0] = row_map[5] + 3'd1;
+      new_map[1] = row_map[5] + 3'd2;
     end
   end
 
@@ -240,7 +228,6 @@ module rms_window
       frame_bank <= in_bank;
       width <= in_width;
       words <= in_words;
-      slots <= in_slots;
       frame_last_batch <= in_width[12:4] - 9'd1;
       frame_last_pass <= in_height[12:1] - 12'd1;
       fetch_pass <= 12'd0;
@@ -251,43 +238,32 @@ module rms_window
       batch_last_word <= 11'd5;
       edge_word <= 12'd5;
       edge_lane <= 2'd2;
-      live <= 1'b0;
 
       // Mirror rows 2 and 3 above the first quad row
       for (int u = 0; u < 2; u++) begin
         row_line[u] <= 13'(u + 2);
-        row_slot[u] <= 3'(u + 2);
+        row_map[u] <= 3'(u + 2);
         row_line[u + 2] <= 13'(u);
-        row_slot[u + 2] <= 3'(u);
+        row_map[u + 2] <= 3'(u);
         row_line[u + 4] <= 13'(u + 2);
-        row_slot[u + 4] <= 3'(u + 2);
+        row_map[u + 4] <= 3'(u + 2);
       end
-      row_base[0] <= {1'b0, in_words, 1'b0};
-      row_base[1] <= {1'b0, in_words, 1'b0} + {2'b00, in_words};
-      row_base[2] <= 14'd0;
-      row_base[3] <= {2'b00, in_words};
-      row_base[4] <= {1'b0, in_words, 1'b0};
-      row_base[5] <= {1'b0, in_words, 1'b0} + {2'b00, in_words};
     end else if (fetch_state == SETUP) begin
-      live <= (slots == 3'd5) && (fetch_pass != frame_last_pass);
       for (int u = 0; u < 4; u++) begin
         row_line[u] <= row_line[u + 2];
-        row_base[u] <= row_base[u + 2];
-        row_slot[u] <= row_slot[u + 2];
+        row_map[u] <= row_map[u + 2];
       end
 
       // Mirror the first two rows below the last quad row
       if (fetch_pass == frame_last_pass) begin
         for (int u = 4; u < 6; u++) begin
           row_line[u] <= row_line[u - 2];
-          row_base[u] <= row_base[u - 2];
-          row_slot[u] <= row_slot[u - 2];
+          row_map[u] <= row_map[u - 2];
         end
       end else begin
         for (int u = 4; u < 6; u++) begin
           row_line[u] <= row_line[5] + 13'(u - 3);
-          row_base[u] <= new_base[u - 4];
-          row_slot[u] <= new_slot[u - 4];
+          row_map[u] <= new_map[u - 4];
         end
       end
     end else if (issue) begin
@@ -328,7 +304,8 @@ module rms_window
   end
 
   always_ff @(posedge clk) begin
-    read_address <= current_base + {3'b000, fetch_word};
+    read_map <= current_map;
+    read_word <= fetch_word;
     stage1_row <= fetch_row;
     stage1_entry <= fetch_sequence[2:0];
     stage1_last <= fetch_row[5] && (fetch_word == batch_last_word);
@@ -338,37 +315,39 @@ module rms_window
     end
   end
 
-  // Carry the destination along the macro read
+  // Carry the destination along the map lookup and the macro read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid[2] <= 1'b0;
       stage_valid[3] <= 1'b0;
       stage_valid[4] <= 1'b0;
+      stage_valid[5] <= 1'b0;
     end else begin
       stage_valid[2] <= stage1_valid;
       stage_valid[3] <= stage_valid[2];
       stage_valid[4] <= stage_valid[3];
+      stage_valid[5] <= stage_valid[4];
     end
   end
 
   always_ff @(posedge clk) begin
     stage_row[2] <= stage1_row;
-    stage_row[3] <= stage_row[2];
-    stage_row[4] <= stage_row[3];
     stage_last[2] <= stage1_last;
-    stage_last[3] <= stage_last[2];
-    stage_last[4] <= stage_last[3];
     stage_live[2] <= stage1_live;
-    stage_live[3] <= stage_live[2];
-    stage_live[4] <= stage_live[3];
     stage_entry[2] <= stage1_entry;
+    for (int n = 3; n <= 5; n++) begin
+      stage_row[n] <= stage_row[n - 1];
+      stage_last[n] <= stage_last[n - 1];
+      stage_live[n] <= stage_live[n - 1];
+    end
     stage_entry[3] <= stage_entry[2];
+    stage_entry[4] <= stage_entry[3];
     for (int e = 0; e < WINDOW_WORDS; e++) begin
-      stage4_entry[e] <= (stage_entry[3] == 3'(e));
+      stage5_entry[e] <= (stage_entry[4] == 3'(e));
     end
   end
 
-  assign store_pixels = stage_live[4] ? live_pixels : read_pixels;
+  assign store_pixels = stage_live[5] ? live_pixels : read_pixels;
 
   // Write the window buffer, one gated entry per row and word
   for (genvar u = 0; u < WINDOW_ROWS; u++) begin : g_row
@@ -378,7 +357,7 @@ module rms_window
 
       rms_clock_gate u_gate (
         .clk(clk),
-        .enable(stage_valid[4] && stage_row[4][u] && stage4_entry[e]),
+        .enable(stage_valid[5] && stage_row[5][u] && stage5_entry[e]),
         .test_enable(scan_en),
         .gated_clk(word_clk)
       );
@@ -395,7 +374,7 @@ module rms_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       batch_landed <= 1'b0;
-    end else if (stage_valid[4] && stage_last[4]) begin
+    end else if (stage_valid[5] && stage_last[5]) begin
       batch_landed <= 1'b1;
     end else if (frame_start || (slice_count && count_slice == 5'd0)) begin
       batch_landed <= 1'b0;
