@@ -36,9 +36,11 @@ module rms_line_store
   output logic        ev_parity_error
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PAGE_NONE,
     PAGE_LOOK,
+    PAGE_WAIT,
+    PAGE_TAKE,
     PAGE_SETTLE,
     PAGE_READY
   } page_state_t;
@@ -51,14 +53,16 @@ module rms_line_store
   // frame
   logic        seen_toggle;
   logic [5:0]  frame_pages;
+  logic [10:0] last_word;
 
   // head page
   page_state_t page_state;
   logic [2:0]  map_slot;
   logic [7:0]  fresh_page;
   logic [7:0]  head_page;
-  logic [2:0]  source_map;
-  logic [4:0]  source_entry;
+  logic [MAP_ROWS-1:0]  source_map;
+  logic [MAP_PAGES-1:0] source_entry;
+  logic [4:0]  source_old;
   logic [5:0]  pair_index;
   logic [3:0]  pair_slot;
   logic [2:0]  pair_map;
@@ -82,14 +86,16 @@ module rms_line_store
 
   // page maps and their read port
   wire  [7:0]  map_entry [MAP_ROWS][MAP_PAGES];
-  logic [2:0]  lookup_map;
-  logic [4:0]  lookup_entry;
+  logic        select_valid;
+  logic [MAP_ROWS-1:0]  select_map;
+  logic [MAP_PAGES-1:0] select_entry;
+  logic [5:0]  select_offset;
   logic [7:0]  lookup_page;
 
   // read stage after the lookup
   logic        read_page_valid;
   logic [7:0]  read_page;
-  logic [5:0]  read_offset;
+  logic [5:0]  read_page_offset;
 
   // macro ports
   logic [LINE_MACROS-1:0] read_hit;
@@ -106,7 +112,9 @@ module rms_line_store
   logic [38:0]            return_merged;
   logic [38:0]            return_word;
   logic                   return_valid;
-  logic [5:1]             live_error;
+  logic                   live_taken;
+  logic [38:0]            live_word;
+  logic [6:2]             live_error;
 
   // Stage the words in arrival order until their place is free
   rms_flop_fifo #(
@@ -131,9 +139,10 @@ module rms_line_store
   assign head_valid = !stage_empty;
   assign head_pixels = head_data[35:0];
 
-  // Count the pages of a row
+  // Count the pages of a row and find its last word
   always_ff @(posedge clk) begin
     frame_pages <= frame_words[11:6] + {5'd0, (frame_words[5:0] != 6'd0)};
+    last_word <= 11'(frame_words - 12'd1);
   end
 
   // Find the old page that the head's page takes. Page j of an odd row has index j in the order in which the
@@ -154,26 +163,46 @@ module rms_line_store
   end
 
   always_ff @(posedge clk) begin
-    source_map <= pair_map;
-    source_entry <= pair_index[5:1];
+    for (int s = 0; s < MAP_ROWS; s++) begin
+      source_map[s] <= (pair_map == 3'(s));
+    end
+    for (int e = 0; e < MAP_PAGES; e++) begin
+      source_entry[e] <= (pair_index[5:1] == 5'(e));
+    end
+    source_old <= pair_index[5:1];
   end
 
-  // Share the map read port, the window's reads first
-  assign lookup_map = read_valid ? read_map : source_map;
-  assign lookup_entry = read_valid ? read_word[10:6] : source_entry;
+  // Share the map read port, the window's reads first. The selects are registered one-hot, so that the port
+  // is an AND-OR alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+    end else begin
+      select_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < MAP_ROWS; s++) begin
+      select_map[s] <= read_valid ? (read_map == 3'(s)) : source_map[s];
+    end
+    for (int e = 0; e < MAP_PAGES; e++) begin
+      select_entry[e] <= read_valid ? (read_word[10:6] == 5'(e)) : source_entry[e];
+    end
+    select_offset <= read_word[5:0];
+  end
 
   always_comb begin
     lookup_page = '0;
     for (int s = 0; s < MAP_ROWS; s++) begin
       for (int e = 0; e < MAP_PAGES; e++) begin
-        lookup_page = lookup_page | (map_entry[s][e] & {8{(lookup_map == 3'(s)) && (lookup_entry == 5'(e))}});
+        lookup_page = lookup_page | (map_entry[s][e] & {8{select_map[s] && select_entry[e]}});
       end
     end
   end
 
-  // Look up the head's page, write it into the row's map, then let the free check settle
-  assign fresh_row = (written_row < 13'(FRESH_ROWS));
-  assign row_end = ({1'b0, written_word} == frame_words - 12'd1);
+  // Look up the head's page, take it from the read stage's register, write it into the row's map, and then let
+  // the free check settle
   assign page_end = (written_word[5:0] == 6'd63) || row_end;
   assign page_ready = (page_state == PAGE_READY);
 
@@ -192,9 +221,15 @@ module rms_line_store
         end
         PAGE_LOOK: begin
           if (!read_valid) begin
-            page_state <= PAGE_SETTLE;
-            map_write <= 1'b1;
+            page_state <= PAGE_WAIT;
           end
+        end
+        PAGE_WAIT: begin
+          page_state <= PAGE_TAKE;
+        end
+        PAGE_TAKE: begin
+          page_state <= PAGE_SETTLE;
+          map_write <= 1'b1;
         end
         PAGE_SETTLE: begin
           page_state <= PAGE_READY;
@@ -211,12 +246,12 @@ module rms_line_store
   always_ff @(posedge clk) begin
     if (!rst_n || frame_toggle != seen_toggle) begin
       fresh_page <= 8'd0;
-    end else if (page_state == PAGE_LOOK && !read_valid) begin
+    end else if (page_state == PAGE_TAKE) begin
       if (fresh_row) begin
         head_page <= fresh_page;
         fresh_page <= fresh_page + 8'd1;
       end else begin
-        head_page <= lookup_page;
+        head_page <= read_page;
       end
     end
   end
@@ -244,7 +279,7 @@ module rms_line_store
 
   // Write a word once the window has fetched the old word in its place. The check is registered for the head word
   // and for the word after it, which is the head after a write, and a new page waits for it to settle.
-  assign old_word = {source_entry, written_word[5:0]};
+  assign old_word = {source_old, written_word[5:0]};
   assign old_next = old_word + 11'd1;
   assign conflict = read_page_valid && (read_page[7:5] == head_page[7:5]);
   assign head_free = fresh_row || (wrote ? free_next : free_head);
@@ -270,12 +305,14 @@ module rms_line_store
     end
   end
 
-  // Count the written words and rows
+  // Count the written words and rows, and note the last word of a row ahead
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seen_toggle <= 1'b0;
       written_row <= 13'd0;
       written_word <= 11'd0;
+      row_end <= 1'b0;
+      fresh_row <= 1'b1;
       map_slot <= 3'd0;
       reuse_pass <= 12'd1;
       reuse_odd <= 1'b0;
@@ -283,13 +320,19 @@ module rms_line_store
       seen_toggle <= frame_toggle;
       written_row <= 13'd0;
       written_word <= 11'd0;
+      row_end <= 1'b0;
+      fresh_row <= 1'b1;
       map_slot <= 3'd0;
       reuse_pass <= 12'd1;
       reuse_odd <= 1'b0;
     end else if (write_go) begin
+      row_end <= !row_end && (written_word + 11'd1 == last_word);
       if (row_end) begin
         written_word <= 11'd0;
         written_row <= written_row + 13'd1;
+        if (written_row == 13'(FRESH_ROWS - 1)) begin
+          fresh_row <= 1'b0;
+        end
         map_slot <= (map_slot == 3'(MAP_ROWS - 1)) ? 3'd0 : map_slot + 3'd1;
         if (!fresh_row) begin
           reuse_pass <= reuse_pass + {11'd0, reuse_odd};
@@ -306,13 +349,13 @@ module rms_line_store
     if (!rst_n) begin
       read_page_valid <= 1'b0;
     end else begin
-      read_page_valid <= read_valid;
+      read_page_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     read_page <= lookup_page;
-    read_offset <= read_word[5:0];
+    read_page_offset <= select_offset;
   end
 
   // Give reads priority at each macro
@@ -342,7 +385,7 @@ module rms_line_store
   always_ff @(posedge clk) begin
     macro_write_data <= head_data;
     for (int m = 0; m < LINE_MACROS; m++) begin
-      macro_address[m] <= read_hit[m] ? {read_page[4:0], read_offset} : {head_page[4:0], written_word[5:0]};
+      macro_address[m] <= read_hit[m] ? {read_page[4:0], read_page_offset} : {head_page[4:0], written_word[5:0]};
     end
   end
 
@@ -374,16 +417,24 @@ module rms_line_store
 
   // Check parity on every read, and on each word taken live at the stage where its read would have returned
   always_ff @(posedge clk) begin
+    if (live_take) begin
+      live_word <= head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
+      live_taken <= 1'b0;
       live_error <= '0;
       ev_parity_error <= 1'b0;
     end else begin
-      live_error[1] <= live_take
-                    && (((^head_data[11:0]) != head_data[36])
-                        || ((^head_data[23:12]) != head_data[37])
-                        || ((^head_data[35:24]) != head_data[38]));
-      live_error[5:2] <= live_error[4:1];
-      ev_parity_error <= live_error[5]
+      live_taken <= live_take;
+      live_error[2] <= live_taken
+                    && (((^live_word[11:0]) != live_word[36])
+                        || ((^live_word[23:12]) != live_word[37])
+                        || ((^live_word[35:24]) != live_word[38]));
+      live_error[6:3] <= live_error[5:2];
+      ev_parity_error <= live_error[6]
                       || (return_valid
                           && (((^return_word[11:0]) != return_word[36])
                               || ((^return_word[23:12]) != return_word[37])

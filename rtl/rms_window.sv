@@ -86,17 +86,17 @@ module rms_window
   logic [2:0]   new_map [2];
 
   // read pipeline
-  logic         stage_valid [2:5];
-  logic [5:0]   stage_row [2:5];
-  logic         stage_last [2:5];
-  logic         stage_live [2:5];
-  logic [2:0]   stage_entry [2:4];
+  logic         stage_valid [2:6];
+  logic [5:0]   stage_row [2:6];
+  logic         stage_last [2:6];
+  logic         stage_live [2:6];
+  logic [2:0]   stage_entry [2:5];
   logic         stage1_valid;
   logic [5:0]   stage1_row;
   logic [2:0]   stage1_entry;
   logic         stage1_last;
   logic         stage1_live;
-  logic [7:0]   stage5_entry;
+  logic [7:0]   stage6_entry;
   logic [35:0]  live_pixels;
   logic [35:0]  store_pixels;
 
@@ -318,15 +318,14 @@ module rms_window
   // Carry the destination along the map lookup and the macro read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid[2] <= 1'b0;
-      stage_valid[3] <= 1'b0;
-      stage_valid[4] <= 1'b0;
-      stage_valid[5] <= 1'b0;
+      for (int n = 2; n <= 6; n++) begin
+        stage_valid[n] <= 1'b0;
+      end
     end else begin
       stage_valid[2] <= stage1_valid;
-      stage_valid[3] <= stage_valid[2];
-      stage_valid[4] <= stage_valid[3];
-      stage_valid[5] <= stage_valid[4];
+      for (int n = 3; n <= 6; n++) begin
+        stage_valid[n] <= stage_valid[n - 1];
+      end
     end
   end
 
@@ -335,19 +334,20 @@ module rms_window
     stage_last[2] <= stage1_last;
     stage_live[2] <= stage1_live;
     stage_entry[2] <= stage1_entry;
-    for (int n = 3; n <= 5; n++) begin
+    for (int n = 3; n <= 6; n++) begin
       stage_row[n] <= stage_row[n - 1];
       stage_last[n] <= stage_last[n - 1];
       stage_live[n] <= stage_live[n - 1];
     end
-    stage_entry[3] <= stage_entry[2];
-    stage_entry[4] <= stage_entry[3];
+    for (int n = 3; n <= 5; n++) begin
+      stage_entry[n] <= stage_entry[n - 1];
+    end
     for (int e = 0; e < WINDOW_WORDS; e++) begin
-      stage5_entry[e] <= (stage_entry[4] == 3'(e));
+      stage6_entry[e] <= (stage_entry[5] == 3'(e));
     end
   end
 
-  assign store_pixels = stage_live[5] ? live_pixels : read_pixels;
+  assign store_pixels = stage_live[6] ? live_pixels : read_pixels;
 
   // Write the window buffer, one gated entry per row and word
   for (genvar u = 0; u < WINDOW_ROWS; u++) begin : g_row
@@ -357,7 +357,7 @@ module rms_window
 
       rms_clock_gate u_gate (
         .clk(clk),
-        .enable(stage_valid[5] && stage_row[5][u] && stage5_entry[e]),
+        .enable(stage_valid[6] && stage_row[6][u] && stage6_entry[e]),
         .test_enable(scan_en),
         .gated_clk(word_clk)
       );
@@ -374,7 +374,7 @@ module rms_window
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       batch_landed <= 1'b0;
-    end else if (stage_valid[5] && stage_last[5]) begin
+    end else if (stage_valid[6] && stage_last[6]) begin
       batch_landed <= 1'b1;
     end else if (frame_start || (slice_count && count_slice == 5'd0)) begin
       batch_landed <= 1'b0;
