@@ -115,7 +115,7 @@ slots of R4.
        word that it overwrites.
      - medium
      - A word counts as fetched once the fetch position has moved past it. The plan gives the read and write stages, and
-       the read of an old word reaches the macro at least four cycles before the write of the new word.
+       the read of an old word reaches the macro at least three cycles before the write of the new word.
      - bench runs ``workload`` and ``narrow`` (one macro, reads and writes of the same words a few cycles apart)
    * - P3
      - The rate and bank figures came from 8-row frames, in which the recycled pages never come back to the window, and
@@ -129,7 +129,8 @@ slots of R4.
        gap after a hold could lose rate.
      - medium
      - The plan states the source model (a fixed 8-cycle gap from the last offer, as in the testbench) and the rate
-       model counts the cycles in which the source is held: none at any width with a source at 0.5 pixel a cycle.
+       model counts the cycles in which the source is held: one cycle in each quad row at 256 pixels, which such a
+       source absorbs, and none from 1,920 pixels up.
      - rate model (held cycles) and the bench's wide-line runs at 0.5 pixel a cycle
    * - P5
      - Words taken live from the staging buffer skipped the parity check, so one injected error counted two or three
@@ -146,7 +147,7 @@ slots of R4.
      - synthesis of the top (``make rms_top-synth``)
    * - P7
      - A batch was said to read 6 x 7 = 42 words, but the window keeps fetched words, so it reads 5 or 6 words a row.
-       The bursting figure at 256 pixels is 7.68, not 7.5.
+       The bursting figure at 256 pixels is 7.69, not 7.5.
      - low
      - Corrected to at most 36 reads a slot (32 on average) and the narrow-line burst figure explained.
      - rate model table

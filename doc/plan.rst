@@ -27,6 +27,11 @@ The RTL froze at commit 0cc4095, the RTL that the sign-off runs 011 (tile) and 0
 and the tile's abstract froze with it. A later change to ``rtl/`` needs a reason from a sign-off report, a review
 finding or a failing test, and its commit message names that reason.
 
+The line store and the window assembler changed after the freeze, because the testbench's wide-line runs ``slot5120``
+and ``slot6144`` measured 11.45 and 11.46 cycles a quad from a source at 0.5 pixel a cycle against the required 8. The
+five row slots gave way to the paged store below, with changes to ``rms_line_store``, ``rms_window``,
+``rms_input_unpacker``, ``rms_top`` and ``rms_pkg`` only. The ports of ``rms_top`` and the tile did not change.
+
 Size parameter
 --------------
 
@@ -127,9 +132,10 @@ longer needed after its read.
 A word counts as fetched once the window's fetch position has moved past it, which happens in the cycle after the read
 of its last row (row 5) is issued, or once the window has moved past quad row k. The check is registered, so a write
 is decided one cycle after the position moves, and it loads the macro's input register in the cycle after that. A
-read loads the macro's input register three cycles after its issue (window address register, map lookup, macro input
-register). The reads of rows 2k-2 and 2k-1 are rows 0 and 1 of a step and are issued at least four cycles before the
-read of row 5, so the read of an old word reaches the macro at least four cycles before the write of the new word.
+read loads the macro's input register four cycles after its issue (window address register, map select register, map
+lookup register, macro input register). The reads of rows 2k-2 and 2k-1 are rows 0 and 1 of a step and are issued at
+least four cycles before the read of row 5, so the read of an old word reaches the macro at least three cycles before
+the write of the new word.
 
 Reading the newest row
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -163,8 +169,8 @@ every 6 cycles, while the window fetches a word of each row every 11.25 cycles, 
 that it broadcasts. The first page's words leave only as fast as the window fetches, and the words of the second page
 wait behind them although their old words in row 2k-1 are already free. Without a limit the rate model gives a peak of
 49 words. With 48 words the buffer fills for a few cycles in each quad row, while the input's four-beat buffer and the
-unpacker's output register absorb the beats that arrive, so the source is never held back (the held cycles in the rate
-table are 0). Two buffers, one for each old row, would peak at 25 and 1 words (``model/line_store_rate.py --split``)
+unpacker's output register absorb the beats that arrive, so the source is not held back from 1,920 pixels up (see
+Sustained rate). Two buffers, one for each old row, would peak at 25 and 1 words (``model/line_store_rate.py --split``)
 and save some 900 flops, but they need a second write head with its own page lookup and free check, and the window
 would then see the words of a row written out of order. The single buffer is used.
 
@@ -184,19 +190,42 @@ across two batches, and the rate model then counts up to 46 reads of one macro i
 cycles for writes. Over frames of 8,188 rows the allocation brings at most four window rows into one macro from 4,384
 pixels up (``--banks``).
 
-The page map is looked up in the read path, one register stage after the window's address register, so a read reaches
-the window buffer five cycles after its issue. The map has one read port, which the window's reads use first. The
-head of the staging buffer uses it for its page lookup in a cycle without a read.
+The page map is looked up in the read path behind a register of one-hot selects, so a read reaches the window buffer
+six cycles after its issue. The map has one read port, which the window's reads use first. The head of the staging
+buffer uses it for its page lookup in a cycle without a read.
 
 Size
 ~~~~
 
 The window buffer keeps 8 words of each of the six rows (20 columns of a batch and the fetch ahead of them), which is
 1,728 flops and does not change. The paged store adds the seven page maps (1,792 flops) and grows the staging buffer
-from 8 words of 53 bits (424 flops) to 48 words of 39 bits (1,872 flops), about 3,300 flops with the counters, and its
-map read port and buffer read multiplexers add about 1,500 gates. The top's own cells therefore rise from 17,229 at
-synthesis to about 22,000, above the estimate of about 16,000, and its cell area by about 1,300 um2. At 52% that takes
-some 2,500 um2 of a logic region that is now used to 26.3%, so the fixed outline holds it.
+from 8 words of 53 bits (424 flops) to 48 words of 39 bits (1,872 flops), and its map read port and buffer read
+multiplexers add gates.
+
+.. list-table:: Top at synthesis (``make rms_top-synth``, SS), with the tiles and macros counted by their views
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - registers
+     - area (um2)
+     - line store cells
+     - line store area (um2)
+   * - five row slots (frozen RTL)
+     - 17,229
+     - 7,188
+     - 51,811.2
+     - 1,413
+     - 17,032.3
+   * - paged store
+     - 23,582
+     - 10,601
+     - 53,169.3
+     - 7,403
+     - 18,363.8
+
+The top's own cells rise above the estimate of about 16,000, and its cell area grows by 1,358 um2. At 52% that takes
+some 2,600 um2 of a logic region that is now used to 26.3%, so the fixed outline holds it.
 
 Frames and special cases
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,17 +254,19 @@ The window moves 16 columns in a 60-cycle slot, so a quad row takes 3.75W cycles
 pixel a cycle delivers its two rows in 4W cycles. The window waits for the newest row's words as they arrive, so the rate
 is the source's 8 cycles a quad at every width, provided the staging buffer never holds the source back.
 
-The source at 0.5 pixel a cycle offers each beat 8 cycles after it offered the one before, as the testbench's does, so
-every cycle in which it is held back delays all later beats and lengthens the frame. It is never held back in the rate
-model, at any of the widths below.
+The source at 0.5 pixel a cycle offers each beat 8 cycles after it offered the one before, or as soon as that beat is
+taken if it was held back longer, as the testbench's source does. A hold of more than 7 cycles therefore delays all
+later beats and lengthens the frame. In the rate model the source is held back for one cycle in each quad row at 256
+pixels (29 cycles in a 64-row frame), while row 2k+4 waits for the last page of row 2k-2, and never from 1,920 pixels
+up.
 
 The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 64`` (with ``--width W`` for
 the narrower widths). The rate is measured from the first quad of quad row 1 to the first quad of quad row 30, as the
 testbench's wide-line runs measure it over their 8-row frames. With a source at 0.5 pixel a cycle, 8-row frames
-(``--height 8``) give the same rates.
-The model follows the input path, the staging buffer, the page lookups, the write arbitration, the window's fetch and
-release and the sequencer's slots cycle by cycle. The bursting source offers a beat every cycle, and the output stalls
-hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a cycle.
+(``--height 8``) give the same rates. The model follows the input path, the staging buffer, the page lookups, the write
+arbitration, the window's fetch and release and the sequencer's slots cycle by cycle. The bursting source offers a beat
+every cycle, and the output stalls hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a
+cycle.
 
 .. list-table:: Sustained rate, cycles a quad
    :header-rows: 1
@@ -248,25 +279,25 @@ hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a c
      - reads of one macro in 60 cycles, at most
    * - 256
      - 8.000
-     - 7.680
-     - 10.213
+     - 7.688
+     - 10.227
      - 47
      - 44
    * - 1,920
      - 8.000
-     - 7.511
-     - 10.025
+     - 7.512
+     - 10.026
      - 47
      - 46
    * - 4,384
      - 8.000
-     - 7.505
+     - 7.506
      - 10.017
      - 47
      - 30
    * - 5,104
      - 8.000
-     - 7.504
+     - 7.505
      - 10.017
      - 47
      - 30
@@ -281,7 +312,7 @@ hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a c
      - 7.504
      - 10.013
      - 47
-     - 29
+     - 28
    * - 6,144
      - 8.000
      - 7.503
@@ -290,9 +321,43 @@ hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a c
      - 30
 
 A bursting source gives the window's own 7.5 cycles a quad at wide lines, and at narrow lines the fixed cost of each
-quad row (the step to the next rows and the first batch's wait) weighs more, which gives 7.68 at 256 pixels. Output
+quad row (the step to the next rows and the first batch's wait) weighs more, which gives 7.69 at 256 pixels. Output
 stalls give the window's rate slowed by the stalls, and the source is then held back, as it must be. A staging peak of
 47 is the buffer full, since the unpacker holds back at 47 of 48 words to leave room for its output register.
+
+On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rates below, every run bit-exact.
+
+.. list-table:: Measured rate, cycles a quad
+   :header-rows: 1
+
+   * - run
+     - frame
+     - source at 0.5 pixel a cycle
+     - bursting source
+   * - ``workload``
+     - 256 x 32
+     - 8.000
+     -
+   * - ``wide``
+     - 4,096 x 8
+     -
+     - 7.510
+   * - ``slot4384``
+     - 4,384 x 8
+     - 8.000
+     - 7.509
+   * - ``slot5104``
+     - 5,104 x 8
+     - 8.000
+     - 7.508
+   * - ``slot5120``
+     - 5,120 x 8
+     - 8.000
+     - 7.507
+   * - ``slot6144``
+     - 6,144 x 8
+     - 8.000
+     - 7.507
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
