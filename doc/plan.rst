@@ -359,6 +359,16 @@ On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rate
      - 8.000
      - 7.507
 
+A sink slower than the source is a limit of the paged store. While the output stalls the window, new words can only
+fill the staging buffer, so the source is held back and loses its surplus, and the tail of row 2k+4 can be written
+only as the window reaches the end of its old rows. At the start of the next quad row the window can then wait for that
+tail and the first words of row 2k+5, and the output FIFO runs dry. With the sink ready for 7 cycles in every 71 (10.14
+cycles a quad) and a source at 0.5 pixel a cycle, the testbench's long runs with ``+pattern=backpressure`` measure
+10.150 cycles a quad at 5,120 pixels and 10.146 at 6,144 without a wait of the sink, but 10.211 at 5,632, where the sink
+waits 19 cycles for a quad and the run fails. At 5,632 pixels the last pages hold 22 words, so 42 words of the tail are
+free at once but are reached only in arrival order behind words that wait for the window. A trial build with a 64-word
+staging buffer cut the wait to 6 cycles, so a deeper buffer alone is not the cure, and the miss stays open.
+
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
 
