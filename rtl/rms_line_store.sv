@@ -54,6 +54,7 @@ module rms_line_store
   logic        seen_toggle;
   logic [5:0]  frame_pages;
   logic [10:0] last_word;
+  logic        use_spares;
 
   // head page
   page_state_t page_state;
@@ -63,7 +64,11 @@ module rms_line_store
   logic [MAP_ROWS-1:0]  source_map;
   logic [MAP_PAGES-1:0] source_entry;
   logic [4:0]  source_old;
+  logic        source_spare;
+  logic        source_fresh;
   logic [5:0]  pair_index;
+  logic        pair_spare;
+  logic [4:0]  pair_entry;
   logic [3:0]  pair_slot;
   logic [2:0]  pair_map;
   logic        page_ready;
@@ -77,6 +82,7 @@ module rms_line_store
   logic [10:0] old_next;
   logic        free_head;
   logic        free_next;
+  logic        pass_done;
   logic        wrote;
   logic        row_end;
   logic        page_end;
@@ -139,21 +145,29 @@ module rms_line_store
   assign head_valid = !stage_empty;
   assign head_pixels = head_data[35:0];
 
-  // Count the pages of a row and find its last word
+  // Count the pages of a row and find its last word. Rows of up to 31 pages leave two pages for spares.
   always_ff @(posedge clk) begin
     frame_pages <= frame_words[11:6] + {5'd0, (frame_words[5:0] != 6'd0)};
     last_word <= 11'(frame_words - 12'd1);
+    use_spares <= (frame_words <= 12'(31 * PAGE_WORDS));
   end
 
-  // Find the old page that the head's page takes. Page j of an odd row has index j in the order in which the
-  // window frees the two oldest rows, page j of an even row index N + j, and even indices lie in the older row.
+  // Find the old page that the head's page takes. Page j of an odd row has index s = j in the order in which the
+  // window frees the two oldest rows, page j of an even row index s = N + j, and even indices lie in the older row.
+  // With spares, indices 0 and 1 take the last pages of the pair before, and index s the old page of s - 2.
   always_comb begin
     if (written_row[0]) begin
       pair_index = {1'b0, written_word[10:6]};
-      pair_slot = {1'b0, map_slot} + 4'd2 + {3'd0, pair_index[0]};
     end else begin
       pair_index = frame_pages + {1'b0, written_word[10:6]};
-      pair_slot = {1'b0, map_slot} + 4'd1 + {3'd0, pair_index[0]};
+    end
+    pair_spare = use_spares && (pair_index[5:1] == 5'd0);
+    if (pair_spare) begin
+      pair_entry = 5'(frame_pages - 6'd1);
+      pair_slot = {1'b0, map_slot} + {3'd0, written_row[0] && pair_index[0]};
+    end else begin
+      pair_entry = pair_index[5:1] - {4'd0, use_spares};
+      pair_slot = {1'b0, map_slot} + (written_row[0] ? 4'd2 : 4'd1) + {3'd0, pair_index[0]};
     end
     if (pair_slot >= 4'(MAP_ROWS)) begin
       pair_map = 3'(pair_slot - 4'(MAP_ROWS));
@@ -167,9 +181,11 @@ module rms_line_store
       source_map[s] <= (pair_map == 3'(s));
     end
     for (int e = 0; e < MAP_PAGES; e++) begin
-      source_entry[e] <= (pair_index[5:1] == 5'(e));
+      source_entry[e] <= (pair_entry == 5'(e));
     end
-    source_old <= pair_index[5:1];
+    source_old <= pair_entry;
+    source_spare <= pair_spare;
+    source_fresh <= fresh_row || (pair_spare && reuse_pass == 12'd1);
   end
 
   // Share the map read port, the window's reads first. The selects are registered one-hot, so that the port
@@ -247,7 +263,7 @@ module rms_line_store
     if (!rst_n || frame_toggle != seen_toggle) begin
       fresh_page <= 8'd0;
     end else if (page_state == PAGE_TAKE) begin
-      if (fresh_row) begin
+      if (source_fresh) begin
         head_page <= fresh_page;
         fresh_page <= fresh_page + 8'd1;
       end else begin
@@ -277,12 +293,14 @@ module rms_line_store
     end
   end
 
-  // Write a word once the window has fetched the old word in its place. The check is registered for the head word
-  // and for the word after it, which is the head after a write, and a new page waits for it to settle.
+  // Write a word once the window has fetched the old word in its place, or into a spare once the window has left
+  // the quad row that freed it. The check is registered for the head word and for the word after it, which is the
+  // head after a write, and a new page waits for it to settle.
   assign old_word = {source_old, written_word[5:0]};
   assign old_next = old_word + 11'd1;
   assign conflict = read_page_valid && (read_page[7:5] == head_page[7:5]);
-  assign head_free = fresh_row || (wrote ? free_next : free_head);
+  assign head_free = source_fresh || (wrote ? free_next : free_head);
+  assign pass_done = (fetch_toggle == frame_toggle) && (fetch_idle || fetch_pass >= reuse_pass);
   assign write_go = head_valid && page_ready && head_free && !conflict;
 
   always_ff @(posedge clk) begin
@@ -292,16 +310,18 @@ module rms_line_store
       free_next <= 1'b0;
     end else begin
       wrote <= write_go;
-      free_head <= ({1'b0, old_word} >= frame_words)
-                || ((fetch_toggle == frame_toggle)
-                    && (fetch_idle
-                        || (fetch_pass > reuse_pass)
-                        || (fetch_pass == reuse_pass && fetch_word > old_word)));
-      free_next <= ({1'b0, old_next} >= frame_words)
-                || ((fetch_toggle == frame_toggle)
-                    && (fetch_idle
-                        || (fetch_pass > reuse_pass)
-                        || (fetch_pass == reuse_pass && fetch_word > old_next)));
+      free_head <= source_spare ? pass_done
+                 : (({1'b0, old_word} >= frame_words)
+                    || ((fetch_toggle == frame_toggle)
+                        && (fetch_idle
+                            || (fetch_pass > reuse_pass)
+                            || (fetch_pass == reuse_pass && fetch_word > old_word))));
+      free_next <= source_spare ? pass_done
+                 : (({1'b0, old_next} >= frame_words)
+                    || ((fetch_toggle == frame_toggle)
+                        && (fetch_idle
+                            || (fetch_pass > reuse_pass)
+                            || (fetch_pass == reuse_pass && fetch_word > old_next))));
     end
   end
 

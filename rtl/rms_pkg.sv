@@ -32,6 +32,7 @@ package rms_pkg;
   localparam int LINE_WORDS     = 2048;
   localparam int LINE_SPACE     = 10240;
   localparam int MAX_WIDTH      = 6144;
+  localparam int PAGE_WORDS     = 64;
   localparam int MAP_ROWS       = 7;
   localparam int MAP_PAGES      = 32;
   localparam int FRESH_ROWS     = 5;
