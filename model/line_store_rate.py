@@ -16,6 +16,7 @@ SLICE_FIRST = 24
 PARAM_WORDS = 14
 SKID_DEPTH = 4
 STAGE_DEPTH = 48
+SPARE_PAGES = 2
 READ_LATENCY = 6
 
 WIDTHS = (5104, 5105, 5120, 5632, 6144)
@@ -30,6 +31,7 @@ class Frame:
         self.pages = -(-self.words // PAGE_WORDS)
         self.passes = height // 2
         self.batches = width // 16
+        self.spares = SPARE_PAGES if FRESH_ROWS * self.pages + SPARE_PAGES <= PAGES else 0
         self.batch_ending = {self.batch_last_word(batch): batch for batch in range(self.batches)}
 
     def batch_last_word(self, batch):
@@ -51,8 +53,12 @@ class Frame:
         first = (row % 2 == 1)
         return (0 if first else self.pages) + word // PAGE_WORDS
 
+    def is_spare(self, row, word):
+        return row >= FRESH_ROWS and self.sequence_index(row, word) < self.spares
+
     def old_word(self, row, word):
-        return (self.sequence_index(row, word) // 2) * PAGE_WORDS + word % PAGE_WORDS
+        index = self.sequence_index(row, word) - self.spares
+        return (index // 2) * PAGE_WORDS + word % PAGE_WORDS
 
 
 class Model:
@@ -133,12 +139,16 @@ class Model:
 
     def allocate(self, row, page):
         frame = self.frame
-        if row < FRESH_ROWS:
+        index = frame.sequence_index(row, page * PAGE_WORDS)
+        pair = row - 5 if row % 2 == 1 else row - 6
+        if row < FRESH_ROWS or (frame.is_spare(row, page * PAGE_WORDS) and frame.freeing_pass(row) == 1):
             number = self.fresh
             self.fresh += 1
+        elif frame.is_spare(row, page * PAGE_WORDS):
+            # The two spares are the last pages of the pair that the quad row before freed
+            number = self.table[(pair - 2 + index % 2, frame.pages - 1)]
         else:
-            index = frame.sequence_index(row, page * PAGE_WORDS)
-            pair = row - 5 if row % 2 == 1 else row - 6
+            index -= frame.spares
             number = self.table[(pair + index % 2, index // 2)]
         self.table[(row, page)] = number
         return number
@@ -229,6 +239,8 @@ class Model:
         frame = self.frame
         if row < FRESH_ROWS:
             return True
+        if frame.is_spare(row, word):
+            return frame.freeing_pass(row) == 1 or self.fetch_pass >= frame.freeing_pass(row)
         old = frame.old_word(row, word)
         if old >= frame.words:
             return True

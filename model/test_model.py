@@ -238,6 +238,18 @@ class LineStoreRate(unittest.TestCase):
             self.assertIsNotNone(rate, width)
             self.assertLessEqual(rate, 8.0, width)
 
+    def test_five_stored_rows_never_share_a_page(self):
+        for width in (64, 256, 1920, 5632, 6144):
+            frame = line_store_rate.Frame(width, 64)
+            run = line_store_rate.Model(frame, "paced", line_store_rate.STAGE_DEPTH)
+            for row in range(64):
+                for page in range(frame.pages):
+                    run.allocate(row, page)
+            for first in range(0, 60, 2):
+                pages = [run.table[(row, page)] for row in range(first, first + 5) for page in range(frame.pages)]
+                self.assertEqual(len(set(pages)), len(pages), (width, first))
+                self.assertLess(max(pages), line_store_rate.PAGES, (width, first))
+
     def test_bursting_source_and_output_stalls_finish(self):
         for source in ("burst", "backpressure"):
             rate, _ = line_store_rate.measure(6144, 8, source, line_store_rate.STAGE_DEPTH)
