@@ -27,6 +27,11 @@ The RTL froze at commit 0cc4095, the RTL that the sign-off runs 011 (tile) and 0
 and the tile's abstract froze with it. A later change to ``rtl/`` needs a reason from a sign-off report, a review
 finding or a failing test, and its commit message names that reason.
 
+The line store and the window assembler changed after the freeze, because the testbench's wide-line runs ``slot5120``
+and ``slot6144`` measured 11.45 and 11.46 cycles a quad from a source at 0.5 pixel a cycle against the required 8. The
+five row slots gave way to the paged store below, with changes to ``rms_line_store``, ``rms_window``,
+``rms_input_unpacker``, ``rms_top`` and ``rms_pkg`` only. The ports of ``rms_top`` and the tile did not change.
+
 Size parameter
 --------------
 
@@ -86,75 +91,283 @@ The line store is five ``fakeram7_2048x39`` macros behind the wrapper ``rms_sram
 and [35:24] and their parity bits in [36], [37] and [38]. The parity bit makes each pixel and its bit even (it is the
 XOR of the pixel's bits). Each macro has one port, so each macro serves at most one read or write a cycle.
 
-A row of W pixels takes P = W/3 words rounded up, and the store holds S = min(7, floor(10,240 / P)) row slots at linear
-addresses sP to sP+P-1. A quad row needs six rows, and every quad row brings two new rows.
+Pages and maps
+~~~~~~~~~~~~~~
 
-.. list-table:: Row slots
+The space is divided into 160 pages of 64 words. Page n holds linear addresses 64n to 64n+63, so it lies whole in macro
+n/32. A row of W pixels takes P = W/3 words rounded up, in N = P/64 pages rounded up, and N is at most 32. Word w of a
+row lies in entry w/64 of the row's page map, at offset w mod 64 in that page.
+
+During quad row k the window assembler reads rows 2k-2 to 2k+3, and rows 2k+3 and 2k+4 are written, so seven rows are
+in use at a time. The store therefore keeps seven page maps, and row r uses map r mod 7. Each map has 32 entries of
+8 bits, which makes 1,792 flops.
+
+Which page a row takes depends only on its position in the frame:
+
+* Rows 0 to 4 take pages in order from page 0, so page j of row r is page rN + j.
+* Rows 2k+3 and 2k+4, for k from 1, share the 2N pages of rows 2k-2 and 2k-1, which quad row k reads for the last
+  time. They take them in the order in which the window reaches them, alternating between the two rows: page 0 of
+  row 2k-2, page 0 of row 2k-1, page 1 of row 2k-2 and so on. Page j of row 2k+3 has index i = j in this order and
+  page j of row 2k+4 has index i = N + j. Index i is page i/2 of row 2k-2 when i is even and of row 2k-1 when it is
+  odd.
+
+The map entry of a page is written when the first word of that page reaches the head of the staging buffer. At that time
+the row that last used the same map has been read for the last time, because the words of the row before have all
+been written and the last of them waits for the end of that quad row.
+
+Five rows of pages are enough because the window frees the two oldest rows while the two new rows arrive. Over a quad
+row the window reads 16 columns in each 60-cycle slot, which frees 2 x 16 pixels of the two oldest rows, while a source
+at 0.5 pixel a cycle brings 30 pixels. The store then needs five rows of pages, and the new words that arrive before
+the window has fetched their old words wait in the staging buffer. At 6,144 pixels five rows take all 160 pages, and at
+5,120 pixels they take 135, so 25 pages are never used.
+
+Writes in place
+~~~~~~~~~~~~~~~
+
+A word of a row that takes an old row's page overwrites word x = 64 x (i/2) + (w mod 64) of the old row. It is written
+once the window has fetched word x of the old row in quad row k, or at once when x is P or more (the rest of a last page
+that the old row did not fill). The window keeps the words that it has fetched in its own buffer, so the old word is no
+longer needed after its read.
+
+A word counts as fetched once the window's fetch position has moved past it, which happens in the cycle after the read
+of its last row (row 5) is issued, or once the window has moved past quad row k. The check is registered, so a write
+is decided one cycle after the position moves, and it loads the macro's input register in the cycle after that. A
+read loads the macro's input register four cycles after its issue (window address register, map select register, map
+lookup register, macro input register). The reads of rows 2k-2 and 2k-1 are rows 0 and 1 of a step and are issued at
+least four cycles before the read of row 5, so the read of an old word reaches the macro at least three cycles before
+the write of the new word.
+
+Reading the newest row
+~~~~~~~~~~~~~~~~~~~~~~
+
+The window reads a word from the store only once it has been written. The line store reports the row and word of the
+next word that it will write (the head of the staging buffer), and the window compares every row and word that it
+fetches with them, registered for the rows and direct for the word. A word of the newest row that is not yet written
+is taken live from the staging buffer when it is the head, and otherwise the window waits. While the window waits it
+issues no read, so the write at the head goes ahead.
+
+The first page of row 2k+3 is always taken live, because its x equals w and the old word is fetched in the same step
+as the new one. These words are written into the store right after the window has taken them. Later words of the
+newest row are usually written before the window reaches them, since their x is below their w, but a read of the same
+macro can delay their write and the source can stall, and the window then takes them live or waits in the same way.
+
+The window cannot wait for a word that waits for the window. When the window needs word w of row 2k+3, every older word
+in the staging buffer belongs to an earlier row, whose old words were fetched in an earlier quad row, or to row 2k+3
+below w, whose x is below w. Each of these can be written, so the word the window needs becomes the head.
+
+Parity is checked on every read of a word, from a macro or live from the staging buffer, at the same pipeline stage,
+so ``PARITY_COUNT`` counts one error for each read of a bad word. The counts are given in :doc:`interface`.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+Words from the input unpacker wait in a staging buffer of 48 words in arrival order. An entry holds the word and its
+parity bits only. The address is formed at the head from the written row and word and the page map.
+
+The depth follows from the first page of row 2k+3. At 6,144 pixels and a source at 0.5 pixel a cycle a word arrives
+every 6 cycles, while the window fetches a word of each row every 11.25 cycles, at most 8 words ahead of the slice
+that it broadcasts. The first page's words leave only as fast as the window fetches, and the words of the second page
+wait behind them although their old words in row 2k-1 are already free. Without a limit the rate model gives a peak of
+49 words. With 48 words the buffer fills for a few cycles in each quad row, while the input's four-beat buffer and the
+unpacker's output register absorb the beats that arrive, so the source is not held back from 1,920 pixels up (see
+Sustained rate). Two buffers, one for each old row, would peak at 25 and 1 words (``model/line_store_rate.py --split``)
+and save some 900 flops, but they need a second write head with its own page lookup and free check, and the window
+would then see the words of a row written out of order. The single buffer is used.
+
+A full buffer holds the input back through ``s_axis_tready``. The words of the first page always reach the head, so a
+full buffer never stops the window.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each macro has an input register for its address and data. In a cycle in which the window's read and the write at the
+head of the staging buffer want the same macro, the read goes first and the write waits, so the window never waits for
+the input. The worst case is the six current pages of the window in one macro. Up to 1,152 pixels (5N of 32 or less)
+every page of the frame lies in macro 0, and at any width the allocation can bring six rows into one macro. Because the
+window keeps the words that it has fetched, a batch adds 5 or 6 words a row, so a slot reads at most 36 words of one
+macro and 32 on average, and a source at 0.5 pixel a cycle brings 10 words a slot. After a wait the fetch catches up
+across two batches, and the rate model then counts up to 46 reads of one macro in 60 cycles, which still leaves 14
+cycles for writes. Over frames of 8,188 rows the allocation brings at most four window rows into one macro from 4,384
+pixels up (``--banks``).
+
+The page map is looked up in the read path behind a register of one-hot selects, so a read reaches the window buffer
+six cycles after its issue. The map has one read port, which the window's reads use first. The head of the staging
+buffer uses it for its page lookup in a cycle without a read.
+
+Size
+~~~~
+
+The window buffer keeps 8 words of each of the six rows (20 columns of a batch and the fetch ahead of them), which is
+1,728 flops and does not change. The paged store adds the seven page maps (1,792 flops) and grows the staging buffer
+from 8 words of 53 bits (424 flops) to 48 words of 39 bits (1,872 flops), and its map read port and buffer read
+multiplexers add gates.
+
+.. list-table:: Top at synthesis (``make rms_top-synth``, SS), with the tiles and macros counted by their views
    :header-rows: 1
 
-   * - W
-     - P
-     - S
-   * - 64 to 4,384
-     - 22 to 1,462
-     - 7
-   * - 4,400 to 5,104
-     - 1,467 to 1,702
-     - 6
-   * - 5,120 to 6,144
-     - 1,707 to 2,048
-     - 5
+   * - RTL
+     - cells
+     - registers
+     - area (um2)
+     - line store cells
+     - line store area (um2)
+   * - five row slots (frozen RTL)
+     - 17,229
+     - 7,188
+     - 51,811.2
+     - 1,413
+     - 17,032.3
+   * - paged store
+     - 23,582
+     - 10,601
+     - 53,169.3
+     - 7,403
+     - 18,363.8
 
-Each macro has an input register for its address and data. When the window assembler's read and a write from the
-input's 8-word staging buffer want the same macro in one cycle, the read goes first and the write waits in the staging
-buffer, so the window never waits for the input. The staging buffer holds the input back through ``s_axis_tready``
-when it fills.
+The top's own cells rise above the estimate of about 16,000, and its cell area grows by 1,358 um2. At 52% that takes
+some 2,600 um2 of a logic region that is now used to 26.3%, so the fixed outline holds it.
 
-A new row takes a free slot where there is one. Otherwise it takes the slot of the oldest row and is written behind
-that row's last read, so the input is paced to the window. With five slots the window's newest row cannot come from the
-store. The window assembler then takes it live from a staging buffer of the input while it is also written behind the
-oldest row, and the other new row of the quad row is loaded whole between quad rows.
+Frames and special cases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new frame's pixels enter the store only after the previous frame's last window has been read. Every page is then
+free, and the new frame takes pages from page 0 again with its own N, so a width change between frames needs nothing
+further.
+
+Quad row 0 reads rows 2, 3, 0, 1, 2, 3, which lie in fresh pages, and row 4 is fresh too. Row 5 is the first row that
+takes freed pages, those of rows 0 and 1 in quad row 1. The last quad row reads rows H-4 to H-1 and repeats rows H-4 and
+H-3 below them. No row follows, so no write goes to the pages that it frees.
+
+A last page with fewer than 64 words leaves its other words unused, and new words that land on them are written at
+once. WIDTH ignores bits [3:0], so a width of 5,105 is taken as 5,104.
+
+A source that stalls holds the window only where it waits for the newest row. When the source then bursts, the staging
+buffer fills and holds it back, and the window continues at its own pace. A stall from the output collector freezes the
+slot count, so the window stops 8 words ahead of its last slice. Words that wait for their old words stay in the
+staging buffer, the buffer fills and the input is held back. Nothing is lost, and everything continues when the stall
+ends.
 
 Sustained rate
 --------------
 
 The window moves 16 columns in a 60-cycle slot, so a quad row takes 3.75W cycles of window time, while a source at 0.5
-pixel per cycle delivers its two rows in 4W cycles. Row y goes to slot y mod S. Word w of a row that reuses a slot is
-written once the window has read word w of every row that the slot's old row still serves.
+pixel a cycle delivers its two rows in 4W cycles. The window waits for the newest row's words as they arrive, so the rate
+is the source's 8 cycles a quad at every width, provided the staging buffer never holds the source back.
 
-.. list-table:: Sustained rate
+The source at 0.5 pixel a cycle offers each beat 8 cycles after it offered the one before, or as soon as that beat is
+taken if it was held back longer, as the testbench's source does. A hold of more than 7 cycles therefore delays all
+later beats and lengthens the frame. In the rate model the source is held back for one cycle in each quad row at 256
+pixels (29 cycles in a 64-row frame), while row 2k+4 waits for the last page of row 2k-2, and never from 1,920 pixels
+up.
+
+The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 64`` (with ``--width W`` for
+the narrower widths). The rate is measured from the first quad of quad row 1 to the first quad of quad row 30, as the
+testbench's wide-line runs measure it over their 8-row frames. With a source at 0.5 pixel a cycle, 8-row frames
+(``--height 8``) give the same rates. The model follows the input path, the staging buffer, the page lookups, the write
+arbitration, the window's fetch and release and the sequencer's slots cycle by cycle. The bursting source offers a beat
+every cycle, and the output stalls hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a
+cycle.
+
+.. list-table:: Sustained rate, cycles a quad
    :header-rows: 1
 
    * - W
-     - slots
-     - cycles a quad row
-     - cycles a quad, source at 0.5 pixel a cycle
-     - cycles a quad, bursting source
-   * - up to 4,384
-     - 7
-     - max(3.75W, input time)
-     - 8.0
-     - 7.5
-   * - 4,400 to 5,104
-     - 6
-     - max(3.75W, input time)
-     - 8.0
-     - 7.5
-   * - 5,120 to 6,144
-     - 5
-     - 3.75W + load time of one row
-     - 11.5
-     - 8.17
+     - source at 0.5 pixel a cycle
+     - bursting source
+     - with output stalls
+     - staging peak (words)
+     - reads of one macro in 60 cycles, at most
+   * - 256
+     - 8.000
+     - 7.688
+     - 10.227
+     - 47
+     - 44
+   * - 1,920
+     - 8.000
+     - 7.512
+     - 10.026
+     - 47
+     - 46
+   * - 4,384
+     - 8.000
+     - 7.506
+     - 10.017
+     - 47
+     - 30
+   * - 5,104
+     - 8.000
+     - 7.505
+     - 10.017
+     - 47
+     - 30
+   * - 5,120
+     - 8.000
+     - 7.504
+     - 10.015
+     - 47
+     - 24
+   * - 5,632
+     - 8.000
+     - 7.504
+     - 10.013
+     - 47
+     - 28
+   * - 6,144
+     - 8.000
+     - 7.503
+     - 10.011
+     - 47
+     - 30
 
-With seven or six slots, the two new rows of a quad row are written behind the window's reads of the rows whose slots
-they take, so the window never waits for a whole row. With five slots, row 2k+3 reuses the slot of row 2k-2 in the same
-quad row, so it is taken live from the staging buffer at the window's pace, and row 2k+4 can only follow once that row
-is complete. It loads whole while the window waits, in 2W cycles from a source at 0.5 pixel a cycle or W/3 cycles from
-a bursting source, which the unpacker's three pixels a cycle limit.
+A bursting source gives the window's own 7.5 cycles a quad at wide lines, and at narrow lines the fixed cost of each
+quad row (the step to the next rows and the first batch's wait) weighs more, which gives 7.69 at 256 pixels. Output
+stalls give the window's rate slowed by the stalls, and the source is then held back, as it must be. A staging peak of
+47 is the buffer full, since the unpacker holds back at 47 of 48 words to leave room for its output register.
 
-The requirement asks for one quad in 8 cycles at every width, and widths from 5,120 pixels miss it. Five macros hold
-30,720 pixels, while a window over 6,144-pixel rows at full rate needs five whole rows plus the window's look-ahead, so
-no addressing scheme of the five macros reaches 8.0 there. This stands open in the pending list.
+On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rates below, every run bit-exact.
+
+.. list-table:: Measured rate, cycles a quad
+   :header-rows: 1
+
+   * - run
+     - frame
+     - source at 0.5 pixel a cycle
+     - bursting source
+   * - ``workload``
+     - 256 x 32
+     - 8.000
+     -
+   * - ``wide``
+     - 4,096 x 8
+     -
+     - 7.510
+   * - ``slot4384``
+     - 4,384 x 8
+     - 8.000
+     - 7.509
+   * - ``slot5104``
+     - 5,104 x 8
+     - 8.000
+     - 7.508
+   * - ``slot5120``
+     - 5,120 x 8
+     - 8.000
+     - 7.507
+   * - ``slot6144``
+     - 6,144 x 8
+     - 8.000
+     - 7.507
+
+A sink slower than the source is a limit of the paged store. While the output stalls the window, new words can only
+fill the staging buffer, so the source is held back and loses its surplus, and the tail of row 2k+4 can be written
+only as the window reaches the end of its old rows. At the start of the next quad row the window can then wait for that
+tail and the first words of row 2k+5, and the output FIFO runs dry. With the sink ready for 7 cycles in every 71 (10.14
+cycles a quad) and a source at 0.5 pixel a cycle, the testbench's long runs with ``+pattern=backpressure`` measure
+10.150 cycles a quad at 5,120 pixels and 10.146 at 6,144 without a wait of the sink, but 10.211 at 5,632, where the sink
+waits 19 cycles for a quad and the run fails. At 5,632 pixels the last pages hold 22 words, so 42 words of the tail are
+free at once but are reached only in arrival order behind words that wait for the window. A trial build with a 64-word
+staging buffer cut the wait to 6 cycles, so a deeper buffer alone is not the cure, and the miss stays open.
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
