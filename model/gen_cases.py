@@ -30,6 +30,7 @@ CASES = (
     Case("slot4384", 4384, 8, (0,), 109, "scene", "frames"),
     Case("slot5104", 5104, 8, (1,), 110, "scene", "frames"),
     Case("slot5120", 5120, 8, (0,), 111, "scene", "frames"),
+    Case("slot5632", 5632, 8, (0,), 114, "scene", "frames"),
     Case("slot6144", 6144, 8, (1,), 112, "scene", "frames"),
     Case("widthchange", 128, 12, (0, 1, 0), 113, "scene", "frames", ((128, 12), (256, 8), (64, 12)), "bankswap"),
 )
