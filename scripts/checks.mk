@@ -21,9 +21,9 @@ TOP_SPEF ?= $(TOP_BUILD)/final.spef
 
 .PHONY: checks checks-tile checks-top check-rf-share check-weight-latency check-four-state check-flat-timing
 .PHONY: check-slvt-tile check-slvt-top check-utilization-tile check-utilization-top
-.PHONY: check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top
+.PHONY: check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-long-runs
 
-checks: checks-tile checks-top check-weight-latency check-four-state
+checks: checks-tile checks-top check-weight-latency check-four-state check-long-runs
 checks-tile: check-rf-share check-slvt-tile check-utilization-tile check-floorplan-tile check-scan-tile
 checks-top: check-slvt-top check-utilization-top check-floorplan-top check-scan-top check-flat-timing
 
@@ -60,6 +60,10 @@ check-scan-tile:
 check-scan-top:
 	CHECK_THREADS=$(CHECK_THREADS) $(PIN) scripts/scan_shift_sim.sh $(CHECK_BUILD)/rms_top/scan_$(CHECK_STAGE) \
 	  rms_top 9 $(TOP_NETLIST) $(TILE_NETLIST)
+
+# Long-line runs at 4,384 to 6,144 pixels, each bit-exact and held to 8 cycles a quad or to the sink's pace
+check-long-runs:
+	$(PIN) tests/run_bench.sh --long long
 
 # Four-state simulation of the RTL after reset
 check-four-state:

@@ -59,6 +59,11 @@ module rms_tb;
   localparam int SINK_ALWAYS   = 0;
   localparam int SINK_RANDOM   = 1;
   localparam int SINK_SWEEP    = 2;
+  localparam int SINK_PAUSES   = 3;
+
+  // sink pattern under backpressure: ready for 7 cycles in every 71, which is coprime with the 60-cycle slot
+  localparam int PAUSE_PERIOD = 71;
+  localparam int PAUSE_READY  = 7;
 
   // clocks and resets
   real  clk_ns     = 0.941;
@@ -1209,6 +1214,9 @@ module rms_tb;
       SINK_RANDOM: begin
         m_axis_tready <= $urandom_range(99) < sink_percent;
       end
+      SINK_PAUSES: begin
+        m_axis_tready <= clk_cycle % PAUSE_PERIOD < PAUSE_READY;
+      end
       default: begin
         // Pulse ready once a period
         if (sink_count <= 0) begin
@@ -1221,20 +1229,34 @@ module rms_tb;
     endcase
   end
 
-  // Count the input stalls that output backpressure causes
+  // Count the input stalls that output backpressure causes, and the cycles in which a beat waits
   int   input_stalls = 0;
+  int   input_held   = 0;
   logic input_ready_last = 1'b0;
 
   always @(posedge clk) begin
     if (bench_live && s_axis_tvalid && !s_axis_tready && input_ready_last) begin
       input_stalls++;
     end
+    if (bench_live && s_axis_tvalid && s_axis_tready !== 1'b1) begin
+      input_held++;
+    end
     input_ready_last = s_axis_tready;
+  end
+
+  // Count the cycles in which the sink was ready and no quad was offered
+  int sink_starved = 0;
+
+  always @(posedge clk) begin
+    if (bench_live && m_axis_tready === 1'b1 && m_axis_tvalid !== 1'b1) begin
+      sink_starved++;
+    end
   end
 
   int scoreboard_index = 0;
   int scoreboard_end   = 0;
   int quad_cycle [0:MAX_QUADS-1];
+  int quad_starved [0:MAX_QUADS-1];
 
   function automatic string quad_fields(input logic [99:0] expected, input logic [99:0] got);
     string names [0:7];
@@ -1275,6 +1297,7 @@ module rms_tb;
                              2 * (position / (frame_width[frame] / 2)), expected, got, quad_fields(expected, got)));
     end
     quad_cycle[scoreboard_index] = clk_cycle;
+    quad_starved[scoreboard_index] = sink_starved;
     scoreboard_index++;
     quads_checked++;
   endtask
@@ -2309,17 +2332,75 @@ module rms_tb;
     ring_read_check(ADDR_CTRL, 32'd0);
   endtask
 
-  // Long lines outside the short runs: the rate at a source of 0.5 pixel a cycle, then bursting
+  // Report the rate over the quad rows after the first and judge it. A run whose source sets the pace misses when a
+  // quad takes more than 8 cycles. Under backpressure the sink sets the pace, so such a run misses when the sink
+  // was ready and found no quad, which means that the engine fell behind it.
+  task automatic judge_rate(input string figure, input string pattern, input bit sink_paced);
+    int per_row;
+    int first;
+    int last;
+    int cycles;
+    int quads;
+    int starved;
+    per_row = frame_width[0] / 2;
+    first = per_row;
+    last = (case_height / 2 - 2) * per_row;
+    cycles = quad_cycle[last] - quad_cycle[first];
+    quads = last - first;
+    starved = quad_starved[last] - quad_starved[first];
+    $display("FIGURE %s %0.3f", figure, real'(cycles) / real'(quads));
+    $display("rate at W=%0d, %s: %0d cycles for the %0d quads from quad row 1 to quad row %0d, %0.3f a quad, %0d cycles of a ready sink without a quad",
+             case_width, pattern, cycles, quads, case_height / 2 - 2, real'(cycles) / real'(quads), starved);
+    if (!sink_paced && cycles > 8 * quads) begin
+      report_error($sformatf("rate at W=%0d, %s: %0.3f cycles a quad misses 8.0", case_width, pattern,
+                             real'(cycles) / real'(quads)));
+    end
+    if (sink_paced && starved > 0) begin
+      report_error($sformatf("rate at W=%0d, %s: the sink waited %0d cycles for a quad", case_width, pattern,
+                             starved));
+    end
+  endtask
+
+  // Long lines outside the short runs, each bit-exact and judged on its rate. Without +pattern a run takes the paced
+  // source and then the bursting one.
   task automatic test_long();
     string name;
+    string pattern;
+    int    held;
     name = "slot6144";
+    pattern = "both";
     void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("pattern=%s", pattern));
     prepare_case(name);
-    run_case(SOURCE_PACED, SINK_ALWAYS, 1'b0);
-    $display("FIGURE quad_cycles_W%0d %0.3f", case_width, quad_rate(0, 1, case_height / 2 - 2));
-    run_case(SOURCE_BURST, SINK_ALWAYS, 1'b0);
-    $display("FIGURE quad_cycles_burst_W%0d %0.3f", case_width, quad_rate(0, 1, case_height / 2 - 2));
+
+    // Source at exactly one beat every 8 cycles, sink always ready
+    if (pattern == "paced" || pattern == "both") begin
+      run_case(SOURCE_PACED, SINK_ALWAYS, 1'b0);
+      judge_rate($sformatf("quad_cycles_W%0d", case_width), "source one beat every 8 cycles", 1'b0);
+    end
+
+    // Source with a beat in every cycle, sink always ready
+    if (pattern == "burst" || pattern == "both") begin
+      run_case(SOURCE_BURST, SINK_ALWAYS, 1'b0);
+      judge_rate($sformatf("quad_cycles_burst_W%0d", case_width), "bursting source", 1'b0);
+    end
+
+    // Source at one beat every 8 cycles against a sink that takes 7 quads in every 71 cycles, so that the output
+    // FIFO fills, the stall holds the input back, and the sink sets the rate at 10.14 cycles a quad
+    if (pattern == "backpressure") begin
+      held = input_held;
+      run_case(SOURCE_PACED, SINK_PAUSES, 1'b0);
+      judge_rate($sformatf("quad_cycles_backpressure_W%0d", case_width),
+                 $sformatf("source one beat every 8 cycles, sink ready %0d cycles in %0d", PAUSE_READY, PAUSE_PERIOD),
+                 1'b1);
+      $display("the input held a beat for %0d cycles", input_held - held);
+    end
+
+    if (pattern != "paced" && pattern != "burst" && pattern != "both" && pattern != "backpressure") begin
+      report_error($sformatf("unknown pattern %s", pattern));
+    end
   endtask
+
 
   // Start each run in a process of its own, after the common reset
   bit bench_ready = 1'b0;

@@ -108,7 +108,7 @@ for run in "${runs[@]}"; do
     printf '[%2d/%d] %-26s PASS %6.2f s  %s\n' "$index" "${#runs[@]}" "$name" "$seconds" "$figures"
   else
     failed=$((failed + 1))
-    printf '[%2d/%d] %-26s FAIL %6.2f s  %s\n' "$index" "${#runs[@]}" "$name" "$seconds" "$last"
+    printf '[%2d/%d] %-26s FAIL %6.2f s  %s  %s\n' "$index" "${#runs[@]}" "$name" "$seconds" "$last" "$figures"
     grep -m 5 -e '^ERROR' -e '^%Error' "$log" | sed 's/^/        /'
   fi
 done
