@@ -67,7 +67,8 @@
       "+test=rewrite",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=rate"
     ],
     "timescale": "1ns/1ps"
   },

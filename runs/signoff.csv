@@ -1,7 +1,8 @@
 name,figure,value
 rms_tile,bench_cycles,28235
 rms_tile,bench_mac_lanes,16
-rms_tile,bench_quad_cycles,8
+rms_tile,bench_quad_cycles,11.459
+rms_tile,bench_quad_cycles_W256,8
 rms_tile,bench_quad_cycles_burst_W4096,7.5
 rms_tile,bench_workload_from_ns,12073
 rms_tile,bench_workload_to_ns,26356.5
@@ -19,7 +20,8 @@ rms_tile,timed_endpoints,22048
 rms_tile,wire_length_um,108422
 rms_top,bench_cycles,28235
 rms_top,bench_mac_lanes,16
-rms_top,bench_quad_cycles,8
+rms_top,bench_quad_cycles,11.459
+rms_top,bench_quad_cycles_W256,8
 rms_top,bench_quad_cycles_burst_W4096,7.5
 rms_top,bench_workload_from_ns,12073
 rms_top,bench_workload_to_ns,26356.5
@@ -32,7 +34,7 @@ rms_top,hold_slack_ns,0.007084
 rms_top,max_delays_ns,5.941
 rms_top,period_ns,0.941
 rms_top,power_mw,96.5206
-rms_top,quad_cycles_at_16_lanes,8
+rms_top,quad_cycles_at_16_lanes,11.459
 rms_top,setup_slack_ns,0.107028
 rms_top,synth_cells,17215
 rms_top,timed_endpoints,33536

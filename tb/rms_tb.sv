@@ -1587,7 +1587,7 @@ module rms_tb;
     stream_setup(0, frame_first_beat[1], 0, frame_quads);
     run_frames(0, 1, 1'b1);
     rate = quad_rate(0, 1, case_height / 2 - 2);
-    $display("FIGURE quad_cycles %0.3f", rate);
+    $display("FIGURE quad_cycles_W%0d %0.3f", case_width, rate);
     $display("FIGURE mac_lanes %0d", MAC_LANES);
     $display("FIGURE workload_from_ns %0.1f", real'(quad_cycle[case_width / 2]) * clk_ns);
     $display("FIGURE workload_to_ns %0.1f", real'(quad_cycle[frame_quads - 1]) * clk_ns);
@@ -2401,6 +2401,27 @@ module rms_tb;
     end
   endtask
 
+  // The sustained rate at the widest line, from a source at one beat every 8 cycles. The throughput goal judges the
+  // figure, so a miss is noted here rather than failed. The run ends at the first quad of the last quad row that
+  // the figure needs, to keep the sign-off bench short, and the long runs check the rest of the frame.
+  task automatic test_rate();
+    real rate;
+    prepare_case("slot6144");
+    source_mode = SOURCE_PACED;
+    sink_mode = SINK_ALWAYS;
+    stream_setup(0, case_beats, 0, case_quads);
+    set_ctrl(1'b1, frame_bank[0]);
+    source_allow = 1;
+    source_on = 1'b1;
+    wait_quads((case_height / 2 - 2) * case_width / 2 + 1);
+    rate = quad_rate(0, 1, case_height / 2 - 2);
+    $display("case %s: %0d of %0d quads checked at %0.1f us", case_name, scoreboard_index, case_quads,
+             $realtime / 1000.0);
+    $display("FIGURE quad_cycles %0.3f", rate);
+    if (rate > 8.0) begin
+      $display("note: %0.3f cycles a quad at W=%0d is above the required 8", rate, case_width);
+    end
+  endtask
 
   // Start each run in a process of its own, after the common reset
   bit bench_ready = 1'b0;
@@ -2486,6 +2507,14 @@ module rms_tb;
     end
   end
 
+  initial begin : run_rate
+    wait (bench_ready);
+    if (test_name == "rate") begin
+      test_rate();
+      finish_run();
+    end
+  end
+
   initial begin : run_long
     wait (bench_ready);
     if (test_name == "long") begin
@@ -2505,7 +2534,7 @@ module rms_tb;
       void'($urandom(seed));
     end
     case (test_name)
-      "workload", "narrow", "wide", "errors", "bankswap", "rewrite", "long": begin
+      "workload", "narrow", "wide", "errors", "bankswap", "rewrite", "long", "rate": begin
         ring_ns = RING_FAST_NS;
       end
       "ring", "core_reset", "ring_reset", "resets": begin

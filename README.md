@@ -20,7 +20,7 @@ the project's own checks in `scripts/` on the same build.
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | function, bit-exact to the model | every bench run | 10 of 10 runs pass | 10 of 10 runs pass |
-| sustained rate, 16 lanes (`quad_cycles_at_16_lanes`) | 8 cycles a quad | | 8.000 (W = 256, source at 0.5 pixel a cycle) |
+| sustained rate, 16 lanes (`quad_cycles_at_16_lanes`) | 8 cycles a quad | | **11.459 at W = 6,144 (open)**, 8.000 at W = 256, source at 0.5 pixel a cycle |
 | rate up to 5,104 pixels | 8 | | 8.000 at 4,384 and 5,104 |
 | rate at 5,120 to 6,144 pixels | 8 | | **11.46 (open)**, 8.15 from a bursting source |
 | MAC lanes | 12 to 16 | 16 | |
@@ -46,14 +46,15 @@ the project's own checks in `scripts/` on the same build.
 
 Both levels are signed off: `signoff` gave SIGNOFF PASS at `rms_tile` and at `rms_top` in run 016, one `make signoff`
 of commit f7d4cfb from a clean checkout, which took 42 minutes on 8 cores. The RTL froze at commit 0cc4095
-(doc/plan.rst). Two targets that `signoff` does not measure are missed, and each stands in `signoff/pending` with its
-figure and cause.
+(doc/plan.rst). Two targets are missed, and each stands in `signoff/pending` with its figure and cause. The sign-off
+bench now measures the throughput goal at the widest line (run `test=rate`, 6,144 pixels), so `signoff` judges the
+second miss itself and gives SIGNOFF OPEN at the top until that rate reaches 8.
 
 - The top's logic region is used to 26.3% against 52%. Eight tiles and the 166.6 um line store fill a grid of four tile
   places by three at about 4:3, which leaves four times the area that the top's own cells need
   (doc/floorplan.rst compares the arrangements).
 - Lines from 5,120 to 6,144 pixels run at 11.46 cycles a quad from a source at 0.5 pixel a cycle (8.15 from a bursting
-  source), against 8. Five row slots cannot hold a full-rate window over rows that wide (doc/plan.rst, section
+  source), against 8 (`make check-long-runs`). Five row slots cannot hold a full-rate window over rows that wide (doc/plan.rst, section
   Sustained rate). Lines up to 5,104 pixels, which cover the 3,840 and 4,096 pixel video formats, run at 8.0.
 
 Known weaknesses are listed in the run records: three mutants of the top and four of the tile survive because they change
