@@ -1986,7 +1986,6 @@ module rms_tb;
     int           address;
     int           releases;
     int           outcome [0:1];
-    logic [63:0]  response;
     set_ring_period(RING_FAST_NS);
     prepare_case("narrow");
     set_ring_period(RING_NS);
@@ -2072,31 +2071,22 @@ module rms_tb;
     $display("core reset in each of %0d ring cycles of a weight write: %0d done, %0d not done", length + 2,
              outcome[0], outcome[1]);
 
-    // Pulse the core reset for 8 clock edges, below its minimum length, between two ring edges while a read of ID
-    // stands at the crossing. The ring side never sees that reset, so the read may stay unanswered until a ring
-    // reset, but an answer must be right.
+    // Assert the core reset at its minimum length in the ring cycle after a read of ID has arrived, while the read
+    // stands at the crossing. The read must be answered, with status 1 or with the ID.
     set_ring_period(RING_NS);
     releases = core_releases;
-    core_reset_length = 8;
+    core_reset_length = core_reset_edges();
     void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_READ, ADDR_ID, 32'd0, 8'h00}, 8, 1'b0, CARRY_CORE, 9));
-    ring_wait(push_idle(30));
-    wait (ring_tx_count == 0);
-    if (core_releases == releases) begin
-      report_error("the short core reset did not happen");
+    ticket = push_await(OP_READ, ADDR_ID);
+    ring_wait(ticket);
+    wait (core_releases > releases);
+    if (result_status[ticket % RESULTS] != RESULT_RESET &&
+        (result_status[ticket % RESULTS] != RESULT_DONE || result_value[ticket % RESULTS] != CHIP_ID)) begin
+      report_error($sformatf("read of ID across a core reset of %0d clock edges: status %0d, value %08h",
+                             core_reset_length, result_status[ticket % RESULTS], result_value[ticket % RESULTS]));
     end
-    if (response_queue.size() != 0) begin
-      response = response_queue.pop_front();
-      if (response[59:56] != OP_READ_RESPONSE || response[55:40] != ADDR_ID ||
-          (response[7:0] != RESULT_RESET && (response[7:0] != RESULT_DONE || response[39:8] != CHIP_ID))) begin
-        report_error($sformatf("read of ID across a short core reset answered with %016h", response));
-      end
-      $display("read of ID across a short core reset: status %0d", response[7:0]);
-    end else begin
-      $display("read of ID across a short core reset: unanswered until the ring reset");
-    end
-    start_ring_reset(ring_reset_edges());
-    wait (ring_rst_n === 1'b1);
-    ring_wait(push_idle(RESET_RING + 2));
+    $display("read of ID across a core reset of %0d clock edges: status %0d", core_reset_length,
+             result_status[ticket % RESULTS]);
     wait_core_ready();
     set_ring_period(RING_FAST_NS);
     weight_known[0] = 1'b0;
