@@ -6,5 +6,11 @@ set -u
 list=$1
 seed=$2
 shift 2
+
+# Start the design from random two-state values drawn from RANDOM_START, where it is set
+start=()
+if [ -n "${RANDOM_START:-}" ]; then
+  start=(--two-state="random:$RANDOM_START" --two-state-module rms_top)
+fi
 exec poppy sim -f "$list" --top rms_tb --timescale 1ns/1ps --seed "$seed" --threads 1 --build-threads 4 \
-  --cache build/bench/four_state/cache "$@"
+  --cache build/bench/four_state/cache "${start[@]}" "$@"
