@@ -489,6 +489,7 @@ module rms_tb;
   localparam int CARRY_NONE = 0;
   localparam int CARRY_RING = 1;
   localparam int CARRY_CORE = 2;
+  localparam int CARRY_BOTH = 3;
 
   typedef struct packed {
     logic [3:0]   kind;
@@ -662,10 +663,11 @@ module rms_tb;
 
     // Fire a reset that a packet carries
     if (ring_carry_left == 0) begin
-      if (ring_carry_kind == CARRY_RING) begin
+      if (ring_carry_kind != CARRY_CORE) begin
         ring_reset_left = ring_reset_length;
         ring_rst_n <= 1'b0;
-      end else begin
+      end
+      if (ring_carry_kind != CARRY_RING) begin
         core_reset_request = 1'b1;
       end
     end
@@ -689,11 +691,12 @@ module rms_tb;
           ring_carry_left = ticket_carry_cycle[(entry.ticket - 1) % RESULTS];
           if (ring_carry_left == 0) begin
             // Fire at once, in the packet's first cycle
-            if (ring_carry_kind == CARRY_RING) begin
+            if (ring_carry_kind != CARRY_CORE) begin
               ring_reset_left = ring_reset_length;
               ring_rst_n <= 1'b0;
               ring_in_valid <= 1'b0;
-            end else begin
+            end
+            if (ring_carry_kind != CARRY_RING) begin
               core_reset_request = 1'b1;
             end
             ring_carry_left = -1;
@@ -2277,6 +2280,9 @@ module rms_tb;
     restart_after_core_reset();
     $display("both resets from idle: frame checked at %0.1f us", $realtime / 1000.0);
 
+    // Both resets in each cycle of a weight write
+    both_resets_in_weight_write();
+
     // Core reset in test mode, which bypasses the synchronizer, so it reaches the ports two clock edges sooner
     timed_core_reset(functional_edges);
     @(posedge clk);
@@ -2289,6 +2295,81 @@ module rms_tb;
       report_error($sformatf("core reset in test mode reaches s_axis_tready after %0d clock edges, expected %0d",
                              test_edges, functional_edges - 2));
     end
+  endtask
+
+  // Assert both resets at their minimum length in each ring cycle of a weight write, with the ring clock on the core
+  // clock so that each cycle of both domains is met. The master stops sending when the ring resets. The write may
+  // take effect or not, an answer that leaves before the ring reset must be right, and the write must never be
+  // performed after the resets with the cleared WADDR and WDATA.
+  task automatic both_resets_in_weight_write();
+    logic [127:0] word;
+    bit           written;
+    bit           cleared;
+    int           ticket;
+    int           answer;
+    int           length;
+    int           address;
+    int           releases;
+    int           flushes;
+    int           outcome [0:2];
+    set_ring_period(RING_FAST_NS);
+    set_ctrl(1'b0, 0);
+    write_weight(0, {4{32'h5A5A_5A5A}});
+    ring_write(ADDR_WADDR, BANK_WORDS + 70);
+    ticket = push_request(OP_WRITE, ADDR_WCMD, 32'd1, RESULT_DONE);
+    ring_wait(ticket);
+    length = result_cycles[ticket % RESULTS];
+    outcome = '{0, 0, 0};
+    for (int k = 0; k <= length + 1; k++) begin
+      word = {32'hB0B0_0000 + k, $urandom, $urandom, 32'h0B0B_0000 + k};
+      address = BANK_WORDS + 71 + k % 57;
+      ring_write(ADDR_WADDR, address);
+      for (int i = 0; i < 4; i++) begin
+        ring_write(ADDR_WDATA0 + 16'(4 * i), word[32 * i +: 32]);
+      end
+
+      // Send the bytes that come before the resets
+      releases = core_releases;
+      flushes = ring_flushes;
+      ring_reset_length = ring_reset_edges();
+      core_reset_length = core_reset_edges();
+      void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_WRITE, ADDR_WCMD, 32'd1, 8'h00}, k < 8 ? k : 8, 1'b0,
+                        CARRY_BOTH, k));
+      wait (ring_flushes > flushes && core_releases > releases);
+      void'(push_idle(RESET_RING + 2));
+      wait_core_ready();
+
+      // See where the write went: to its word, to word 0 with the reset values, or nowhere
+      answer = push_weight(CMD_WEIGHT_READ, address, 128'd0, RESULT_DONE);
+      ring_wait(answer);
+      written = result_word[answer % RESULTS] === word;
+      cleared = 1'b0;
+      if (!written) begin
+        check_weight_either(0, 128'd0, {4{32'h5A5A_5A5A}}, cleared);
+      end
+      if (cleared) begin
+        report_error($sformatf("both resets in ring cycle %0d of a weight write: performed after the resets", k));
+        write_weight(0, {4{32'h5A5A_5A5A}});
+      end
+      if (flushed_responses.size() != 0) begin
+        if (flushed_responses[0][59:56] != OP_WRITE_RESPONSE || flushed_responses[0][55:40] != ADDR_WCMD ||
+            (flushed_responses[0][7:0] == RESULT_DONE && !written) ||
+            (flushed_responses[0][7:0] != RESULT_DONE && flushed_responses[0][7:0] != RESULT_RESET)) begin
+          report_error($sformatf("both resets in ring cycle %0d of a weight write: answered %016h, word %s", k,
+                                 flushed_responses[0], written ? "written" : "not written"));
+        end
+        outcome[2]++;
+        flushed_responses.delete();
+      end else begin
+        outcome[written]++;
+      end
+    end
+    $display("both resets in each of %0d ring cycles of a weight write: %0d answered, %0d unanswered and written, %0d unanswered and not written",
+             length + 2, outcome[2], outcome[1], outcome[0]);
+
+    // Put the case's weights back
+    weight_known[0] = 1'b0;
+    load_bank(0);
   endtask
 
   // Reset the core from the pin with the engine enabled and idle, count the clock edges until s_axis_tready falls,
@@ -2539,9 +2620,9 @@ module rms_tb;
     ring_follows_clk = ring_ns == RING_FAST_NS;
     $display("run %s: clk %0.3f ns, ring_clk %0.3f ns", test_name, clk_ns, ring_period());
 
-    // Reset both domains from an unknown start, then judge the ports
-    core_reset_left = core_reset_edges() + 20;
-    ring_reset_left = ring_reset_edges() + 8;
+    // Reset both domains together at their minimum length from an unknown start, then judge the ports
+    core_reset_left = core_reset_edges();
+    ring_reset_left = ring_reset_edges();
     wait (core_low_clk >= GRACE && ring_low_ring >= GRACE);
     bench_live = 1'b1;
     ring_live = 1'b1;

@@ -9,15 +9,17 @@ logs=build/bench/logs
 period_ns=0.941
 mkdir -p "$work" "$logs"
 
-# Pick the runs: names select them, --long adds the wide-line rate runs
+# Pick the runs: names select them, --long adds the wide-line rate runs, --random-start SEED fills every variable
+# and memory with random values drawn from SEED before the reset
 long=0
+start=()
 names=()
-for argument in "$@"; do
-  if [ "$argument" = "--long" ]; then
-    long=1
-  else
-    names+=("$argument")
-  fi
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --long) long=1; shift ;;
+    --random-start) start=("+verilator+rand+reset+2" "+verilator+seed+$2"); shift 2 ;;
+    *) names+=("$1"); shift ;;
+  esac
 done
 mapfile -t runs < tb/runs
 if [ "$long" = 1 ]; then
@@ -73,15 +75,18 @@ files+=(build/bench/cells/AO22x1_ASAP7_75t_R.v)
 
 # Build once
 echo "building the bench from ${#files[@]} files"
-start=$(date +%s)
-if ! verilator --binary --timing -j 4 --top-module rms_tb --timescale 1ns/1ps -Wno-fatal \
+built_from=$(date +%s)
+if ! verilator --binary --timing -j 4 --top-module rms_tb --timescale 1ns/1ps -Wno-fatal --x-initial unique \
     -Mdir "$work" -o rms_tb "${files[@]}" > "$logs/build.log" 2>&1; then
   tail -n 30 "$logs/build.log"
   echo "build failed, see $logs/build.log"
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
-echo "built in $(( $(date +%s) - start )) s"
+echo "built in $(( $(date +%s) - built_from )) s"
+if [ "${#start[@]}" -gt 0 ]; then
+  echo "starting every run from random values (${start[*]})"
+fi
 
 # Run each entry from the repository root
 passed=0
@@ -94,7 +99,7 @@ for run in "${runs[@]}"; do
   log="$logs/$name.log"
   read -r -a arguments <<< "$run"
   begin=$(date +%s%N)
-  "$work/rms_tb" "${arguments[@]}" "+period_ns=$period_ns" > "$log" 2>&1
+  "$work/rms_tb" "${start[@]}" "${arguments[@]}" "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   elapsed_ms=$(( ($(date +%s%N) - begin) / 1000000 ))
   total_ms=$((total_ms + elapsed_ms))

@@ -15,6 +15,7 @@ names=()
 while [ $# -gt 0 ]; do
   case "$1" in
     --seed) seed=$2; shift 2 ;;
+    --random-start) export RANDOM_START=$2; shift 2 ;;
     *) names+=("$1"); shift ;;
   esac
 done
@@ -68,6 +69,9 @@ list=$work/files.f
 } > "$list"
 
 # Run each entry from the repository root
+if [ -n "${RANDOM_START:-}" ]; then
+  echo "design state drawn at random from seed $RANDOM_START"
+fi
 passed=0
 failed=0
 index=0
