@@ -71,7 +71,6 @@
     "plusargs": [
       "+test=workload",
       "+test=narrow",
-      "+test=wide",
       "+test=errors",
       "+test=ring",
       "+test=bankswap",
@@ -79,7 +78,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=resets",
-      "+test=rate"
+      "+test=rate",
+      "+test=pages"
     ],
     "timescale": "1ns/1ps"
   },

@@ -33,6 +33,9 @@ CASES = (
     Case("slot5632", 5632, 8, (0,), 114, "scene", "frames"),
     Case("slot6144", 6144, 8, (1,), 112, "scene", "frames"),
     Case("widthchange", 128, 12, (0, 1, 0), 113, "scene", "frames", ((128, 12), (256, 8), (64, 12)), "bankswap"),
+    Case("tall1920", 1920, 32, (0,), 115, "scene", "frames"),
+    Case("tall6144", 6144, 40, (1,), 116, "scene", "frames"),
+    Case("widechange", 6144, 8, (1, 0, 1), 117, "scene", "frames", ((6144, 8), (5120, 8), (256, 8))),
 )
 
 # words rewritten in the rewrite case

@@ -1130,6 +1130,9 @@ module rms_tb;
   int source_allow         = 0;
   int source_start_cycle   = 0;
   int source_offer_cycle   = -1000;
+  int source_pause_beat    = -1;
+  int source_pause_cycles  = 0;
+  int source_resume_cycle  = 0;
   bit source_holding       = 1'b0;
   bit source_restart       = 1'b0;
   int source_restart_index = 0;
@@ -1141,6 +1144,9 @@ module rms_tb;
       return 1'b0;
     end
     if (input_beats[source_index][65] && sof_accepted >= source_allow) begin
+      return 1'b0;
+    end
+    if (clk_cycle < source_resume_cycle) begin
       return 1'b0;
     end
     case (source_mode)
@@ -1161,16 +1167,26 @@ module rms_tb;
       source_index = source_restart_index;
       source_holding = 1'b0;
       source_offer_cycle = -1000;
+      source_resume_cycle = 0;
       sof_accepted = 0;
       source_restart = 1'b0;
       s_axis_tvalid <= 1'b0;
     end else begin
+      // A paced source keeps its 8-cycle gap from the transfer of a held beat, as a fixed-rate source would
       if (source_holding && s_axis_tready === 1'b1) begin
         if (input_beats[source_index][65]) begin
           sof_accepted++;
         end
         source_index++;
         source_holding = 1'b0;
+        source_offer_cycle = clk_cycle - 1;
+      end
+
+      // Pause before a chosen beat, then send the rest as a burst
+      if (!source_holding && source_on && source_index == source_pause_beat) begin
+        source_pause_beat = -1;
+        source_resume_cycle = clk_cycle + source_pause_cycles;
+        source_mode = SOURCE_BURST;
       end
       if (!source_holding) begin
         if (source_may_offer()) begin
@@ -1260,6 +1276,7 @@ module rms_tb;
   int scoreboard_end   = 0;
   int quad_cycle [0:MAX_QUADS-1];
   int quad_starved [0:MAX_QUADS-1];
+  int quad_held [0:MAX_QUADS-1];
 
   function automatic string quad_fields(input logic [99:0] expected, input logic [99:0] got);
     string names [0:7];
@@ -1301,6 +1318,7 @@ module rms_tb;
     end
     quad_cycle[scoreboard_index] = clk_cycle;
     quad_starved[scoreboard_index] = sink_starved;
+    quad_held[scoreboard_index] = input_held;
     scoreboard_index++;
     quads_checked++;
   endtask
@@ -1607,12 +1625,6 @@ module rms_tb;
     run_case(SOURCE_RANDOM, SINK_RANDOM, 1'b0);
   endtask
 
-  task automatic test_wide();
-    prepare_case("wide");
-    run_case(SOURCE_BURST, SINK_ALWAYS, 1'b0);
-    $display("FIGURE quad_cycles_burst_W%0d %0.3f", case_width, quad_rate(0, 1, case_height / 2 - 2));
-  endtask
-
   task automatic test_errors();
     logic [31:0] value;
     int          first_beat;
@@ -1889,9 +1901,9 @@ module rms_tb;
   // Frames of different widths, heights and banks back to back from a source that never waits for the engine, so
   // that each new frame's first lines queue behind the old frame's last two quad rows. The case shares the banks of
   // bankswap, which are already in place.
-  task automatic test_widthchange();
+  task automatic test_widthchange(input string name = "widthchange");
     int written_cycle;
-    prepare_case("widthchange");
+    prepare_case(name);
     source_mode = SOURCE_BURST;
     sink_mode = SINK_ALWAYS;
     stream_setup(0, case_beats, 0, case_quads);
@@ -2413,15 +2425,26 @@ module rms_tb;
     int cycles;
     int quads;
     int starved;
+    int held;
+    int slowest;
     per_row = frame_width[0] / 2;
     first = per_row;
     last = (case_height / 2 - 2) * per_row;
     cycles = quad_cycle[last] - quad_cycle[first];
     quads = last - first;
     starved = quad_starved[last] - quad_starved[first];
+    held = quad_held[last] - quad_held[first];
+    slowest = 0;
+    for (int row = first; row < last; row += per_row) begin
+      if (quad_cycle[row + per_row] - quad_cycle[row] > slowest) begin
+        slowest = quad_cycle[row + per_row] - quad_cycle[row];
+      end
+    end
     $display("FIGURE %s %0.3f", figure, real'(cycles) / real'(quads));
-    $display("rate at W=%0d, %s: %0d cycles for the %0d quads from quad row 1 to quad row %0d, %0.3f a quad, %0d cycles of a ready sink without a quad",
-             case_width, pattern, cycles, quads, case_height / 2 - 2, real'(cycles) / real'(quads), starved);
+    $display("rate at W=%0d, %s: %0d cycles for the %0d quads from quad row 1 to quad row %0d, %0.3f a quad",
+             case_width, pattern, cycles, quads, case_height / 2 - 2, real'(cycles) / real'(quads));
+    $display("rate at W=%0d, %s: slowest quad row %0.3f a quad, input held for %0d cycles, sink ready without a quad for %0d cycles",
+             case_width, pattern, real'(slowest) / real'(per_row), held, starved);
     if (!sink_paced && cycles > 8 * quads) begin
       report_error($sformatf("rate at W=%0d, %s: %0.3f cycles a quad misses 8.0", case_width, pattern,
                              real'(cycles) / real'(quads)));
@@ -2467,9 +2490,36 @@ module rms_tb;
       $display("the input held a beat for %0d cycles", input_held - held);
     end
 
-    if (pattern != "paced" && pattern != "burst" && pattern != "both" && pattern != "backpressure") begin
+    // Paced source that pauses for 300 cycles before word 64 of row 5, the first word of the row's second 64-word
+    // page, and then sends the rest as a burst
+    if (pattern == "stallburst") begin
+      source_pause_beat = 5 * case_width / 4 + 48;
+      source_pause_cycles = 300;
+      run_case(SOURCE_PACED, SINK_ALWAYS, 1'b0);
+      $display("rate at W=%0d, paused 300 cycles before beat %0d and then bursting: %0.3f cycles a quad, not judged",
+               case_width, 5 * case_width / 4 + 48, quad_rate(0, 1, case_height / 2 - 2));
+    end
+
+    // Frames of different widths back to back, from a bursting source
+    if (pattern == "frames") begin
+      test_widthchange(name);
+    end
+
+    if (pattern != "paced" && pattern != "burst" && pattern != "both" && pattern != "backpressure" &&
+        pattern != "stallburst" && pattern != "frames") begin
       report_error($sformatf("unknown pattern %s", pattern));
     end
+  endtask
+
+  // Line store edges on the workload case: a paced source pauses for 300 cycles before word 64 of row 5 (beat 368),
+  // where the newest row crosses from its first 64-word page to its second, and then sends both frames as a burst,
+  // so that every row is written right behind the window's reads and the second frame starts behind the first
+  task automatic test_pages();
+    prepare_case("workload");
+    source_pause_beat = 5 * case_width / 4 + 48;
+    source_pause_cycles = 300;
+    run_case(SOURCE_PACED, SINK_ALWAYS, 1'b1);
+    $display("FIGURE quad_cycles_burst_W%0d %0.3f", case_width, quad_rate(1, 1, case_height / 2 - 2));
   endtask
 
   // The sustained rate at the widest line, from a source at one beat every 8 cycles. The throughput goal judges the
@@ -2509,14 +2559,6 @@ module rms_tb;
     wait (bench_ready);
     if (test_name == "narrow") begin
       test_narrow();
-      finish_run();
-    end
-  end
-
-  initial begin : run_wide
-    wait (bench_ready);
-    if (test_name == "wide") begin
-      test_wide();
       finish_run();
     end
   end
@@ -2578,6 +2620,14 @@ module rms_tb;
     end
   end
 
+  initial begin : run_pages
+    wait (bench_ready);
+    if (test_name == "pages") begin
+      test_pages();
+      finish_run();
+    end
+  end
+
   initial begin : run_rate
     wait (bench_ready);
     if (test_name == "rate") begin
@@ -2605,7 +2655,7 @@ module rms_tb;
       void'($urandom(seed));
     end
     case (test_name)
-      "workload", "narrow", "wide", "errors", "bankswap", "rewrite", "long", "rate": begin
+      "workload", "narrow", "errors", "bankswap", "rewrite", "long", "rate", "pages": begin
         ring_ns = RING_FAST_NS;
       end
       "ring", "core_reset", "ring_reset", "resets": begin

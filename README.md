@@ -20,7 +20,7 @@ the project's own checks in `scripts/` on the same build.
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | function, bit-exact to the model | every bench run | 10 of 10 runs pass | 10 of 10 runs pass |
-| sustained rate, 16 lanes (`quad_cycles_at_16_lanes`) | 8 cycles a quad | | **11.459 at W = 6,144 (open)**, 8.000 at W = 256, source at 0.5 pixel a cycle |
+| sustained rate, 16 lanes (`quad_cycles_at_16_lanes`) | 8 cycles a quad | | **11.461 at W = 6,144 (open)**, 8.000 at W = 256, source at 0.5 pixel a cycle |
 | rate up to 5,104 pixels | 8 | | 8.000 at 4,384 and 5,104 |
 | rate at 5,120 to 6,144 pixels | 8 | | **11.46 (open)**, 8.15 from a bursting source |
 | MAC lanes | 12 to 16 | 16 | |
@@ -79,4 +79,5 @@ Make `build/` a link to a folder with some 20 GB of space before the first run.
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's own checks |
 
 The specification is in `doc/`: `plan.rst` (architecture, schedules, rates, floorplan), `interface.rst` (ports,
-registers, packets), `arithmetic.rst`, `integration.rst` and `design_review.rst`. Runs are recorded in `runs/`.
+registers, packets), `arithmetic.rst`, `integration.rst`, `design_review.rst` and `test_plan.rst` (what each bench
+run covers). Runs are recorded in `runs/`.
