@@ -60,14 +60,15 @@
     "plusargs": [
       "+test=workload",
       "+test=narrow",
-      "+test=wide",
       "+test=errors",
       "+test=ring",
       "+test=bankswap",
       "+test=rewrite",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=rate",
+      "+test=pages"
     ],
     "timescale": "1ns/1ps"
   },

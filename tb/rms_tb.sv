@@ -59,6 +59,11 @@ module rms_tb;
   localparam int SINK_ALWAYS   = 0;
   localparam int SINK_RANDOM   = 1;
   localparam int SINK_SWEEP    = 2;
+  localparam int SINK_PAUSES   = 3;
+
+  // sink pattern under backpressure: ready for 7 cycles in every 71, which is coprime with the 60-cycle slot
+  localparam int PAUSE_PERIOD = 71;
+  localparam int PAUSE_READY  = 7;
 
   // clocks and resets
   real  clk_ns     = 0.941;
@@ -484,6 +489,7 @@ module rms_tb;
   localparam int CARRY_NONE = 0;
   localparam int CARRY_RING = 1;
   localparam int CARRY_CORE = 2;
+  localparam int CARRY_BOTH = 3;
 
   typedef struct packed {
     logic [3:0]   kind;
@@ -657,10 +663,11 @@ module rms_tb;
 
     // Fire a reset that a packet carries
     if (ring_carry_left == 0) begin
-      if (ring_carry_kind == CARRY_RING) begin
+      if (ring_carry_kind != CARRY_CORE) begin
         ring_reset_left = ring_reset_length;
         ring_rst_n <= 1'b0;
-      end else begin
+      end
+      if (ring_carry_kind != CARRY_RING) begin
         core_reset_request = 1'b1;
       end
     end
@@ -684,11 +691,12 @@ module rms_tb;
           ring_carry_left = ticket_carry_cycle[(entry.ticket - 1) % RESULTS];
           if (ring_carry_left == 0) begin
             // Fire at once, in the packet's first cycle
-            if (ring_carry_kind == CARRY_RING) begin
+            if (ring_carry_kind != CARRY_CORE) begin
               ring_reset_left = ring_reset_length;
               ring_rst_n <= 1'b0;
               ring_in_valid <= 1'b0;
-            end else begin
+            end
+            if (ring_carry_kind != CARRY_RING) begin
               core_reset_request = 1'b1;
             end
             ring_carry_left = -1;
@@ -1122,6 +1130,9 @@ module rms_tb;
   int source_allow         = 0;
   int source_start_cycle   = 0;
   int source_offer_cycle   = -1000;
+  int source_pause_beat    = -1;
+  int source_pause_cycles  = 0;
+  int source_resume_cycle  = 0;
   bit source_holding       = 1'b0;
   bit source_restart       = 1'b0;
   int source_restart_index = 0;
@@ -1133,6 +1144,9 @@ module rms_tb;
       return 1'b0;
     end
     if (input_beats[source_index][65] && sof_accepted >= source_allow) begin
+      return 1'b0;
+    end
+    if (clk_cycle < source_resume_cycle) begin
       return 1'b0;
     end
     case (source_mode)
@@ -1153,16 +1167,26 @@ module rms_tb;
       source_index = source_restart_index;
       source_holding = 1'b0;
       source_offer_cycle = -1000;
+      source_resume_cycle = 0;
       sof_accepted = 0;
       source_restart = 1'b0;
       s_axis_tvalid <= 1'b0;
     end else begin
+      // A paced source keeps its 8-cycle gap from the transfer of a held beat, as a fixed-rate source would
       if (source_holding && s_axis_tready === 1'b1) begin
         if (input_beats[source_index][65]) begin
           sof_accepted++;
         end
         source_index++;
         source_holding = 1'b0;
+        source_offer_cycle = clk_cycle - 1;
+      end
+
+      // Pause before a chosen beat, then send the rest as a burst
+      if (!source_holding && source_on && source_index == source_pause_beat) begin
+        source_pause_beat = -1;
+        source_resume_cycle = clk_cycle + source_pause_cycles;
+        source_mode = SOURCE_BURST;
       end
       if (!source_holding) begin
         if (source_may_offer()) begin
@@ -1209,6 +1233,9 @@ module rms_tb;
       SINK_RANDOM: begin
         m_axis_tready <= $urandom_range(99) < sink_percent;
       end
+      SINK_PAUSES: begin
+        m_axis_tready <= clk_cycle % PAUSE_PERIOD < PAUSE_READY;
+      end
       default: begin
         // Pulse ready once a period
         if (sink_count <= 0) begin
@@ -1221,20 +1248,35 @@ module rms_tb;
     endcase
   end
 
-  // Count the input stalls that output backpressure causes
+  // Count the input stalls that output backpressure causes, and the cycles in which a beat waits
   int   input_stalls = 0;
+  int   input_held   = 0;
   logic input_ready_last = 1'b0;
 
   always @(posedge clk) begin
     if (bench_live && s_axis_tvalid && !s_axis_tready && input_ready_last) begin
       input_stalls++;
     end
+    if (bench_live && s_axis_tvalid && s_axis_tready !== 1'b1) begin
+      input_held++;
+    end
     input_ready_last = s_axis_tready;
+  end
+
+  // Count the cycles in which the sink was ready and no quad was offered
+  int sink_starved = 0;
+
+  always @(posedge clk) begin
+    if (bench_live && m_axis_tready === 1'b1 && m_axis_tvalid !== 1'b1) begin
+      sink_starved++;
+    end
   end
 
   int scoreboard_index = 0;
   int scoreboard_end   = 0;
   int quad_cycle [0:MAX_QUADS-1];
+  int quad_starved [0:MAX_QUADS-1];
+  int quad_held [0:MAX_QUADS-1];
 
   function automatic string quad_fields(input logic [99:0] expected, input logic [99:0] got);
     string names [0:7];
@@ -1275,6 +1317,8 @@ module rms_tb;
                              2 * (position / (frame_width[frame] / 2)), expected, got, quad_fields(expected, got)));
     end
     quad_cycle[scoreboard_index] = clk_cycle;
+    quad_starved[scoreboard_index] = sink_starved;
+    quad_held[scoreboard_index] = input_held;
     scoreboard_index++;
     quads_checked++;
   endtask
@@ -1564,7 +1608,7 @@ module rms_tb;
     stream_setup(0, frame_first_beat[1], 0, frame_quads);
     run_frames(0, 1, 1'b1);
     rate = quad_rate(0, 1, case_height / 2 - 2);
-    $display("FIGURE quad_cycles %0.3f", rate);
+    $display("FIGURE quad_cycles_W%0d %0.3f", case_width, rate);
     $display("FIGURE mac_lanes %0d", MAC_LANES);
     $display("FIGURE workload_from_ns %0.1f", real'(quad_cycle[case_width / 2]) * clk_ns);
     $display("FIGURE workload_to_ns %0.1f", real'(quad_cycle[frame_quads - 1]) * clk_ns);
@@ -1579,12 +1623,6 @@ module rms_tb;
     source_percent = 40;
     sink_percent = 60;
     run_case(SOURCE_RANDOM, SINK_RANDOM, 1'b0);
-  endtask
-
-  task automatic test_wide();
-    prepare_case("wide");
-    run_case(SOURCE_BURST, SINK_ALWAYS, 1'b0);
-    $display("FIGURE quad_cycles_burst_W%0d %0.3f", case_width, quad_rate(0, 1, case_height / 2 - 2));
   endtask
 
   task automatic test_errors();
@@ -1863,9 +1901,9 @@ module rms_tb;
   // Frames of different widths, heights and banks back to back from a source that never waits for the engine, so
   // that each new frame's first lines queue behind the old frame's last two quad rows. The case shares the banks of
   // bankswap, which are already in place.
-  task automatic test_widthchange();
+  task automatic test_widthchange(input string name = "widthchange");
     int written_cycle;
-    prepare_case("widthchange");
+    prepare_case(name);
     source_mode = SOURCE_BURST;
     sink_mode = SINK_ALWAYS;
     stream_setup(0, case_beats, 0, case_quads);
@@ -1963,7 +2001,6 @@ module rms_tb;
     int           address;
     int           releases;
     int           outcome [0:1];
-    logic [63:0]  response;
     set_ring_period(RING_FAST_NS);
     prepare_case("narrow");
     set_ring_period(RING_NS);
@@ -2049,31 +2086,22 @@ module rms_tb;
     $display("core reset in each of %0d ring cycles of a weight write: %0d done, %0d not done", length + 2,
              outcome[0], outcome[1]);
 
-    // Pulse the core reset for 8 clock edges, below its minimum length, between two ring edges while a read of ID
-    // stands at the crossing. The ring side never sees that reset, so the read may stay unanswered until a ring
-    // reset, but an answer must be right.
+    // Assert the core reset at its minimum length in the ring cycle after a read of ID has arrived, while the read
+    // stands at the crossing. The read must be answered, with status 1 or with the ID.
     set_ring_period(RING_NS);
     releases = core_releases;
-    core_reset_length = 8;
+    core_reset_length = core_reset_edges();
     void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_READ, ADDR_ID, 32'd0, 8'h00}, 8, 1'b0, CARRY_CORE, 9));
-    ring_wait(push_idle(30));
-    wait (ring_tx_count == 0);
-    if (core_releases == releases) begin
-      report_error("the short core reset did not happen");
+    ticket = push_await(OP_READ, ADDR_ID);
+    ring_wait(ticket);
+    wait (core_releases > releases);
+    if (result_status[ticket % RESULTS] != RESULT_RESET &&
+        (result_status[ticket % RESULTS] != RESULT_DONE || result_value[ticket % RESULTS] != CHIP_ID)) begin
+      report_error($sformatf("read of ID across a core reset of %0d clock edges: status %0d, value %08h",
+                             core_reset_length, result_status[ticket % RESULTS], result_value[ticket % RESULTS]));
     end
-    if (response_queue.size() != 0) begin
-      response = response_queue.pop_front();
-      if (response[59:56] != OP_READ_RESPONSE || response[55:40] != ADDR_ID ||
-          (response[7:0] != RESULT_RESET && (response[7:0] != RESULT_DONE || response[39:8] != CHIP_ID))) begin
-        report_error($sformatf("read of ID across a short core reset answered with %016h", response));
-      end
-      $display("read of ID across a short core reset: status %0d", response[7:0]);
-    end else begin
-      $display("read of ID across a short core reset: unanswered until the ring reset");
-    end
-    start_ring_reset(ring_reset_edges());
-    wait (ring_rst_n === 1'b1);
-    ring_wait(push_idle(RESET_RING + 2));
+    $display("read of ID across a core reset of %0d clock edges: status %0d", core_reset_length,
+             result_status[ticket % RESULTS]);
     wait_core_ready();
     set_ring_period(RING_FAST_NS);
     weight_known[0] = 1'b0;
@@ -2264,6 +2292,9 @@ module rms_tb;
     restart_after_core_reset();
     $display("both resets from idle: frame checked at %0.1f us", $realtime / 1000.0);
 
+    // Both resets in each cycle of a weight write
+    both_resets_in_weight_write();
+
     // Core reset in test mode, which bypasses the synchronizer, so it reaches the ports two clock edges sooner
     timed_core_reset(functional_edges);
     @(posedge clk);
@@ -2276,6 +2307,81 @@ module rms_tb;
       report_error($sformatf("core reset in test mode reaches s_axis_tready after %0d clock edges, expected %0d",
                              test_edges, functional_edges - 2));
     end
+  endtask
+
+  // Assert both resets at their minimum length in each ring cycle of a weight write, with the ring clock on the core
+  // clock so that each cycle of both domains is met. The master stops sending when the ring resets. The write may
+  // take effect or not, an answer that leaves before the ring reset must be right, and the write must never be
+  // performed after the resets with the cleared WADDR and WDATA.
+  task automatic both_resets_in_weight_write();
+    logic [127:0] word;
+    bit           written;
+    bit           cleared;
+    int           ticket;
+    int           answer;
+    int           length;
+    int           address;
+    int           releases;
+    int           flushes;
+    int           outcome [0:2];
+    set_ring_period(RING_FAST_NS);
+    set_ctrl(1'b0, 0);
+    write_weight(0, {4{32'h5A5A_5A5A}});
+    ring_write(ADDR_WADDR, BANK_WORDS + 70);
+    ticket = push_request(OP_WRITE, ADDR_WCMD, 32'd1, RESULT_DONE);
+    ring_wait(ticket);
+    length = result_cycles[ticket % RESULTS];
+    outcome = '{0, 0, 0};
+    for (int k = 0; k <= length + 1; k++) begin
+      word = {32'hB0B0_0000 + k, $urandom, $urandom, 32'h0B0B_0000 + k};
+      address = BANK_WORDS + 71 + k % 57;
+      ring_write(ADDR_WADDR, address);
+      for (int i = 0; i < 4; i++) begin
+        ring_write(ADDR_WDATA0 + 16'(4 * i), word[32 * i +: 32]);
+      end
+
+      // Send the bytes that come before the resets
+      releases = core_releases;
+      flushes = ring_flushes;
+      ring_reset_length = ring_reset_edges();
+      core_reset_length = core_reset_edges();
+      void'(push_packet(CMD_SEND, {RING_NODE_ID, OP_WRITE, ADDR_WCMD, 32'd1, 8'h00}, k < 8 ? k : 8, 1'b0,
+                        CARRY_BOTH, k));
+      wait (ring_flushes > flushes && core_releases > releases);
+      void'(push_idle(RESET_RING + 2));
+      wait_core_ready();
+
+      // See where the write went: to its word, to word 0 with the reset values, or nowhere
+      answer = push_weight(CMD_WEIGHT_READ, address, 128'd0, RESULT_DONE);
+      ring_wait(answer);
+      written = result_word[answer % RESULTS] === word;
+      cleared = 1'b0;
+      if (!written) begin
+        check_weight_either(0, 128'd0, {4{32'h5A5A_5A5A}}, cleared);
+      end
+      if (cleared) begin
+        report_error($sformatf("both resets in ring cycle %0d of a weight write: performed after the resets", k));
+        write_weight(0, {4{32'h5A5A_5A5A}});
+      end
+      if (flushed_responses.size() != 0) begin
+        if (flushed_responses[0][59:56] != OP_WRITE_RESPONSE || flushed_responses[0][55:40] != ADDR_WCMD ||
+            (flushed_responses[0][7:0] == RESULT_DONE && !written) ||
+            (flushed_responses[0][7:0] != RESULT_DONE && flushed_responses[0][7:0] != RESULT_RESET)) begin
+          report_error($sformatf("both resets in ring cycle %0d of a weight write: answered %016h, word %s", k,
+                                 flushed_responses[0], written ? "written" : "not written"));
+        end
+        outcome[2]++;
+        flushed_responses.delete();
+      end else begin
+        outcome[written]++;
+      end
+    end
+    $display("both resets in each of %0d ring cycles of a weight write: %0d answered, %0d unanswered and written, %0d unanswered and not written",
+             length + 2, outcome[2], outcome[1], outcome[0]);
+
+    // Put the case's weights back
+    weight_known[0] = 1'b0;
+    load_bank(0);
   endtask
 
   // Reset the core from the pin with the engine enabled and idle, count the clock edges until s_axis_tready falls,
@@ -2309,16 +2415,133 @@ module rms_tb;
     ring_read_check(ADDR_CTRL, 32'd0);
   endtask
 
-  // Long lines outside the short runs: the rate at a source of 0.5 pixel a cycle, then bursting
+  // Report the rate over the quad rows after the first and judge it. A run whose source sets the pace misses when a
+  // quad takes more than 8 cycles. Under backpressure the sink sets the pace, so such a run misses when the sink
+  // was ready and found no quad, which means that the engine fell behind it.
+  task automatic judge_rate(input string figure, input string pattern, input bit sink_paced);
+    int per_row;
+    int first;
+    int last;
+    int cycles;
+    int quads;
+    int starved;
+    int held;
+    int slowest;
+    per_row = frame_width[0] / 2;
+    first = per_row;
+    last = (case_height / 2 - 2) * per_row;
+    cycles = quad_cycle[last] - quad_cycle[first];
+    quads = last - first;
+    starved = quad_starved[last] - quad_starved[first];
+    held = quad_held[last] - quad_held[first];
+    slowest = 0;
+    for (int row = first; row < last; row += per_row) begin
+      if (quad_cycle[row + per_row] - quad_cycle[row] > slowest) begin
+        slowest = quad_cycle[row + per_row] - quad_cycle[row];
+      end
+    end
+    $display("FIGURE %s %0.3f", figure, real'(cycles) / real'(quads));
+    $display("rate at W=%0d, %s: %0d cycles for the %0d quads from quad row 1 to quad row %0d, %0.3f a quad",
+             case_width, pattern, cycles, quads, case_height / 2 - 2, real'(cycles) / real'(quads));
+    $display("rate at W=%0d, %s: slowest quad row %0.3f a quad, input held for %0d cycles, sink ready without a quad for %0d cycles",
+             case_width, pattern, real'(slowest) / real'(per_row), held, starved);
+    if (!sink_paced && cycles > 8 * quads) begin
+      report_error($sformatf("rate at W=%0d, %s: %0.3f cycles a quad misses 8.0", case_width, pattern,
+                             real'(cycles) / real'(quads)));
+    end
+    if (sink_paced && starved > 0) begin
+      report_error($sformatf("rate at W=%0d, %s: the sink waited %0d cycles for a quad", case_width, pattern,
+                             starved));
+    end
+  endtask
+
+  // Long lines outside the short runs, each bit-exact and judged on its rate. Without +pattern a run takes the paced
+  // source and then the bursting one.
   task automatic test_long();
     string name;
+    string pattern;
+    int    held;
     name = "slot6144";
+    pattern = "both";
     void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("pattern=%s", pattern));
     prepare_case(name);
-    run_case(SOURCE_PACED, SINK_ALWAYS, 1'b0);
-    $display("FIGURE quad_cycles_W%0d %0.3f", case_width, quad_rate(0, 1, case_height / 2 - 2));
-    run_case(SOURCE_BURST, SINK_ALWAYS, 1'b0);
-    $display("FIGURE quad_cycles_burst_W%0d %0.3f", case_width, quad_rate(0, 1, case_height / 2 - 2));
+
+    // Source at exactly one beat every 8 cycles, sink always ready
+    if (pattern == "paced" || pattern == "both") begin
+      run_case(SOURCE_PACED, SINK_ALWAYS, 1'b0);
+      judge_rate($sformatf("quad_cycles_W%0d", case_width), "source one beat every 8 cycles", 1'b0);
+    end
+
+    // Source with a beat in every cycle, sink always ready
+    if (pattern == "burst" || pattern == "both") begin
+      run_case(SOURCE_BURST, SINK_ALWAYS, 1'b0);
+      judge_rate($sformatf("quad_cycles_burst_W%0d", case_width), "bursting source", 1'b0);
+    end
+
+    // Source at one beat every 8 cycles against a sink that takes 7 quads in every 71 cycles, so that the output
+    // FIFO fills, the stall holds the input back, and the sink sets the rate at 10.14 cycles a quad
+    if (pattern == "backpressure") begin
+      held = input_held;
+      run_case(SOURCE_PACED, SINK_PAUSES, 1'b0);
+      judge_rate($sformatf("quad_cycles_backpressure_W%0d", case_width),
+                 $sformatf("source one beat every 8 cycles, sink ready %0d cycles in %0d", PAUSE_READY, PAUSE_PERIOD),
+                 1'b1);
+      $display("the input held a beat for %0d cycles", input_held - held);
+    end
+
+    // Paced source that pauses for 300 cycles before word 64 of row 5, the first word of the row's second 64-word
+    // page, and then sends the rest as a burst
+    if (pattern == "stallburst") begin
+      source_pause_beat = 5 * case_width / 4 + 48;
+      source_pause_cycles = 300;
+      run_case(SOURCE_PACED, SINK_ALWAYS, 1'b0);
+      $display("rate at W=%0d, paused 300 cycles before beat %0d and then bursting: %0.3f cycles a quad, not judged",
+               case_width, 5 * case_width / 4 + 48, quad_rate(0, 1, case_height / 2 - 2));
+    end
+
+    // Frames of different widths back to back, from a bursting source
+    if (pattern == "frames") begin
+      test_widthchange(name);
+    end
+
+    if (pattern != "paced" && pattern != "burst" && pattern != "both" && pattern != "backpressure" &&
+        pattern != "stallburst" && pattern != "frames") begin
+      report_error($sformatf("unknown pattern %s", pattern));
+    end
+  endtask
+
+  // Line store edges on the workload case: a paced source pauses for 300 cycles before word 64 of row 5 (beat 368),
+  // where the newest row crosses from its first 64-word page to its second, and then sends both frames as a burst,
+  // so that every row is written right behind the window's reads and the second frame starts behind the first
+  task automatic test_pages();
+    prepare_case("workload");
+    source_pause_beat = 5 * case_width / 4 + 48;
+    source_pause_cycles = 300;
+    run_case(SOURCE_PACED, SINK_ALWAYS, 1'b1);
+    $display("FIGURE quad_cycles_burst_W%0d %0.3f", case_width, quad_rate(1, 1, case_height / 2 - 2));
+  endtask
+
+  // The sustained rate at the widest line, from a source at one beat every 8 cycles. The throughput goal judges the
+  // figure, so a miss is noted here rather than failed. The run ends at the first quad of the last quad row that
+  // the figure needs, to keep the sign-off bench short, and the long runs check the rest of the frame.
+  task automatic test_rate();
+    real rate;
+    prepare_case("slot6144");
+    source_mode = SOURCE_PACED;
+    sink_mode = SINK_ALWAYS;
+    stream_setup(0, case_beats, 0, case_quads);
+    set_ctrl(1'b1, frame_bank[0]);
+    source_allow = 1;
+    source_on = 1'b1;
+    wait_quads((case_height / 2 - 2) * case_width / 2 + 1);
+    rate = quad_rate(0, 1, case_height / 2 - 2);
+    $display("case %s: %0d of %0d quads checked at %0.1f us", case_name, scoreboard_index, case_quads,
+             $realtime / 1000.0);
+    $display("FIGURE quad_cycles %0.3f", rate);
+    if (rate > 8.0) begin
+      $display("note: %0.3f cycles a quad at W=%0d is above the required 8", rate, case_width);
+    end
   endtask
 
   // Start each run in a process of its own, after the common reset
@@ -2336,14 +2559,6 @@ module rms_tb;
     wait (bench_ready);
     if (test_name == "narrow") begin
       test_narrow();
-      finish_run();
-    end
-  end
-
-  initial begin : run_wide
-    wait (bench_ready);
-    if (test_name == "wide") begin
-      test_wide();
       finish_run();
     end
   end
@@ -2405,6 +2620,22 @@ module rms_tb;
     end
   end
 
+  initial begin : run_pages
+    wait (bench_ready);
+    if (test_name == "pages") begin
+      test_pages();
+      finish_run();
+    end
+  end
+
+  initial begin : run_rate
+    wait (bench_ready);
+    if (test_name == "rate") begin
+      test_rate();
+      finish_run();
+    end
+  end
+
   initial begin : run_long
     wait (bench_ready);
     if (test_name == "long") begin
@@ -2424,7 +2655,7 @@ module rms_tb;
       void'($urandom(seed));
     end
     case (test_name)
-      "workload", "narrow", "wide", "errors", "bankswap", "rewrite", "long": begin
+      "workload", "narrow", "errors", "bankswap", "rewrite", "long", "rate", "pages": begin
         ring_ns = RING_FAST_NS;
       end
       "ring", "core_reset", "ring_reset", "resets": begin
@@ -2439,9 +2670,9 @@ module rms_tb;
     ring_follows_clk = ring_ns == RING_FAST_NS;
     $display("run %s: clk %0.3f ns, ring_clk %0.3f ns", test_name, clk_ns, ring_period());
 
-    // Reset both domains from an unknown start, then judge the ports
-    core_reset_left = core_reset_edges() + 20;
-    ring_reset_left = ring_reset_edges() + 8;
+    // Reset both domains together at their minimum length from an unknown start, then judge the ports
+    core_reset_left = core_reset_edges();
+    ring_reset_left = ring_reset_edges();
     wait (core_low_clk >= GRACE && ring_low_ring >= GRACE);
     bench_live = 1'b1;
     ring_live = 1'b1;
