@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part in it, each working concrete cases through
 it. This table keeps each fault they showed, the fix, and the test or run that covers it. Rows R1 to R4 come from a
 second reading of the plan, and rows P1 to P7 from the review of the paged line store, which replaced the five row
-slots of R4.
+slots of R4. The two spare pages of each row pair were added after that review, for a failing testbench run under a
+slow sink, and have not been reviewed yet.
 
 .. list-table::
    :header-rows: 1

@@ -110,6 +110,10 @@ Which page a row takes depends only on its position in the frame:
   row 2k-2, page 0 of row 2k-1, page 1 of row 2k-2 and so on. Page j of row 2k+3 has index i = j in this order and
   page j of row 2k+4 has index i = N + j. Index i is page i/2 of row 2k-2 when i is even and of row 2k-1 when it is
   odd.
+* When N is 31 or less, two pages are left over, and each pair takes two spare pages ahead of this order. Index 0 and
+  1 take the spares, and index i from 2 takes the page of index i - 2 in the freed order, so the last two pages of
+  rows 2k-2 and 2k-1 are not taken and become the spares of rows 2k+5 and 2k+6. Rows 5 and 6 take pages 5N and 5N+1
+  as their spares. At N = 32 (5,968 to 6,144 pixels) all 160 pages hold the five rows, and no spares are used.
 
 The map entry of a page is written when the first word of that page reaches the head of the staging buffer. At that time
 the row that last used the same map has been read for the last time, because the words of the row before have all
@@ -124,9 +128,10 @@ the window has fetched their old words wait in the staging buffer. At 6,144 pixe
 Writes in place
 ~~~~~~~~~~~~~~~
 
-A word of a row that takes an old row's page overwrites word x = 64 x (i/2) + (w mod 64) of the old row. It is written
-once the window has fetched word x of the old row in quad row k, or at once when x is P or more (the rest of a last page
-that the old row did not fill). The window keeps the words that it has fetched in its own buffer, so the old word is no
+A word of a row that takes an old row's page overwrites word x = 64 x (i/2) + (w mod 64) of the old row, with i the
+index in the freed order. It is written once the window has fetched word x of the old row in quad row k, or at once
+when x is P or more (the rest of a last page that the old row did not fill). A word in a spare is written once the
+window has left quad row k-1, which freed the spare, and a word in a fresh spare at once. The window keeps the words that it has fetched in its own buffer, so the old word is no
 longer needed after its read.
 
 A word counts as fetched once the window's fetch position has moved past it, which happens in the cycle after the read
@@ -146,8 +151,8 @@ fetches with them, registered for the rows and direct for the word. A word of th
 is taken live from the staging buffer when it is the head, and otherwise the window waits. While the window waits it
 issues no read, so the write at the head goes ahead.
 
-The first page of row 2k+3 is always taken live, because its x equals w and the old word is fetched in the same step
-as the new one. These words are written into the store right after the window has taken them. Later words of the
+Without spares, the first page of row 2k+3 is always taken live, because its x equals w and the old word is fetched
+in the same step as the new one. With spares, that page lies in a spare and is written at the start of the quad row. These words are written into the store right after the window has taken them. Later words of the
 newest row are usually written before the window reaches them, since their x is below their w, but a read of the same
 macro can delay their write and the source can stall, and the window then takes them live or waits in the same way.
 
@@ -164,15 +169,15 @@ Staging buffer
 Words from the input unpacker wait in a staging buffer of 48 words in arrival order. An entry holds the word and its
 parity bits only. The address is formed at the head from the written row and word and the page map.
 
-The depth follows from the first page of row 2k+3. At 6,144 pixels and a source at 0.5 pixel a cycle a word arrives
+The depth follows from the first page of row 2k+3 at N = 32, where no spares exist. At 6,144 pixels and a source at 0.5 pixel a cycle a word arrives
 every 6 cycles, while the window fetches a word of each row every 11.25 cycles, at most 8 words ahead of the slice
 that it broadcasts. The first page's words leave only as fast as the window fetches, and the words of the second page
 wait behind them although their old words in row 2k-1 are already free. Without a limit the rate model gives a peak of
 49 words. With 48 words the buffer fills for a few cycles in each quad row, while the input's four-beat buffer and the
-unpacker's output register absorb the beats that arrive, so the source is not held back from 1,920 pixels up (see
-Sustained rate). Two buffers, one for each old row, would peak at 25 and 1 words (``model/line_store_rate.py --split``)
+unpacker's output register absorb the beats that arrive, so the source is not held back (see Sustained rate). Two buffers, one for each old row, would peak at 25 and 1 words (``model/line_store_rate.py --split``)
 and save some 900 flops, but they need a second write head with its own page lookup and free check, and the window
-would then see the words of a row written out of order. The single buffer is used.
+would then see the words of a row written out of order. The single buffer is used. With spares the first page waits
+for no fetch, and the peak falls to 2 to 7 words from 256 to 5,952 pixels.
 
 A full buffer holds the input back through ``s_axis_tready``. The words of the first page always reach the head, so a
 full buffer never stops the window.
@@ -218,13 +223,13 @@ multiplexers add gates.
      - 1,413
      - 17,032.3
    * - paged store
-     - 23,582
-     - 10,601
-     - 53,169.3
-     - 7,403
-     - 18,363.8
+     - 23,111
+     - 10,604
+     - 53,148.0
+     - 7,286
+     - 18,359.7
 
-The top's own cells rise above the estimate of about 16,000, and its cell area grows by 1,358 um2. At 52% that takes
+The top's own cells rise above the estimate of about 16,000, and its cell area grows by 1,337 um2. At 52% that takes
 some 2,600 um2 of a logic region that is now used to 26.3%, so the fixed outline holds it.
 
 Frames and special cases
@@ -256,9 +261,7 @@ is the source's 8 cycles a quad at every width, provided the staging buffer neve
 
 The source at 0.5 pixel a cycle offers each beat 8 cycles after it offered the one before, or as soon as that beat is
 taken if it was held back longer, as the testbench's source does. A hold of more than 7 cycles therefore delays all
-later beats and lengthens the frame. In the rate model the source is held back for one cycle in each quad row at 256
-pixels (29 cycles in a 64-row frame), while row 2k+4 waits for the last page of row 2k-2, and never from 1,920 pixels
-up.
+later beats and lengthens the frame. In the rate model the source is never held back at any of the widths below.
 
 The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 64`` (with ``--width W`` for
 the narrower widths). The rate is measured from the first quad of quad row 1 to the first quad of quad row 30, as the
@@ -279,40 +282,40 @@ cycle.
      - reads of one macro in 60 cycles, at most
    * - 256
      - 8.000
-     - 7.688
-     - 10.227
-     - 47
-     - 44
+     - 7.500
+     - 9.992
+     - 7
+     - 48
    * - 1,920
      - 8.000
-     - 7.512
-     - 10.026
-     - 47
+     - 7.500
+     - 10.014
+     - 7
      - 46
    * - 4,384
      - 8.000
-     - 7.506
-     - 10.017
-     - 47
-     - 30
+     - 7.500
+     - 10.009
+     - 2
+     - 26
    * - 5,104
      - 8.000
-     - 7.505
-     - 10.017
-     - 47
-     - 30
+     - 7.500
+     - 10.010
+     - 2
+     - 25
    * - 5,120
      - 8.000
-     - 7.504
-     - 10.015
-     - 47
-     - 24
+     - 7.500
+     - 10.012
+     - 2
+     - 27
    * - 5,632
      - 8.000
-     - 7.504
-     - 10.013
-     - 47
-     - 28
+     - 7.500
+     - 10.010
+     - 2
+     - 24
    * - 6,144
      - 8.000
      - 7.503
@@ -320,9 +323,8 @@ cycle.
      - 47
      - 30
 
-A bursting source gives the window's own 7.5 cycles a quad at wide lines, and at narrow lines the fixed cost of each
-quad row (the step to the next rows and the first batch's wait) weighs more, which gives 7.69 at 256 pixels. Output
-stalls give the window's rate slowed by the stalls, and the source is then held back, as it must be. A staging peak of
+A bursting source gives the window's own 7.5 cycles a quad. Output stalls give the window's rate slowed by the stalls,
+and the source is then held back, as it must be. A staging peak of
 47 is the buffer full, since the unpacker holds back at 47 of 48 words to leave room for its output register.
 
 On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rates below, every run bit-exact.
@@ -341,33 +343,33 @@ On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rate
    * - ``wide``
      - 4,096 x 8
      -
-     - 7.510
+     - 7.500
    * - ``slot4384``
      - 4,384 x 8
      - 8.000
-     - 7.509
+     - 7.500
    * - ``slot5104``
      - 5,104 x 8
      - 8.000
-     - 7.508
+     - 7.500
    * - ``slot5120``
      - 5,120 x 8
      - 8.000
-     - 7.507
+     - 7.500
    * - ``slot6144``
      - 6,144 x 8
      - 8.000
      - 7.507
 
-A sink slower than the source is a limit of the paged store. While the output stalls the window, new words can only
-fill the staging buffer, so the source is held back and loses its surplus, and the tail of row 2k+4 can be written
-only as the window reaches the end of its old rows. At the start of the next quad row the window can then wait for that
-tail and the first words of row 2k+5, and the output FIFO runs dry. With the sink ready for 7 cycles in every 71 (10.14
-cycles a quad) and a source at 0.5 pixel a cycle, the testbench's long runs with ``+pattern=backpressure`` measure
-10.150 cycles a quad at 5,120 pixels and 10.146 at 6,144 without a wait of the sink, but 10.211 at 5,632, where the sink
-waits 19 cycles for a quad and the run fails. At 5,632 pixels the last pages hold 22 words, so 42 words of the tail are
-free at once but are reached only in arrival order behind words that wait for the window. A trial build with a 64-word
-staging buffer cut the wait to 6 cycles, so a deeper buffer alone is not the cure, and the miss stays open.
+A sink slower than the source needs the spares. While the output stalls the window, new words can only fill the
+staging buffer, so the source is held back and loses its surplus, and the tail of row 2k+4 can be written only as the
+window frees its old words. Without spares the tail waits for the last words of the quad row. At 5,632 pixels, where
+42 words of it are free at once but lie behind words that wait, the window then waited at the next quad row's start
+for that tail and the first words of row 2k+5, and the output FIFO ran dry. With the sink ready for 7 cycles in every
+71 (10.14 cycles a quad) and a source at 0.5 pixel a cycle, the testbench's long run with ``+pattern=backpressure``
+measured 10.211 cycles a quad there, the sink waiting 19 cycles. With spares the tail's last page is freed a page
+earlier, and the same run gives 10.136 with no wait. At 5,120 and 6,144 pixels the runs give 10.150 and 10.146 with
+no wait. 6,144 pixels has no spares, so its margin is the smallest.
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
