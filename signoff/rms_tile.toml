@@ -33,6 +33,14 @@ output_ns = [0.0, 4.8]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Drives the tile at its own ports, with random values on every input in stalled cycles, which the top's bench
+# cannot do because the top freezes the tile's inputs during a stall.
+[[extra_bench]]
+top = "rms_tile_tb"
+files = ["tb/rms_tile_tb.sv"]
+plusargs = ["+test=stalls"]
+timescale = "1ns/1ps"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
