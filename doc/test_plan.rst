@@ -1,0 +1,185 @@
+Test plan
+=========
+
+The top testbench ``tb/rms_tb.sv`` drives ``rms_top`` only at its ports, as the SoC would, and judges every port
+against :doc:`interface` and the bit-exact model. You run it with ``tests/run_bench.sh``, which builds it once in
+Verilator and runs each line of ``tb/runs``. Sign-off runs the lines of the design files in ``designs/``, which are the
+same, and the tile is tested in place as the eight copies inside the top. Each run passes when its last line is
+``BENCH PASS``.
+
+What every run checks
+---------------------
+
+The stimulus and the expected quads of each run come from a case in ``tests/cases``, written by the reference model
+(``tests/cases/README.rst``). Whatever a run does, the bench keeps these checks on all the time:
+
+- Every output quad, with its ``tuser`` and ``tlast``, equals the model's quad in order, and no quad is missing or
+  extra.
+- ``m_axis_tvalid`` and the output beat are held until the transfer, and ``s_axis_tready`` stays low while
+  ``CTRL.enable`` is low or the core is in reset.
+- Idle input cycles carry random data, ``tuser`` and ``tlast``, which must never be taken.
+- Every ring packet for another node leaves whole, one to nine ring cycles after it arrived, and every response
+  answers the request that the bench sent.
+- After each frame, ``STATUS`` holds exactly the sticky bits that the case's input errors raise.
+
+Every run starts with both resets asserted together at their minimum length, from whatever state the simulator gives
+the design. A run stops at its watchdog (1 ms by default) or when the streams make no progress.
+
+Runs
+----
+
+.. list-table:: Runs of tb/runs, which sign-off also runs
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - The sustained workload: two 256 x 32 frames back to back from a source at one beat every 8 cycles. It gives
+       ``quad_cycles_W256`` and the window of activity for power (``workload_from_ns`` to ``workload_to_ns``).
+   * - ``narrow``
+     - The narrowest frame (64 x 16) with stripes, steps and extreme values, from a random source and a random sink.
+   * - ``errors``
+     - Beats before a start of frame, a short line, a long line and a start of frame inside a frame, each with its
+       ``STATUS`` bit, then parity errors injected before and during a frame and counted in ``PARITY_COUNT``.
+   * - ``ring``
+     - The ring protocol: forwarding delay, requests at full packet rate, a request that meets a busy node, packets
+       around a due response, register reset values, unlisted bits, unknown addresses, both weight banks and a refused
+       write to the bank in use.
+   * - ``bankswap``
+     - Two frames on banks 0 and 1 back to back under a sink whose pauses start the stall in every slot cycle, then
+       three frames that change width, height and bank back to back (128, 256 and 64 pixels).
+   * - ``rewrite``
+     - Weight words rewritten with bits going from 1 to 0 between two frames, and row slots reused by the second frame.
+   * - ``core_reset``
+     - The core reset in mid-traffic, held while ring requests meet it, a beat and a ring access in the first cycle
+       after it, the core reset at its minimum length in each ring cycle of a weight write, and at its minimum length
+       while a read stands at the crossing.
+   * - ``ring_reset``
+     - The ring reset in mid-traffic while the stream keeps running, a request cut by it, packets sent during it,
+       an access in the first ring cycle after it, and the ring reset at its minimum length in each ring cycle of a
+       write.
+   * - ``resets``
+     - Each reset alone and both together at their minimum length in mid-traffic with the ring clock at 20 ns, both
+       from idle, both in each ring cycle of a weight write, and the test-mode bypass of the synchronizers.
+   * - ``rate``
+     - The sustained rate at the widest line: the 6,144 x 8 case from a source at one beat every 8 cycles. Its
+       ``quad_cycles`` is the figure of the throughput goal. The run ends at the first quad of quad row 2, which is
+       the last quad that the figure needs.
+   * - ``pages``
+     - The workload case from a paced source that pauses for 300 cycles before word 64 of row 5 and then sends
+       everything left as a burst, so the newest row crosses into its second 64-word page late and every later row
+       is written right behind the window's reads, into the start of the second frame.
+
+The long runs in ``tb/long_runs`` take from 10 seconds to over 2 minutes each, too long for sign-off.
+``tests/run_bench.sh --long`` adds them, and ``make check-long-runs`` runs them with the project's own checks.
+
+.. list-table:: Long runs
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what it covers
+   * - ``wide`` with ``+pattern=burst``
+     - A 4,096 x 8 frame with seven row slots from a bursting source.
+   * - ``slot4384``, ``slot5104``
+     - The widest lines with seven and six row slots, from a paced and then a bursting source.
+   * - ``slot5120``, ``slot5632``, ``slot6144`` with ``+pattern=paced``, ``burst`` or ``backpressure``
+     - The lines with five row slots, each from a source at one beat every 8 cycles, from a bursting source, and from
+       the paced source against a sink that is ready 7 cycles in every 71.
+   * - ``slot6144`` with ``+pattern=stallburst``
+     - The widest line from a paced source that pauses for 300 cycles before word 64 of row 5, then bursts.
+   * - ``tall1920``, ``tall6144``
+     - Frames of 1,920 x 32 and 6,144 x 40 from a paced source, so the rate is measured over the quad rows in which
+       recycled rows lie in one macro.
+   * - ``widechange`` with ``+pattern=frames``
+     - Frames of 6,144, 5,120 and 256 pixels back to back from a bursting source.
+
+Tile bench
+----------
+
+``tb/rms_tile_tb.sv`` drives one ``rms_tile`` at its own ports, which the top's bench cannot do, because the top
+freezes every tile input while the stall is high. It runs one schedule three times after a reset: a parameter load,
+six batches and four drain slots. The first two passes have no stall, and the third inserts one to three stalled
+cycles before about a quarter of the counted cycles, with random values on every other input in each of them. The
+six quads of the third pass must equal those of the second. You run it with ``tests/run_tile_bench.sh``, and the
+tile's sign-off runs it as an extra bench.
+
+Rate measurement
+----------------
+
+A rate is the number of cycles between the first quads of quad row 1 and quad row H/2-2, divided by the quads
+between them. Quad row 0 holds the pipeline's fill and the last quad row needs no new input, so neither shows the
+sustained rate. The paced source offers a beat 8 cycles after the previous transfer and never earlier, so a beat
+that the engine holds back is not made up later, as for a source at a fixed rate. A long run with a paced or a
+bursting source fails when the rate is above 8.0 cycles a quad. Under backpressure the sink sets the rate
+(71/7 = 10.14 cycles a quad), so such a run fails when the sink was ready and found no quad between the two quads.
+Each run also prints the slowest quad row and the cycles for which the input held a beat.
+
+Resets
+------
+
+The specification's reset rules are in :doc:`interface` (section Resets). The bench asserts a reset at its minimum
+length as the larger of 85 core clock edges and 4 ring clock edges, in the edges of each clock, which is 86 core
+edges and 4 ring edges with the ring clock at 20 ns. Where a run only needs the ring to be fast, the ring clock is
+the core clock, and both resets then take 85 edges.
+
+.. list-table:: Reset cases
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - case
+     - run
+     - check
+   * - core reset alone
+     - ``resets``
+     - It is asserted in mid-traffic at its minimum length. ``s_axis_tready`` and ``m_axis_tvalid`` fall, the
+       registers read their reset values, the ring stays up, and the frame sent again afterwards is bit-exact.
+   * - ring reset alone
+     - ``resets``, ``ring_reset``
+     - The core keeps streaming bit-exact through it, ring input during it is ignored, and the registers keep their
+       values.
+   * - core reset in mid-traffic
+     - ``core_reset``, ``resets``
+     - While the reset is held, requests are answered with status 1 and other packets pass unchanged. At its
+       minimum length it is checked as for the core reset alone.
+   * - ring reset in mid-traffic
+     - ``ring_reset``, ``resets``
+     - A request in flight is cut and gets no response, a response being sent is cut, and the write may or may not
+       have taken effect.
+   * - access in the first cycle after the core reset
+     - ``core_reset``, ``resets``
+     - A beat is offered in the cycle that releases the reset and must wait, unaccepted, until the engine is enabled.
+       A ring write queued for the first ring cycles after the release is answered with status 0 or 1.
+   * - access in the first cycle after the ring reset
+     - ``ring_reset``, ``resets``
+     - A request whose first byte stands at ``ring_in`` in the first ring cycle after the release is taken and
+       answered.
+   * - each reset at its minimum length
+     - ``resets``, ``core_reset``, ``ring_reset``
+     - The cases above, each at the minimum length, with the ring clock at 20 ns in ``resets``.
+   * - both resets together at their minimum length
+     - every run, ``resets``
+     - The start-up reset of every run, and in ``resets`` in mid-traffic and from idle.
+   * - from a random start state
+     - every run, with a random start
+     - The start-up reset at the minimum length must bring every port to its specified value from any state. You run
+       the bench from random values with ``tests/run_bench.sh --random-start SEED`` (every variable and memory) and
+       ``tests/run_bench_four_state.sh --random-start SEED`` (the design's state in two-state values), and sign-off
+       runs it on the netlists from three random starts and from all ones.
+   * - core reset in each cycle of a transfer between the clocks
+     - ``core_reset``
+     - It is asserted in each ring cycle of a weight write. Status 0 means that the word was written and status 1
+       that it may have been, and a write performed after the reset (to word 0 with the cleared registers) fails.
+   * - ring reset in each cycle of a transfer between the clocks
+     - ``ring_reset``
+     - It is asserted in each ring cycle of a register write. An answer that leaves before the reset says done and
+       the value was written, and without an answer the register holds the new or the old value.
+   * - both resets in each cycle of a transfer between the clocks
+     - ``resets``
+     - They are asserted together in each ring cycle of a weight write. An answer that leaves before the resets must
+       be right, and the write must never be performed after them.
+
+The loops over each cycle of a transfer run the ring clock on the core clock, so that each of their steps meets one
+cycle of both domains. With the ring clock at its own period a step would meet one ring cycle and about 21 core
+cycles, and the core cycles inside one ring cycle are met only by the single resets in mid-traffic.
