@@ -19,6 +19,7 @@ WIDEST_CHANNEL = 10.5
 STRIP = 10.8
 WEST_PIN_GAP = 5.4
 PASSAGE = 5.2
+SOUTH_STRIP = 6.48
 TILE_UTILIZATION = 0.54
 TILE_GROWTH = 1.08
 REGION_TARGET = 0.52
@@ -128,9 +129,9 @@ def arrangement_b(tile, line, weight):
 # line macro 0 turns its pins to the west stack and the weight store to the east stack, and the other
 # four line macros face each other in two pairs. E turns the weight store to the west stack and line
 # macro 4 to the east one. No tile stands between a spine and the memories.
-def arrangement_d(tile, line, weight, weight_west=False):
+def arrangement_d(tile, line, weight, weight_west=False, south_strip=0.0):
     width, height = tile
-    layout = Layout("E" if weight_west else "D")
+    layout = Layout(("E" if weight_west else "D") + (" with a south strip" if south_strip else ""))
     pair_pitch = snap_down(width + TILE_CHANNEL, SITE)
     back_pitch = snap_up(width + BLOCK_GAP, SITE)
     north_x = [CORE_MARGIN]
@@ -138,8 +139,8 @@ def arrangement_d(tile, line, weight, weight_west=False):
         north_x.append(north_x[-1] + step)
     core_width = snap_up(north_x[3] + width - CORE_MARGIN, SITE)
 
-    # Stacks at the core's corners, a channel for the west pins between the tiles of each
-    bottom = snap_up(CORE_MARGIN, M4_PITCH)
+    # Stacks near the core's corners, a channel for the west pins between the tiles of each
+    bottom = snap_up(CORE_MARGIN + south_strip, M4_PITCH)
     stack_pitch = snap_up(height + WEST_PIN_GAP, M4_PITCH)
     for x, orient in ((north_x[0], "MY"), (north_x[3], "R0")):
         for row in range(2):
@@ -299,7 +300,8 @@ def main():
                 (arrangement_grid("C", old_tile, line, weight), old_tile),
                 (arrangement_d(old_tile, line, weight), old_tile),
                 (arrangement_d(chosen_tile, line, weight), chosen_tile),
-                (arrangement_d(chosen_tile, line, weight, weight_west=True), chosen_tile)]
+                (arrangement_d(chosen_tile, line, weight, weight_west=True), chosen_tile),
+                (arrangement_d(chosen_tile, line, weight, south_strip=SOUTH_STRIP), chosen_tile)]
     print("arrangements: compared")
     table = []
     for layout, tile in compared:
