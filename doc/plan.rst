@@ -110,14 +110,27 @@ Which page a row takes depends only on its position in the frame:
   row 2k-2, page 0 of row 2k-1, page 1 of row 2k-2 and so on. Page j of row 2k+3 has index i = j in this order and
   page j of row 2k+4 has index i = N + j. Index i is page i/2 of row 2k-2 when i is even and of row 2k-1 when it is
   odd.
-* When N is 31 or less, two pages are left over, and each pair takes two spare pages ahead of this order. Index 0 and
-  1 take the spares, and index i from 2 takes the page of index i - 2 in the freed order, so the last two pages of
-  rows 2k-2 and 2k-1 are not taken and become the spares of rows 2k+5 and 2k+6. Rows 5 and 6 take pages 5N and 5N+1
-  as their spares. At N = 32 (5,968 to 6,144 pixels) all 160 pages hold the five rows, and no spares are used.
+* When N is 31 or less, two pages are left over, and each pair takes two spare pages ahead of this order. Index 0
+  takes the last page (map entry N-1) of row 2k-4 and index 1 that of row 2k-3. Index i from 2 takes the page of index
+  i - 2 in the freed order, so page N-1 of rows 2k-2 and 2k-1 is not taken and becomes a spare of rows 2k+5 and 2k+6.
+  For rows 5 and 6, index 0 and 1 take the fresh pages 5N and 5N+1. At N of 2 or more, index 0 and 1 are pages 0 and
+  1 of row 2k+3. At N = 1 index 0 is the only page of row 2k+3 and index 1 that of row 2k+4. At N = 32 (5,968 to
+  6,144 pixels) all 160 pages hold the five rows, and no spares are used.
 
-The map entry of a page is written when the first word of that page reaches the head of the staging buffer. At that time
-the row that last used the same map has been read for the last time, because the words of the row before have all
-been written and the last of them waits for the end of that quad row.
+The map entry of a page is written a few cycles after the first word of that page reaches the head of the staging
+buffer, as soon as the map's read port has given the page, whether or not that word may yet be written into the store.
+Index 0 and 1 read entry N-1 of the maps of rows 2k+3 and 2k+4, which still hold rows 2k-4 and 2k-3. Row 2k+3 shares
+its map with row 2k-4, and row 2k+4 with row 2k-3, and the window reads both old rows until the end of quad row k-1.
+An entry can therefore be written while its old row is still read, and this is safe in each case:
+
+* Entries of row 2k+4, and entries above 0 of row 2k+3, are written only after the first page of row 2k+3 has been
+  written. That page lies in a spare that is written after the window has left quad row k-1, or at N = 32 it overwrites
+  words of row 2k-2 that the window fetches in quad row k.
+* At N of 2 or more, entry 0 of row 2k+3 is written after the whole of row 2k+2. Page N-2 of row 2k+2 overwrites words
+  of row 2k-4 up to word 64(N-1) - 1 or beyond, which the window fetches in quad row k-1, so the window has left page 0
+  of every row and reads none of it again.
+* At N = 1, entry 0 of row 2k+3 takes the last page of row 2k-4, which is that row's only page and already stands in
+  entry 0, so the write leaves the entry unchanged. Row 7 and row 0 in quad row 1 are the first such case.
 
 Five rows of pages are enough because the window frees the two oldest rows while the two new rows arrive. Over a quad
 row the window reads 16 columns in each 60-cycle slot, which frees 2 x 16 pixels of the two oldest rows, while a source
