@@ -141,11 +141,14 @@ the window has fetched their old words wait in the staging buffer. At 6,144 pixe
 Writes in place
 ~~~~~~~~~~~~~~~
 
-A word of a row that takes an old row's page overwrites word x = 64 x (i/2) + (w mod 64) of the old row, with i the
-index in the freed order. It is written once the window has fetched word x of the old row in quad row k, or at once
-when x is P or more (the rest of a last page that the old row did not fill). A word in a spare is written once the
-window has left quad row k-1, which freed the spare, and a word in a fresh spare at once. The window keeps the words that it has fetched in its own buffer, so the old word is no
-longer needed after its read.
+A word of a row that takes an old row's page overwrites word x = 64 x (m/2) + (w mod 64) of the old row, where m is
+the index of the page actually taken in the freed order. With spares m = i - 2 for the allocation index i from 2, and
+at N = 32 m = i. At W = 5,936 (N = 31), for example, page 29 of row 2k+4 has i = 60 and m = 58, so it overwrites
+page 29 of row 2k-2 at x = 1,856 + (w mod 64). The word is written once the window has fetched word x of the old row
+in quad row k, or at once when x is P or more. That happens only at N = 32, on the rest of a last page that the old
+row did not fill. A word in a spare is written once the window has left quad row k-1, which freed the spare, and a
+word in a fresh spare at once. The window keeps the words that it has fetched in its own buffer, so the old word is
+no longer needed after its read.
 
 A word counts as fetched once the window's fetch position has moved past it, which happens in the cycle after the read
 of its last row (row 5) is issued, or once the window has moved past quad row k. The check is registered, so a write
@@ -164,10 +167,12 @@ fetches with them, registered for the rows and direct for the word. A word of th
 is taken live from the staging buffer when it is the head, and otherwise the window waits. While the window waits it
 issues no read, so the write at the head goes ahead.
 
-Without spares, the first page of row 2k+3 is always taken live, because its x equals w and the old word is fetched
-in the same step as the new one. With spares, that page lies in a spare and is written at the start of the quad row. These words are written into the store right after the window has taken them. Later words of the
-newest row are usually written before the window reaches them, since their x is below their w, but a read of the same
-macro can delay their write and the source can stall, and the window then takes them live or waits in the same way.
+Without spares (N = 32), the first page of row 2k+3 is always taken live, because its x equals w and the old word is
+fetched in the same step as the new one. Each of these words is written into the store right after the window has
+taken it. With spares, the first page of row 2k+3 lies in a spare, so its words are written as soon as quad row k
+starts, or as they arrive after that, and the window usually finds them in the store. Later words of the newest row
+are usually written before the window reaches them, since their x is below their w, but a read of the same macro can
+delay their write and the source can stall, and the window then takes them live or waits in the same way.
 
 The window cannot wait for a word that waits for the window. When the window needs word w of row 2k+3, every older word
 in the staging buffer belongs to an earlier row, whose old words were fetched in an earlier quad row, or to row 2k+3
