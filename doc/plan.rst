@@ -135,8 +135,8 @@ An entry can therefore be written while its old row is still read, and this is s
 Five rows of pages are enough because the window frees the two oldest rows while the two new rows arrive. Over a quad
 row the window reads 16 columns in each 60-cycle slot, which frees 2 x 16 pixels of the two oldest rows, while a source
 at 0.5 pixel a cycle brings 30 pixels. The store then needs five rows of pages, and the new words that arrive before
-the window has fetched their old words wait in the staging buffer. At 6,144 pixels five rows take all 160 pages, and at
-5,120 pixels they take 135, so 25 pages are never used.
+the window has fetched their old words wait in the staging buffer. At 6,144 pixels five rows take all 160 pages. At
+5,120 pixels (N = 27) five rows take 135 pages and the spares two more, so 23 pages are never used.
 
 Writes in place
 ~~~~~~~~~~~~~~~
@@ -195,7 +195,7 @@ wait behind them although their old words in row 2k-1 are already free. Without 
 unpacker's output register absorb the beats that arrive, so the source is not held back (see Sustained rate). Two buffers, one for each old row, would peak at 25 and 1 words (``model/line_store_rate.py --split``)
 and save some 900 flops, but they need a second write head with its own page lookup and free check, and the window
 would then see the words of a row written out of order. The single buffer is used. With spares the first page waits
-for no fetch, and the peak falls to 2 to 7 words from 256 to 5,952 pixels.
+for no fetch, and the peak falls to 2 to 8 words from 64 to 5,952 pixels (see Sustained rate).
 
 A full buffer holds the input back through ``s_axis_tready``. The words of the first page always reach the head, so a
 full buffer never stops the window.
@@ -209,9 +209,9 @@ the input. The worst case is the six current pages of the window in one macro. U
 every page of the frame lies in macro 0, and at any width the allocation can bring six rows into one macro. Because the
 window keeps the words that it has fetched, a batch adds 5 or 6 words a row, so a slot reads at most 36 words of one
 macro and 32 on average, and a source at 0.5 pixel a cycle brings 10 words a slot. After a wait the fetch catches up
-across two batches, and the rate model then counts up to 46 reads of one macro in 60 cycles, which still leaves 14
-cycles for writes. Over frames of 8,188 rows the allocation brings at most four window rows into one macro from 4,384
-pixels up (``--banks``).
+across two batches, and the rate model then counts up to 48 reads of one macro in 60 cycles (256 pixels in the rate
+table below), which still leaves 12 cycles for the 10 writes. Over frames of 8,188 rows the allocation brings at most
+four window rows into one macro from 4,384 pixels up (``--banks``).
 
 The page map is looked up in the read path behind a register of one-hot selects, so a read reaches the window buffer
 six cycles after its issue. The map has one read port, which the window's reads use first. The head of the staging
@@ -282,8 +282,8 @@ taken if it was held back longer, as the testbench's source does. A hold of more
 later beats and lengthens the frame. In the rate model the source is never held back at any of the widths below.
 
 The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 64`` (with ``--width W`` for
-the narrower widths). The rate is measured from the first quad of quad row 1 to the first quad of quad row 30, as the
-testbench's wide-line runs measure it over their 8-row frames. With a source at 0.5 pixel a cycle, 8-row frames
+the widths that it does not run by default). The rate is measured from the first quad of quad row 1 to the first quad
+of quad row 30, as the testbench's wide-line runs measure it over their 8-row frames. With a source at 0.5 pixel a cycle, 8-row frames
 (``--height 8``) give the same rates. The model follows the input path, the staging buffer, the page lookups, the write
 arbitration, the window's fetch and release and the sequencer's slots cycle by cycle. The bursting source offers a beat
 every cycle, and the output stalls hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a
@@ -298,6 +298,12 @@ cycle.
      - with output stalls
      - staging peak (words)
      - reads of one macro in 60 cycles, at most
+   * - 64
+     - 7.973
+     - 7.500
+     - 9.925
+     - 8
+     - 48
    * - 256
      - 8.000
      - 7.500
@@ -334,6 +340,24 @@ cycle.
      - 10.010
      - 2
      - 24
+   * - 5,952
+     - 8.000
+     - 7.500
+     - 10.011
+     - 2
+     - 30
+   * - 5,968
+     - 8.000
+     - 7.512
+     - 10.023
+     - 47
+     - 28
+   * - 6,128
+     - 8.000
+     - 7.503
+     - 10.015
+     - 47
+     - 28
    * - 6,144
      - 8.000
      - 7.503
@@ -342,8 +366,11 @@ cycle.
      - 30
 
 A bursting source gives the window's own 7.5 cycles a quad. Output stalls give the window's rate slowed by the stalls,
-and the source is then held back, as it must be. A staging peak of
-47 is the buffer full, since the unpacker holds back at 47 of 48 words to leave room for its output register.
+and the source is then held back, as it must be. A staging peak of 47 is the buffer full, since the unpacker holds
+back at 47 of 48 words to leave room for its output register. From 5,968 pixels up (N = 32) there are no spares, the
+first page of row 2k+3 waits for the window as before, and the buffer fills while the source is still never held
+back. At 64 pixels the model gives 7.973 from a source at 0.5 pixel a cycle, slightly below the source's 8.000, and
+the cause was not examined.
 
 On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rates below, every run bit-exact.
 
