@@ -283,8 +283,8 @@ later beats and lengthens the frame. In the rate model the source is never held 
 
 The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 64`` (with ``--width W`` for
 the widths that it does not run by default). The rate is measured from the first quad of quad row 1 to the first quad
-of quad row 30, as the testbench's wide-line runs measure it over their 8-row frames. With a source at 0.5 pixel a cycle, 8-row frames
-(``--height 8``) give the same rates. The model follows the input path, the staging buffer, the page lookups, the write
+of quad row 30, as the testbench's wide-line runs measure it over their 8-row frames. With a source at 0.5 pixel a
+cycle, 8-row frames (``--height 8``) give the same rates from 256 pixels up. The model follows the input path, the staging buffer, the page lookups, the write
 arbitration, the window's fetch and release and the sequencer's slots cycle by cycle. The bursting source offers a beat
 every cycle, and the output stalls hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a
 cycle.
@@ -370,7 +370,7 @@ and the source is then held back, as it must be. A staging peak of 47 is the buf
 back at 47 of 48 words to leave room for its output register. From 5,968 pixels up (N = 32) there are no spares, the
 first page of row 2k+3 waits for the window as before, and the buffer fills while the source is still never held
 back. At 64 pixels the model gives 7.973 from a source at 0.5 pixel a cycle, slightly below the source's 8.000, and
-the cause was not examined.
+7.500 over 8-row frames (``--height 8 --width 64 --source paced``). The cause was not examined.
 
 On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rates below, every run bit-exact.
 
