@@ -36,6 +36,9 @@ CASES = (
     Case("tall1920", 1920, 32, (0,), 115, "scene", "frames"),
     Case("tall6144", 6144, 40, (1,), 116, "scene", "frames"),
     Case("widechange", 6144, 8, (1, 0, 1), 117, "scene", "frames", ((6144, 8), (5120, 8), (256, 8))),
+    Case("spare64", 64, 32, (0,), 118, "scene", "frames"),
+    Case("tail5968", 5968, 16, (1,), 119, "scene", "frames"),
+    Case("tail6128", 6128, 16, (0,), 120, "scene", "frames"),
 )
 
 # words rewritten in the rewrite case
