@@ -405,6 +405,10 @@ On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rate
      - 6,144 x 8
      - 8.000
      - 7.507
+   * - ``spare64``
+     - 64 x 32
+     -
+     - 7.500
 
 A sink slower than the source needs the spares. While the output stalls the window, new words can only fill the
 staging buffer, so the source is held back and loses its surplus, and the tail of row 2k+4 can be written only as the
@@ -414,7 +418,16 @@ for that tail and the first words of row 2k+5, and the output FIFO ran dry. With
 71 (10.14 cycles a quad) and a source at 0.5 pixel a cycle, the testbench's long run with ``+pattern=backpressure``
 measured 10.211 cycles a quad there, the sink waiting 19 cycles. With spares the tail's last page is freed a page
 earlier, and the same run gives 10.136 with no wait. At 5,120 and 6,144 pixels the runs give 10.150 and 10.146 with
-no wait. 6,144 pixels has no spares, so its margin is the smallest.
+no wait, and at 6,128 pixels (``tail6128``, 16 rows) 10.145 with no wait.
+
+At 5,968 pixels, the narrowest line of 32 pages, the rate under a slow sink is missed. The same run on ``tail5968``
+(16 rows) measures 10.231 cycles a quad, and the sink waits 131 cycles for quads. Every quad is bit-exact. The last
+page of this line holds 6 words (P = 1,990). Page 30 of row 2k+4 overwrites page 31 of row 2k-2, so its words 1,920
+to 1,925 wait for the window's last six words of the quad row, and words 1,926 to 1,983, whose x is P or more, wait
+behind them. This is the structure of the miss at 5,632 pixels before spares, and it is the likely cause, but the run
+has not been traced to confirm it. The rate model's output stalls (250 cycles in 997) do not show the miss (10.023).
+Widths from 5,984 to 6,112 pixels have not been run. The RTL is unchanged, and the miss is listed in
+:doc:`design_review`.
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
