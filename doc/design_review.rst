@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 it. This table keeps each fault they showed, the fix, and the test or run that covers it. Rows R1 to R4 come from a
 second reading of the plan, and rows P1 to P7 from the review of the paged line store, which replaced the five row
 slots of R4. The two spare pages of each row pair were added after that review, for a failing testbench run under a
-slow sink, and have not been reviewed yet.
+slow sink, and rows S1 to S7 come from their own review. The long run of S3 fails and stays in the long run list as a
+known miss.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +153,57 @@ slow sink, and have not been reviewed yet.
      - low
      - Corrected to at most 36 reads a slot (32 on average) and the narrow-line burst figure explained.
      - rate model table
+   * - S1
+     - The plan did not say which spare goes to index 0, and it said that a map entry is written only after the old row
+       of the same map is read for the last time. At 64 pixels (N = 1) with a bursting source, entry 0 of row 2k+3 is
+       written while the window still reads row 2k-4 through it, and the last page of row 2k-3 in that entry would give
+       wrong data.
+     - medium
+     - The line store gives index 0 the last page of row 2k-4 and index 1 that of row 2k-3, so at N = 1 the write
+       leaves the entry unchanged, and at N of 2 or more the window has left page 0 before entry 0 is written. The
+       plan now states the order, when an entry is written, and these reasons.
+     - long run ``spare64`` with ``+pattern=burst`` (64 x 32, bit-exact, 7.500 cycles a quad)
+   * - S2
+     - The symbol i stood for both the allocation index and the freed-order index. Read as the allocation index, page
+       29 of row 2k+4 at 5,936 pixels gets x = 1,920 + (w mod 64), and its words 59 to 63 of the page would overwrite
+       words of row 2k-2 before the window fetched them.
+     - medium
+     - The line store already uses the page actually taken (m = i - 2 with spares). The plan gives x = 64 x (m/2) +
+       (w mod 64) with that example, and says that x reaches P only at N = 32.
+     - bench run ``narrow`` and the long runs ``slot5632`` and ``spare64``, bit-exact with spares. No run is made at
+       5,936 pixels.
+   * - S3
+     - No run backed the claim that 6,144 pixels has the smallest margin under a slow sink. At 5,968 pixels (N = 32,
+       6 words in the last page) the free words of page 30 of row 2k+4 wait behind words that wait for the window's
+       last six words.
+     - medium
+     - None in the RTL yet. The run shows the miss, so the plan drops the claim and states the miss and its likely
+       cause. It is listed here and in the long runs until the order of the tail is changed.
+     - long run ``tail5968`` with ``+pattern=backpressure`` fails: 10.231 cycles a quad, the sink waiting 131 cycles,
+       bit-exact. ``tail6128`` passes at 10.145 with no wait.
+   * - S4
+     - The plan said that 5,120 pixels takes 135 pages and leaves 25 unused, but with spares it takes 137 and leaves 23.
+     - low
+     - Corrected.
+     - page counts in the plan (5N + 2 with N = 27)
+   * - S5
+     - The bank text gave up to 46 reads of one macro in 60 cycles, while the rate table gives 48 at 256 pixels, which
+       leaves 12 cycles for the 10 writes of a slot.
+     - low
+     - The text quotes 48 and 12 and names the table row.
+     - ``python3 model/line_store_rate.py --height 64 --width 256``
+   * - S6
+     - Four wordings were unclear: where the spares of the newest row lie at N = 1, whether the first page is written
+       at the start of the quad row or after the window takes it, whether "the last two pages" means pages N-2 and
+       N-1, and a summary of the spare order that does not match the plan.
+     - low
+     - The plan now places index 0 and 1 at N = 1 and at N of 2 or more, separates the first page without and with
+       spares, and says page N-1. The plan itself was consistent on the last point, so it needed no change.
+     - the plan's line store section
+   * - S7
+     - The staging peak of 2 to 7 words from 256 to 5,952 pixels had no table row at 5,952 pixels, and 64 pixels was
+       left out.
+     - low
+     - The rate table gains rows at 64, 5,952, 5,968 and 6,128 pixels, and the range reads 2 to 8 words from 64 to
+       5,952 pixels.
+     - ``python3 model/line_store_rate.py --height 64 --width W`` for each row
