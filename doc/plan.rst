@@ -117,11 +117,12 @@ Which page a row takes depends only on its position in the frame:
   1 of row 2k+3. At N = 1 index 0 is the only page of row 2k+3 and index 1 that of row 2k+4. At N = 32 (5,968 to
   6,144 pixels) all 160 pages hold the five rows, and no spares are used.
 
-The map entry of a page is written a few cycles after the first word of that page reaches the head of the staging
-buffer, as soon as the map's read port has given the page, whether or not that word may yet be written into the store.
-Index 0 and 1 read entry N-1 of the maps of rows 2k+3 and 2k+4, which still hold rows 2k-4 and 2k-3. Row 2k+3 shares
-its map with row 2k-4, and row 2k+4 with row 2k-3, and the window reads both old rows until the end of quad row k-1.
-An entry can therefore be written while its old row is still read, and this is safe in each case:
+The map entry of a page is written a few cycles after the last word before that page has been written into the store
+(for the first page of a frame, after the start of frame), as soon as the map's read port has given the page. It does
+not wait for the page's first word to arrive or to be free to write. Index 0 and 1 read entry N-1 of the maps of rows
+2k+3 and 2k+4, which still hold rows 2k-4 and 2k-3. Row 2k+3 shares its map with row 2k-4, and row 2k+4 with row 2k-3,
+and the window reads both old rows until the end of quad row k-1. An entry can therefore be written while its old row is
+still read, and this is safe in each case:
 
 * Entries of row 2k+4, and entries above 0 of row 2k+3, are written only after the first page of row 2k+3 has been
   written. That page lies in a spare that is written after the window has left quad row k-1, or at N = 32 it overwrites
