@@ -1890,6 +1890,14 @@ module rms_tb;
     write_weight(frame_bank[1] * BANK_WORDS + 7, weight_words[frame_bank[1] * BANK_WORDS + 7], RESULT_REFUSED);
     check_status(6'b010000, "write to the bank of frame 1");
     write_weight(frame_bank[0] * BANK_WORDS + 3, weight_words[frame_bank[0] * BANK_WORDS + 3]);
+
+    // Write and read the idle bank again and again while frame 1 runs. Each access must wait for a cycle in
+    // which the engine does not read the macro, or frame 1 gets a wrong weight word.
+    for (int i = 0; i < 16 && scoreboard_index < case_quads - 64; i++) begin
+      write_weight(frame_bank[0] * BANK_WORDS + i, weight_words[frame_bank[0] * BANK_WORDS + i]);
+      check_weight(frame_bank[0] * BANK_WORDS + 40 + i, weight_words[frame_bank[0] * BANK_WORDS + 40 + i]);
+    end
+    $display("case bankswap: idle bank accessed while frame 1 ran, up to quad %0d", scoreboard_index);
     wait_quads(case_quads);
     wait_beats(case_beats);
     check_quiet(200);
