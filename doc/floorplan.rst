@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The top ``rms_top`` is a block of 357.696 x 267.030 um (1.340:1, 95,516 um2), with a core inside a margin of
+The top ``rms_top`` is a block of 357.696 x 273.510 um (1.308:1, 97,833 um2), with a core inside a margin of
 1.08 um. Two stacks of two tiles stand at the west and east core edges, and four tiles stand across the north edge
 on top of them. Between the stacks lie the line store and the weight store, with a spine on each side of them. The
 stream pins run along the south edge between the stacks, and the ring, clock, reset and test pins sit on the west
@@ -16,8 +16,9 @@ which replaces the flops. ``broadcast.tcl`` keeps each pair's broadcast copy and
 ``power_sources.tcl`` writes the sign-off feed points.
 
 Unless a figure names another run, it was read from run 017, which took this floorplan through global route
-(``make rms_top-groute``) with the tile abstract of 83.862 x 86.400 um. Run 017 was not routed in detail, so
-the power grid, the static drop and the routed timing of this floorplan are not yet known.
+(``make rms_top-groute``) with the tile abstract of 83.862 x 86.400 um. Run 020 then raised the stacks, the north
+row and the memories by a south strip of 6.48 um, and the block positions below are those of run 020. The routed
+timing, the power grid and the static drop of this floorplan are in the run records of runs 020 and 021.
 
 Blocks
 ------
@@ -25,7 +26,7 @@ Blocks
 Each position is the lower left corner of the block in um, counted from the die's corner. A mirrored block (MY) has
 its pins on the east edge.
 
-.. list-table:: Blocks in run 017
+.. list-table:: Blocks in run 020
    :header-rows: 1
 
    * - block
@@ -33,35 +34,35 @@ its pins on the east edge.
      - orientation
      - pins face
    * - ``u_tile0``, ``u_tile1``
-     - 1.080, 1.104 and 1.080, 92.928
+     - 1.080, 7.584 and 1.080, 99.408
      - MY
      - west spine and line macro 0
    * - ``u_tile2``, ``u_tile3``
-     - 272.754, 1.104 and 272.754, 92.928
+     - 272.754, 7.584 and 272.754, 99.408
      - R0
      - east spine and the weight store
    * - ``u_tile4``, ``u_tile5``
-     - 1.080, 179.424 and 94.932, 179.424
+     - 1.080, 185.904 and 94.932, 185.904
      - MY, R0
      - channel between them, open to the west spine
    * - ``u_tile6``, ``u_tile7``
-     - 178.902, 179.424 and 272.754, 179.424
+     - 178.902, 185.904 and 272.754, 185.904
      - MY, R0
      - channel between them, open to the east spine
    * - line macro 0
-     - 109.512, 7.584
+     - 109.512, 14.064
      - R0
      - west spine and the west stack
    * - line macros 1 and 2
-     - 129.924, 7.584 and 160.272, 7.584
+     - 129.924, 14.064 and 160.272, 14.064
      - MY, R0
      - channel between them
    * - line macros 3 and 4
-     - 180.684, 7.584 and 211.032, 7.584
+     - 180.684, 14.064 and 211.032, 14.064
      - MY, R0
      - channel between them
    * - weight store
-     - 231.444, 50.928
+     - 231.444, 57.408
      - MY
      - east spine and the east stack
 
@@ -196,12 +197,18 @@ Three levers were computed for each arrangement.
   row fixes the core's width. Moving logic into the pair channels and the south strip therefore narrows no spine,
   and the region stays at 13,186 um2 in D.
 
-D meets the outline but not the region target. With the 5,677 um2 of cells of run 016 it would use 43.1% of its
-region against 52%, and 52% would need 10,917 um2 of region, about 2,270 um2 less. Eight tiles and the 166.6 um
+D meets the outline. With the 5,677 um2 of cells of run 016 it would use 43.1% of its region against 52%, and 52%
+would need 10,917 um2 of region, about 2,270 um2 less. Eight tiles and the 166.6 um
 tall memories fill three tile rows, and the north row of four tiles fixes the core's width, so the room beside the
 memories is set by the tiles and not by the top's logic. The paged line store is expected to add 700 to 1,200 um2 of
 cells, which would bring D's region to 48.4% to 52.2%. These figures take the cells of run 016. At the global route of
 run 017 the top's cells took 5,049.1 um2, 38.3% of the region, before detailed routing and its repairs.
+
+The paged line store added more than that estimate. In run 020 the routed top's cells took 7,569.8 um2, which is
+57.4% of D's region of 13,186 um2 and over the target's upper bound of 55%. A south strip of 6.48 um under the stacks
+and the memories (``D with a south strip`` in the table) adds 1,387 um2 of region, mostly under the memories where
+the stream port registers and the line store's staging logic stand, and ``scripts/utilization.tcl`` gives 52.3% on
+the routed top of run 020. The die grows to 97,833 um2 at 1.308:1, within the outline limits.
 
 Channels and tracks
 -------------------

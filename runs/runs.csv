@@ -15,3 +15,6 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 014,2026-12-23,rms_top,views,99.1,0,6.3,8,0,5677.0,soft blockages 4 um deep at the channel ends; 9 tracks at the first route; sign-off timing passed (SS setup 107.0 ps; FF hold 7.1 ps)
 015,2026-12-23,rms_top,signoff,107.0,0,7.1,8,0,5677.0,first whole sign-off on run 014: FAIL on equiv and rtl (inserted tile scan inputs) and power and ir (ring clock in the workload); mutants 80%
 016,2026-12-23,both,signoff,107.0,0,7.1,8,0,5677.0,make signoff from a clean checkout of f7d4cfb: SIGNOFF PASS at rms_tile and rms_top; top IR 1.06%; top power 96.5 mW
+017,2026-12-23,rms_top,groute,63.8,0,10.0,30,0,5049.1,arrangement D: stacks at the west and east edges with the memories between two spines; tile 83.862 x 86.400 um; die 357.696 x 267.030 um (95516 um2); detailed route took the 30 tracks with no marker
+018,2026-12-23,both,eco,19.8,0,10.4,,0,3811.2,first ECO stage on the routed database: nothing to repair for setup or design rules; hold padded to the 10 ps margin (327 cells on the tile of run 017; 1296 on the top of run 016); flow figures of the tile
+019,2026-12-23,rms_tile,signoff,25.7,0,10.0,,0,3811.2,tile sign-off on arrangement D's tile after the ECO: every check passed but the record (power 5.70 mW against 5.91 recorded)
