@@ -18,3 +18,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 017,2026-12-23,rms_top,groute,63.8,0,10.0,30,0,5049.1,arrangement D: stacks at the west and east edges with the memories between two spines; tile 83.862 x 86.400 um; die 357.696 x 267.030 um (95516 um2); detailed route took the 30 tracks with no marker
 018,2026-12-23,both,eco,19.8,0,10.4,,0,3811.2,first ECO stage on the routed database: nothing to repair for setup or design rules; hold padded to the 10 ps margin (327 cells on the tile of run 017; 1296 on the top of run 016); flow figures of the tile
 019,2026-12-23,rms_tile,signoff,25.7,0,10.0,,0,3811.2,tile sign-off on arrangement D's tile after the ECO: every check passed but the record (power 5.70 mW against 5.91 recorded)
+020,2026-12-23,rms_top,signoff,70.8,0,9.8,4,0,7627.9,paged line store on arrangement D with a 6.48 um south strip (die 357.696 x 273.510 um); logic region 52.3%; FAIL on mutants (25 of 30); levels and a stale pending row; rate 8.0 at 6144 pixels
+021,2026-12-23,both,signoff,70.8,0,9.8,4,0,7627.9,make signoff from a clean checkout of 4261662: SIGNOFF PASS at rms_tile and rms_top in 61 min; own checks pass but flat timing (FF hold -23.4 ps) and the long run tail5968; both in signoff/pending
