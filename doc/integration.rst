@@ -1,9 +1,10 @@
 Integration notes
 =================
 
-This page is for you if you place Pocono-RMS in the SoC top. The block is ``rms_top``, a hard macro with its own
-power grid up to M9, and it contains eight copies of the hardened tile ``rms_tile``. Every figure that depends on a
-run names that run in ``runs/``.
+This page is for you if you place Pocono-RMS in the SoC top. The block is ``rms_top``, a hard macro of
+357.696 x 273.510 um with its own power grid up to M9, and it contains eight copies of the hardened tile ``rms_tile``
+and six SRAM macros. Every figure that depends on a run names that run in ``runs/``, and unless it names another, it
+comes from run 021, a ``make signoff`` of both levels from a clean checkout.
 
 Hand-off views
 --------------
@@ -86,57 +87,177 @@ Pins
 
 The stream pins lie on the south edge in the order of ``flow/pin_order.txt``, which is the order of the neighbours'
 pins: the input stream bus and its controls, then the output stream bus and its controls, west to east, LSB first.
-The ring, clock, reset and test pins lie on the west edge. All signal pins are on M4 and M5, and no signal pin or wire
-is above M7.
+They are on M5, 1.68 to 1.73 um apart, between the two tile stacks. The floorplan check (``make
+check-floorplan-top``) reads the routed top and compares the placed south pins with the file. In run 021 it reported
+``pin_order PASS`` for 168 pins.
 
-Clocks and resets
------------------
+The ring, clock, reset, scan and test pins lie on the west edge on M4, in the channel between the two tiles of the
+west stack. ``flow/pin_order_west.txt`` lists each of them with its layer and position, south to north. It is
+generated from the routed top by ``scripts/west_pins.py``. No signal pin or wire of the block is above M7, and M8 and
+M9 carry only the supply.
 
-``clk`` is the core clock, 941 ps at SS (1.0625 GHz), and ``ring_clk`` the ring clock, 20 ns, asynchronous to it. Both
-run at 10 ns in scan shift. Drive each clock pin from your clock tree with the insertion delay that the timing models
-give. Both resets are asynchronous inputs that the block synchronizes. Hold each reset for at least 4 ``ring_clk``
-cycles and 85 ``clk`` cycles with both clocks running (doc/interface.rst, section Resets). You can reset either domain
-alone, and the other keeps working.
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period in function
+     - period in scan shift
+     - drives
+   * - core clock
+     - ``clk``
+     - 941 ps at SS (1.0625 GHz)
+     - 10 ns
+     - everything but the ring node
+   * - ring clock
+     - ``ring_clk``
+     - 20 ns (50 MHz)
+     - 10 ns
+     - the ring node and its side of the crossing
+
+The two clocks are asynchronous to each other. Every path between them passes a two-flop synchronizer or a
+four-phase handshake with held data, and the constraints bound those paths by ``set_max_delay`` without clock
+latency, so you can balance each clock on its own. The timing models carry each clock's insertion delay in the
+block. The constraints use a clock uncertainty of 30 ps for setup and 8 ps for hold.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each passes a two-flop synchronizer in its own domain and is
+applied synchronously, and ``test_mode`` bypasses both synchronizers. You can reset either domain alone while the
+other keeps working.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - 4 ``ring_clk`` cycles and 85 ``clk`` cycles (80 ns), with both clocks running
+     - the core's registers, the stream handshakes (``s_axis_tready`` and ``m_axis_tvalid`` are low) and
+       ``CTRL.enable``. The line store, the weight store and the tiles' data are kept but not used. A ring access
+       that meets the core in reset gets status 1.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles and 85 ``clk`` cycles (80 ns), with both clocks running
+     - the ring node. A packet passing through is cut short, ``ring_out_valid`` is low, and the core keeps
+       streaming.
+
+The core accepts a beat or a ring access from the ``clk`` cycle after its synchronizer releases, two rising edges
+after the pin rises. :doc:`interface` (section Resets) gives every outcome, and :doc:`test_plan` maps each reset
+case to the bench run that checks it.
 
 Port budgets
 ------------
 
 The block meets its timing with these external delays, counted from the mean clock arrival at the port registers.
+The neighbours are taken to drive each input through a ``BUFx4_ASAP7_75t_L`` and to load each output with 4 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - mode
      - input delay
      - output delay
    * - ``s_axis_*``
+     - function
      - 380 ps
      - 380 ps
    * - ``m_axis_*``
+     - function
      - 425 ps
      - 425 ps
    * - ``ring_in_*``, ``ring_out_*``
+     - function
      - 10 ns
      - 10 ns
+   * - ``scan_in*``, ``scan_out*``
+     - function (no data)
+     - 300 ps
+     - 300 ps
+   * - every port
+     - scan shift
+     - 4 ns
+     - 4 ns
 
-Power
------
+Supply and power
+----------------
 
-VDD and VSS enter on M9. The block's static IR drop budget is 2% of the supply, inside the 3% that the SoC allows in
-all, and the tile keeps 1% of it. The drop was computed with one bump on each rail every 50 um, VSS offset by 25 um from
-VDD, and 16 um pads (doc/floorplan.rst). If your bump plan is sparser, repeat the drop analysis with your feed points.
+VDD and VSS enter on M9, whose straps run north to south on a pitch of 10.8 um. The static drop was computed with
+the SoC's flip-chip bumps over the block: a bump on each rail every 50 um in both directions, VSS offset by 25 um from
+VDD, and a 16 um pad on each. The sign-off configuration lists each M9 strap under a pad as a feed point, 50 on VDD
+and 50 on VSS in run 021. If your bump plan is sparser, repeat the drop analysis with your own feed points. The
+block's budget is 2% of the supply, and the tile keeps 1% of its own, inside the 3% that the SoC allows in all.
 
-Configuration
--------------
+.. list-table::
+   :header-rows: 1
 
-After both resets, write the frame size, load the weight bank that the first frame uses, then set ``CTRL.enable``. The
-engine samples the width, height and bank at each accepted start of frame. To change the weights while frames run,
-write the idle bank and set ``CTRL.bank``. The new bank takes effect at the next frame's start, after the last quads of
-the running frame have left.
+   * - figure
+     - value
+   * - power on the sustained workload, TT
+     - 96.3 mW, of which the SRAMs' share rests on their typical-only models (estimate)
+   * - static drop, top (limit 2%)
+     - 1.35%
+   * - static drop, tile (limit 1%)
+     - 0.23%
+
+Throughput
+----------
+
+The block takes one quad in 8 cycles from a source at 0.5 pixel a cycle (531 Mpixel/s) at every line width from 64 to
+6,144 pixels, and 7.5 cycles a quad when the source offers a beat every cycle. Between frames the input waits while
+the old frame finishes its last two quad rows. The figures below are from the testbench's long runs
+(``make check-long-runs``) in run 021.
+
+.. list-table:: Cycles a quad in run 021
+   :header-rows: 1
+
+   * - line width (pixels)
+     - source at 0.5 pixel a cycle
+     - bursting source
+   * - 256 (sign-off workload)
+     - 8.000
+     - 7.5
+   * - 4,384 and 5,104
+     - 8.000
+     - 7.500
+   * - 5,120, 5,632 and 6,144
+     - 8.000
+     - 7.500 to 7.507
+
+A sink slower than the block sets the rate. At 5,968 pixels, a sink that takes 7 quads in 71 cycles waits 131 cycles
+for quads in a 16-row frame, which is listed below.
 
 Scan
 ----
 
-Chains 0 to 7 run on ``clk`` and pass through the same chain of every tile, ``u_tile0`` first. Chain 8 holds the ring
-domain on ``ring_clk``. Hold ``scan_en`` high to shift at 10 ns and ``test_mode`` high to bypass the reset
-synchronizers.
+Every flop is a scan flop. Chains 0 to 7 run on ``clk`` and pass through the same chain of every tile, ``u_tile0``
+first, and chain 8 holds the ring domain on ``ring_clk``. To shift, hold ``test_mode`` high, which bypasses the reset
+synchronizers, and ``scan_en`` high, which also opens every clock gate, and run both clocks at 10 ns. Drop ``scan_en``
+for capture. In function hold both low. The chains' lengths and a shift simulation through each are in the run
+record (``make check-scan-top``).
+
+Configuration
+-------------
+
+After both resets, write ``WIDTH`` and ``HEIGHT``, load the weight bank that the first frame uses through the ring,
+then set ``CTRL.enable``. The engine samples the width, height and bank at each accepted start-of-frame beat, loads
+that bank's parameter words 56 to 69 into the tiles, and starts. To change the weights while frames run, write the
+idle bank and set ``CTRL.bank``. The new bank takes effect at the next frame's start, after the last quads of the
+running frame have left. :doc:`interface` gives the registers and the weight layout.
+
+Open items
+----------
+
+Both levels gave SIGNOFF PASS in run 021. Two of the project's own checks miss, and each stands in
+``signoff/pending``:
+
+- Flat timing across the hierarchy misses FF hold by 23.4 ps at the registers of ``u_collector`` that capture the
+  tiles' results. If you time the block against its views you will not see it, so apply your own hold margin there.
+- At 5,968 pixels, a sink that takes 7 quads in 71 cycles waits 131 cycles for quads.
+
+The SRAMs have typical-only views, so the timing models near them and the power are estimates.
