@@ -7,63 +7,56 @@ interpolation, and the result is blended toward colour-only interpolation where 
 hardened on ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) as eight copies of the tile `rms_tile` and the top
 `rms_top` with six SRAM macros.
 
-![Routed top: eight tiles, the line store and weight store at the south-west, the spine between the tile stacks](doc/rms_top.png)
+![Routed top: two tile stacks at the west and east edges, four tiles across the north, the memories between two spines](doc/rms_top.png)
 
 The picture is the routed top of the run that the status below names (`make picture` draws it).
 
 ## Targets and results
 
-Figures come from run 016 in `runs/`, a `make signoff` of both levels from a clean checkout of commit f7d4cfb, and from
+Figures come from run 021 in `runs/`, a `make signoff` of both levels from a clean checkout of commit 4261662, and from
 the project's own checks in `scripts/` on the same build.
 
 | target | limit | tile `rms_tile` | top `rms_top` |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| function, bit-exact to the model | every bench run | 10 of 10 runs pass | 10 of 10 runs pass |
-| sustained rate, 16 lanes (`quad_cycles_at_16_lanes`) | 8 cycles a quad | | **11.461 at W = 6,144 (open)**, 8.000 at W = 256, source at 0.5 pixel a cycle |
-| rate up to 5,104 pixels | 8 | | 8.000 at 4,384 and 5,104 |
-| rate at 5,120 to 6,144 pixels | 8 | | **11.46 (open)**, 8.15 from a bursting source |
+| sustained rate, 16 lanes, at 6,144 pixels | 8 cycles a quad | | 8.0 |
+| rate at 5,120, 5,632 and 6,144 pixels, paced / bursting | 8 | | 8.000 / 7.500 to 7.507 |
+| rate at 5,968 pixels under a slow sink | no wait of the sink | | **131 cycles of wait (open)** |
 | MAC lanes | 12 to 16 | 16 | |
-| cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 22,024 placed | 17,215 synthesized, 37,835 placed |
-| all levels, placed cells | about 224,000 | | 214,027 |
-| setup slack at SS, 941 ps, 5% OCV | >= 0 | +33.6 ps | +107.0 ps |
-| hold slack at FF | >= 0 | +8.8 ps | +7.1 ps |
-| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +30.5 / +5.0 ps |
+| cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 21,991 placed | 23,121 synthesized, 48,384 placed |
+| all levels, placed cells | about 224,000 | | 224,312 |
+| setup slack at SS, 941 ps, 5% OCV | >= 0 | +25.7 ps | +70.8 ps |
+| hold slack at FF | >= 0 | +10.0 ps | +9.8 ps |
+| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +20.0 / **-23.4 ps (open)** |
 | register file share of tile cell area | <= 40% | 9.5% | |
 | weight latency, address register to operand register | <= 5 cycles | | 4 cycles |
-| static IR drop | 1% tile, 2% top | 0.20% | 1.06% |
-| SLVT share of cells | <= 25% | 7.1% | 10.5% |
-| utilization | 54% tile, 52% top logic region | 56.0% | **26.3% (open)** |
-| channels between tiles | <= 10 um | | 9.99 um |
-| outline | about 4:3 | 86.56 x 83.70 um | 378.38 x 284.04 um (1.33:1) |
+| static IR drop | 1% tile, 2% top | 0.23% | 1.35% |
+| SLVT share of cells | <= 25% | 6.9% | 5.5% |
+| utilization | 54% tile, 52% top logic region | 55.4% | 52.3% |
+| outline | about 4:3, top at most 98,500 um2 | 83.86 x 86.40 um | 357.70 x 273.51 um (1.308:1, 97,833 um2) |
 | south-edge pin order | as `flow/pin_order.txt` | | 168 pins in order |
-| coverage, lines / branches | 90% | 100% / 100% | 98.7% / 97.3% |
-| mutants, all / control | 85% / 70% | 96.7% / 85% | 90% / 100% |
+| coverage, lines / branches | 90% | 100% / 100% | 99.2% / 98.4% |
+| mutants, all / control | 85% / 70% | 100% / 90% | 90% / 100% |
 | scan chains, shift simulation | every chain | 8 of 8 | 9 of 9 |
-
 
 ## Status
 
-Both levels are signed off: `signoff` gave SIGNOFF PASS at `rms_tile` and at `rms_top` in run 016, one `make signoff`
-of commit f7d4cfb from a clean checkout, which took 42 minutes on 8 cores. The RTL froze at commit 0cc4095
-(doc/plan.rst). Two targets are missed, and each stands in `signoff/pending` with its figure and cause. The sign-off
-bench now measures the throughput goal at the widest line (run `test=rate`, 6,144 pixels), so `signoff` judges the
-second miss itself and gives SIGNOFF OPEN at the top until that rate reaches 8.
+Both levels are signed off: `signoff` gave SIGNOFF PASS at `rms_tile` and at `rms_top` in run 021, one `make signoff`
+of commit 4261662 from a clean checkout, which took 61 minutes on 8 cores. The line store is paged (doc/plan.rst), so
+lines up to 6,144 pixels run at one quad per 8 cycles. Two of the project's own checks miss, and each stands in
+`signoff/pending` with its figure and cause:
 
-- The top's logic region is used to 26.3% against 52%. Eight tiles and the 166.6 um line store fill a grid of four tile
-  places by three at about 4:3, which leaves four times the area that the top's own cells need
-  (doc/floorplan.rst compares the arrangements).
-- Lines from 5,120 to 6,144 pixels run at 11.46 cycles a quad from a source at 0.5 pixel a cycle (8.15 from a bursting
-  source), against 8 (`make check-long-runs`). Five row slots cannot hold a full-rate window over rows that wide (doc/plan.rst, section
-  Sustained rate). Lines up to 5,104 pixels, which cover the 3,840 and 4,096 pixel video formats, run at 8.0.
+- Flat timing across the hierarchy misses FF hold by 23.4 ps at the collector registers that capture the tiles'
+  results, which the top's timing against the tile's views does not see.
+- At 5,968 pixels a sink that takes 7 quads in 71 cycles waits 131 cycles for quads (long run `tail5968`).
 
-Known weaknesses are listed in the run records: three mutants of the top and four of the tile survive because they change
-nothing at the ports, flat timing across the hierarchy keeps only a few ps of FF hold, and the SRAMs have typical
+Release 1.0 has not been made: `signoff run --release` has not been run. Known weaknesses are in the run records:
+three top mutants and two tile mutants survive because they change nothing at the ports, and the SRAMs have typical
 timing views only, so paths through them and their power are estimates.
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are built by `make rms_top` and listed in
-doc/integration.rst, with the pin order in `flow/pin_order.txt`. `tools/README.rst` lists the tools and which one runs
-each step.
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are built into `build/handoff` by
+`make rms_top` and listed in doc/integration.rst, with the pin order in `flow/pin_order.txt` and the west pins in
+`flow/pin_order_west.txt`. `tools/README.rst` lists the tools and which one runs each step.
 
 ## Using the repository
 
