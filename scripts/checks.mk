@@ -15,7 +15,7 @@ TOP_NETLIST = $(TOP_BUILD)/$(CHECK_STAGE).v
 OPENROAD_CHECK = CHECK_THREADS=$(CHECK_THREADS) $(PIN) scripts/run_openroad.sh
 
 # Parasitics for flat timing
-# The flow extracts one RC corner, and flat timing reads it for both corners.
+# The flow extracts one RC corner, and flat timing reads it at each corner.
 TILE_SPEF ?= $(TILE_BUILD)/final.spef
 TOP_SPEF ?= $(TOP_BUILD)/final.spef
 
@@ -69,12 +69,24 @@ check-long-runs:
 check-four-state:
 	$(PIN) scripts/four_state.sh $(CHECK_BUILD)/four_state
 
-# Flat timing of the routed levels, in both modes
-check-flat-timing:
-	@status=0; \
+# Flat timing of the routed levels, in both modes at SS and FF
+# Stitch the parasitics of both levels first, then time each mode and corner in a session of its own.
+FLAT_SPEF = $(CHECK_BUILD)/flat_timing/rms_top.stitched.spef
+
+$(FLAT_SPEF): $(TOP_SPEF) $(TILE_SPEF) scripts/stitch_spef.py
+	@mkdir -p $(@D)
+	$(PIN) python3 scripts/stitch_spef.py --top $(TOP_SPEF) --block $(TILE_SPEF) --cell rms_tile --output $@.part
+	@mv $@.part $@
+
+check-flat-timing: $(FLAT_SPEF)
+	@status=0; pids=; \
 	for mode in func shift; do \
-	  $(OPENROAD_CHECK) scripts/flat_timing.tcl mode=$$mode top=$(TOP_BUILD)/final.v tile=$(TILE_BUILD)/final.v \
-	    sdc=constraints/rms_top.$$mode.sdc macros=$(TOP_BUILD)/macros \
-	    spef_top=$(TOP_SPEF) spef_tile=$(TILE_SPEF) || status=1; \
+	  for corner in ss ff; do \
+	    $(OPENROAD_CHECK) scripts/flat_timing.tcl mode=$$mode corner=$$corner top=$(TOP_BUILD)/final.v \
+	      tile=$(TILE_BUILD)/final.v sdc=constraints/rms_top.$$mode.sdc macros=$(TOP_BUILD)/macros spef=$(FLAT_SPEF) \
+	      > $(CHECK_BUILD)/flat_timing/$$mode.$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -v "^\[WARNING" $(CHECK_BUILD)/flat_timing/*.*.log | grep "^flat_timing\|^CHECK"; \
 	exit $$status

@@ -1,22 +1,29 @@
 # Flat timing across the hierarchy
 
 # Read the arguments, each NAME=VALUE
-set options [dict create top_module rms_top tile_module rms_tile mode func corners {ss SS ff FF}]
+set options [dict create top_module rms_top tile_module rms_tile mode func corner ss]
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
     error "argument $word is not NAME=VALUE"
   }
   dict set options $key $value
 }
-foreach key {top tile sdc macros spef_top spef_tile} {
+foreach key {top tile sdc macros spef} {
   if {![dict exists $options $key]} {
-    error "usage: flat_timing.tcl top=NETLIST tile=NETLIST sdc=SDC macros=DIR spef_top=SPEF spef_tile=SPEF\
-      \[mode=NAME\]"
+    error "usage: flat_timing.tcl top=NETLIST tile=NETLIST sdc=SDC macros=DIR spef=STITCHED_SPEF\
+      \[mode=NAME\] \[corner=ss|ff\]"
   }
 }
-set corners [dict get $options corners]
+
+# Load one corner a session, since a second corner's delays leak into the first one's clock latencies
+set corner [dict get $options corner]
+set kit_corners {ss SS tt TT ff FF}
+if {![dict exists $kit_corners $corner]} {
+  error "corner $corner is none of [dict keys $kit_corners]"
+}
+set corners [list $corner [dict get $kit_corners $corner]]
 set mode [dict get $options mode]
-set check_name flat_timing_$mode
+set check_name flat_timing_${mode}_$corner
 proc input_file {key} {
   global options
   if {![dict exists $options $key]} {
@@ -61,11 +68,10 @@ dict for {corner kit_corner} $corners {
   }
 }
 
-# Netlists of both levels, linked at the top
-# Keep the hierarchy, so that each tile copy takes its parasitics under its own instance.
+# Netlists of both levels, flattened at the top
 read_verilog [input_file tile]
 read_verilog [input_file top]
-link_design -hier [dict get $options top_module]
+link_design [dict get $options top_module]
 
 # Find the tile copies in the top netlist
 set tiles {}
@@ -81,23 +87,20 @@ if {![llength $tiles]} {
 }
 puts "$check_name: [llength $tiles] tile copies: [lsort -dictionary $tiles]"
 
-# Parasitics of every copy
-# Read each file once for all corners, since this timer keeps one set for each corner and replaces it at
-# each read, which would drop all copies but the last. The flow extracts one RC corner.
-proc read_parasitics {tiles} {
-  read_spef [input_file spef_top]
-  foreach tile $tiles {
-    read_spef -path $tile [input_file spef_tile]
-  }
+# Parasitics of both levels, stitched at the tile pins
+# Each tile copy's port nets and the top nets that meet them form one network in this file. Read apart, the last
+# file read replaces the other level's part of every boundary net.
+proc read_parasitics {} {
+  read_spef [input_file spef]
 }
-read_parasitics $tiles
+read_parasitics
 
 # Constraints against the built clock tree
 # Read the parasitics again after the constraints, whose loads are timed wrongly until then.
 set ::clock_tree_built 1
 read_sdc [input_file sdc]
 set_propagated_clock [all_clocks]
-read_parasitics $tiles
+read_parasitics
 
 # Count the drivers that the parasitics missed
 sta::redirect_string_begin
