@@ -20,3 +20,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 019,2026-12-23,rms_tile,signoff,25.7,0,10.0,,0,3811.2,tile sign-off on arrangement D's tile after the ECO: every check passed but the record (power 5.70 mW against 5.91 recorded)
 020,2026-12-23,rms_top,signoff,70.8,0,9.8,4,0,7627.9,paged line store on arrangement D with a 6.48 um south strip (die 357.696 x 273.510 um); logic region 52.3%; FAIL on mutants (25 of 30); levels and a stale pending row; rate 8.0 at 6144 pixels
 021,2026-12-23,both,signoff,70.8,0,9.8,4,0,7627.9,make signoff from a clean checkout of 4261662: SIGNOFF PASS at rms_tile and rms_top in 61 min; own checks pass but flat timing (FF hold -23.4 ps) and the long run tail5968; both in signoff/pending
+022,2026-12-23,rms_top,flat timing,20.0,0,10.1,,,7627.9,flat timing on the build of run 021 with both levels' parasitics stitched at the tile pins: FF hold -23.4 ps became +10.1 ps; the old reads dropped the top's wire on every net crossing a tile pin

@@ -14,7 +14,8 @@ The picture is the routed top of the run that the status below names (`make pict
 ## Targets and results
 
 Figures come from run 021 in `runs/`, a `make signoff` of both levels from a clean checkout of commit 4261662, and from
-the project's own checks in `scripts/` on the same build.
+the project's own checks in `scripts/` on the same build. Flat timing comes from run 022, the stitched check on
+that build.
 
 | target | limit | tile `rms_tile` | top `rms_top` |
 |---|---|---|---|
@@ -27,7 +28,7 @@ the project's own checks in `scripts/` on the same build.
 | all levels, placed cells | about 224,000 | | 224,312 |
 | setup slack at SS, 941 ps, 5% OCV | >= 0 | +25.7 ps | +70.8 ps |
 | hold slack at FF | >= 0 | +10.0 ps | +9.8 ps |
-| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +20.0 / **-23.4 ps (open)** |
+| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +20.0 / +10.1 ps (run 022) |
 | register file share of tile cell area | <= 40% | 9.5% | |
 | weight latency, address register to operand register | <= 5 cycles | | 4 cycles |
 | static IR drop | 1% tile, 2% top | 0.23% | 1.35% |
@@ -43,12 +44,11 @@ the project's own checks in `scripts/` on the same build.
 
 Both levels are signed off: `signoff` gave SIGNOFF PASS at `rms_tile` and at `rms_top` in run 021, one `make signoff`
 of commit 4261662 from a clean checkout, which took 61 minutes on 8 cores. The line store is paged (doc/plan.rst), so
-lines up to 6,144 pixels run at one quad per 8 cycles. Two of the project's own checks miss, and each stands in
-`signoff/pending` with its figure and cause:
-
-- Flat timing across the hierarchy misses FF hold by 23.4 ps at the collector registers that capture the tiles'
-  results, which the top's timing against the tile's views does not see.
-- At 5,968 pixels a sink that takes 7 quads in 71 cycles waits 131 cycles for quads (long run `tail5968`).
+lines up to 6,144 pixels run at one quad per 8 cycles. Flat timing across the hierarchy read -23.4 ps of FF hold in
+that run because the check lost the top's wires on nets that cross the tile pins. With the parasitics stitched (run
+022) it passes at +10.1 ps on the same build. One of the project's own checks misses, and it stands in
+`signoff/pending` with its figure and cause: at 5,968 pixels a sink that takes 7 quads in 71 cycles waits 131 cycles
+for quads (long run `tail5968`).
 
 Release 1.0 has not been made: `signoff run --release` has not been run. Known weaknesses are in the run records:
 three top mutants and two tile mutants survive because they change nothing at the ports, and the SRAMs have typical
