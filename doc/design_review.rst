@@ -177,8 +177,10 @@ known miss.
        6 words in the last page) the free words of page 30 of row 2k+4 wait behind words that wait for the window's
        last six words.
      - medium
-     - None in the RTL yet. The run shows the miss, so the plan drops the claim and states the miss and its likely
-       cause. It is listed here and in the long runs until the order of the tail is changed.
+     - None in the RTL yet. The run shows the miss, so the plan drops the claim and states the miss and its cause,
+       which a trace of the run confirmed: the output stream runs dry between about 190 and 480 cycles into each quad
+       row, while the held-back tail of row 2k+4 comes from the source. It is listed here and in the long runs until
+       the tail's pages or the staging depth are changed.
      - long run ``tail5968`` with ``+pattern=backpressure`` fails: 10.231 cycles a quad, the sink waiting 131 cycles,
        bit-exact. ``tail6128`` passes at 10.145 with no wait.
    * - S4

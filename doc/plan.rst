@@ -423,12 +423,18 @@ no wait, and at 6,128 pixels (``tail6128``, 16 rows) 10.145 with no wait.
 
 At 5,968 pixels, the narrowest line of 32 pages, the rate under a slow sink is missed. The same run on ``tail5968``
 (16 rows) measures 10.231 cycles a quad, and the sink waits 131 cycles for quads. Every quad is bit-exact. The last
-page of this line holds 6 words (P = 1,990). Page 30 of row 2k+4 overwrites page 31 of row 2k-2, so its words 1,920
-to 1,925 wait for the window's last six words of the quad row, and words 1,926 to 1,983, whose x is P or more, wait
-behind them. This is the structure of the miss at 5,632 pixels before spares, and it is the likely cause, but the run
-has not been traced to confirm it. The rate model's output stalls (250 cycles in 997) do not show the miss (10.023).
-Widths from 5,984 to 6,112 pixels have not been run. The RTL is unchanged, and the miss is listed in
-:doc:`design_review`.
+page of this line holds 6 words (P = 1,990). Pages 29 to 31 of row 2k+4 take pages 30 and 31 of rows 2k-2 and 2k-1,
+whose old words 1,920 to 1,989 are the last that the window fetches in the quad row, so the tail of row 2k+4 waits in
+the staging buffer until the quad row ends and the source is held back behind it. A trace of the run with monitors
+on the staging fill and the output stream showed this in every quad row from 2 to 6. At the start of quad row 2 the
+store had written word 1,910 of row 6 with 8 words staged, so 72 words of row 6 had still to come from the source,
+at 6 cycles a word, before the first word of row 7. The output stream ran dry between about 190 and 480 cycles after the window
+started each quad row, 26 or 27 cycles of the sink's ready time a quad row, and never elsewhere. The input was held
+back for about 6,660 cycles a quad row. The rate model's output stalls (250 cycles in 997) do not show the miss
+(10.023). Widths from 5,984 to 6,112 pixels have not been run. The RTL is unchanged, and the miss is listed in
+:doc:`design_review`. Two changes would remove it and neither has been made: giving the partial last page's free
+offsets to the tail of row 2k+4 (an offset rotation that the window's reads must follow), or a staging buffer deep
+enough for the tail and the next row's first words (about 80 more words of 39 bits in the top).
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
