@@ -4,7 +4,8 @@ Integration notes
 This page is for you if you place Pocono-RMS in the SoC top. The block is ``rms_top``, a hard macro of
 357.696 x 273.510 um with its own power grid up to M9, and it contains eight copies of the hardened tile ``rms_tile``
 and six SRAM macros. Every figure that depends on a run names that run in ``runs/``, and unless it names another, it
-comes from run 021, a ``make signoff`` of both levels from a clean checkout.
+comes from run 023, the ``make signoff`` of release 1.0 (commit 77a3e0e) from a clean checkout, whose figures equal
+those of run 021.
 
 Hand-off views
 --------------
@@ -43,7 +44,7 @@ also holds the tile's netlist, which the block's netlist instantiates eight time
    * - parasitics
      - ``rms_top.spef``
      - finish, by extraction of the final database
-     - the views, for the timing models, and flat timing, with the tile's. Sign-off extracts its own.
+     - the views, for the timing models, and flat timing, stitched with the tile's. Sign-off extracts its own.
    * - constraints
      - ``rms_top.func.sdc``, ``rms_top.shift.sdc``
      - committed in ``constraints/``, copied by the views
@@ -88,8 +89,8 @@ Pins
 The stream pins lie on the south edge in the order of ``flow/pin_order.txt``, which is the order of the neighbours'
 pins: the input stream bus and its controls, then the output stream bus and its controls, west to east, LSB first.
 They are on M5, 1.68 to 1.73 um apart, between the two tile stacks. The floorplan check (``make
-check-floorplan-top``) reads the routed top and compares the placed south pins with the file. In run 021 it reported
-``pin_order PASS`` for 168 pins.
+check-floorplan-top``) reads the routed top and compares the placed south pins with the file. In run 023 it reported
+``pin_order PASS 168 south pins in the order of pin_order.txt, out of order: none``.
 
 The ring, clock, reset, scan and test pins lie on the west edge on M4, in the channel between the two tiles of the
 west stack. ``flow/pin_order_west.txt`` lists each of them with its layer and position, south to north. It is
@@ -190,7 +191,7 @@ Supply and power
 VDD and VSS enter on M9, whose straps run north to south on a pitch of 10.8 um. The static drop was computed with
 the SoC's flip-chip bumps over the block: a bump on each rail every 50 um in both directions, VSS offset by 25 um from
 VDD, and a 16 um pad on each. The sign-off configuration lists each M9 strap under a pad as a feed point, 50 on VDD
-and 50 on VSS in run 021. If your bump plan is sparser, repeat the drop analysis with your own feed points. The
+and 50 on VSS in run 023. If your bump plan is sparser, repeat the drop analysis with your own feed points. The
 block's budget is 2% of the supply, and the tile keeps 1% of its own, inside the 3% that the SoC allows in all.
 
 .. list-table::
@@ -211,9 +212,9 @@ Throughput
 The block takes one quad in 8 cycles from a source at 0.5 pixel a cycle (531 Mpixel/s) at every line width from 64 to
 6,144 pixels, and 7.5 cycles a quad when the source offers a beat every cycle. Between frames the input waits while
 the old frame finishes its last two quad rows. The figures below are from the testbench's long runs
-(``make check-long-runs``) in run 021.
+(``make check-long-runs``) in run 023.
 
-.. list-table:: Cycles a quad in run 021
+.. list-table:: Cycles a quad in run 023
    :header-rows: 1
 
    * - line width (pixels)
@@ -253,9 +254,9 @@ running frame have left. :doc:`interface` gives the registers and the weight lay
 Open items
 ----------
 
-Both levels gave SIGNOFF PASS in run 021. Flat timing across the hierarchy passes on that build (run 022: SS setup
-+20.0 ps, FF hold +10.1 ps) once both levels' parasitics are stitched at the tile pins. One of the project's own
-checks misses, and it stands in ``signoff/pending``:
+Both levels gave SIGNOFF PASS in run 023, and again with the release bars in run 024. Flat timing across the
+hierarchy passes (SS setup +20.0 ps, FF hold +10.1 ps). One of the project's own checks misses, and it stands in
+``signoff/pending``:
 
 - At 5,968 pixels, a sink that takes 7 quads in 71 cycles waits 131 cycles for quads.
 

@@ -9,17 +9,17 @@ hardened on ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) as eight copies of
 
 ![Routed top: two tile stacks at the west and east edges, four tiles across the north, the memories between two spines](doc/rms_top.png)
 
-The picture is the routed top of the run that the status below names (`make picture` draws it).
+The picture is the routed top of run 021, whose figures the release build repeated (`make picture` draws it).
 
 ## Targets and results
 
-Figures come from run 021 in `runs/`, a `make signoff` of both levels from a clean checkout of commit 4261662, and from
-the project's own checks in `scripts/` on the same build. Flat timing comes from run 022, the stitched check on
-that build.
+Figures come from release 1.0: run 023 in `runs/`, a `make signoff` of both levels from a clean checkout of commit
+77a3e0e (tag `v1.0`), with the project's own checks in `scripts/` on the same build, and run 024, `signoff run
+--release` on each level of that build.
 
 | target | limit | tile `rms_tile` | top `rms_top` |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| sign-off verdict, and with the release bars | SIGNOFF PASS | SIGNOFF PASS, PASS | SIGNOFF PASS, PASS |
 | sustained rate, 16 lanes, at 6,144 pixels | 8 cycles a quad | | 8.0 |
 | rate at 5,120, 5,632 and 6,144 pixels, paced / bursting | 8 | | 8.000 / 7.500 to 7.507 |
 | rate at 5,968 pixels under a slow sink | no wait of the sink | | **131 cycles of wait (open)** |
@@ -28,7 +28,7 @@ that build.
 | all levels, placed cells | about 224,000 | | 224,312 |
 | setup slack at SS, 941 ps, 5% OCV | >= 0 | +25.7 ps | +70.8 ps |
 | hold slack at FF | >= 0 | +10.0 ps | +9.8 ps |
-| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +20.0 / +10.1 ps (run 022) |
+| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +20.0 / +10.1 ps |
 | register file share of tile cell area | <= 40% | 9.5% | |
 | weight latency, address register to operand register | <= 5 cycles | | 4 cycles |
 | static IR drop | 1% tile, 2% top | 0.23% | 1.35% |
@@ -37,22 +37,21 @@ that build.
 | outline | about 4:3, top at most 98,500 um2 | 83.86 x 86.40 um | 357.70 x 273.51 um (1.308:1, 97,833 um2) |
 | south-edge pin order | as `flow/pin_order.txt` | | 168 pins in order |
 | coverage, lines / branches | 90% | 100% / 100% | 99.2% / 98.4% |
-| mutants, all / control | 85% / 70% | 100% / 90% | 90% / 100% |
+| mutants, all / control | 85% / 70% | 100% / 90%; 96.7% / 85% at the release | 90% / 100% |
 | scan chains, shift simulation | every chain | 8 of 8 | 9 of 9 |
 
 ## Status
 
-Both levels are signed off: `signoff` gave SIGNOFF PASS at `rms_tile` and at `rms_top` in run 021, one `make signoff`
-of commit 4261662 from a clean checkout, which took 61 minutes on 8 cores. The line store is paged (doc/plan.rst), so
-lines up to 6,144 pixels run at one quad per 8 cycles. Flat timing across the hierarchy read -23.4 ps of FF hold in
-that run because the check lost the top's wires on nets that cross the tile pins. With the parasitics stitched (run
-022) it passes at +10.1 ps on the same build. One of the project's own checks misses, and it stands in
-`signoff/pending` with its figure and cause: at 5,968 pixels a sink that takes 7 quads in 71 cycles waits 131 cycles
-for quads (long run `tail5968`).
+This is release 1.0, commit 77a3e0e. Both levels are signed off: `signoff` gave SIGNOFF PASS at `rms_tile` and at
+`rms_top` in run 023, one `make signoff` of that commit from a clean checkout (65 minutes on 8 cores), and again with
+the release bars in run 024. The line store is paged (doc/plan.rst), so lines up to 6,144 pixels run at one quad per
+8 cycles. Every own check passed but one, which stands in `signoff/pending` with its figure and cause: at 5,968
+pixels a sink that takes 7 quads in 71 cycles waits 131 cycles for quads (long run `tail5968`). The release bars do
+not read the project's own pending rows, so the release passed while this item is open.
 
-Release 1.0 has not been made: `signoff run --release` has not been run. Known weaknesses are in the run records:
-three top mutants and two tile mutants survive because they change nothing at the ports, and the SRAMs have typical
-timing views only, so paths through them and their power are estimates.
+Known weaknesses are in the run records. At the release, where the tile's extra bench does not count, the top's
+testbench catches 29 of 30 of the tile's mutants and 17 of 20 control mutants. The top's three survivors change
+nothing at the ports. The SRAMs have typical timing views only, so paths through them and their power are estimates.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are built into `build/handoff` by
 `make rms_top` and listed in doc/integration.rst, with the pin order in `flow/pin_order.txt` and the west pins in
