@@ -197,6 +197,25 @@ rms_top: rms_top-groute rms_top-gds rms_top-views rms_top-handoff
 rms_top-power-sources: build/rms_top/final.odb
 	@python3 flow/top/power_sources.py build/rms_top/power_sources.toml signoff/rms_top.toml
 
+# Functional ECO 1
+# The ECO's RTL and testbench are copies of rtl/ and tb/ with the patches in eco/ applied, so that the released
+# sources stay as they are and make still rebuilds release 1.0 from them.
+ECO1 = build/rms_top_eco1
+ECO1_PATCHES = eco/line_store.patch
+
+$(ECO1)/source.md5: FORCE $(wildcard rtl/*.sv) $(wildcard tb/*) $(ECO1_PATCHES)
+	$(call stamp,$(filter-out FORCE,$^),eco1)
+
+$(ECO1)/rtl/rms_top.sv: $(ECO1)/source.md5
+	@echo "rms_top_eco1: patched sources"
+	@rm -rf $(ECO1)/rtl $(ECO1)/tb
+	@cp -r rtl tb $(ECO1)/
+	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1) < $$patch || exit 1; done
+	@touch $@
+
+.PHONY: rms_top_eco1-source
+rms_top_eco1-source: $(ECO1)/rtl/rms_top.sv
+
 # Every level from RTL to GDS and views, then sign-off of each
 # The top's feed points are written again first, so that they lie on the grid that was just built.
 .PHONY: signoff
@@ -236,6 +255,7 @@ help:
 	@echo "make rms_top-power-sources  supply feed points of the routed top into signoff/rms_top.toml"
 	@echo "make signoff           every level to GDS, then sign-off of each"
 	@echo "make ci-flow           tile through placement, with the placed design check"
+	@echo "make rms_top_eco1-source  released sources with the ECO's patches, in build/rms_top_eco1"
 
 .PHONY: FORCE
 FORCE:
