@@ -32,6 +32,11 @@ and ``slot6144`` measured 11.45 and 11.46 cycles a quad from a source at 0.5 pix
 five row slots gave way to the paged store below, with changes to ``rms_line_store``, ``rms_window``,
 ``rms_input_unpacker``, ``rms_top`` and ``rms_pkg`` only. The ports of ``rms_top`` and the tile did not change.
 
+Release 1.0 is the RTL in ``rtl/``. ECO 1 changes ``rms_line_store`` alone, by the patch ``eco/line_store.patch``,
+which make applies to a copy of the released sources, so that ``rtl/`` and the flow still rebuild release 1.0. It
+aligns a row of 32 pages to the end of its last page (see Row alignment), so that a sink slower than the source is
+fed at every width. This plan describes the line store with ECO 1, and says where release 1.0 differs.
+
 Size parameter
 --------------
 
@@ -96,7 +101,8 @@ Pages and maps
 
 The space is divided into 160 pages of 64 words. Page n holds linear addresses 64n to 64n+63, so it lies whole in macro
 n/32. A row of W pixels takes P = W/3 words rounded up, in N = P/64 pages rounded up, and N is at most 32. Word w of a
-row lies in entry w/64 of the row's page map, at offset w mod 64 in that page.
+row lies at slot s = w + pad of the row, in entry s/64 of the row's page map, at offset s mod 64 in that page. The pad
+is 64N - P for a row of 32 pages and 0 otherwise (see Row alignment), so in release 1.0, which has no pad, s = w.
 
 During quad row k the window assembler reads rows 2k-2 to 2k+3, and rows 2k+3 and 2k+4 are written, so seven rows are
 in use at a time. The store therefore keeps seven page maps, and row r uses map r mod 7. Each map has 32 entries of
@@ -127,8 +133,8 @@ still read, and this is safe in each case:
 * Entries of row 2k+4, and entries above 0 of row 2k+3, are written only after the first page of row 2k+3 has been
   written. That page lies in a spare that is written after the window has left quad row k-1, or at N = 32 it overwrites
   words of row 2k-2 that the window fetches in quad row k.
-* At N of 2 or more, entry 0 of row 2k+3 is written after the whole of row 2k+2. Page N-2 of row 2k+2 overwrites words
-  of row 2k-4 up to word 64(N-1) - 1 or beyond, which the window fetches in quad row k-1, so the window has left page 0
+* At N of 2 or more, entry 0 of row 2k+3 is written after the whole of row 2k+2. Page N-2 of row 2k+2 overwrites slots
+  of row 2k-4 up to slot 64(N-1) - 1 or beyond, which the window fetches in quad row k-1, so the window has left page 0
   of every row and reads none of it again.
 * At N = 1, entry 0 of row 2k+3 takes the last page of row 2k-4, which is that row's only page and already stands in
   entry 0, so the write leaves the entry unchanged. Row 7 and row 0 in quad row 1 are the first such case.
@@ -142,12 +148,14 @@ the window has fetched their old words wait in the staging buffer. At 6,144 pixe
 Writes in place
 ~~~~~~~~~~~~~~~
 
-A word of a row that takes an old row's page overwrites word x = 64 x (m/2) + (w mod 64) of the old row, where m is
-the index of the page actually taken in the freed order. With spares m = i - 2 for the allocation index i from 2, and
-at N = 32 m = i. At W = 5,936 (N = 31), for example, page 29 of row 2k+4 has i = 60 and m = 58, so it overwrites
-page 29 of row 2k-2 at x = 1,856 + (w mod 64). The word is written once the window has fetched word x of the old row
-in quad row k, or at once when x is P or more. That happens only at N = 32, on the rest of a last page that the old
-row did not fill. A word in a spare is written once the window has left quad row k-1, which freed the spare, and a
+A word of a row that takes an old row's page overwrites the old row's word at the same slot, which is word
+x = 64 x (m/2) + (s mod 64) - pad of the old row, where m is the index of the page actually taken in the freed order.
+With spares m = i - 2 for the allocation index i from 2, and at N = 32 m = i. At W = 5,936 (N = 31, no pad), for
+example, page 29 of row 2k+4 has i = 60 and m = 58, so it overwrites page 29 of row 2k-2 at x = 1,856 + (w mod 64).
+The word is written once the window has fetched word x of the old row in quad row k, or at once when the slot holds no
+old word (x below 0, taken modulo 2,048 in the 11-bit compare, or x of P or more). With ECO 1 that happens only at
+N = 32, on the first pad slots of the old row's first page. In release 1.0 it happens on the rest of the old row's
+last page instead. A word in a spare is written once the window has left quad row k-1, which freed the spare, and a
 word in a fresh spare at once. The window keeps the words that it has fetched in its own buffer, so the old word is
 no longer needed after its read.
 
@@ -158,6 +166,35 @@ read loads the macro's input register four cycles after its issue (window addres
 lookup register, macro input register). The reads of rows 2k-2 and 2k-1 are rows 0 and 1 of a step and are issued at
 least four cycles before the read of row 5, so the read of an old word reaches the macro at least three cycles before
 the write of the new word.
+
+Row alignment
+~~~~~~~~~~~~~
+
+At N = 32 no spare pages exist, and the two new rows of a quad row take the old rows' pages in the order in which the
+window frees them. Page j of row 2k+4 takes page 16 + j/2 of row 2k-2 (j even) or of row 2k-1 (j odd), so its words
+wait for the window 1,024 - 32j slots (j even) or 992 - 32j slots (j odd) ahead of their own. Pages 28 and 29 of row
+2k+4 take the old rows' pages 30 and wait up to 128 slots behind the window, and pages 30 and 31 take the old rows'
+last pages. While the window fetches the old pages 30, the staging buffer holds the words that wait behind page 28,
+so under a slow sink it is full and holds the source back. Only when the window reaches the old last pages can the
+source catch up, and it brings one word in 6 cycles.
+
+In release 1.0 each row starts at offset 0 of its first page, so the last page holds only the L = P - 64(N - 1)
+words that remain, and the window leaves the quad row L words after it reached the old last pages. At 5,968 pixels
+(L = 6) that is about 90 cycles, in which the source brings some 15 words. The quad row ends with 72 words of row
+2k+4 still at the source, and the next quad row starts with the window waiting for them and for the first words of
+row 2k+5. With ECO 1 the row starts at slot pad = 64N - P, so its first page holds L words at offsets pad to 63 and
+every other page is full. The window then always fetches 64 slots of the old last pages, as at 6,144 pixels, while
+the head follows it 64 slots behind, and the source ends the quad row at most 17 words short of the end of row
+2k+4. The output collector's FIFO covers that at the sink's rate (see Sustained rate).
+
+The pad is ``row_pad``, 6 bits, set from the row's word count in every cycle: 0 when P is 1,984 or less, else
+(-P) mod 64. It changes only when the input unpacker has taken a new frame's geometry, which it does only once the
+window is idle and has started every frame before, so the previous frame's reads have left the map port at least 14
+cycles before. The head adds the pad to its word for the map entry, the page end and the offset, and the window's read
+adds it to the read word before the map lookup, so both sides agree on every slot. The window's comparisons with the
+written row and word, the live take and the parity check use words and do not change. A first page of fewer than 64
+words ends as any page does, at offset 63, so the head looks up the next page after word L - 1. ECO 1 adds 6 flops and
+three 11-bit adders, and changes nothing at N of 31 or less, where the pad is 0.
 
 Reading the newest row
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -262,8 +299,10 @@ Quad row 0 reads rows 2, 3, 0, 1, 2, 3, which lie in fresh pages, and row 4 is f
 takes freed pages, those of rows 0 and 1 in quad row 1. The last quad row reads rows H-4 to H-1 and repeats rows H-4 and
 H-3 below them. No row follows, so no write goes to the pages that it frees.
 
-A last page with fewer than 64 words leaves its other words unused, and new words that land on them are written at
-once. WIDTH ignores bits [3:0], so a width of 5,105 is taken as 5,104.
+A row whose words do not fill its pages leaves slots unused: the first pad slots of its first page at N = 32, and
+the end of its last page at N of 31 or less (and at N = 32 in release 1.0). New words that land on them are written at
+once. WIDTH ignores bits [3:0], so a width of 5,105 is taken as 5,104, widths are multiples of 16, and L takes only
+the values 6, 11, 16, 22, 27, 32, 38, 43, 48, 54, 59 and 64.
 
 A source that stalls holds the window only where it waits for the newest row. When the source then bursts, the staging
 buffer fills and holds it back, and the window continues at its own pace. A stall from the output collector freezes the
@@ -421,20 +460,22 @@ measured 10.211 cycles a quad there, the sink waiting 19 cycles. With spares the
 earlier, and the same run gives 10.136 with no wait. At 5,120 and 6,144 pixels the runs give 10.150 and 10.146 with
 no wait, and at 6,128 pixels (``tail6128``, 16 rows) 10.145 with no wait.
 
-At 5,968 pixels, the narrowest line of 32 pages, the rate under a slow sink is missed. The same run on ``tail5968``
-(16 rows) measures 10.231 cycles a quad, and the sink waits 131 cycles for quads. Every quad is bit-exact. The last
-page of this line holds 6 words (P = 1,990). Pages 29 to 31 of row 2k+4 take pages 30 and 31 of rows 2k-2 and 2k-1,
-whose old words 1,920 to 1,989 are the last that the window fetches in the quad row, so the tail of row 2k+4 waits in
-the staging buffer until the quad row ends and the source is held back behind it. A trace of the run with monitors
-on the staging fill and the output stream showed this in every quad row from 2 to 6. At the start of quad row 2 the
-store had written word 1,910 of row 6 with 8 words staged, so 72 words of row 6 had still to come from the source,
-at 6 cycles a word, before the first word of row 7. The output stream ran dry between about 190 and 480 cycles after the window
-started each quad row, 26 or 27 cycles of the sink's ready time a quad row, and never elsewhere. The input was held
-back for about 6,660 cycles a quad row. The rate model's output stalls (250 cycles in 997) do not show the miss
-(10.023). Widths from 5,984 to 6,112 pixels have not been run. The RTL is unchanged, and the miss is listed in
-:doc:`design_review`. Two changes would remove it and neither has been made: giving the partial last page's free
-offsets to the tail of row 2k+4 (an offset rotation that the window's reads must follow), or a staging buffer deep
-enough for the tail and the next row's first words (about 80 more words of 39 bits in the top).
+In release 1.0 the rate under a slow sink is missed at 5,968 pixels, the narrowest line of 32 pages. The same run on
+``tail5968`` (16 rows) measures 10.231 cycles a quad, and the sink waits 131 cycles for quads. Every quad is
+bit-exact. The last page of this line holds 6 words (P = 1,990). A trace of the run with monitors on the staging fill
+and the output stream showed the cause given in Row alignment in every quad row from 2 to 6. With the window at word
+1,900 of the old rows, the store had written word 1,707 of row 2k+4 with the staging buffer full, and at the start of
+the next quad row word 1,910 with 8 words staged, so 72 words of row 2k+4 had still to come from the source, at 6
+cycles a word, before the first word of row 2k+5. The output stream ran dry between about 190 and 480 cycles after the
+window started each quad row, and never elsewhere. At 6,128 pixels the store had written word 1,978 at the quad row's
+start with 48 words staged, and the sink did not wait. Two other changes were considered and not made: a staging
+buffer of 96 words or more (dev runs of 80, 96 and 120 words left 60, 2 and 1 cycles of wait at 5,968 pixels, for some
+1,900 to 2,800 more flops), and giving only the old last page's free offsets to row 2k+4, which leaves the 128-slot lag
+of page 28 and did not change the figure. ECO 1's row alignment removes the lag's effect with 6 flops.
+
+The widths from 5,105 to 6,144 pixels fall into classes by the page count N, from 27 to 32, and by the last page's
+size L. Spares are used at N of 31 or less, and there ECO 1 changes nothing. At N = 32 the twelve values of L each
+give a class. The slow-sink run is made at each class in run 025, on release 1.0 and on ECO 1.
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
