@@ -3,8 +3,10 @@
 import argparse
 import collections
 import math
+import multiprocessing
 import pathlib
 import random
+import shutil
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -40,6 +42,41 @@ CASES = (
     Case("tail5968", 5968, 16, (1,), 119, "scene", "frames"),
     Case("tail6128", 6128, 16, (0,), 120, "scene", "frames"),
 )
+
+# Width classes of the paged line store
+# A row of W pixels takes P = ceil(W/3) words in N = ceil(P/64) pages, and its last page holds L words. Widths are
+# multiples of 16, so L repeats every 192 pixels. The classes take, for every N from 5,105 to 6,144 pixels, the first
+# width, a width with L = 32 and the last width, and every width at N = 32, where no spare pages are used.
+CLASS_LOW = 5104
+CLASS_HIGH = 6144
+CLASS_HEIGHT = 16
+PAGE_WORDS = 64
+MAX_PAGES = 32
+
+
+def line_layout(width):
+    words = -(-width // 3)
+    pages = -(-words // PAGE_WORDS)
+    return words, pages, words - PAGE_WORDS * (pages - 1)
+
+
+def class_widths():
+    widths = set()
+    by_pages = collections.defaultdict(list)
+    for width in range(CLASS_LOW, CLASS_HIGH + 1, 16):
+        by_pages[line_layout(width)[1]].append(width)
+    for pages, members in by_pages.items():
+        widths.update((members[0], members[-1]))
+        widths.update(width for width in members if line_layout(width)[2] == 32)
+        if pages == MAX_PAGES:
+            widths.update(members)
+    return sorted(widths)
+
+
+def class_case(width, height):
+    # seed and bank follow from the width, so every class case repeats exactly
+    return Case(f"class{width}x{height}", width, height, ((width // 16) % 2,), 100000 + width, "scene", "frames")
+
 
 # words rewritten in the rewrite case
 REWRITE_WORDS = (0, 9, 35, 36, 47, 52, 55) + tuple(range(56, 70))
@@ -465,7 +502,7 @@ def write_lines(path, lines):
     path.write_text("\n".join([HEADER] + lines) + "\n")
 
 
-def generate(case):
+def generate(case, cases_folder=CASES_FOLDER, count_branches=True):
     rng = random.Random(case.seed)
 
     # Take the banks from another case's seed, so that a run can play both cases on one weight store load
@@ -506,13 +543,14 @@ def generate(case):
     frames = model.split_frames(beats, case.width, case.height, sizes)[0]
     quads, status = model.run_stream(beats, case.width, case.height, [parameters[bank] for bank in case.banks], sizes)
     branches = Branches()
-    for image, bank in zip(frames, case.banks):
-        branches.frame(image, len(image[0]), len(image), parameters[bank])
+    if count_branches:
+        for image, bank in zip(frames, case.banks):
+            branches.frame(image, len(image[0]), len(image), parameters[bank])
     if rewrite:
         check_rewrite(frames[-1], case, words[1], loaded[model.BANK_WORDS:], quads[-len(quads) // 2:])
 
     # files
-    folder = CASES_FOLDER / case.name
+    folder = pathlib.Path(cases_folder) / case.name
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "weights.hex", [f"{word:032x}" for word in loaded])
     write_lines(folder / "input.hex", [f"{tuser << 1 | tlast:x}{data:016x}" for tuser, tlast, data in beats])
@@ -534,10 +572,64 @@ def generate(case):
     return beats, quads, status, branches
 
 
+def write_class(job):
+    width, height, folder = job
+    case = class_case(width, height)
+    target = pathlib.Path(folder) / case.name
+    partial = pathlib.Path(folder) / f"{case.name}.partial"
+    if partial.exists():
+        shutil.rmtree(partial)
+    beats, quads, _, _ = generate(case._replace(name=partial.name), folder, count_branches=False)
+    if target.exists():
+        shutil.rmtree(target)
+    partial.rename(target)
+    return f"{case.name}: {width}x{height} beats={len(beats)} quads={len(quads)} in {target}"
+
+
+def write_classes(arguments):
+    widths = arguments.widths or class_widths()
+    for width in widths:
+        if width % 16 or not 64 <= width <= CLASS_HIGH:
+            print(f"width {width} is not a multiple of 16 from 64 to {CLASS_HIGH}")
+            return 1
+    if arguments.list:
+        print("width words pages last_page spares")
+        for width in widths:
+            words, pages, last = line_layout(width)
+            print(width, words, pages, last, "yes" if pages < MAX_PAGES else "no")
+        return 0
+    if not arguments.out:
+        print("--classes needs --out FOLDER or --list")
+        return 1
+    pathlib.Path(arguments.out).mkdir(parents=True, exist_ok=True)
+
+    # Write only the missing cases, in parallel
+    jobs = []
+    for width in widths:
+        name = class_case(width, arguments.height).name
+        if arguments.force or not (pathlib.Path(arguments.out) / name / "config.hex").exists():
+            jobs.append((width, arguments.height, arguments.out))
+    print(f"{len(widths) - len(jobs)} class cases present, {len(jobs)} to write with {arguments.jobs} jobs")
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        for index, line in enumerate(pool.imap_unordered(write_class, jobs), 1):
+            print(f"[{index}/{len(jobs)}] {line}", flush=True)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Pocono-RMS test case generator")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--classes", action="store_true", help="write the line store's width classes instead")
+    parser.add_argument("--list", action="store_true", help="with --classes, print the classes and write nothing")
+    parser.add_argument("--out", help="with --classes, the folder to write them into")
+    parser.add_argument("--widths", type=int, nargs="+", help="with --classes, these widths instead of the classes")
+    parser.add_argument("--height", type=int, default=CLASS_HEIGHT, help="with --classes, lines a frame")
+    parser.add_argument("--jobs", type=int, default=1, help="with --classes, cases written side by side")
+    parser.add_argument("--force", action="store_true", help="with --classes, write cases that exist again")
     arguments = parser.parse_args()
+
+    if arguments.classes:
+        return write_classes(arguments)
 
     known = {case.name: case for case in CASES}
     unknown = [name for name in arguments.names if name not in known]
