@@ -33,7 +33,10 @@ five row slots gave way to the paged store below, with changes to ``rms_line_sto
 ``rms_input_unpacker``, ``rms_top`` and ``rms_pkg`` only. The ports of ``rms_top`` and the tile did not change.
 
 Release 1.0 is the RTL in ``rtl/``. ECO 1 changes ``rms_line_store`` alone, by the patch ``eco/line_store.patch``,
-which make applies to a copy of the released sources, so that ``rtl/`` and the flow still rebuild release 1.0. It
+which make applies to a copy of the released sources, so that ``rtl/`` and the flow still rebuild release 1.0. The
+ECO's scripts in ``eco/`` start from the routed top of release 1.0 as make rebuilds it, and
+``signoff/rms_top_eco1.toml`` signs it off with the same limits as the top and a frozen table that holds the released
+ports, pins, pin order, outline and placement outside the changed unit. It
 aligns a row of 32 pages to the end of its last page (see Row alignment), so that a sink slower than the source is
 fed at every width. This plan describes the line store with ECO 1, and says where release 1.0 differs.
 
@@ -132,12 +135,15 @@ still read, and this is safe in each case:
 
 * Entries of row 2k+4, and entries above 0 of row 2k+3, are written only after the first page of row 2k+3 has been
   written. That page lies in a spare that is written after the window has left quad row k-1, or at N = 32 it overwrites
-  words of row 2k-2 that the window fetches in quad row k.
+  words of row 2k-2 that the window fetches in quad row k. The exception is k = 1 with spares, where rows 5 and 6 take
+  the fresh pages 5N and 5N+1 and can be written during quad row 0. Their maps 5 and 6 then hold no row yet, so
+  nothing reads the entries that they write.
 * At N of 2 or more, entry 0 of row 2k+3 is written after the whole of row 2k+2. Page N-2 of row 2k+2 overwrites slots
   of row 2k-4 up to slot 64(N-1) - 1 or beyond, which the window fetches in quad row k-1, so the window has left page 0
   of every row and reads none of it again.
 * At N = 1, entry 0 of row 2k+3 takes the last page of row 2k-4, which is that row's only page and already stands in
-  entry 0, so the write leaves the entry unchanged. Row 7 and row 0 in quad row 1 are the first such case.
+  entry 0, so the write leaves the entry unchanged. Row 7 and row 0 are the first such case, in quad row 1 or, from a
+bursting source, already in quad row 0.
 
 Five rows of pages are enough because the window frees the two oldest rows while the two new rows arrive. Over a quad
 row the window reads 16 columns in each 60-cycle slot, which frees 2 x 16 pixels of the two oldest rows, while a source
@@ -185,7 +191,9 @@ words that remain, and the window leaves the quad row L words after it reached t
 row 2k+5. With ECO 1 the row starts at slot pad = 64N - P, so its first page holds L words at offsets pad to 63 and
 every other page is full. The window then always fetches 64 slots of the old last pages, as at 6,144 pixels, while
 the head follows it 64 slots behind, and the source ends the quad row at most 17 words short of the end of row
-2k+4. The output collector's FIFO covers that at the sink's rate (see Sustained rate).
+2k+4. At the next quad row's start the window then waits for at most these 17 words and the first 6 of row 2k+5,
+about 140 cycles at one word in 6. The 8 words that it has fetched ahead (about 120 cycles of output at the sink's
+7 quads in 71 cycles) and the output collector's FIFO of 16 quads cover that (see Sustained rate).
 
 The pad is ``row_pad``, 6 bits, set from the row's word count in every cycle: 0 when P is 1,984 or less, else
 (-P) mod 64. It changes only when the input unpacker has taken a new frame's geometry, which it does only once the
@@ -300,11 +308,13 @@ takes freed pages, those of rows 0 and 1 in quad row 1. The last quad row reads 
 H-3 below them. No row follows, so no write goes to the pages that it frees.
 
 A row whose words do not fill its pages leaves slots unused: the first pad slots of its first page at N = 32, and
-the end of its last page at N of 31 or less (and at N = 32 in release 1.0). New words that land on them are written at
-once. WIDTH ignores bits [3:0], so a width of 5,105 is taken as 5,104, widths are multiples of 16, and L takes only
+the end of its last page at N of 31 or less (and at N = 32 in release 1.0). At N = 32 new words that land on unused
+slots are written at once. At N of 31 or less the last page is a spare of the next pair, whose words wait as every
+spare's do. WIDTH ignores bits [3:0], so a width of 5,105 is taken as 5,104, widths are multiples of 16, and L takes only
 the values 6, 11, 16, 22, 27, 32, 38, 43, 48, 54, 59 and 64.
 
-A source that stalls holds the window only where it waits for the newest row. When the source then bursts, the staging
+A source that stalls holds the window only where it waits for the newest row, or at N = 32 at the start of a quad row
+for up to 17 tail words of row 2k+4, which is then window row 4 (see Row alignment). When the source then bursts, the staging
 buffer fills and holds it back, and the window continues at its own pace. A stall from the output collector freezes the
 slot count, so the window stops 8 words ahead of its last slice. Words that wait for their old words stay in the
 staging buffer, the buffer fills and the input is held back. Nothing is lost, and everything continues when the stall
@@ -323,8 +333,9 @@ later beats and lengthens the frame. In the rate model the source is never held 
 
 The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 64`` (with ``--width W`` for
 the widths that it does not run by default). The rate is measured from the first quad of quad row 1 to the first quad
-of quad row 30, as the testbench's wide-line runs measure it over their 8-row frames. With a source at 0.5 pixel a
-cycle, 8-row frames (``--height 8``) give the same rates from 256 pixels up. The model follows the input path, the staging buffer, the page lookups, the write
+of quad row H/2 - 2, as the testbench measures it, which is quad row 30 here and quad row 1 alone in an 8-row frame.
+With a source at 0.5 pixel a cycle, 8-row frames (``--height 8``) give the same rates from 256 pixels up. An 8-row
+frame has one quad row with a tail of row 2k+4 (k = 1), so the slow-sink runs use frames of 16 rows. The model follows the input path, the staging buffer, the page lookups, the write
 arbitration, the window's fetch and release and the sequencer's slots cycle by cycle. The bursting source offers a beat
 every cycle, and the output stalls hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a
 cycle.
