@@ -5,8 +5,11 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 it. This table keeps each fault they showed, the fix, and the test or run that covers it. Rows R1 to R4 come from a
 second reading of the plan, and rows P1 to P7 from the review of the paged line store, which replaced the five row
 slots of R4. The two spare pages of each row pair were added after that review, for a failing testbench run under a
-slow sink, and rows S1 to S7 come from their own review. The long run of S3 fails and stays in the long run list as a
-known miss.
+slow sink, and rows S1 to S7 come from their own review. The long run of S3 fails on release 1.0. ECO 1 aligns rows
+of 32 pages to the end of their last page to remove that miss, and rows E1 to E7 come from the review of the changed
+plan, which worked width changes between frames, frame start and end, the last rows and the bottom mirror, first and
+last pages of every size, a stalling and bursting source, output backpressure with pages pending and a core reset in
+mid-frame through it and found no case of wrong data or deadlock.
 
 .. list-table::
    :header-rows: 1
@@ -177,12 +180,12 @@ known miss.
        6 words in the last page) the free words of page 30 of row 2k+4 wait behind words that wait for the window's
        last six words.
      - medium
-     - None in the RTL yet. The run shows the miss, so the plan drops the claim and states the miss and its cause,
-       which a trace of the run confirmed: the output stream runs dry between about 190 and 480 cycles into each quad
-       row, while the held-back tail of row 2k+4 comes from the source. It is listed here and in the long runs until
-       the tail's pages or the staging depth are changed.
-     - long run ``tail5968`` with ``+pattern=backpressure`` fails: 10.231 cycles a quad, the sink waiting 131 cycles,
-       bit-exact. ``tail6128`` passes at 10.145 with no wait.
+     - Release 1.0 is unchanged. The plan states the miss and its cause, which a trace of the run confirmed: the
+       output stream runs dry between about 190 and 480 cycles into each quad row, while the held-back tail of row
+       2k+4 comes from the source. ECO 1 starts a row of 32 pages at the pad slot, so that the window fetches 64 slots
+       of the old last pages at every width, as at 6,144 pixels (Row alignment in the plan).
+     - long run ``tail5968`` with ``+pattern=backpressure``: 10.231 cycles a quad and 131 cycles of sink wait on
+       release 1.0, bit-exact; on ECO 1 the slow-sink run at every width class of run 025
    * - S4
      - The plan said that 5,120 pixels takes 135 pages and leaves 25 unused, but with spares it takes 137 and leaves 23.
      - low
@@ -209,3 +212,45 @@ known miss.
      - The rate table gains rows at 64, 5,952, 5,968 and 6,128 pixels, and the range reads 2 to 8 words from 64 to
        5,952 pixels.
      - ``python3 model/line_store_rate.py --height 64 --width W`` for each row
+   * - E1
+     - At 5,968 pixels the rate table's rows for 32 pages (staging peak 47, 7.512 from a bursting source, 10.023 with
+       output stalls) are release 1.0's figures. With the pad, the first page of row 2k+3 holds 6 words, and a peak
+       near 0.875 (L - 8) words is expected, not 47.
+     - medium
+     - The rate model follows the pad, and the table gives the figures with it and the release 1.0 figures beside them.
+     - ``python3 model/line_store_rate.py --height 64`` with and without ``--no-row-pad``
+   * - E2
+     - The ECO's target, no sink wait at any width, had no ECO 1 figure, and the plan did not give the output FIFO's
+       depth that its count relies on.
+     - low
+     - The plan gives the measured figures of every width class and the FIFO depth (16 quads).
+     - run 025: the slow-sink run at every width class on release 1.0 and on ECO 1 (``make check-width-classes``)
+   * - E3
+     - At N of 31 or less the plan said that words on a last page's unused slots are written at once, while that page
+       is a spare of the next pair and its words wait as every spare's do (N = 31, L = 6, words 6 to 63 of row 2k+3).
+     - low
+     - The clause is limited to N = 32, and spares are named for N of 31 or less.
+     - run 025 at the first width of each N from 28 to 31 (L = 6)
+   * - E4
+     - A stalling source holds the window at N = 32 also at a quad row's start, for up to 17 tail words of row 2k+4,
+       which is then window row 4 and not the newest row.
+     - low
+     - The plan states the case.
+     - long runs ``slot6144`` with ``+pattern=stallburst`` and ``tail5968`` with a paced and a bursting source on ECO 1
+   * - E5
+     - With spares, rows 5 and 6 take the fresh pages 5N and 5N+1 and can be written in quad row 0, before the window
+       leaves quad row k - 1, against the premise of the first map safety argument.
+     - low
+     - The plan states the exception and why it is safe (maps 5 and 6 hold no row yet).
+     - bench run ``pages`` and long run ``spare64`` (bursting source, 32 rows)
+   * - E6
+     - The rate's measurement interval, quad row 1 to quad row 30, does not exist in an 8-row frame, and an 8-row frame
+       holds one tail of row 2k+4 only.
+     - low
+     - The interval is quad row 1 to quad row H/2 - 2, and the slow-sink runs use 16-row frames.
+     - run 025 (16-row frames at every width class)
+   * - E7
+     - The plan did not say which database ECO 1 applies to or how it is signed off.
+     - low
+     - The plan names the released routed top, the scripts in ``eco/`` and ``signoff/rms_top_eco1.toml``.
+     - the ECO's sign-off run
