@@ -4,26 +4,44 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-work=build/bench/verilator
-logs=build/bench/logs
 period_ns=0.941
-mkdir -p "$work" "$logs"
 
 # Pick the runs: names select them, --long adds the wide-line rate runs, --random-start SEED fills every variable
-# and memory with random values drawn from SEED before the reset
+# and memory with random values drawn from SEED before the reset. --sources DIR takes rtl/ and tb/ from DIR
+# instead of the checkout, --work DIR builds in DIR, and --build-only stops after the build.
 long=0
 start=()
 names=()
+rtl_dir=rtl
+tb_dir=tb
+bench=build/bench
+build_only=0
 while [ $# -gt 0 ]; do
   case "$1" in
     --long) long=1; shift ;;
     --random-start) start=("+verilator+rand+reset+2" "+verilator+seed+$2"); shift 2 ;;
+    --sources) rtl_dir=${2%/}/rtl; tb_dir=${2%/}/tb; bench=build/bench/$(basename "${2%/}"); shift 2 ;;
+    --work) work_root=${2%/}; shift 2 ;;
+    --build-only) build_only=1; shift ;;
     *) names+=("$1"); shift ;;
   esac
 done
-mapfile -t runs < tb/runs
+bench=${work_root:-$bench}
+work=$bench/verilator
+logs=$bench/logs
+mkdir -p "$work" "$logs"
+for folder in "$rtl_dir" "$tb_dir"; do
+  if [ ! -d "$folder" ]; then
+    echo "no source folder $folder"
+    exit 1
+  fi
+done
+if [ "$rtl_dir" != rtl ]; then
+  echo "sources from $rtl_dir and $tb_dir, built in $bench"
+fi
+mapfile -t runs < "$tb_dir/runs"
 if [ "$long" = 1 ]; then
-  mapfile -t -O "${#runs[@]}" runs < tb/long_runs
+  mapfile -t -O "${#runs[@]}" runs < "$tb_dir/long_runs"
 fi
 if [ "${#names[@]}" -gt 0 ]; then
   selected=()
@@ -42,15 +60,15 @@ if [ "${#runs[@]}" -eq 0 ]; then
 fi
 
 # Collect the sources in their compile order
-files=(rtl/rms_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/rms_pkg.sv ] || files+=("$file")
+files=("$rtl_dir/rms_pkg.sv")
+for file in "$rtl_dir"/*.sv; do
+  [ "$file" = "$rtl_dir/rms_pkg.sv" ] || files+=("$file")
 done
-files+=(sim/*.v tb/*.sv)
+files+=(sim/*.v "$tb_dir"/*.sv)
 
 # Model the kit's clock gate cell, which the clock gate wrapper instantiates
-mkdir -p build/bench/cells
-cat > build/bench/cells/ICGx1_ASAP7_75t_R.v <<'MODEL'
+mkdir -p "$bench/cells"
+cat > "$bench/cells/ICGx1_ASAP7_75t_R.v" <<'MODEL'
 // Clock gate cell, behaviour only
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
@@ -60,10 +78,10 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enabled;
 endmodule
 MODEL
-files+=(build/bench/cells/ICGx1_ASAP7_75t_R.v)
+files+=("$bench/cells/ICGx1_ASAP7_75t_R.v")
 
 # Model the AND-OR cell of the reset bypass
-cat > build/bench/cells/AO22x1_ASAP7_75t_R.v <<'MODEL'
+cat > "$bench/cells/AO22x1_ASAP7_75t_R.v" <<'MODEL'
 // AND-OR cell, behaviour only
 module AO22x1_ASAP7_75t_R (Y, A1, A2, B1, B2);
   output Y;
@@ -71,7 +89,7 @@ module AO22x1_ASAP7_75t_R (Y, A1, A2, B1, B2);
   assign Y = (A1 & A2) | (B1 & B2);
 endmodule
 MODEL
-files+=(build/bench/cells/AO22x1_ASAP7_75t_R.v)
+files+=("$bench/cells/AO22x1_ASAP7_75t_R.v")
 
 # Build once
 echo "building the bench from ${#files[@]} files"
@@ -84,6 +102,9 @@ if ! verilator --binary --timing -j 4 --top-module rms_tb --timescale 1ns/1ps -W
   exit 1
 fi
 echo "built in $(( $(date +%s) - built_from )) s"
+if [ "$build_only" = 1 ]; then
+  exit 0
+fi
 if [ "${#start[@]}" -gt 0 ]; then
   echo "starting every run from random values (${start[*]})"
 fi
