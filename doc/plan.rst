@@ -327,18 +327,18 @@ The window moves 16 columns in a 60-cycle slot, so a quad row takes 3.75W cycles
 pixel a cycle delivers its two rows in 4W cycles. The window waits for the newest row's words as they arrive, so the rate
 is the source's 8 cycles a quad at every width, provided the staging buffer never holds the source back.
 
-The source at 0.5 pixel a cycle offers each beat 8 cycles after it offered the one before, or as soon as that beat is
-taken if it was held back longer, as the testbench's source does. A hold of more than 7 cycles therefore delays all
-later beats and lengthens the frame. In the rate model the source is never held back at any of the widths below.
+The source at 0.5 pixel a cycle offers each beat 8 cycles after the one before was taken, as the testbench's source
+does, so a beat that is held back delays all later beats and lengthens the frame. In the rate model the source is never held back at any of the widths below.
 
 The table gives the rate model's figures, from ``python3 model/line_store_rate.py --height 64`` (with ``--width W`` for
 the widths that it does not run by default). The rate is measured from the first quad of quad row 1 to the first quad
 of quad row H/2 - 2, as the testbench measures it, which is quad row 30 here and quad row 1 alone in an 8-row frame.
 With a source at 0.5 pixel a cycle, 8-row frames (``--height 8``) give the same rates from 256 pixels up. An 8-row
 frame has one quad row with a tail of row 2k+4 (k = 1), so the slow-sink runs use frames of 16 rows. The model follows the input path, the staging buffer, the page lookups, the write
-arbitration, the window's fetch and release and the sequencer's slots cycle by cycle. The bursting source offers a beat
-every cycle, and the output stalls hold the sequencer for 250 cycles in every 997, with the source at 0.5 pixel a
-cycle.
+arbitration, the window's fetch and release, the sequencer's slots and the output FIFO cycle by cycle. The bursting
+source offers a beat every cycle, and the output stalls (``--source stalls``) hold the sequencer for 250 cycles in every
+997, with a bursting source. The model starts rows of 32 pages at the pad slot, and ``--no-row-pad`` gives release
+1.0.
 
 .. list-table:: Sustained rate, cycles a quad
    :header-rows: 1
@@ -399,15 +399,15 @@ cycle.
      - 30
    * - 5,968
      - 8.000
-     - 7.512
-     - 10.023
-     - 47
-     - 28
+     - 7.504
+     - 10.014
+     - 2
+     - 31
    * - 6,128
      - 8.000
      - 7.503
      - 10.015
-     - 47
+     - 44
      - 28
    * - 6,144
      - 8.000
@@ -418,9 +418,11 @@ cycle.
 
 A bursting source gives the window's own 7.5 cycles a quad. Output stalls give the window's rate slowed by the stalls,
 and the source is then held back, as it must be. A staging peak of 47 is the buffer full, since the unpacker holds
-back at 47 of 48 words to leave room for its output register. From 5,968 pixels up (N = 32) there are no spares, the
-first page of row 2k+3 waits for the window as before, and the buffer fills while the source is still never held
-back. At 64 pixels the model gives 7.973 from a source at 0.5 pixel a cycle, slightly below the source's 8.000, and
+back at 47 of 48 words to leave room for its output register. From 5,968 pixels up (N = 32) there are no spares,
+the first page of row 2k+3 waits for the window, and with the pad it holds L words, so the peak grows with L, from 2
+words at 5,968 pixels to a full buffer at 6,144, while the source is still never held back. Only the rows of 32 pages
+that have a pad differ from release 1.0, whose model (``--no-row-pad``) gives 7.512, 10.023, 47 and 28 at 5,968 pixels
+and a peak of 47 at 6,128. At 64 pixels the model gives 7.973 from a source at 0.5 pixel a cycle, slightly below the source's 8.000, and
 7.500 over 8-row frames (``--height 8 --width 64 --source paced``). The cause was not examined.
 
 On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rates below, every run bit-exact.
@@ -486,7 +488,138 @@ of page 28 and did not change the figure. ECO 1's row alignment removes the lag'
 
 The widths from 5,105 to 6,144 pixels fall into classes by the page count N, from 27 to 32, and by the last page's
 size L. Spares are used at N of 31 or less, and there ECO 1 changes nothing. At N = 32 the twelve values of L each
-give a class. The slow-sink run is made at each class in run 025, on release 1.0 and on ECO 1.
+give a class. The rate model (``--height 16 --source backpressure``, with ``--rows`` for the counts) gives the figures
+below for the sink of 7 quads in 71 cycles. At N of 31 or less the rate lies between 10.139 and 10.146 cycles a quad
+with no wait of the sink at the first width of each N (L = 6), at L = 32 and at L = 64, before and after ECO 1, and
+row 2k+4 is written whole with 47 words of row 2k+5 staged when the window leaves each quad row. At N = 32 the count
+is taken when the window leaves quad row 2: the last word of row 2k+4 written, the words staged, and the words of row
+2k+4 still at the source.
+
+.. list-table:: Slow sink at 32 pages, rate model, 16-row frames
+   :header-rows: 1
+
+   * - W
+     - P
+     - L
+     - pad
+     - release 1.0, cycles a quad
+     - release 1.0, sink wait (cycles)
+     - release 1.0, written / staged / to come
+     - ECO 1, cycles a quad
+     - ECO 1, sink wait (cycles)
+   * - 5,968
+     - 1,990
+     - 6
+     - 58
+     - 10.231
+     - 131
+     - 1,918 / 1 / 70
+     - 10.141
+     - 0
+   * - 5,984
+     - 1,995
+     - 11
+     - 53
+     - 10.228
+     - 125
+     - 1,930 / 1 / 63
+     - 10.142
+     - 0
+   * - 6,000
+     - 2,000
+     - 16
+     - 48
+     - 10.200
+     - 84
+     - 1,935 / 7 / 57
+     - 10.143
+     - 0
+   * - 6,016
+     - 2,006
+     - 22
+     - 42
+     - 10.197
+     - 77
+     - 1,941 / 24 / 41
+     - 10.145
+     - 0
+   * - 6,032
+     - 2,011
+     - 27
+     - 37
+     - 10.170
+     - 37
+     - 1,946 / 31 / 34
+     - 10.146
+     - 0
+   * - 6,048
+     - 2,016
+     - 32
+     - 32
+     - 10.167
+     - 38
+     - 1,951 / 37 / 28
+     - 10.143
+     - 0
+   * - 6,064
+     - 2,022
+     - 38
+     - 26
+     - 10.144
+     - 2
+     - 1,957 / 44 / 21
+     - 10.144
+     - 0
+   * - 6,080
+     - 2,027
+     - 43
+     - 21
+     - 10.141
+     - 0
+     - 1,962 / 47 / 18
+     - 10.141
+     - 0
+   * - 6,096
+     - 2,032
+     - 48
+     - 16
+     - 10.142
+     - 0
+     - 1,967 / 47 / 18
+     - 10.142
+     - 0
+   * - 6,112
+     - 2,038
+     - 54
+     - 10
+     - 10.143
+     - 0
+     - 1,973 / 47 / 18
+     - 10.143
+     - 0
+   * - 6,128
+     - 2,043
+     - 59
+     - 5
+     - 10.145
+     - 0
+     - 1,978 / 47 / 18
+     - 10.145
+     - 0
+   * - 6,144
+     - 2,048
+     - 64
+     - 0
+     - 10.146
+     - 0
+     - 1,983 / 47 / 18
+     - 10.146
+     - 0
+
+Release 1.0 misses from 5,968 to 6,064 pixels (L from 6 to 38), less as L grows. With ECO 1 every width of 32 pages
+behaves as 6,144 pixels: row 2k+4 is written to word P - 65 with 47 words staged and 18 to come when the window
+leaves the quad row, the window then waits 33 to 87 cycles for row 2k+5, and the FIFO covers it. The margin is
+therefore that of 6,144 pixels and no more. The testbench's slow-sink runs at every class are in run 025.
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
