@@ -232,7 +232,7 @@ mid-frame through it and found no case of wrong data or deadlock.
      - The clause is limited to N = 32, and spares are named for N of 31 or less.
      - run 025 at the first width of each N from 28 to 31 (L = 6)
    * - E4
-     - A stalling source holds the window at N = 32 also at a quad row's start, for up to 17 tail words of row 2k+4,
+     - A stalling source holds the window at N = 32 also at a quad row's start, for up to 18 tail words of row 2k+4,
        which is then window row 4 and not the newest row.
      - low
      - The plan states the case.

@@ -190,8 +190,8 @@ words that remain, and the window leaves the quad row L words after it reached t
 2k+4 still at the source, and the next quad row starts with the window waiting for them and for the first words of
 row 2k+5. With ECO 1 the row starts at slot pad = 64N - P, so its first page holds L words at offsets pad to 63 and
 every other page is full. The window then always fetches 64 slots of the old last pages, as at 6,144 pixels, while
-the head follows it 64 slots behind, and the source ends the quad row at most 17 words short of the end of row
-2k+4. At the next quad row's start the window then waits for at most these 17 words and the first 6 of row 2k+5,
+the head follows it 64 slots behind, and the source ends the quad row 18 words short of the end of row
+2k+4. At the next quad row's start the window then waits for at most these 18 words and the first 6 of row 2k+5,
 about 140 cycles at one word in 6. The 8 words that it has fetched ahead (about 120 cycles of output at the sink's
 7 quads in 71 cycles) and the output collector's FIFO of 16 quads cover that (see Sustained rate).
 
@@ -314,7 +314,7 @@ spare's do. WIDTH ignores bits [3:0], so a width of 5,105 is taken as 5,104, wid
 the values 6, 11, 16, 22, 27, 32, 38, 43, 48, 54, 59 and 64.
 
 A source that stalls holds the window only where it waits for the newest row, or at N = 32 at the start of a quad row
-for up to 17 tail words of row 2k+4, which is then window row 4 (see Row alignment). When the source then bursts, the staging
+for up to 18 tail words of row 2k+4, which is then window row 4 (see Row alignment). When the source then bursts, the staging
 buffer fills and holds it back, and the window continues at its own pace. A stall from the output collector freezes the
 slot count, so the window stops 8 words ahead of its last slice. Words that wait for their old words stay in the
 staging buffer, the buffer fills and the input is held back. Nothing is lost, and everything continues when the stall
