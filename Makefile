@@ -216,6 +216,107 @@ $(ECO1)/rtl/rms_top.sv: $(ECO1)/source.md5
 .PHONY: rms_top_eco1-source
 rms_top_eco1-source: $(ECO1)/rtl/rms_top.sv
 
+# The tile is frozen, so the ECO takes the released top's macros folder as it is.
+$(ECO1)/macros.md5: FORCE build/rms_top/macros.md5
+	@mkdir -p $(ECO1)/macros $(ECO1)/logs
+	@cp build/rms_top/macros/* $(ECO1)/macros/
+	$(call stamp,$(ECO1)/macros/*,$(LAYOUT_VERSION))
+
+# Synthesis of the patched RTL, with the top's script, settings and constraints
+ECO1_SYNTH_FILES = $(filter-out $(ECO1)/rtl/rms_tile.sv $(ECO1)/rtl/rms_tile_%.sv,$(call rtl_files,rms_top_eco1))
+
+$(ECO1)/synth.md5: FORCE $(ECO1)/rtl/rms_top.sv $(ECO1)/macros.md5 tools/synth.tcl flow/settings/rms_top.tcl \
+  constraints/rms_top.func.sdc
+	$(call stamp,$(filter-out FORCE,$^) $(ECO1_SYNTH_FILES),$(SYNTH_VERSION))
+
+$(ECO1)/synth.v: $(ECO1)/synth.md5
+	@echo "rms_top_eco1: synthesis"
+	@start=$$(date +%s); \
+	  $(SYNTH) rms_top $(ECO1) $(THREADS) constraints/rms_top.func.sdc $(ECO1_SYNTH_FILES) \
+	  > $(ECO1)/logs/synth.log 2>&1 || { tail -30 $(ECO1)/logs/synth.log; exit 1; }; \
+	  echo $$(( $$(date +%s) - start )) > $(ECO1)/logs/synth.seconds
+	@grep -E "FLOW-04[0-2]" $(ECO1)/logs/synth.log
+
+# Layout stages of the ECO, on the released top's final database
+# Both netlists are written as tables first. The edit brings the line store's registers, clock gates and macros
+# to the resynthesized netlist and keeps every cell whose logic the new netlist repeats. The timing ECO and the
+# views are the base flow's scripts.
+ECO1_START = build/rms_top/final.odb
+ECO1_UNIT = u_line_store
+ECO1_STAGES = netlist base edit route eco finish
+ECO1_ENV = LEVEL=rms_top BUILD=$(ECO1) THREADS=$(THREADS) ECO_START=$(ECO1_START) ECO_UNIT=$(ECO1_UNIT)
+eco1_script_netlist = eco/netlist.tcl
+eco1_script_base = eco/netlist.tcl
+eco1_script_edit = eco/edit.tcl
+eco1_script_route = eco/route.tcl
+eco1_script_eco = flow/eco.tcl
+eco1_script_finish = eco/finish.tcl
+eco1_input_netlist = $(ECO1)/synth.v
+eco1_input_base = build/rms_top/synth.v
+eco1_input_edit = $(ECO1)/netlist.tbl $(ECO1)/netlist_base.tbl $(ECO1_START)
+eco1_input_route = $(ECO1)/edit.odb
+eco1_input_eco = $(ECO1)/route.odb
+eco1_input_finish = $(ECO1)/eco.odb
+eco1_output_netlist = $(ECO1)/netlist.tbl
+eco1_output_base = $(ECO1)/netlist_base.tbl
+eco1_output_edit = $(ECO1)/edit.odb
+eco1_output_route = $(ECO1)/route.odb
+eco1_output_eco = $(ECO1)/eco.odb
+eco1_output_finish = $(ECO1)/final.odb
+
+define eco1_stage
+$(ECO1)/$(1).md5: FORCE $(eco1_input_$(1)) $(eco1_script_$(1)) $(FLOW_COMMON) flow/settings/rms_top.tcl \
+  constraints/rms_top.func.sdc $(ECO1)/macros.md5
+	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) $(ECO1_UNIT))
+
+$(eco1_output_$(1)): $(ECO1)/$(1).md5
+	@echo "rms_top_eco1: $(1)"
+	@start=$$$$(date +%s); \
+	  $(ECO1_ENV) STAGE_INPUT=$(firstword $(eco1_input_$(1))) STAGE_OUTPUT=$(eco1_output_$(1)) \
+	  $(LAYOUT) $(eco1_script_$(1)) > $(ECO1)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(ECO1)/logs/$(1).log; exit 1; }; \
+	  echo $$$$(( $$$$(date +%s) - start )) > $(ECO1)/logs/$(1).seconds
+endef
+$(foreach stage,$(ECO1_STAGES),$(eval $(call eco1_stage,$(stage))))
+
+# Views and GDS of the ECO, under the top's names
+$(ECO1)/views/rms_top.views.sdc: constraints/rms_top.func.sdc
+	@mkdir -p $(@D)
+	@{ echo "# Generated from $< without set_driving_cell"; grep -v "^set_driving_cell" $<; } > $@
+
+$(ECO1)/views.md5: FORCE $(ECO1)/final.odb $(ECO1)/views/rms_top.views.sdc flow/views.tcl $(FLOW_COMMON) \
+  flow/settings/rms_top.tcl $(ECO1)/macros.md5
+	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
+
+$(ECO1)/views/rms_top_ss.lib: $(ECO1)/views.md5
+	@for corner in ss tt ff; do \
+	  echo "rms_top_eco1: views at $$corner"; \
+	  VIEW_CORNER=$$corner LEVEL=rms_top BUILD=$(ECO1) THREADS=$(THREADS) $(LAYOUT) flow/views.tcl \
+	    > $(ECO1)/logs/views_$$corner.log 2>&1 || { tail -30 $(ECO1)/logs/views_$$corner.log; exit 1; }; \
+	done
+	@cp constraints/rms_top.func.sdc constraints/rms_top.shift.sdc $(ECO1)/views/
+
+ECO1_MACRO_LEFS = $(subst build/rms_top/,$(ECO1)/,$(MACRO_LEFS_rms_top))
+ECO1_MACRO_GDS = $(subst build/rms_top/,$(ECO1)/,$(MACRO_GDS_rms_top))
+
+$(ECO1)/final.gds: $(ECO1)/final.odb flow/gds.py $(ECO1)/macros.md5
+	@echo "rms_top_eco1: GDS"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd design=$(ECO1)/final.def -rd output=$@ \
+	  -rd lefs="$(KIT_LEFS) $(abspath $(ECO1_MACRO_LEFS))" -rd gds="$(KIT_GDS) $(abspath $(ECO1_MACRO_GDS))" \
+	  -rd empty="$(EMPTY_MACROS_rms_top)" -rd tech=$(KIT_LAYERS) > $(ECO1)/logs/gds.log 2>&1 \
+	  || { tail -30 $(ECO1)/logs/gds.log; exit 1; }
+
+# ECO targets
+.PHONY: rms_top_eco1 rms_top_eco1-synth rms_top_eco1-edit rms_top_eco1-route rms_top_eco1-eco rms_top_eco1-gds
+.PHONY: rms_top_eco1-views
+rms_top_eco1-synth: $(ECO1)/synth.v
+rms_top_eco1-edit: $(ECO1)/edit.odb
+rms_top_eco1-route: $(ECO1)/route.odb
+rms_top_eco1-eco: $(ECO1)/eco.odb
+rms_top_eco1-gds: $(ECO1)/final.gds
+rms_top_eco1-views: $(ECO1)/views/rms_top_ss.lib
+rms_top_eco1: rms_top_eco1-gds rms_top_eco1-views
+
 # Every level from RTL to GDS and views, then sign-off of each
 # The top's feed points are written again first, so that they lie on the grid that was just built.
 .PHONY: signoff
@@ -256,6 +357,8 @@ help:
 	@echo "make signoff           every level to GDS, then sign-off of each"
 	@echo "make ci-flow           tile through placement, with the placed design check"
 	@echo "make rms_top_eco1-source  released sources with the ECO's patches, in build/rms_top_eco1"
+	@echo "make rms_top_eco1      ECO 1 on the released top, to GDS and views in build/rms_top_eco1"
+	@echo "make rms_top_eco1-STAGE  ECO 1 up to synth, edit, route, eco, gds or views"
 
 .PHONY: FORCE
 FORCE:

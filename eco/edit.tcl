@@ -1,0 +1,749 @@
+# Logic edit of the changed unit
+
+set design_input $::env(ECO_START)
+set ::clock_tree_built 1
+source flow/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set unit $::env(ECO_UNIT)
+interp recursionlimit {} 20000
+
+# Take the fill out
+remove_fillers
+
+# Read the resynthesized netlist and the released one
+proc read_netlist {side path} {
+  upvar #0 ${side}_cells cells ${side}_ports ports
+  set cells {}
+  set ports {}
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    lassign $line kind name master pins
+    if {$kind eq "cell"} {
+      dict set cells $name [list $master $pins]
+    } else {
+      dict set ports $master $name
+    }
+  }
+  close $channel
+}
+read_netlist eco $::env(BUILD)/netlist.tbl
+read_netlist base $::env(BUILD)/netlist_base.tbl
+
+# Sort a master's pins by direction, and tell anchors, buffers and inverters from logic
+# Registers, clock gates and macros keep their names in both netlists, so they anchor the comparison.
+set master_info {}
+proc master_info {name} {
+  global master_info db
+  if {[dict exists $master_info $name]} {
+    return [dict get $master_info $name]
+  }
+  set master [$db findMaster $name]
+  if {$master eq "NULL"} {
+    error "edit: no master $name"
+  }
+  set outputs {}
+  set inputs {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      lappend outputs [$mterm getName]
+    } else {
+      lappend inputs [$mterm getName]
+    }
+  }
+  set family $name
+  regexp {^(.*?)x[p0-9][A-Za-z0-9]*_ASAP7_75t_[A-Z]+$} $name -> family
+  if {[$master isSequential] || [$master isBlock]} {
+    set kind anchor
+  } elseif {[regexp {^(BUF|HB[0-9])$} $family]} {
+    set kind buffer
+  } elseif {$family eq "INV"} {
+    set kind inverter
+  } else {
+    set kind logic
+  }
+  set symmetric [regexp {^(N?AND|N?OR|XN?OR|MAJI?|FA|HA)[0-9]*$} $family]
+  set info [list $kind $family $inputs $outputs $symmetric]
+  dict set master_info $name $info
+  return $info
+}
+
+# Number each distinct function of anchors and ports, so that equal logic gets equal numbers
+set keys {}
+set key_of {}
+proc intern {key} {
+  global keys key_of
+  if {![dict exists $keys $key]} {
+    set id [dict size $keys]
+    dict set keys $key $id
+    dict set key_of $id $key
+  }
+  return [dict get $keys $key]
+}
+proc negate {id} {
+  global key_of
+  set key [dict get $key_of $id]
+  if {[string index $key 0] eq "~"} {
+    return [string range $key 1 end]
+  }
+  return [intern "~$id"]
+}
+proc logic_key {family pin symmetric input_ids} {
+  set terms {}
+  foreach {input id} $input_ids {
+    set class [expr {$symmetric ? "*" : [regsub {[0-9]+$} $input ""]}]
+    lappend terms $class:$id
+  }
+  return [intern "$family.$pin\([join [lsort $terms] ,]\)"]
+}
+
+# Function of a net of the routed database
+# Buffers pass their input on and inverter pairs cancel, so that repair leaves the functions as they were.
+# New loads go on the net nearest the logic that makes the function, but behind a port's buffer.
+set db_function {}
+set db_root {}
+set db_root_rank {}
+proc db_function {net} {
+  global db_function db_root db_root_rank
+  set id [$net getId]
+  if {[dict exists $db_function $id]} {
+    return [dict get $db_function $id]
+  }
+  set driver NULL
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver eq "NULL"} {
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set port [$bterm getName]
+      }
+    }
+    set function [intern [expr {$port ne "" ? "P:$port" : "U:[$net getName]"}]]
+    set rank 1
+  } else {
+    set inst [$driver getInst]
+    lassign [master_info [[$inst getMaster] getName]] kind family inputs outputs symmetric
+    set pin_name [[$driver getMTerm] getName]
+    set rank 3
+    switch $kind {
+      anchor {
+        set function [intern "S:[$inst getName]/$pin_name"]
+      }
+      buffer {
+        set function [db_input_function $inst [lindex $inputs 0]]
+        set rank 2
+      }
+      inverter {
+        set function [negate [db_input_function $inst [lindex $inputs 0]]]
+      }
+      default {
+        set input_ids {}
+        foreach input $inputs {
+          lappend input_ids $input [db_input_function $inst $input]
+        }
+        set function [logic_key $family $pin_name $symmetric $input_ids]
+      }
+    }
+  }
+  dict set db_function $id $function
+  if {![dict exists $db_root_rank $function] || $rank > [dict get $db_root_rank $function]} {
+    dict set db_root $function $net
+    dict set db_root_rank $function $rank
+  }
+  return $function
+}
+proc db_input_function {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    return [intern "U:[$inst getName]/$pin"]
+  }
+  return [db_function $net]
+}
+
+# Function of a net of a netlist
+proc index_drivers {side} {
+  upvar #0 ${side}_cells cells ${side}_driver driver ${side}_function function
+  set driver {}
+  set function {}
+  dict for {name cell} $cells {
+    lassign $cell master pins
+    set outputs [lindex [master_info $master] 3]
+    foreach {pin net} $pins {
+      if {$pin in $outputs} {
+        dict set driver $net [list $name $pin]
+      }
+    }
+  }
+}
+proc net_function {side net} {
+  upvar #0 ${side}_cells cells ${side}_driver driver ${side}_function memo ${side}_ports ports
+  if {[dict exists $memo $net]} {
+    return [dict get $memo $net]
+  }
+  if {![dict exists $driver $net]} {
+    set function [intern [expr {[dict exists $ports $net] ? "P:[dict get $ports $net]" : "U:$net"}]]
+  } else {
+    lassign [dict get $driver $net] name pin_name
+    lassign [dict get $cells $name] master pins
+    lassign [master_info $master] kind family inputs outputs symmetric
+    switch $kind {
+      anchor {
+        set function [intern "S:$name/$pin_name"]
+      }
+      buffer {
+        set function [pin_function $side $pins [lindex $inputs 0]]
+      }
+      inverter {
+        set function [negate [pin_function $side $pins [lindex $inputs 0]]]
+      }
+      default {
+        set input_ids {}
+        foreach input $inputs {
+          lappend input_ids $input [pin_function $side $pins $input]
+        }
+        set function [logic_key $family $pin_name $symmetric $input_ids]
+      }
+    }
+  }
+  dict set memo $net $function
+  return $function
+}
+proc pin_function {side pins pin} {
+  if {![dict exists $pins $pin]} {
+    return [intern "U:$pin"]
+  }
+  return [net_function $side [dict get $pins $pin]]
+}
+proc eco_function {net} {
+  return [net_function eco $net]
+}
+index_drivers eco
+index_drivers base
+
+# Simulate both netlists on the same random words at every anchor output and port
+# A register, clock gate or macro pin whose input takes the same words in both netlists keeps the cone that
+# drives it. Sign-off's equivalence check proves the result.
+set pattern_bits 2048
+set all_ones [expr {(1 << $pattern_bits) - 1}]
+expr {srand(1)}
+set leaf_words {}
+proc leaf_word {id} {
+  global leaf_words pattern_bits
+  if {![dict exists $leaf_words $id]} {
+    set word 0
+    for {set bit 0} {$bit < $pattern_bits} {incr bit 30} {
+      set word [expr {($word << 30) | int(rand() * 1073741824)}]
+    }
+    dict set leaf_words $id [expr {$word & ((1 << $pattern_bits) - 1)}]
+  }
+  return [dict get $leaf_words $id]
+}
+set pin_formulas {}
+proc pin_formula {master pin} {
+  global pin_formulas all_ones
+  if {![dict exists $pin_formulas $master/$pin]} {
+    set function [get_property [lindex [get_lib_pins */$master/$pin] 0] function]
+    set formula [regsub -all {\m([A-Za-z_][A-Za-z0-9_]*)\M} $function {$in(\1)}]
+    set formula [regsub -all {\m1\M} [string map {! ~ * & + |} $formula] $all_ones]
+    dict set pin_formulas $master/$pin $formula
+  }
+  return [dict get $pin_formulas $master/$pin]
+}
+proc net_word {side net} {
+  upvar #0 ${side}_cells cells ${side}_driver driver ${side}_words memo ${side}_ports ports
+  global all_ones
+  if {[dict exists $memo $net]} {
+    return [dict get $memo $net]
+  }
+  if {![dict exists $driver $net]} {
+    set word [leaf_word [net_function $side $net]]
+  } else {
+    lassign [dict get $driver $net] name pin_name
+    lassign [dict get $cells $name] master pins
+    lassign [master_info $master] kind family inputs
+    if {$kind eq "anchor"} {
+      set word [leaf_word [net_function $side $net]]
+    } else {
+      array set in {}
+      foreach input $inputs {
+        set in($input) [expr {[dict exists $pins $input] ? [net_word $side [dict get $pins $input]] : [leaf_word [intern "U:$input"]]}]
+      }
+      set word [expr "([pin_formula $master $pin_name]) & $all_ones"]
+    }
+  }
+  dict set memo $net $word
+  return $word
+}
+set eco_words {}
+set base_words {}
+
+# Index the released netlist's nets by their words
+# Only words with many ones and many zeros stand for a function, since a rare event can look constant.
+proc balanced {word} {
+  global pattern_bits
+  set ones [string length [string map {0 {}} [format %llb $word]]]
+  return [expr {$ones >= $pattern_bits / 32 && $pattern_bits - $ones >= $pattern_bits / 32}]
+}
+set base_by_word {}
+dict for {net cell} $base_driver {
+  lassign [dict get $base_cells [lindex $cell 0]] master
+  if {[lindex [master_info $master] 0] eq "buffer"} {
+    continue
+  }
+  set word [net_word base $net]
+  if {![dict exists $base_by_word $word] && [balanced $word]} {
+    dict set base_by_word $word $net
+  }
+}
+
+# Number the functions of the released netlist
+# Repair keeps the function of every net that it leaves under its name, so a net of the released netlist
+# stands for the database's net of the same name.
+set base_root {}
+dict for {net cell} $base_driver {
+  set function [net_function base $net]
+  lassign [dict get $base_cells [lindex $cell 0]] master
+  if {[lindex [master_info $master] 0] ne "buffer" && ![dict exists $base_root $function]} {
+    dict set base_root $function $net
+  }
+}
+
+# Number the functions of every net of the routed database
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    db_function $net
+  }
+}
+puts "edit: [dict size $db_root] functions in the routed database"
+
+# Build a net of the resynthesized netlist where the database lacks its function
+# Cells are copied from the resynthesized netlist with their masters, and buffers are left to repair.
+set touched {}
+set added_cells {}
+set new_flops {}
+set pending_anchors {}
+proc free_name {kind name} {
+  global block
+  set found [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+  if {$found eq "NULL"} {
+    return $name
+  }
+  for {set index 1} {1} {incr index} {
+    set candidate "${name}_eco$index"
+    set found [expr {$kind eq "inst" ? [$block findInst $candidate] : [$block findNet $candidate]}]
+    if {$found eq "NULL"} {
+      return $candidate
+    }
+  }
+}
+proc build_net {eco_net} {
+  global db_root base_root base_by_word key_of eco_driver eco_cells block db unit touched added_cells new_flops
+  global pending_anchors
+  set function [eco_function $eco_net]
+  if {[dict exists $base_root $function] && ![string match P:* [dict get $key_of $function]]} {
+    set net [$block findNet [dict get $base_root $function]]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  if {[dict exists $db_root $function]} {
+    return [dict get $db_root $function]
+  }
+  set word [net_word eco $eco_net]
+  if {[dict exists $base_by_word $word] && ![string match P:* [dict get $key_of $function]]} {
+    set net [$block findNet [dict get $base_by_word $word]]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  if {![dict exists $eco_driver $eco_net]} {
+    error "edit: the database has no net for $eco_net"
+  }
+  lassign [dict get $eco_driver $eco_net] name pin_name
+  lassign [dict get $eco_cells $name] master pins
+  lassign [master_info $master] kind family inputs outputs
+  if {$kind eq "buffer"} {
+    return [build_net [dict get $pins [lindex $inputs 0]]]
+  }
+  if {$kind eq "anchor"} {
+    if {![string match $unit/* $name] || [$block findInst $name] ne "NULL"} {
+      error "edit: $name drives $eco_net but is neither new in $unit nor has the net"
+    }
+    # New flops take their scan twin, as the scan swap gives every flop
+    set twin [regsub {^DFF([HL])QNx} $master {SDF\1x}]
+    set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
+    lappend new_flops $inst
+    lappend pending_anchors $name
+  } else {
+    set inst [odb::dbInst_create $block [$db findMaster $master] [free_name inst $name]]
+  }
+  lappend added_cells [$inst getName]
+  set result NULL
+  foreach output $outputs {
+    if {![dict exists $pins $output]} {
+      continue
+    }
+    set output_net [dict get $pins $output]
+    set net [odb::dbNet_create $block [free_name net $output_net]]
+    [$inst findITerm $output] connect $net
+    dict set db_root [eco_function $output_net] $net
+    dict set touched [$net getName] 1
+    if {$output eq $pin_name} {
+      set result $net
+    }
+  }
+  if {$kind ne "anchor"} {
+    foreach input $inputs {
+      if {[dict exists $pins $input]} {
+        set net [build_net [dict get $pins $input]]
+        [$inst findITerm $input] connect $net
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  return $result
+}
+
+# Give each pin of an anchor the function that the resynthesized netlist gives it
+# The clock and scan pins of new flops are joined once they are placed.
+set reconnected 0
+proc connect_anchor {name} {
+  global eco_cells base_cells block touched reconnected new_flops
+  set inst [$block findInst $name]
+  lassign [dict get $eco_cells $name] master pins
+  lassign [master_info $master] kind family inputs
+  foreach input $inputs {
+    if {![dict exists $pins $input] || ($input eq "CLK" && $inst in $new_flops)} {
+      continue
+    }
+    set eco_net [dict get $pins $input]
+    set pin [$inst findITerm $input]
+    set net [$pin getNet]
+    if {$net ne "NULL" && [dict exists $base_cells $name]} {
+      set base_pins [lindex [dict get $base_cells $name] 1]
+      if {[dict exists $base_pins $input] && [net_word base [dict get $base_pins $input]] == [net_word eco $eco_net]} {
+        continue
+      }
+    }
+    if {$net ne "NULL" && [db_function $net] == [eco_function $eco_net]} {
+      continue
+    }
+    set target [build_net $eco_net]
+    if {$net ne "NULL"} {
+      dict set touched [$net getName] 1
+      $pin disconnect
+    }
+    $pin connect $target
+    dict set touched [$target getName] 1
+    incr reconnected
+  }
+}
+
+# Bring every anchor of the changed unit to the resynthesized netlist
+set anchors 0
+dict for {name cell} $eco_cells {
+  if {[string match $unit/* $name] && [lindex [master_info [lindex $cell 0]] 0] eq "anchor"} {
+    if {[$block findInst $name] eq "NULL"} {
+      build_net [dict get [lindex $cell 1] [lindex [master_info [lindex $cell 0]] 3 0]]
+    }
+    incr anchors
+  }
+}
+dict for {name cell} $eco_cells {
+  if {[string match $unit/* $name] && [lindex [master_info [lindex $cell 0]] 0] eq "anchor"} {
+    connect_anchor $name
+  }
+}
+while {[llength $pending_anchors]} {
+  set name [lindex $pending_anchors 0]
+  set pending_anchors [lrange $pending_anchors 1 end]
+  connect_anchor $name
+}
+puts "edit: $anchors anchors of $unit compared, $reconnected pins reconnected, [llength $added_cells] cells added"
+
+# Hand the scan path of each flop that the new logic drops to the flop after it
+set dropped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $unit/* $name] || [dict exists $eco_cells $name]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  if {[string match SDF* [$master getName]]} {
+    set scan_net [[$inst findITerm SI] getNet]
+    set out_net [[$inst findITerm QN] getNet]
+    foreach pin [$out_net getITerms] {
+      if {[[$pin getMTerm] getName] eq "SI"} {
+        $pin disconnect
+        $pin connect $scan_net
+      }
+    }
+    foreach port [$out_net getBTerms] {
+      $port disconnect
+      $port connect $scan_net
+    }
+    dict set touched [$scan_net getName] 1
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] ne "NULL" && ![[$pin getNet] isSpecial]} {
+      dict set touched [[$pin getNet] getName] 1
+    }
+  }
+  odb::dbInst_destroy $inst
+  incr dropped
+}
+puts "edit: $dropped flops of $unit dropped"
+
+# Remove the cells that drive nothing any more, repair buffers among them
+# The search starts at the drivers of the nets that lost loads, and goes on behind each removed cell.
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [[$pin getInst] getName]
+    }
+  }
+  return ""
+}
+set candidates {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend candidates [driver_of $net]
+  }
+}
+set removed_cells {}
+while {[llength $candidates]} {
+  set name [lindex $candidates end]
+  set candidates [lrange $candidates 0 end-1]
+  if {$name eq ""} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set outputs 0
+  set loads 0
+  foreach pin [$inst getITerms] {
+    if {![$pin isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    incr loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+  }
+  if {$outputs == 0 || $loads > 0} {
+    continue
+  }
+  set input_nets {}
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+      if {[$pin isInputSignal]} {
+        lappend input_nets $net
+      }
+    }
+  }
+  lappend removed_cells [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach net $input_nets {
+    lappend candidates [driver_of $net]
+  }
+}
+set removed [llength $removed_cells]
+puts "edit: $removed cells removed"
+
+# Drop the nets that no pin uses any more
+set dropped_nets 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+    incr dropped_nets
+  }
+}
+
+# Place each new cell at the mean of the cells it connects to, a few times over for chains of new cells
+set new_cells {}
+foreach name $added_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend new_cells $inst
+  }
+}
+proc mean_place {inst places fanout_limit} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $fanout_limit} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[dict exists $places $other_inst]} {
+        lassign [dict get $places $other_inst] x y
+      } elseif {[$other_inst isPlaced]} {
+        set box [$other_inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        continue
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set places {}
+for {set pass 0} {$pass < 6} {incr pass} {
+  foreach inst $new_cells {
+    set place [mean_place $inst $places 40]
+    if {[llength $place]} {
+      dict set places $inst $place
+    }
+  }
+}
+
+# Place what only wide nets reach by all the cells on them
+foreach inst $new_cells {
+  if {![dict exists $places $inst]} {
+    set place [mean_place $inst $places 1000000]
+    if {[llength $place]} {
+      dict set places $inst $place
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $places $inst]} {
+    error "edit: [$inst getName] connects to no placed cell"
+  }
+  lassign [dict get $places $inst] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Clock and scan-enable each new flop from the flop nearest to it on the same clock
+# The nearest flop whose clock pin has the same function sits on the nearest leaf of that clock or gated clock.
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && $inst ni $new_flops} {
+    lappend scan_flops $inst
+  }
+}
+proc nearest_flop {inst clock_function} {
+  global scan_flops
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_distance inf
+  foreach flop $scan_flops {
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance && [db_function [[$flop findITerm CLK] getNet]] == $clock_function} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+foreach inst $new_flops {
+  set name [$inst getName]
+  set clock_function [eco_function [dict get [lindex [dict get $eco_cells $name] 1] CLK]]
+  set neighbour [nearest_flop $inst $clock_function]
+  if {$neighbour eq "NULL"} {
+    error "edit: no flop shares the clock of $name"
+  }
+  foreach pin {CLK SE} {
+    set net [[$neighbour findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+
+  # Link the flop into the chain ahead of its neighbour, so that the chain keeps its ends
+  set neighbour_scan [$neighbour findITerm SI]
+  set chain_net [$neighbour_scan getNet]
+  set out_net [[$inst findITerm QN] getNet]
+  if {$out_net eq "NULL"} {
+    set out_net [odb::dbNet_create $block "${name}_scan"]
+    [$inst findITerm QN] connect $out_net
+  }
+  $neighbour_scan disconnect
+  $neighbour_scan connect $out_net
+  [$inst findITerm SI] connect $chain_net
+  dict set touched [$chain_net getName] 1
+  dict set touched [$out_net getName] 1
+  puts "edit: $name clocked and chained ahead of [$neighbour getName]"
+}
+global_connect
+
+# Legalize the new cells alone
+foreach inst [$block getInsts] {
+  if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed, and list them for the router
+set listing [open $::env(BUILD)/edit_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts $listing $name
+}
+close $listing
+set listing [open $::env(BUILD)/edit_cells.txt w]
+foreach inst $new_cells {
+  puts $listing "added\t[$inst getName]\t[[$inst getMaster] getName]"
+}
+foreach name $removed_cells {
+  puts $listing "removed\t$name"
+}
+close $listing
+puts "edit: [llength $new_cells] cells added, [llength $new_flops] of them flops, $removed removed, $dropped flops dropped, [dict size $touched] nets to route"
+
+write_db $::env(BUILD)/edit.odb
