@@ -22,6 +22,7 @@ TOP_SPEF ?= $(TOP_BUILD)/final.spef
 .PHONY: checks checks-tile checks-top check-rf-share check-weight-latency check-four-state check-flat-timing
 .PHONY: check-slvt-tile check-slvt-top check-utilization-tile check-utilization-top
 .PHONY: check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top check-long-runs
+.PHONY: check-width-classes
 
 checks: checks-tile checks-top check-weight-latency check-four-state check-long-runs
 checks-tile: check-rf-share check-slvt-tile check-utilization-tile check-floorplan-tile check-scan-tile
@@ -61,9 +62,20 @@ check-scan-top:
 	CHECK_THREADS=$(CHECK_THREADS) $(PIN) scripts/scan_shift_sim.sh $(CHECK_BUILD)/rms_top/scan_$(CHECK_STAGE) \
 	  rms_top 9 $(TOP_NETLIST) $(TILE_NETLIST)
 
+# Bench sources
+# BENCH_SOURCES names a tree whose rtl/ and tb/ the bench runs take instead of the checkout's, for example
+# build/rms_top_eco1, which make writes first.
+BENCH_SOURCES ?=
+BENCH_TREE = $(if $(BENCH_SOURCES),--sources $(BENCH_SOURCES))
+WIDTH_JOBS ?= 4
+
 # Long-line runs at 4,384 to 6,144 pixels, each bit-exact and held to 8 cycles a quad or to the sink's pace
-check-long-runs:
-	$(PIN) tests/run_bench.sh --long long
+check-long-runs: $(if $(BENCH_SOURCES),$(BENCH_SOURCES)/rtl/rms_top.sv)
+	$(PIN) tests/run_bench.sh --long $(BENCH_TREE) long
+
+# Slow-sink runs at every width class of the line store from 5,104 to 6,144 pixels, none of which may let the sink wait
+check-width-classes: $(if $(BENCH_SOURCES),$(BENCH_SOURCES)/rtl/rms_top.sv)
+	$(PIN) tests/run_widths.sh -j $(WIDTH_JOBS) $(BENCH_TREE)
 
 # Four-state simulation of the RTL after reset
 check-four-state:
