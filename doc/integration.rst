@@ -47,8 +47,9 @@ also holds the tile's netlist, which the block's netlist instantiates eight time
      - the views, for the timing models, and flat timing, stitched with the tile's. Sign-off extracts its own.
    * - constraints
      - ``rms_top.func.sdc``, ``rms_top.shift.sdc``
-     - committed in ``constraints/``, copied by the views
-     - every stage of the flow (functional mode) and the sign-off of each mode
+     - the hand-off step, from the committed constraints of each mode on the routed block
+     - a timer session with the Liberty and netlist alone, against the committed constraints. Those are read by
+       every stage of the flow (functional mode) and by the sign-off of each mode.
    * - pin order
      - ``pin_order.txt``
      - committed in ``flow/``
@@ -79,9 +80,13 @@ and 25 C, which every corner reads with the 10% derate of the constraints. The b
 estimates wherever a path meets an SRAM, and its GDS holds the SRAMs as empty cells because the kit ships their
 abstracts only. The tile holds no SRAM, so its views rest on the kit's cells alone.
 
-The SDC files source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which counts port delays from the
-mean clock arrival at the port registers. If your flow lacks that file, replace those lines with the delays in
-the section Port budgets.
+The SDC files read on their own. The committed constraints count the port delays from the mean clock arrival at
+the port registers through a helper of the sign-off command, so the hand-off step reads them on the routed block
+with propagated clocks and writes each mode out with that reference resolved. Every port delay then names its
+reference pin, the clock pin of one register in ``rms_top.v``, and the files apply to that netlist only. The step
+reads each file back in a timer session that has only the Liberty, the netlist and the file, and stops the hand-off
+unless the clocks, the case analysis, the delays of sample ports and the worst endpoints match those of the committed
+constraints. The reasons for the exceptions are given as comments in ``constraints/``.
 
 Pins
 ----
