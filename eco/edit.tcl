@@ -230,18 +230,31 @@ index_drivers base
 # Simulate both netlists on the same random words at every anchor output and port
 # A register, clock gate or macro pin whose input takes the same words in both netlists keeps the cone that
 # drives it. Sign-off's equivalence check proves the result.
-set pattern_bits 2048
+# Each word mixes stretches of high and low density, so that wide conditions and rare events are tried too.
+set pattern_bits 8192
 set all_ones [expr {(1 << $pattern_bits) - 1}]
 expr {srand(1)}
 set leaf_words {}
+proc random_chunk {} {
+  return [expr {int(rand() * 4294967296)}]
+}
 proc leaf_word {id} {
   global leaf_words pattern_bits
   if {![dict exists $leaf_words $id]} {
     set word 0
-    for {set bit 0} {$bit < $pattern_bits} {incr bit 30} {
-      set word [expr {($word << 30) | int(rand() * 1073741824)}]
+    for {set chunk 0} {$chunk < $pattern_bits / 32} {incr chunk} {
+      switch [expr {$chunk % 8}] {
+        2 {set bits [expr {[random_chunk] & [random_chunk]}]}
+        3 {set bits [expr {[random_chunk] | [random_chunk]}]}
+        4 {set bits [expr {[random_chunk] & [random_chunk] & [random_chunk]}]}
+        5 {set bits [expr {[random_chunk] | [random_chunk] | [random_chunk]}]}
+        6 {set bits [expr {[random_chunk] & [random_chunk] & [random_chunk] & [random_chunk]}]}
+        7 {set bits [expr {[random_chunk] | [random_chunk] | [random_chunk] | [random_chunk]}]}
+        default {set bits [random_chunk]}
+      }
+      set word [expr {($word << 32) | $bits}]
     }
-    dict set leaf_words $id [expr {$word & ((1 << $pattern_bits) - 1)}]
+    dict set leaf_words $id $word
   }
   return [dict get $leaf_words $id]
 }
@@ -284,23 +297,34 @@ proc net_word {side net} {
 set eco_words {}
 set base_words {}
 
-# Index the released netlist's nets by their words
-# Only words with many ones and many zeros stand for a function, since a rare event can look constant.
-proc balanced {word} {
-  global pattern_bits
-  set ones [string length [string map {0 {}} [format %llb $word]]]
-  return [expr {$ones >= $pattern_bits / 32 && $pattern_bits - $ones >= $pattern_bits / 32}]
-}
-set base_by_word {}
-dict for {net cell} $base_driver {
-  lassign [dict get $base_cells [lindex $cell 0]] master
-  if {[lindex [master_info $master] 0] eq "buffer"} {
-    continue
+# Tell whether a net of the resynthesized netlist reads a register or port that the released one lacks
+# Such a cone is rebuilt even where the words agree, since a rare event may not show in them.
+set reads_new {}
+proc reads_new {net} {
+  global reads_new eco_driver eco_cells base_cells eco_ports base_ports
+  if {[dict exists $reads_new $net]} {
+    return [dict get $reads_new $net]
   }
-  set word [net_word base $net]
-  if {![dict exists $base_by_word $word] && [balanced $word]} {
-    dict set base_by_word $word $net
+  if {![dict exists $eco_driver $net]} {
+    set result [expr {[dict exists $eco_ports $net] && ![dict exists $base_ports $net]}]
+  } else {
+    set name [lindex [dict get $eco_driver $net] 0]
+    lassign [dict get $eco_cells $name] master pins
+    lassign [master_info $master] kind family inputs
+    if {$kind eq "anchor"} {
+      set result [expr {![dict exists $base_cells $name]}]
+    } else {
+      set result 0
+      foreach input $inputs {
+        if {[dict exists $pins $input] && [reads_new [dict get $pins $input]]} {
+          set result 1
+          break
+        }
+      }
+    }
   }
+  dict set reads_new $net $result
+  return $result
 }
 
 # Number the functions of the released netlist
@@ -344,8 +368,7 @@ proc free_name {kind name} {
   }
 }
 proc build_net {eco_net} {
-  global db_root base_root base_by_word key_of eco_driver eco_cells block db unit touched added_cells new_flops
-  global pending_anchors
+  global db_root base_root key_of eco_driver eco_cells block db unit touched added_cells new_flops pending_anchors
   set function [eco_function $eco_net]
   if {[dict exists $base_root $function] && ![string match P:* [dict get $key_of $function]]} {
     set net [$block findNet [dict get $base_root $function]]
@@ -355,13 +378,6 @@ proc build_net {eco_net} {
   }
   if {[dict exists $db_root $function]} {
     return [dict get $db_root $function]
-  }
-  set word [net_word eco $eco_net]
-  if {[dict exists $base_by_word $word] && ![string match P:* [dict get $key_of $function]]} {
-    set net [$block findNet [dict get $base_by_word $word]]
-    if {$net ne "NULL"} {
-      return $net
-    }
   }
   if {![dict exists $eco_driver $eco_net]} {
     error "edit: the database has no net for $eco_net"
@@ -413,7 +429,7 @@ proc build_net {eco_net} {
 
 # Give each pin of an anchor the function that the resynthesized netlist gives it
 # The clock and scan pins of new flops are joined once they are placed.
-set reconnected 0
+set reconnected {}
 proc connect_anchor {name} {
   global eco_cells base_cells block touched reconnected new_flops
   set inst [$block findInst $name]
@@ -428,7 +444,8 @@ proc connect_anchor {name} {
     set net [$pin getNet]
     if {$net ne "NULL" && [dict exists $base_cells $name]} {
       set base_pins [lindex [dict get $base_cells $name] 1]
-      if {[dict exists $base_pins $input] && [net_word base [dict get $base_pins $input]] == [net_word eco $eco_net]} {
+      if {[dict exists $base_pins $input] && ![reads_new $eco_net]
+          && [net_word base [dict get $base_pins $input]] == [net_word eco $eco_net]} {
         continue
       }
     }
@@ -442,7 +459,8 @@ proc connect_anchor {name} {
     }
     $pin connect $target
     dict set touched [$target getName] 1
-    incr reconnected
+    lappend reconnected "$name/$input"
+
   }
 }
 
@@ -466,7 +484,7 @@ while {[llength $pending_anchors]} {
   set pending_anchors [lrange $pending_anchors 1 end]
   connect_anchor $name
 }
-puts "edit: $anchors anchors of $unit compared, $reconnected pins reconnected, [llength $added_cells] cells added"
+puts "edit: $anchors anchors of $unit compared, [llength $reconnected] pins reconnected, [llength $added_cells] cells added"
 
 # Hand the scan path of each flop that the new logic drops to the flop after it
 set dropped 0
@@ -742,6 +760,9 @@ foreach inst $new_cells {
 }
 foreach name $removed_cells {
   puts $listing "removed\t$name"
+}
+foreach pin $reconnected {
+  puts $listing "reconnected\t$pin"
 }
 close $listing
 puts "edit: [llength $new_cells] cells added, [llength $new_flops] of them flops, $removed removed, $dropped flops dropped, [dict size $touched] nets to route"
