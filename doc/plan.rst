@@ -195,14 +195,17 @@ the head follows it 64 slots behind, and the source ends the quad row 18 words s
 about 140 cycles at one word in 6. The 8 words that it has fetched ahead (about 120 cycles of output at the sink's
 7 quads in 71 cycles) and the output collector's FIFO of 16 quads cover that (see Sustained rate).
 
-The pad is ``row_pad``, 6 bits, set from the row's word count in every cycle: 0 when P is 1,984 or less, else
-(-P) mod 64. It changes only when the input unpacker has taken a new frame's geometry, which it does only once the
-window is idle and has started every frame before, so the previous frame's reads have left the map port at least 14
-cycles before. The head adds the pad to its word for the map entry, the page end and the offset, and the window's read
-adds it to the read word before the map lookup, so both sides agree on every slot. The window's comparisons with the
-written row and word, the live take and the parity check use words and do not change. A first page of fewer than 64
-words ends as any page does, at offset 63, so the head looks up the next page after word L - 1. ECO 1 adds 6 flops and
-three 11-bit adders, and changes nothing at N of 31 or less, where the pad is 0.
+The pad is ``row_pad``, 6 bits, set from the row's word count in every cycle: 0 when P is 1,984 or less or a multiple
+of 64, else (-P) mod 64. It changes only when the input unpacker has taken a new frame's geometry, which it does only
+once the window is idle and has started every frame before, so the previous frame's reads have left the map port at
+least 14 cycles before. A word whose offset w mod 64 lies above the split offset L - 1 falls into the map entry after
+its word page, and the others into that page's entry. The head counts its map entry at page ends, which fall at
+offset L - 1 in a padded row, and adds the pad to the offset for the macro. The old word that a head word overwrites
+is its own offset in the old page, or in the page before it for a word above the split offset, so the free check
+needs no adder. The window's read takes the next entry above the split offset and adds the pad to the offset. The
+window's comparisons with the written row and word, the live take and the parity check use words and do not change.
+ECO 1 adds 22 flops (the pad, the split offset, the head's map entry and the page before the old page) and two 6-bit
+adders, and changes nothing at N of 31 or less, where the pad is 0 and the split offset 63.
 
 Reading the newest row
 ~~~~~~~~~~~~~~~~~~~~~~
