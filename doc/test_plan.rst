@@ -47,8 +47,9 @@ Runs
        around a due response, register reset values, unlisted bits, unknown addresses, both weight banks and a refused
        write to the bank in use.
    * - ``bankswap``
-     - Two frames on banks 0 and 1 back to back under a sink whose pauses start the stall in every slot cycle, then
-       three frames that change width, height and bank back to back (128, 256 and 64 pixels).
+     - Two frames on banks 0 and 1 back to back under a sink whose ready pulses come every 7 to 127 cycles, so the
+       output stall starts at several of the slot cycles 30 to 37, then three frames that change width, height and
+       bank back to back (128, 256 and 64 pixels).
    * - ``rewrite``
      - Weight words rewritten with bits going from 1 to 0 between two frames, and row slots reused by the second frame.
    * - ``core_reset``
@@ -104,6 +105,13 @@ six batches and four drain slots. The first two passes have no stall, and the th
 cycles before about a quarter of the counted cycles, with random values on every other input in each of them. The
 six quads of the third pass must equal those of the second. You run it with ``tests/run_tile_bench.sh``, and the
 tile's sign-off runs it as an extra bench.
+
+Four of the tile's mutants survive the top's bench, and they are its known weaknesses. Each ignores the stall in
+one register: the parameter registers, byte 2 of register file entry 13 (layer 1, channel 10), the holding register
+of the fusion stage and the guide result of position 3. At the top a stall can begin only at slot cycles 24 to 37.
+The register file and fusion mutants act only in a stall at slot cycles 53 and 21, and what the parameter and
+guide mutants store in a stall is stored over in the next counted cycle before any use, so no sequence at the top's
+ports tells them from the design. This bench catches the parameter and fusion mutants. Run 025 gives the reasoning.
 
 Rate measurement
 ----------------
