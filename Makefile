@@ -244,11 +244,14 @@ $(ECO1)/synth.v: $(ECO1)/synth.md5
 ECO1_START = build/rms_top/final.odb
 ECO1_UNIT = u_line_store
 ECO1_STAGES = netlist base edit route eco finish
-ECO1_ENV = LEVEL=rms_top BUILD=$(ECO1) THREADS=$(THREADS) ECO_START=$(ECO1_START) ECO_UNIT=$(ECO1_UNIT)
+# Setup is repaired up to the released top's slack in sign-off, 70.8 ps.
+ECO1_SETUP_MARGIN = 70
+ECO1_ENV = LEVEL=rms_top BUILD=$(ECO1) THREADS=$(THREADS) ECO_START=$(ECO1_START) ECO_UNIT=$(ECO1_UNIT) \
+  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN)
 eco1_script_netlist = eco/netlist.tcl
 eco1_script_base = eco/netlist.tcl
 eco1_script_edit = eco/edit.tcl
-eco1_script_route = eco/route.tcl
+eco1_script_route = eco/route.tcl tools/repair_effort.tcl
 eco1_script_eco = flow/eco.tcl
 eco1_script_finish = eco/finish.tcl
 eco1_input_netlist = $(ECO1)/synth.v
@@ -267,13 +270,13 @@ eco1_output_finish = $(ECO1)/final.odb
 define eco1_stage
 $(ECO1)/$(1).md5: FORCE $(eco1_input_$(1)) $(eco1_script_$(1)) $(FLOW_COMMON) flow/settings/rms_top.tcl \
   constraints/rms_top.func.sdc $(ECO1)/macros.md5
-	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) $(ECO1_UNIT))
+	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) $(ECO1_UNIT) $(ECO1_SETUP_MARGIN))
 
 $(eco1_output_$(1)): $(ECO1)/$(1).md5
 	@echo "rms_top_eco1: $(1)"
 	@start=$$$$(date +%s); \
 	  $(ECO1_ENV) STAGE_INPUT=$(firstword $(eco1_input_$(1))) STAGE_OUTPUT=$(eco1_output_$(1)) \
-	  $(LAYOUT) $(eco1_script_$(1)) > $(ECO1)/logs/$(1).log 2>&1 \
+	  $(LAYOUT) $(firstword $(eco1_script_$(1))) > $(ECO1)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(ECO1)/logs/$(1).log; exit 1; }; \
 	  echo $$$$(( $$$$(date +%s) - start )) > $(ECO1)/logs/$(1).seconds
 endef

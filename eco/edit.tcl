@@ -353,19 +353,14 @@ set touched {}
 set added_cells {}
 set new_flops {}
 set pending_anchors {}
-proc free_name {kind name} {
+# Take a name that no cell and no net of the database has, since the written netlist shares one namespace
+proc free_name {name} {
   global block
-  set found [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
-  if {$found eq "NULL"} {
-    return $name
-  }
-  for {set index 1} {1} {incr index} {
+  set candidate $name
+  for {set index 1} {[$block findInst $candidate] ne "NULL" || [$block findNet $candidate] ne "NULL"} {incr index} {
     set candidate "${name}_eco$index"
-    set found [expr {$kind eq "inst" ? [$block findInst $candidate] : [$block findNet $candidate]}]
-    if {$found eq "NULL"} {
-      return $candidate
-    }
   }
+  return $candidate
 }
 proc build_net {eco_net} {
   global db_root base_root key_of eco_driver eco_cells block db unit touched added_cells new_flops pending_anchors
@@ -398,7 +393,7 @@ proc build_net {eco_net} {
     lappend new_flops $inst
     lappend pending_anchors $name
   } else {
-    set inst [odb::dbInst_create $block [$db findMaster $master] [free_name inst $name]]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [free_name $name]]
   }
   lappend added_cells [$inst getName]
   set result NULL
@@ -407,7 +402,7 @@ proc build_net {eco_net} {
       continue
     }
     set output_net [dict get $pins $output]
-    set net [odb::dbNet_create $block [free_name net $output_net]]
+    set net [odb::dbNet_create $block [free_name $output_net]]
     [$inst findITerm $output] connect $net
     dict set db_root [eco_function $output_net] $net
     dict set touched [$net getName] 1
