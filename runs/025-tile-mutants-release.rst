@@ -119,7 +119,9 @@ cycle later:
 Outcome
 -------
 
-No test was added, because no sequence at the top's ports tells these mutants from the design. They stand as known
+No test was added, because no sequence at the top's ports tells these mutants from the design. The mutants check,
+run again into the same folder after this analysis on the unchanged bench, gave the same figures (462 s): 96.7%
+(29 of 30) and 85% (17 of 20), with the same four survivors. They stand as known
 weaknesses of the top's testbench in the test plan (section Tile bench). The tile's extra bench catches mutants 8
 and 94, and mutants 91 and 107 differ from the design only after a core reset in the middle of a stall. The design
 and the release bars are unchanged. The test plan's line on ``bankswap`` said that its sink starts
