@@ -57,10 +57,47 @@ proc repair_round {round margin} {
     dict set states_before [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+
+  # Hold every cell outside the changed unit that neither drives nor loads it
+  # The repair would otherwise lift paths of the released top that lie under the margin far from the change.
+  # Clock and scan pins join no logic, so they make no cell a neighbour of the unit.
+  set unit $::env(ECO_UNIT)
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match $unit/* [$inst getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set boundary 0
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 64
+          || [[$pin getMTerm] getName] in {CLK SE SI}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[string match $unit/* [[$other getInst] getName]]} {
+          set boundary 1
+          break
+        }
+      }
+      if {$boundary} {
+        break
+      }
+    }
+    if {!$boundary} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "route: round $round, [llength $held] cells outside $unit held"
+
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
     repair_design
   }
   repair_timing -setup -setup_margin $margin
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   global_connect
 
   # Legalize the new and resized cells alone
