@@ -244,8 +244,8 @@ $(ECO1)/synth.v: $(ECO1)/synth.md5
 ECO1_START = build/rms_top/final.odb
 ECO1_UNIT = u_line_store
 ECO1_STAGES = netlist base edit route eco finish
-# Setup is repaired up to the released top's slack in sign-off, 70.8 ps.
-ECO1_SETUP_MARGIN = 70
+# Setup is repaired 10 ps beyond the released top's slack in sign-off, 70.8 ps, for the wires that repair changes.
+ECO1_SETUP_MARGIN = 80
 ECO1_ENV = LEVEL=rms_top BUILD=$(ECO1) THREADS=$(THREADS) ECO_START=$(ECO1_START) ECO_UNIT=$(ECO1_UNIT) \
   ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN)
 eco1_script_netlist = eco/netlist.tcl
