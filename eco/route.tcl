@@ -1,4 +1,4 @@
-# Incremental route of the edited nets
+# Incremental route and setup repair of the edit
 
 set design_input $::env(BUILD)/edit.odb
 set ::clock_tree_built 1
@@ -143,7 +143,7 @@ proc repair_round {round margin} {
 }
 
 # Repair setup up to the released top's margin, twice, since the first round's cells move when legalized
-# The new cones lengthen the page lookup, and the stock repair effort stops far from the margin there.
+# The new cones lengthen the page lookup, and the default repair effort stops far short of the margin there.
 source tools/repair_effort.tcl
 repair_round 1 $::env(ECO_SETUP_MARGIN)
 repair_round 2 $::env(ECO_SETUP_MARGIN)
