@@ -218,7 +218,7 @@ mid-frame through it and found no case of wrong data or deadlock.
        near 0.875 (L - 8) words is expected, not 47.
      - medium
      - The rate model follows the pad, and the table gives the figures with it and the release 1.0 figures beside them.
-     - ``python3 model/line_store_rate.py --height 64`` with and without ``--no-row-pad``
+     - ``python3 model/line_store_rate.py --height 64`` with and without ``--release``
    * - E2
      - The ECO's target, no sink wait at any width, had no ECO 1 figure, and the plan did not give the output FIFO's
        depth that its count relies on.

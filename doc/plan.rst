@@ -233,10 +233,11 @@ so ``PARITY_COUNT`` counts one error for each read of a bad word. The counts are
 Staging buffer
 ~~~~~~~~~~~~~~
 
-Words from the input unpacker wait in a staging buffer of 48 words in arrival order. An entry holds the word and its
-parity bits only. The address is formed at the head from the written row and word and the page map.
+Words from the input unpacker wait in a staging buffer of 64 words (48 in release 1.0) in arrival order. An entry
+holds the word and its parity bits only. The address is formed at the head from the written row and word and the page
+map.
 
-The depth follows from the first page of row 2k+3 at N = 32, where no spares exist. At 6,144 pixels and a source at 0.5 pixel a cycle a word arrives
+Release 1.0's depth of 48 words follows from the first page of row 2k+3 at N = 32, where no spares exist. At 6,144 pixels and a source at 0.5 pixel a cycle a word arrives
 every 6 cycles, while the window fetches a word of each row every 11.25 cycles, at most 8 words ahead of the slice
 that it broadcasts. The first page's words leave only as fast as the window fetches, and the words of the second page
 wait behind them although their old words in row 2k-1 are already free. Without a limit the rate model gives a peak of
@@ -245,6 +246,14 @@ unpacker's output register absorb the beats that arrive, so the source is not he
 and save some 900 flops, but they need a second write head with its own page lookup and free check, and the window
 would then see the words of a row written out of order. The single buffer is used. With spares the first page waits
 for no fetch, and the peak falls to 2 to 8 words from 64 to 5,952 pixels (see Sustained rate).
+
+ECO 1 deepens the buffer to 64 words for a sink slower than the source. With the rows aligned, page 30 of row 2k+4
+follows the window 64 slots behind while the window fetches the old last pages, so the buffer must hold those 64 words
+for row 2k+4 to be written whole when the quad row ends. With 48 words 18 words of row 2k+4 are still at the source
+then, the window waits 82 to 87 cycles for row 2k+5 at the next quad row's start and the sequencer up to 10 cycles for
+a batch, and at 6,096 pixels the sink waited 1 cycle (run 027). With 64 words 2 words are left at the source, the
+window waits about 60 cycles and the sequencer never (rate model), and no width class lets the sink wait (run 028).
+The 16 more words take 624 flops and 16 clock gates, and the fill count grows to 7 bits.
 
 A full buffer holds the input back through ``s_axis_tready``. The words of the first page always reach the head, so a
 full buffer never stops the window.
@@ -271,7 +280,8 @@ Size
 
 The window buffer keeps 8 words of each of the six rows (20 columns of a batch and the fetch ahead of them), which is
 1,728 flops and does not change. The paged store adds the seven page maps (1,792 flops) and grows the staging buffer
-from 8 words of 53 bits (424 flops) to 48 words of 39 bits (1,872 flops), and its map read port and buffer read
+from 8 words of 53 bits (424 flops) to 48 words of 39 bits (1,872 flops, 2,496 with ECO 1's 64 words), and its map
+read port and buffer read
 multiplexers add gates.
 
 .. list-table:: Top at synthesis (``make rms_top-synth``, SS), with the tiles and macros counted by their views
@@ -416,16 +426,16 @@ source offers a beat every cycle, and the output stalls (``--source stalls``) ho
      - 8.000
      - 7.503
      - 10.011
-     - 47
-     - 30
+     - 49
+     - 29
 
 A bursting source gives the window's own 7.5 cycles a quad. Output stalls give the window's rate slowed by the stalls,
-and the source is then held back, as it must be. A staging peak of 47 is the buffer full, since the unpacker holds
-back at 47 of 48 words to leave room for its output register. From 5,968 pixels up (N = 32) there are no spares,
-the first page of row 2k+3 waits for the window, and with the pad it holds L words, so the peak grows with L, from 2
-words at 5,968 pixels to a full buffer at 6,144, while the source is still never held back. Only the rows of 32 pages
-that have a pad differ from release 1.0, whose model (``--no-row-pad``) gives 7.512, 10.023, 47 and 28 at 5,968 pixels
-and a peak of 47 at 6,128. At 64 pixels the model gives 7.973 from a source at 0.5 pixel a cycle, slightly below the source's 8.000, and
+and the source is then held back, as it must be. From 5,968 pixels up (N = 32) there are no spares, the first page of
+row 2k+3 waits for the window, and with the pad it holds L words, so the peak grows with L, from 2 words at 5,968
+pixels to 49 at 6,144, while the source is never held back. Only the rows of 32 pages differ from release 1.0, whose
+model (``--release``: no pad, 48 words) gives 7.512, 10.023, 47 and 28 at 5,968 pixels, a peak of 47 at 6,128 and 47
+and 30 at 6,144, where the buffer of 48 words is full for a few cycles (the unpacker holds back at one word below the
+depth to leave room for its output register). At 64 pixels the model gives 7.973 from a source at 0.5 pixel a cycle, slightly below the source's 8.000, and
 7.500 over 8-row frames (``--height 8 --width 64 --source paced``). The cause was not examined.
 
 On the RTL the testbench's runs (``tests/run_bench.sh --long``) measure the rates below, every run bit-exact.
@@ -491,8 +501,8 @@ of page 28 and did not change the figure. ECO 1's row alignment removes the lag'
 
 The widths from 5,105 to 6,144 pixels fall into classes by the page count N, from 27 to 32, and by the last page's
 size L. Spares are used at N of 31 or less, and there ECO 1 changes nothing. At N = 32 the twelve values of L each
-give a class. The rate model (``--height 16 --source backpressure``, with ``--rows`` for the counts) gives the figures
-below for the sink of 7 quads in 71 cycles. At N of 31 or less the rate lies between 10.139 and 10.146 cycles a quad
+give a class. The rate model (``--height 16 --source backpressure``, with ``--rows`` for the counts and ``--release``
+for release 1.0) gives the figures below for the sink of 7 quads in 71 cycles. At N of 31 or less the rate lies between 10.139 and 10.146 cycles a quad
 with no wait of the sink at the first width of each N (L = 6), at L = 32 and at L = 64, before and after ECO 1, and
 row 2k+4 is written whole with 47 words of row 2k+5 staged when the window leaves each quad row. At N = 32 the count
 is taken when the window leaves quad row 2: the last word of row 2k+4 written, the words staged, and the words of row
@@ -510,6 +520,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - release 1.0, written / staged / to come
      - ECO 1, cycles a quad
      - ECO 1, sink wait (cycles)
+     - ECO 1, written / staged / to come
    * - 5,968
      - 1,990
      - 6
@@ -519,6 +530,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,918 / 1 / 70
      - 10.141
      - 0
+     - 1,925 / 63 / 2
    * - 5,984
      - 1,995
      - 11
@@ -528,6 +540,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,930 / 1 / 63
      - 10.142
      - 0
+     - 1,930 / 63 / 2
    * - 6,000
      - 2,000
      - 16
@@ -537,6 +550,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,935 / 7 / 57
      - 10.143
      - 0
+     - 1,935 / 63 / 2
    * - 6,016
      - 2,006
      - 22
@@ -546,6 +560,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,941 / 24 / 41
      - 10.145
      - 0
+     - 1,941 / 63 / 2
    * - 6,032
      - 2,011
      - 27
@@ -555,6 +570,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,946 / 31 / 34
      - 10.146
      - 0
+     - 1,946 / 63 / 2
    * - 6,048
      - 2,016
      - 32
@@ -564,6 +580,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,951 / 37 / 28
      - 10.143
      - 0
+     - 1,951 / 63 / 2
    * - 6,064
      - 2,022
      - 38
@@ -573,6 +590,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,957 / 44 / 21
      - 10.144
      - 0
+     - 1,957 / 63 / 2
    * - 6,080
      - 2,027
      - 43
@@ -582,6 +600,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,962 / 47 / 18
      - 10.141
      - 0
+     - 1,962 / 63 / 2
    * - 6,096
      - 2,032
      - 48
@@ -591,6 +610,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,967 / 47 / 18
      - 10.142
      - 0
+     - 1,967 / 63 / 2
    * - 6,112
      - 2,038
      - 54
@@ -600,6 +620,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,973 / 47 / 18
      - 10.143
      - 0
+     - 1,973 / 63 / 2
    * - 6,128
      - 2,043
      - 59
@@ -609,6 +630,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,978 / 47 / 18
      - 10.145
      - 0
+     - 1,978 / 63 / 2
    * - 6,144
      - 2,048
      - 64
@@ -618,11 +640,14 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,983 / 47 / 18
      - 10.146
      - 0
+     - 1,983 / 63 / 2
 
 Release 1.0 misses from 5,968 to 6,064 pixels (L from 6 to 38), less as L grows. With ECO 1 every width of 32 pages
-behaves as 6,144 pixels: row 2k+4 is written to word P - 65 with 47 words staged and 18 to come when the window
-leaves the quad row, the window then waits 33 to 87 cycles for row 2k+5, and the FIFO covers it. The margin is
-therefore that of 6,144 pixels and no more. The testbench's slow-sink runs at every class are in run 025.
+behaves as 6,144 pixels: row 2k+4 is written to word P - 65 with 63 words staged and 2 to come when the window leaves
+the quad row, the window then waits at most 61 cycles for row 2k+5, and the sequencer never waits for a batch. With the
+rows aligned but a buffer of 48 words, 18 words were left to come, the window waited 82 to 87 cycles and the sequencer
+up to 10, which is the margin of 6,144 pixels in release 1.0. The testbench's slow-sink runs at every class are in
+runs 027 (release 1.0 and the first attempt) and 028 (ECO 1).
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.

@@ -15,7 +15,8 @@ SLICES = 20
 SLICE_FIRST = 24
 PARAM_WORDS = 14
 SKID_DEPTH = 4
-STAGE_DEPTH = 48
+STAGE_DEPTH = 64
+RELEASE_STAGE_DEPTH = 48
 SPARE_PAGES = 2
 READ_LATENCY = 6
 OUTPUT_DEPTH = 16
@@ -605,15 +606,21 @@ def print_rows(model):
 def main(arguments):
     parser = argparse.ArgumentParser(description="cycles a quad of the paged line store")
     parser.add_argument("--height", type=int, default=64)
-    parser.add_argument("--stage-depth", type=int, default=STAGE_DEPTH)
+    parser.add_argument("--stage-depth", type=int)
     parser.add_argument("--width", type=int, action="append")
     parser.add_argument("--source", choices=SOURCES, action="append")
     parser.add_argument("--split", action="store_true", help="stage in two queues, one for each freed row")
     parser.add_argument("--banks", action="store_true", help="only count the window rows that share a macro")
     parser.add_argument("--no-row-pad", dest="row_pad", action="store_false",
                         help="start every row at word 0 of its first page, as the released store does")
+    parser.add_argument("--release", action="store_true",
+                        help="the store of release 1.0: rows not padded and a staging buffer of 48 words")
     parser.add_argument("--rows", action="store_true", help="print the counts of every quad row")
     options = parser.parse_args(arguments)
+    if options.release:
+        options.row_pad = False
+    if options.stage_depth is None:
+        options.stage_depth = RELEASE_STAGE_DEPTH if options.release else STAGE_DEPTH
     widths = options.width or WIDTHS
     sources = options.source or SOURCES
     if options.banks:
