@@ -143,7 +143,7 @@ still read, and this is safe in each case:
   of every row and reads none of it again.
 * At N = 1, entry 0 of row 2k+3 takes the last page of row 2k-4, which is that row's only page and already stands in
   entry 0, so the write leaves the entry unchanged. Row 7 and row 0 are the first such case, in quad row 1 or, from a
-bursting source, already in quad row 0.
+  bursting source, already in quad row 0.
 
 Five rows of pages are enough because the window frees the two oldest rows while the two new rows arrive. Over a quad
 row the window reads 16 columns in each 60-cycle slot, which frees 2 x 16 pixels of the two oldest rows, while a source
@@ -350,8 +350,8 @@ With a source at 0.5 pixel a cycle, 8-row frames (``--height 8``) give the same 
 frame has one quad row with a tail of row 2k+4 (k = 1), so the slow-sink runs use frames of 16 rows. The model follows the input path, the staging buffer, the page lookups, the write
 arbitration, the window's fetch and release, the sequencer's slots and the output FIFO cycle by cycle. The bursting
 source offers a beat every cycle, and the output stalls (``--source stalls``) hold the sequencer for 250 cycles in every
-997, with a bursting source. The model starts rows of 32 pages at the pad slot, and ``--no-row-pad`` gives release
-1.0.
+997, with a bursting source. The model is ECO 1's store, with rows of 32 pages from the pad slot and 64 words of
+staging, and ``--release`` gives release 1.0.
 
 .. list-table:: Sustained rate, cycles a quad
    :header-rows: 1
