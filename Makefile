@@ -168,14 +168,32 @@ build/rms_top/groute_congestion.png: build/rms_top/groute.odb flow/congestion_ma
 # The block's netlist instantiates the tile's, so that goes along, with the south edge's pin order.
 HANDOFF = build/handoff
 HANDOFF_FILES = $(addprefix build/rms_top/views/,rms_top.lef rms_top.v rms_top.spef rms_top_ss.lib rms_top_tt.lib \
-  rms_top_ff.lib rms_top.func.sdc rms_top.shift.sdc) build/rms_tile/views/rms_tile.v flow/pin_order.txt
+  rms_top_ff.lib) build/rms_tile/views/rms_tile.v flow/pin_order.txt
+
+# Hand-off constraints
+# The released constraints source the sign-off helper for the mean clock arrival. Each mode's are read on the
+# routed top and written out with every clock reference resolved, then read back without the helper and
+# compared with the original, so that a failed read-back stops the hand-off.
+HANDOFF_MODES = func shift
+HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),build/rms_top/views/rms_top.$(mode).resolved.sdc)
+
+build/rms_top/views/rms_top.%.resolved.sdc: build/rms_top/views/rms_top_ss.lib constraints/rms_top.%.sdc flow/handoff_sdc.tcl \
+  flow/sdc_summary.tcl scripts/check_handoff_sdc.tcl scripts/run_sta.sh
+	@echo "rms_top: hand-off constraints, $*"
+	@LEVEL=rms_top BUILD=build/rms_top THREADS=$(THREADS) SDC_MODE=$* $(PIN) openroad -no_init -no_splash -exit \
+	  flow/handoff_sdc.tcl > build/rms_top/logs/handoff_sdc_$*.log 2>&1 || { tail -30 build/rms_top/logs/handoff_sdc_$*.log; exit 1; }
+	@CHECK_THREADS=$(THREADS) $(PIN) scripts/run_sta.sh scripts/check_handoff_sdc.tcl sdc=$@ netlist=build/rms_top/views/rms_top.v \
+	  macros=$(TOP_MACROS) reference=build/rms_top/views/rms_top.$*.summary.txt > build/rms_top/logs/handoff_sdc_$*_check.log 2>&1 \
+	  || { grep "^handoff_sdc\|^CHECK" build/rms_top/logs/handoff_sdc_$*_check.log; exit 1; }
+	@grep "^CHECK" build/rms_top/logs/handoff_sdc_$*_check.log
 
 $(HANDOFF)/rms_top.gds: build/rms_top/final.gds build/rms_top/views/rms_top_ss.lib build/rms_tile/views/rms_tile_ss.lib \
-  flow/pin_order.txt
+  flow/pin_order.txt $(HANDOFF_SDC)
 	@echo "rms_top: hand-off views"
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	@cp $(HANDOFF_FILES) $(HANDOFF)/
+	@for mode in $(HANDOFF_MODES); do cp build/rms_top/views/rms_top.$$mode.resolved.sdc $(HANDOFF)/rms_top.$$mode.sdc; done
 	@cp build/rms_top/final.gds $@
 
 # Top targets
@@ -320,13 +338,23 @@ rms_top_eco1-gds: $(ECO1)/final.gds
 rms_top_eco1-views: $(ECO1)/views/rms_top_ss.lib
 rms_top_eco1: rms_top_eco1-gds rms_top_eco1-views
 
-# Every level from RTL to GDS and views, then sign-off of each
-# The top's feed points are written again first, so that they lie on the grid that was just built.
+# Own checks on ECO 1's build and sources
+# The tile is frozen, so its checks read the released tile. The top's checks, the four-state run and the bench runs
+# take the ECO's layout and patched sources.
+.PHONY: checks-eco1
+checks-eco1: rms_top_eco1 rms_top_eco1-source
+	$(MAKE) -k checks check-width-classes TOP_BUILD=$(ECO1) CHECK_BUILD=build/checks_eco1 BENCH_SOURCES=$(ECO1) \
+	  FOUR_STATE_FILES="$$(ls $(ECO1)/rtl/rms_pkg.sv; ls $(ECO1)/rtl/*.sv | grep -v /rms_pkg.sv)"
+
+# Every level from RTL to GDS and views, release 1.0 and then ECO 1, and sign-off of each
+# The top's feed points are written again first, so that they lie on the grid that was just built. The ECO keeps the
+# released grid, and its configuration holds the same points. The project's own checks run on the ECO's build.
 .PHONY: signoff
-signoff: rms_tile rms_top rms_top-power-sources
+signoff: rms_tile rms_top rms_top-power-sources rms_top_eco1
 	$(PIN) signoff run signoff/rms_tile.toml
 	$(PIN) signoff run signoff/rms_top.toml
-	$(MAKE) -k checks
+	$(PIN) signoff run signoff/rms_top_eco1.toml
+	$(MAKE) -k checks-eco1
 
 # Layout picture for the README, drawn from the routed top
 .PHONY: picture
@@ -357,7 +385,7 @@ help:
 	@echo "make rms_top           top from RTL to GDS and views, with the tile's, and the hand-off folder"
 	@echo "make rms_top-STAGE     top up to synth, place, cts, groute, route, eco, gds, views or handoff"
 	@echo "make rms_top-power-sources  supply feed points of the routed top into signoff/rms_top.toml"
-	@echo "make signoff           every level to GDS, then sign-off of each"
+	@echo "make signoff           every level to GDS, ECO 1 included, then sign-off of each and the own checks"
 	@echo "make ci-flow           tile through placement, with the placed design check"
 	@echo "make rms_top_eco1-source  released sources with the ECO's patches, in build/rms_top_eco1"
 	@echo "make rms_top_eco1      ECO 1 on the released top, to GDS and views in build/rms_top_eco1"

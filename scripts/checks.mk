@@ -78,8 +78,10 @@ check-width-classes: $(if $(BENCH_SOURCES),$(BENCH_SOURCES)/rtl/rms_top.sv)
 	$(PIN) tests/run_widths.sh -j $(WIDTH_JOBS) $(BENCH_TREE)
 
 # Four-state simulation of the RTL after reset
+# FOUR_STATE_FILES names other RTL in compile order, for example a patched copy.
+FOUR_STATE_FILES ?=
 check-four-state:
-	$(PIN) scripts/four_state.sh $(CHECK_BUILD)/four_state
+	$(PIN) scripts/four_state.sh $(CHECK_BUILD)/four_state $(FOUR_STATE_FILES)
 
 # Flat timing of the routed levels, in both modes at SS and FF
 # Stitch the parasitics of both levels first, then time each mode and corner in a session of its own.
