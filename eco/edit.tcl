@@ -352,6 +352,7 @@ puts "edit: [dict size $db_root] functions in the routed database"
 set touched {}
 set added_cells {}
 set new_flops {}
+set new_gates {}
 set pending_anchors {}
 # Take a name that no cell and no net of the database has, since the written netlist shares one namespace
 proc free_name {name} {
@@ -363,7 +364,8 @@ proc free_name {name} {
   return $candidate
 }
 proc build_net {eco_net} {
-  global db_root base_root key_of eco_driver eco_cells block db unit touched added_cells new_flops pending_anchors
+  global db_root base_root key_of eco_driver eco_cells block db unit touched added_cells new_flops new_gates
+  global pending_anchors
   set function [eco_function $eco_net]
   if {[dict exists $base_root $function] && ![string match P:* [dict get $key_of $function]]} {
     set net [$block findNet [dict get $base_root $function]]
@@ -387,10 +389,16 @@ proc build_net {eco_net} {
     if {![string match $unit/* $name] || [$block findInst $name] ne "NULL"} {
       error "edit: $name drives $eco_net but is neither new in $unit nor has the net"
     }
-    # New flops take their scan twin, as the scan swap gives every flop
-    set twin [regsub {^DFF([HL])QNx} $master {SDF\1x}]
-    set inst [odb::dbInst_create $block [$db findMaster $twin] $name]
-    lappend new_flops $inst
+    # New flops take their scan twin and new clock gates LVT, as the scan swap gives them
+    if {[regexp {^DFF[HL]QNx} $master]} {
+      set inst [odb::dbInst_create $block [$db findMaster [regsub {^DFF([HL])QNx} $master {SDF\1x}]] $name]
+      lappend new_flops $inst
+    } elseif {[regexp {^ICG} $master]} {
+      set inst [odb::dbInst_create $block [$db findMaster [regsub {_(R|SL)$} $master _L]] $name]
+      lappend new_gates $inst
+    } else {
+      error "edit: $name ($master) is new, and the edit adds only flops and clock gates"
+    }
     lappend pending_anchors $name
   } else {
     set inst [odb::dbInst_create $block [$db findMaster $master] [free_name $name]]
@@ -426,12 +434,12 @@ proc build_net {eco_net} {
 # The clock and scan pins of new flops are joined once they are placed.
 set reconnected {}
 proc connect_anchor {name} {
-  global eco_cells base_cells block touched reconnected new_flops
+  global eco_cells base_cells block touched reconnected new_flops new_gates
   set inst [$block findInst $name]
   lassign [dict get $eco_cells $name] master pins
   lassign [master_info $master] kind family inputs
   foreach input $inputs {
-    if {![dict exists $pins $input] || ($input eq "CLK" && $inst in $new_flops)} {
+    if {![dict exists $pins $input] || ($input eq "CLK" && ($inst in $new_flops || $inst in $new_gates))} {
       continue
     }
     set eco_net [dict get $pins $input]
@@ -669,43 +677,71 @@ foreach inst $new_cells {
   $inst setPlacementStatus PLACED
 }
 
-# Clock and scan-enable each new flop from the flop nearest to it on the same clock
-# The nearest flop whose clock pin has the same function sits on the nearest leaf of that clock or gated clock.
+# Collect the released flops with their places, clock functions and clock ports
 set scan_flops {}
+set ports_of_nets {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]] && $inst ni $new_flops} {
-    lappend scan_flops $inst
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $ports_of_nets [$clock_net getId]]} {
+      dict set ports_of_nets [$clock_net getId] [clock_port $clock_net]
+    }
+    lassign [$inst getLocation] x y
+    lappend scan_flops [list $inst $x $y [db_function $clock_net] [dict get $ports_of_nets [$clock_net getId]]]
   }
 }
-proc nearest_flop {inst clock_function} {
+
+# Find the released flop nearest to a cell whose field at the index has the value
+proc nearest_flop {inst index value} {
   global scan_flops
   lassign [$inst getLocation] x y
   set best NULL
   set best_distance inf
-  foreach flop $scan_flops {
-    lassign [$flop getLocation] flop_x flop_y
+  foreach entry $scan_flops {
+    lassign $entry flop flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-    if {$distance < $best_distance && [db_function [[$flop findITerm CLK] getNet]] == $clock_function} {
+    if {$distance < $best_distance && [lindex $entry $index] eq $value} {
       set best $flop
       set best_distance $distance
     }
   }
   return $best
 }
+
+# Clock each new flop and clock gate from the nearest leaf of its clock or gated clock
+# The nearest released flop whose clock pin has the same function sits on that leaf. The flops behind a new
+# clock gate have no such neighbour and hang on the gate's output.
+proc connect_clock {inst} {
+  global eco_cells touched
+  set eco_net [dict get [lindex [dict get $eco_cells [$inst getName]] 1] CLK]
+  set neighbour [nearest_flop $inst 3 [eco_function $eco_net]]
+  if {$neighbour ne "NULL"} {
+    set net [[$neighbour findITerm CLK] getNet]
+  } else {
+    set net [build_net $eco_net]
+    $net setSigType CLOCK
+  }
+  [$inst findITerm CLK] connect $net
+  dict set touched [$net getName] 1
+  return $net
+}
+foreach inst $new_gates {
+  connect_clock $inst
+  puts "edit: clock gate [$inst getName] clocked from [[[$inst findITerm CLK] getNet] getName]"
+}
+
+# Scan-enable each new flop as the nearest flop of its clock port, and link it into the chain ahead of that flop,
+# so that the chain keeps its ends
 foreach inst $new_flops {
   set name [$inst getName]
-  set clock_function [eco_function [dict get [lindex [dict get $eco_cells $name] 1] CLK]]
-  set neighbour [nearest_flop $inst $clock_function]
+  set clock_net [connect_clock $inst]
+  set neighbour [nearest_flop $inst 4 [clock_port $clock_net]]
   if {$neighbour eq "NULL"} {
-    error "edit: no flop shares the clock of $name"
+    error "edit: no flop shares the clock port of $name"
   }
-  foreach pin {CLK SE} {
-    set net [[$neighbour findITerm $pin] getNet]
-    [$inst findITerm $pin] connect $net
-    dict set touched [$net getName] 1
-  }
-
-  # Link the flop into the chain ahead of its neighbour, so that the chain keeps its ends
+  set net [[$neighbour findITerm SE] getNet]
+  [$inst findITerm SE] connect $net
+  dict set touched [$net getName] 1
   set neighbour_scan [$neighbour findITerm SI]
   set chain_net [$neighbour_scan getNet]
   set out_net [[$inst findITerm QN] getNet]
@@ -718,8 +754,9 @@ foreach inst $new_flops {
   [$inst findITerm SI] connect $chain_net
   dict set touched [$chain_net getName] 1
   dict set touched [$out_net getName] 1
-  puts "edit: $name clocked and chained ahead of [$neighbour getName]"
 }
+puts "edit: [llength $new_flops] new flops clocked and chained, [llength $new_gates] new clock gates clocked"
+
 global_connect
 
 # Legalize the new cells alone
@@ -735,6 +772,69 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
+
+# Give each new clock gate leaf buffers once its flops are legal, as the tree gave the released gates
+# The released gates of the line store drive about seven flops a leaf through BUFx6f, so the new ones get the same.
+set leaf_buffer [lindex $clock_buffers 1]
+set leaf_size 7
+set leaf_buffers 0
+set leaf_cells {}
+foreach gate $new_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if {$gated_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach pin [$gated_net getITerms] {
+    if {[$pin isInputSignal]} {
+      lassign [[$pin getInst] getLocation] x y
+      lappend sinks [list $pin $x $y]
+    }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set groups [expr {([llength $sinks] + $leaf_size - 1) / $leaf_size}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $sinks [expr {$group * [llength $sinks] / $groups}] [expr {($group + 1) * [llength $sinks] / $groups - 1}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member pin x y
+      lappend pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set location [list [expr {$sum_x / [llength $members] / double([$block getDbUnitsPerMicron])}] \
+      [expr {$sum_y / [llength $members] / double([$block getDbUnitsPerMicron])}]]
+    set name [string map {/ _ \\ {} [ _ ] _ . _} [$gate getName]]_$group
+    insert_buffer -buffer_cell $leaf_buffer -load_pins $pins -location $location \
+      -buffer_name clkbuf_eco_$name -net_name clknet_eco_$name
+    set leaf_net [[lindex $members 0 0] getNet]
+    $leaf_net setSigType CLOCK
+    set buffer [[lindex [lmap pin [$leaf_net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getInst]
+    $buffer setPlacementStatus PLACED
+    lappend leaf_cells $buffer
+    dict set touched [$leaf_net getName] 1
+    incr leaf_buffers
+  }
+  dict set touched [$gated_net getName] 1
+}
+puts "edit: $leaf_buffers leaf buffers behind the new clock gates"
+
+# Legalize the leaf buffers alone
+foreach inst [$block getInsts] {
+  if {$inst ni $leaf_cells && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+set new_cells [concat $new_cells $leaf_cells]
 
 # Take the wires off every net whose pins changed, and list them for the router
 set listing [open $::env(BUILD)/edit_nets.txt w]
@@ -760,6 +860,6 @@ foreach pin $reconnected {
   puts $listing "reconnected\t$pin"
 }
 close $listing
-puts "edit: [llength $new_cells] cells added, [llength $new_flops] of them flops, $removed removed, $dropped flops dropped, [dict size $touched] nets to route"
+puts "edit: [llength $new_cells] cells added, [llength $new_flops] of them flops and [llength $new_gates] clock gates, $removed removed, $dropped flops dropped, [dict size $touched] nets to route"
 
 write_db $::env(BUILD)/edit.odb
