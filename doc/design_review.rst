@@ -185,7 +185,7 @@ mid-frame through it and found no case of wrong data or deadlock.
        2k+4 comes from the source. ECO 1 starts a row of 32 pages at the pad slot, so that the window fetches 64 slots
        of the old last pages at every width, as at 6,144 pixels (Row alignment in the plan).
      - long run ``tail5968`` with ``+pattern=backpressure``: 10.231 cycles a quad and 131 cycles of sink wait on
-       release 1.0, bit-exact; on ECO 1 the slow-sink run at every width class of run 025
+       release 1.0, bit-exact; on ECO 1 the slow-sink run at every width class of run 028, with no wait
    * - S4
      - The plan said that 5,120 pixels takes 135 pages and leaves 25 unused, but with spares it takes 137 and leaves 23.
      - low
@@ -224,13 +224,13 @@ mid-frame through it and found no case of wrong data or deadlock.
        depth that its count relies on.
      - low
      - The plan gives the measured figures of every width class and the FIFO depth (16 quads).
-     - run 025: the slow-sink run at every width class on release 1.0 and on ECO 1 (``make check-width-classes``)
+     - runs 027 and 028: the slow-sink run at every width class on release 1.0 and on ECO 1 (``make check-width-classes``)
    * - E3
      - At N of 31 or less the plan said that words on a last page's unused slots are written at once, while that page
        is a spare of the next pair and its words wait as every spare's do (N = 31, L = 6, words 6 to 63 of row 2k+3).
      - low
      - The clause is limited to N = 32, and spares are named for N of 31 or less.
-     - run 025 at the first width of each N from 28 to 31 (L = 6)
+     - runs 027 and 028 at the first width of each N from 28 to 31 (L = 6)
    * - E4
      - A stalling source holds the window at N = 32 also at a quad row's start, for up to 18 tail words of row 2k+4,
        which is then window row 4 and not the newest row.
@@ -248,7 +248,7 @@ mid-frame through it and found no case of wrong data or deadlock.
        holds one tail of row 2k+4 only.
      - low
      - The interval is quad row 1 to quad row H/2 - 2, and the slow-sink runs use 16-row frames.
-     - run 025 (16-row frames at every width class)
+     - runs 027 and 028 (16-row frames at every width class)
    * - E7
      - The plan did not say which database ECO 1 applies to or how it is signed off.
      - low
