@@ -9,7 +9,8 @@ slow sink, and rows S1 to S7 come from their own review. The long run of S3 fail
 of 32 pages to the end of their last page to remove that miss, and rows E1 to E7 come from the review of the changed
 plan, which worked width changes between frames, frame start and end, the last rows and the bottom mirror, first and
 last pages of every size, a stalling and bursting source, output backpressure with pages pending and a core reset in
-mid-frame through it and found no case of wrong data or deadlock.
+mid-frame through it and found no case of wrong data or deadlock. Rows E8 to E13 come from a second fresh review,
+of the staging buffer's deepening to 64 words that followed run 027.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +255,39 @@ mid-frame through it and found no case of wrong data or deadlock.
      - low
      - The plan names the released routed top, the scripts in ``eco/`` and ``signoff/rms_top_eco1.toml``.
      - the ECO's sign-off run
+   * - E8
+     - The plan kept figures of the 48-word buffer as ECO 1's (18 words at the source, about 140 cycles of wait, up to
+       18 tail words for a stalling source), where 64 words leave 2 words and at most 61 cycles. A source that stalls
+       for 5,000 cycles in row 2k+4 leaves hundreds of tail words, not 18.
+     - medium
+     - The figures are the 64-word ones, and the stalling source's case no longer names a bound.
+     - rate model ``--height 16 --source backpressure --rows``; run 028
+   * - E9
+     - The plan said that ECO 1 changes nothing at N of 31 or less, but at 5,104 pixels under the slow sink the deeper
+       buffer holds 63 words of row 2k+5 at a quad row's end instead of 47, and the input is held back later.
+     - medium
+     - The plan states what the deeper buffer changes there and that the rates do not change.
+     - run 028 at the 14 classes of 31 pages or less (the same cycles a quad as release 1.0)
+   * - E10
+     - The plan placed the hold-back in the unpacker, which ECO 1 does not change, so a 48-word limit or a 6-bit fill
+       count there would keep the old depth or wrap at 64.
+     - medium
+     - The line store drives the unpacker's ready from its own 7-bit fill count, and the plan says so.
+     - run 028 (staging peak 63 in the rate model, sink never waiting); bench runs ``pages`` and ``slot6144`` with a
+       bursting source
+   * - E11
+     - The slow-sink counts did not add up by one rule (written, staged and to come give P - 1 in three release 1.0
+       rows), and the text said that the buffer gets row 2k+4 written whole, where it only gets it off the source.
+     - low
+     - One counting rule, with the word in the unpacker's output register named, and the wording corrected.
+     - the plan's slow-sink table
+   * - E12
+     - The flop counts disagreed (6 and 22 flops for the alignment) and ECO 1's total was not given.
+     - low
+     - 22 flops for the alignment and 647 flops and 16 clock gates in all.
+     - the ECO's cell figures in its sign-off (cells_added)
+   * - E13
+     - The plan did not say what a core reset in mid-frame does to the line store.
+     - low
+     - The plan states what is reset and why the rest needs no reset.
+     - bench run ``core_reset`` and ``resets`` on ECO 1's sources (run 028)

@@ -186,14 +186,15 @@ source catch up, and it brings one word in 6 cycles.
 
 In release 1.0 each row starts at offset 0 of its first page, so the last page holds only the L = P - 64(N - 1)
 words that remain, and the window leaves the quad row L words after it reached the old last pages. At 5,968 pixels
-(L = 6) that is about 90 cycles, in which the source brings some 15 words. The quad row ends with 72 words of row
-2k+4 still at the source, and the next quad row starts with the window waiting for them and for the first words of
-row 2k+5. With ECO 1 the row starts at slot pad = 64N - P, so its first page holds L words at offsets pad to 63 and
+(L = 6) that is about 90 cycles, in which the source brings some 15 words. The quad row ends with about 70 words of
+row 2k+4 still at the source, and the next quad row starts with the window waiting for them and for the first words
+of row 2k+5. With ECO 1 the row starts at slot pad = 64N - P, so its first page holds L words at offsets pad to 63 and
 every other page is full. The window then always fetches 64 slots of the old last pages, as at 6,144 pixels, while
-the head follows it 64 slots behind, and the source ends the quad row 18 words short of the end of row
-2k+4. At the next quad row's start the window then waits for at most these 18 words and the first 6 of row 2k+5,
-about 140 cycles at one word in 6. The 8 words that it has fetched ahead (about 120 cycles of output at the sink's
-7 quads in 71 cycles) and the output collector's FIFO of 16 quads cover that (see Sustained rate).
+the head follows it 64 slots behind. The staging buffer holds the words behind the head, and with ECO 1's 64 words
+(see Staging buffer) the source ends the quad row 2 words short of the end of row 2k+4. At the next quad row's start
+the window then waits for these 2 words and the first words of row 2k+5, at most 61 cycles, and the sequencer does
+not wait for a batch. The 8 words that the window has fetched ahead (about 120 cycles of output at the sink's 7 quads
+in 71 cycles) and the output collector's FIFO of 16 quads cover that (see Sustained rate).
 
 The pad is ``row_pad``, 6 bits, set from the row's word count in every cycle: 0 when P is 1,984 or less or a multiple
 of 64, else (-P) mod 64. It changes only when the input unpacker has taken a new frame's geometry, which it does only
@@ -249,11 +250,17 @@ for no fetch, and the peak falls to 2 to 8 words from 64 to 5,952 pixels (see Su
 
 ECO 1 deepens the buffer to 64 words for a sink slower than the source. With the rows aligned, page 30 of row 2k+4
 follows the window 64 slots behind while the window fetches the old last pages, so the buffer must hold those 64 words
-for row 2k+4 to be written whole when the quad row ends. With 48 words 18 words of row 2k+4 are still at the source
-then, the window waits 82 to 87 cycles for row 2k+5 at the next quad row's start and the sequencer up to 10 cycles for
-a batch, and at 6,096 pixels the sink waited 1 cycle (run 027). With 64 words 2 words are left at the source, the
-window waits about 60 cycles and the sequencer never (rate model), and no width class lets the sink wait (run 028).
-The 16 more words take 624 flops and 16 clock gates, and the fill count grows to 7 bits.
+for row 2k+4 to have left the source when the quad row ends. With 48 words 18 words of row 2k+4 are still at the
+source then, the window waits 82 to 87 cycles for row 2k+5 at the next quad row's start and the sequencer up to 10
+cycles for a batch, and at 6,096 pixels the sink waited 1 cycle (run 027). With 64 words 2 words are left at the
+source, the window waits at most 61 cycles and the sequencer never (rate model), and no width class lets the sink
+wait (run 028). The 16 more words take 624 flops and 16 clock gates, and the fill count grows to 7 bits. The line
+store drives the unpacker's ready from that count, low once the fill and the word in the unpacker's output register
+reach 63, so no other unit holds the depth. At N of 31 or less the deeper buffer holds up to 63 words of row 2k+5 at
+a quad row's end under a slow sink, against 47, and the input is held back that much later. The rates do not change.
+
+With both steps ECO 1 adds 647 flops (22 for the alignment, 624 for the buffer and 1 for the fill count) and 16 clock
+gates to the top.
 
 A full buffer holds the input back through ``s_axis_tready``. The words of the first page always reach the head, so a
 full buffer never stops the window.
@@ -326,8 +333,13 @@ slots are written at once. At N of 31 or less the last page is a spare of the ne
 spare's do. WIDTH ignores bits [3:0], so a width of 5,105 is taken as 5,104, widths are multiples of 16, and L takes only
 the values 6, 11, 16, 22, 27, 32, 38, 43, 48, 54, 59 and 64.
 
+A core reset in mid-frame empties the staging buffer (its pointers and fill count are reset) and returns the written
+position, the head's map entry and the page lookup to their start, and the input is not accepted while it lasts (see
+:doc:`interface`). The page maps, the pad and the staged words themselves are not reset. The next frame sets the pad
+from its own geometry before its first write, and writes every map entry before the window reads it.
+
 A source that stalls holds the window only where it waits for the newest row, or at N = 32 at the start of a quad row
-for up to 18 tail words of row 2k+4, which is then window row 4 (see Row alignment). When the source then bursts, the staging
+for the tail words of row 2k+4 that are still at the source, which is then window row 4 (see Row alignment). When the source then bursts, the staging
 buffer fills and holds it back, and the window continues at its own pace. A stall from the output collector freezes the
 slot count, so the window stops 8 words ahead of its last slice. Words that wait for their old words stay in the
 staging buffer, the buffer fills and the input is held back. Nothing is lost, and everything continues when the stall
@@ -497,16 +509,18 @@ window started each quad row, and never elsewhere. At 6,128 pixels the store had
 start with 48 words staged, and the sink did not wait. Two other changes were considered and not made: a staging
 buffer of 96 words or more (dev runs of 80, 96 and 120 words left 60, 2 and 1 cycles of wait at 5,968 pixels, for some
 1,900 to 2,800 more flops), and giving only the old last page's free offsets to row 2k+4, which leaves the 128-slot lag
-of page 28 and did not change the figure. ECO 1's row alignment removes the lag's effect with 6 flops.
+of page 28 and did not change the figure. ECO 1's row alignment removes most of the lag's effect with 22 flops, and the
+buffer of 64 words the rest.
 
 The widths from 5,105 to 6,144 pixels fall into classes by the page count N, from 27 to 32, and by the last page's
-size L. Spares are used at N of 31 or less, and there ECO 1 changes nothing. At N = 32 the twelve values of L each
+size L. Spares are used at N of 31 or less, and there the pad is 0 and only the deeper buffer acts. At N = 32 the twelve values of L each
 give a class. The rate model (``--height 16 --source backpressure``, with ``--rows`` for the counts and ``--release``
 for release 1.0) gives the figures below for the sink of 7 quads in 71 cycles. At N of 31 or less the rate lies between 10.139 and 10.146 cycles a quad
 with no wait of the sink at the first width of each N (L = 6), at L = 32 and at L = 64, before and after ECO 1, and
-row 2k+4 is written whole with 47 words of row 2k+5 staged when the window leaves each quad row. At N = 32 the count
-is taken when the window leaves quad row 2: the last word of row 2k+4 written, the words staged, and the words of row
-2k+4 still at the source.
+row 2k+4 is written whole when the window leaves each quad row, with 47 words of row 2k+5 staged in release 1.0 and
+63 with ECO 1. At N = 32 the count is taken when the window leaves quad row 2: the words of row 2k+4 written, the
+words staged, and the words of row 2k+4 still at the source. The three add up to P, or to P - 1 where one word is in
+the unpacker's output register.
 
 .. list-table:: Slow sink at 32 pages, rate model, 16-row frames
    :header-rows: 1
@@ -643,7 +657,7 @@ is taken when the window leaves quad row 2: the last word of row 2k+4 written, t
      - 1,983 / 63 / 2
 
 Release 1.0 misses from 5,968 to 6,064 pixels (L from 6 to 38), less as L grows. With ECO 1 every width of 32 pages
-behaves as 6,144 pixels: row 2k+4 is written to word P - 65 with 63 words staged and 2 to come when the window leaves
+behaves as 6,144 pixels: P - 65 words of row 2k+4 are written, 63 staged and 2 to come when the window leaves
 the quad row, the window then waits at most 61 cycles for row 2k+5, and the sequencer never waits for a batch. With the
 rows aligned but a buffer of 48 words, 18 words were left to come, the window waited 82 to 87 cycles and the sequencer
 up to 10, which is the margin of 6,144 pixels in release 1.0. The testbench's slow-sink runs at every class are in
