@@ -95,6 +95,19 @@ The long runs in ``tb/long_runs`` take from 10 seconds to over 2 minutes each, t
        recycled rows lie in one macro.
    * - ``widechange`` with ``+pattern=frames``
      - Frames of 6,144, 5,120 and 256 pixels back to back from a bursting source.
+   * - ``spare64`` with ``+pattern=burst``
+     - A 64 x 32 frame from a bursting source, one page a row, with the spare pages taken from quad row 0 on.
+   * - ``tail5968`` with ``+pattern=paced``, ``burst`` or ``backpressure``, ``tail6128`` with ``+pattern=backpressure``
+     - The narrowest line of 32 pages (last page of 6 words) and one near 6,144 pixels (59 words), 16 rows each, so
+       that five quad rows show the tail of row 2k+4 under the slow sink. Release 1.0 lets the sink wait 131 cycles
+       at 5,968 pixels, so this run fails on the released RTL and passes on ECO 1's.
+
+The width-class runs (``tests/run_widths.sh``, ``make check-width-classes``) play the slow-sink run at every width
+class of the line store from 5,104 to 6,144 pixels: the first, a middle and the last width of each page count from
+27 to 31 and every width of 32 pages, 26 in all, 16 rows each. ``python3 model/gen_cases.py --classes --list``
+prints the classes, and their cases are written into ``build/widths/cases`` when missing, since they are too large
+to commit. A class fails when its run is not bit-exact or the sink waited. With ``BENCH_SOURCES=build/rms_top_eco1``
+both this check and ``make check-long-runs`` run on ECO 1's patched sources.
 
 Tile bench
 ----------
