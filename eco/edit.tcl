@@ -725,17 +725,54 @@ proc connect_clock {inst} {
   dict set touched [$net getName] 1
   return $net
 }
+# A new clock gate takes the clock net of the nearest released gate on the same clock, so that it sits as deep
+# in the tree as its siblings.
+set released_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $new_gates} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net ne "NULL"} {
+      lassign [$inst getLocation] x y
+      lappend released_gates [list $inst $x $y [db_function $clock_net]]
+    }
+  }
+}
 foreach inst $new_gates {
-  connect_clock $inst
+  set function [eco_function [dict get [lindex [dict get $eco_cells [$inst getName]] 1] CLK]]
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_distance inf
+  foreach entry $released_gates {
+    lassign $entry gate gate_x gate_y gate_function
+    set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+    if {$distance < $best_distance && $gate_function eq $function} {
+      set best $gate
+      set best_distance $distance
+    }
+  }
+  if {$best ne "NULL"} {
+    set net [[$best findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $net
+    dict set touched [$net getName] 1
+  } else {
+    connect_clock $inst
+  }
   puts "edit: clock gate [$inst getName] clocked from [[[$inst findITerm CLK] getNet] getName]"
 }
 
-# Scan-enable each new flop as the nearest flop of its clock port, and link it into the chain ahead of that flop,
+# Scan-enable each new flop as a nearby flop of its clock port, and link it into the chain ahead of that flop,
 # so that the chain keeps its ends
+# The flops of one clock or clock gate share one neighbour, so that they follow each other in the chain and only
+# the first of them takes the chain from a flop clocked apart.
+set neighbours {}
 foreach inst $new_flops {
   set name [$inst getName]
   set clock_net [connect_clock $inst]
-  set neighbour [nearest_flop $inst 4 [clock_port $clock_net]]
+  set function [eco_function [dict get [lindex [dict get $eco_cells $name] 1] CLK]]
+  if {![dict exists $neighbours $function]} {
+    dict set neighbours $function [nearest_flop $inst 4 [clock_port $clock_net]]
+  }
+  set neighbour [dict get $neighbours $function]
   if {$neighbour eq "NULL"} {
     error "edit: no flop shares the clock port of $name"
   }
