@@ -873,6 +873,68 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 set new_cells [concat $new_cells $leaf_cells]
 
+# Repair slew, load and setup of the new logic on estimated wires before it is routed
+# The new cells come at the sizes of synthesis, and routing their nets first and repairing after left the router
+# thousands of markers in the crowded line store. Cells of the released top outside the unit are held.
+set states_before {}
+foreach inst [$block getInsts] {
+  dict set states_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![string match $unit/* [$inst getName]] && $inst ni $new_cells && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set new_names [lmap inst $new_cells {$inst getName}]
+estimate_parasitics -placement
+repair_design
+source tools/repair_effort.tcl
+repair_timing -setup -setup_margin $setup_margin
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+global_connect
+set new_cells {}
+foreach name $new_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    lappend new_cells $inst
+  }
+}
+
+# Legalize what the repair added or resized
+set repaired {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $states_before $name]
+      && [dict get $states_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend repaired $inst
+    $inst setPlacementStatus PLACED
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "edit: %d cells added or resized by repair, setup %.1f ps on estimated wires" [llength $repaired] \
+  [sta::worst_slack -max]]
+
 # Take the wires off every net whose pins changed, and list them for the router
 set listing [open $::env(BUILD)/edit_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
