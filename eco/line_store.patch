@@ -5,21 +5,13 @@
    localparam int SPINE_COPIES   = 4;
    localparam int SKID_DEPTH     = 4;
 -  localparam int STAGE_DEPTH    = 48;
-+  localparam int STAGE_DEPTH    = 64;
++  localparam int STAGE_DEPTH    = 52;
    localparam int OUTPUT_DEPTH   = 16;
    localparam int OUTPUT_STALL   = 8;
    localparam int TAG_DEPTH      = 8;
 --- a/rtl/rms_line_store.sv
 +++ b/rtl/rms_line_store.sv
-@@ -48,22 +48,28 @@
-   // staging buffer
-   logic [38:0] head_data;
-   logic        stage_empty;
--  logic [5:0]  stage_fill;
-+  logic [6:0]  stage_fill;
- 
-   // frame
-   logic        seen_toggle;
+@@ -55,15 +55,21 @@
    logic [5:0]  frame_pages;
    logic [10:0] last_word;
    logic        use_spares;
@@ -49,24 +41,6 @@
    logic [5:0]  select_offset;
    logic [7:0]  lookup_page;
  
-@@ -126,7 +133,7 @@
-   rms_flop_fifo #(
-     .WIDTH(39),
-     .DEPTH(STAGE_DEPTH),
--    .FILL_BITS(6)
-+    .FILL_BITS(7)
-   ) u_stage (
-     .clk(clk),
-     .rst_n(rst_n),
-@@ -140,7 +147,7 @@
-   );
- 
-   // Leave room for the word in the unpacker's output register
--  assign word_ready = ({1'b0, stage_fill} + {6'd0, word_valid}) <= 7'(STAGE_DEPTH - 1);
-+  assign word_ready = ({1'b0, stage_fill} + {7'd0, word_valid}) <= 8'(STAGE_DEPTH - 1);
- 
-   assign head_valid = !stage_empty;
-   assign head_pixels = head_data[35:0];
 @@ -152,14 +159,32 @@
      use_spares <= (frame_words <= 12'(31 * PAGE_WORDS));
    end
