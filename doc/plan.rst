@@ -190,9 +190,9 @@ words that remain, and the window leaves the quad row L words after it reached t
 row 2k+4 still at the source, and the next quad row starts with the window waiting for them and for the first words
 of row 2k+5. With ECO 1 the row starts at slot pad = 64N - P, so its first page holds L words at offsets pad to 63 and
 every other page is full. The window then always fetches 64 slots of the old last pages, as at 6,144 pixels, while
-the head follows it 64 slots behind. The staging buffer holds the words behind the head, and with ECO 1's 64 words
-(see Staging buffer) the source ends the quad row 2 words short of the end of row 2k+4. At the next quad row's start
-the window then waits for these 2 words and the first words of row 2k+5, at most 61 cycles, and the sequencer does
+the head follows it 64 slots behind. The staging buffer holds the words behind the head, and with ECO 1's 52 words
+(see Staging buffer) the source ends the quad row 14 words short of the end of row 2k+4. At the next quad row's start
+the window then waits for these 14 words and the first words of row 2k+5, at most 62 cycles, and the sequencer does
 not wait for a batch. The 8 words that the window has fetched ahead (about 120 cycles of output at the sink's 7 quads
 in 71 cycles) and the output collector's FIFO of 16 quads cover that (see Sustained rate).
 
@@ -234,7 +234,7 @@ so ``PARITY_COUNT`` counts one error for each read of a bad word. The counts are
 Staging buffer
 ~~~~~~~~~~~~~~
 
-Words from the input unpacker wait in a staging buffer of 64 words (48 in release 1.0) in arrival order. An entry
+Words from the input unpacker wait in a staging buffer of 52 words (48 in release 1.0) in arrival order. An entry
 holds the word and its parity bits only. The address is formed at the head from the written row and word and the page
 map.
 
@@ -248,19 +248,21 @@ and save some 900 flops, but they need a second write head with its own page loo
 would then see the words of a row written out of order. The single buffer is used. With spares the first page waits
 for no fetch, and the peak falls to 2 to 8 words from 64 to 5,952 pixels (see Sustained rate).
 
-ECO 1 deepens the buffer to 64 words for a sink slower than the source. With the rows aligned, page 30 of row 2k+4
-follows the window 64 slots behind while the window fetches the old last pages, so the buffer must hold those 64 words
-for row 2k+4 to have left the source when the quad row ends. With 48 words 18 words of row 2k+4 are still at the
-source then, the window waits 82 to 87 cycles for row 2k+5 at the next quad row's start and the sequencer up to 10
-cycles for a batch, and at 6,096 pixels the sink waited 1 cycle (run 027). With 64 words 2 words are left at the
-source, the window waits at most 61 cycles and the sequencer never (rate model), and no width class lets the sink
-wait (run 028). The 16 more words take 624 flops and 16 clock gates, and the fill count grows to 7 bits. The line
-store drives the unpacker's ready from that count, low once the fill and the word in the unpacker's output register
-reach 63, so no other unit holds the depth. At N of 31 or less the deeper buffer holds up to 63 words of row 2k+5 at
-a quad row's end under a slow sink, against 47, and the input is held back that much later. The rates do not change.
+ECO 1 deepens the buffer to 52 words for a sink slower than the source. With the rows aligned, page 30 of row 2k+4
+follows the window 64 slots behind while the window fetches the old last pages, and the words behind the head wait in
+the buffer, so its depth sets how much of row 2k+4 has left the source when the quad row ends. With 48 words 18 words
+are still at the source then, the window waits 82 to 87 cycles for row 2k+5 at the next quad row's start and the
+sequencer up to 10 cycles for a batch, and at 6,096 pixels the sink waited 1 cycle (run 027). From 50 words on the
+rate model gives the sequencer no wait at any width of 32 pages. With 52 words 14 words are left at the source, the
+window waits at most 62 cycles and the sequencer never, and no width class lets the sink wait (run 029). A buffer of
+64 words left 2 words and gave the sink no wait either (run 028), but its 624 flops and 16 clock gates did not fit
+the released placement of the line store, and the ECO's route did not close. The 4 more words take 156 flops and 4
+clock gates, and the fill count stays 6 bits. The line store drives the unpacker's ready from that count, low once
+the fill and the word in the unpacker's output register reach 51, so no other unit holds the depth. At N of 31 or
+less the deeper buffer holds up to 51 words of row 2k+5 at a quad row's end under a slow sink, against 47, and the
+input is held back that much later. The rates do not change.
 
-With both steps ECO 1 adds 647 flops (22 for the alignment, 624 for the buffer and 1 for the fill count) and 16 clock
-gates to the top.
+With both steps ECO 1 adds 178 flops (22 for the alignment and 156 for the buffer) and 4 clock gates to the top.
 
 A full buffer holds the input back through ``s_axis_tready``. The words of the first page always reach the head, so a
 full buffer never stops the window.
@@ -287,7 +289,7 @@ Size
 
 The window buffer keeps 8 words of each of the six rows (20 columns of a batch and the fetch ahead of them), which is
 1,728 flops and does not change. The paged store adds the seven page maps (1,792 flops) and grows the staging buffer
-from 8 words of 53 bits (424 flops) to 48 words of 39 bits (1,872 flops, 2,496 with ECO 1's 64 words), and its map
+from 8 words of 53 bits (424 flops) to 48 words of 39 bits (1,872 flops, 2,028 with ECO 1's 52 words), and its map
 read port and buffer read
 multiplexers add gates.
 
@@ -362,7 +364,7 @@ With a source at 0.5 pixel a cycle, 8-row frames (``--height 8``) give the same 
 frame has one quad row with a tail of row 2k+4 (k = 1), so the slow-sink runs use frames of 16 rows. The model follows the input path, the staging buffer, the page lookups, the write
 arbitration, the window's fetch and release, the sequencer's slots and the output FIFO cycle by cycle. The bursting
 source offers a beat every cycle, and the output stalls (``--source stalls``) hold the sequencer for 250 cycles in every
-997, with a bursting source. The model is ECO 1's store, with rows of 32 pages from the pad slot and 64 words of
+997, with a bursting source. The model is ECO 1's store, with rows of 32 pages from the pad slot and 52 words of
 staging, and ``--release`` gives release 1.0.
 
 .. list-table:: Sustained rate, cycles a quad
@@ -510,7 +512,7 @@ start with 48 words staged, and the sink did not wait. Two other changes were co
 buffer of 96 words or more (dev runs of 80, 96 and 120 words left 60, 2 and 1 cycles of wait at 5,968 pixels, for some
 1,900 to 2,800 more flops), and giving only the old last page's free offsets to row 2k+4, which leaves the 128-slot lag
 of page 28 and did not change the figure. ECO 1's row alignment removes most of the lag's effect with 22 flops, and the
-buffer of 64 words the rest.
+buffer of 52 words the rest.
 
 The widths from 5,105 to 6,144 pixels fall into classes by the page count N, from 27 to 32, and by the last page's
 size L. Spares are used at N of 31 or less, and there the pad is 0 and only the deeper buffer acts. At N = 32 the twelve values of L each
@@ -518,7 +520,7 @@ give a class. The rate model (``--height 16 --source backpressure``, with ``--ro
 for release 1.0) gives the figures below for the sink of 7 quads in 71 cycles. At N of 31 or less the rate lies between 10.139 and 10.146 cycles a quad
 with no wait of the sink at the first width of each N (L = 6), at L = 32 and at L = 64, before and after ECO 1, and
 row 2k+4 is written whole when the window leaves each quad row, with 47 words of row 2k+5 staged in release 1.0 and
-63 with ECO 1. At N = 32 the count is taken when the window leaves quad row 2: the words of row 2k+4 written, the
+51 with ECO 1. At N = 32 the count is taken when the window leaves quad row 2: the words of row 2k+4 written, the
 words staged, and the words of row 2k+4 still at the source. The three add up to P, or to P - 1 where one word is in
 the unpacker's output register.
 
@@ -544,7 +546,7 @@ the unpacker's output register.
      - 1,918 / 1 / 70
      - 10.141
      - 0
-     - 1,925 / 63 / 2
+     - 1,925 / 51 / 14
    * - 5,984
      - 1,995
      - 11
@@ -554,7 +556,7 @@ the unpacker's output register.
      - 1,930 / 1 / 63
      - 10.142
      - 0
-     - 1,930 / 63 / 2
+     - 1,930 / 51 / 14
    * - 6,000
      - 2,000
      - 16
@@ -564,7 +566,7 @@ the unpacker's output register.
      - 1,935 / 7 / 57
      - 10.143
      - 0
-     - 1,935 / 63 / 2
+     - 1,935 / 51 / 14
    * - 6,016
      - 2,006
      - 22
@@ -574,7 +576,7 @@ the unpacker's output register.
      - 1,941 / 24 / 41
      - 10.145
      - 0
-     - 1,941 / 63 / 2
+     - 1,941 / 51 / 14
    * - 6,032
      - 2,011
      - 27
@@ -584,7 +586,7 @@ the unpacker's output register.
      - 1,946 / 31 / 34
      - 10.146
      - 0
-     - 1,946 / 63 / 2
+     - 1,946 / 51 / 14
    * - 6,048
      - 2,016
      - 32
@@ -594,7 +596,7 @@ the unpacker's output register.
      - 1,951 / 37 / 28
      - 10.143
      - 0
-     - 1,951 / 63 / 2
+     - 1,951 / 51 / 14
    * - 6,064
      - 2,022
      - 38
@@ -604,7 +606,7 @@ the unpacker's output register.
      - 1,957 / 44 / 21
      - 10.144
      - 0
-     - 1,957 / 63 / 2
+     - 1,957 / 51 / 14
    * - 6,080
      - 2,027
      - 43
@@ -614,7 +616,7 @@ the unpacker's output register.
      - 1,962 / 47 / 18
      - 10.141
      - 0
-     - 1,962 / 63 / 2
+     - 1,962 / 51 / 14
    * - 6,096
      - 2,032
      - 48
@@ -624,7 +626,7 @@ the unpacker's output register.
      - 1,967 / 47 / 18
      - 10.142
      - 0
-     - 1,967 / 63 / 2
+     - 1,967 / 51 / 14
    * - 6,112
      - 2,038
      - 54
@@ -634,7 +636,7 @@ the unpacker's output register.
      - 1,973 / 47 / 18
      - 10.143
      - 0
-     - 1,973 / 63 / 2
+     - 1,973 / 51 / 14
    * - 6,128
      - 2,043
      - 59
@@ -644,7 +646,7 @@ the unpacker's output register.
      - 1,978 / 47 / 18
      - 10.145
      - 0
-     - 1,978 / 63 / 2
+     - 1,978 / 51 / 14
    * - 6,144
      - 2,048
      - 64
@@ -654,14 +656,14 @@ the unpacker's output register.
      - 1,983 / 47 / 18
      - 10.146
      - 0
-     - 1,983 / 63 / 2
+     - 1,983 / 51 / 14
 
 Release 1.0 misses from 5,968 to 6,064 pixels (L from 6 to 38), less as L grows. With ECO 1 every width of 32 pages
-behaves as 6,144 pixels: P - 65 words of row 2k+4 are written, 63 staged and 2 to come when the window leaves
-the quad row, the window then waits at most 61 cycles for row 2k+5, and the sequencer never waits for a batch. With the
+behaves as 6,144 pixels: P - 65 words of row 2k+4 are written, 51 staged and 14 to come when the window leaves
+the quad row, the window then waits at most 62 cycles for row 2k+5, and the sequencer never waits for a batch. With the
 rows aligned but a buffer of 48 words, 18 words were left to come, the window waited 82 to 87 cycles and the sequencer
 up to 10, which is the margin of 6,144 pixels in release 1.0. The testbench's slow-sink runs at every class are in
-runs 027 (release 1.0 and the first attempt) and 028 (ECO 1).
+runs 027 (release 1.0 and the first attempt, 48 words), 028 (64 words) and 029 (ECO 1, 52 words).
 
 Between frames the input waits while the old frame finishes its last two quad rows, and then come four drain slots and
 the 14-cycle parameter load. ``quad_cycles`` is measured within a frame, so this gap does not enter it.
