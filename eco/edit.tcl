@@ -753,6 +753,10 @@ foreach inst $new_gates {
   if {$best ne "NULL"} {
     set net [[$best findITerm CLK] getNet]
     [$inst findITerm CLK] connect $net
+
+    # Size the gate as that sibling, which the tree sized for the same load of leaf buffers
+    # At the synthesized ICGx1 the gate's output slew reached 386 ps against the limit of 320.
+    $inst swapMaster [$best getMaster]
     dict set touched [$net getName] 1
   } else {
     connect_clock $inst
