@@ -5,6 +5,17 @@ set ::clock_tree_built 1
 source flow/load.tcl
 set block [ord::get_db_block]
 
+# Read the cells that the edit added, which the repair may size like the unit's own
+set ::eco_new {}
+set channel [open $::env(BUILD)/edit_cells.txt]
+while {[gets $channel line] >= 0} {
+  lassign [split $line \t] kind name
+  if {$kind eq "added"} {
+    dict set ::eco_new $name 1
+  }
+}
+close $channel
+
 # Read the nets that the edit left without wires
 set nets {}
 set channel [open $::env(BUILD)/edit_nets.txt]
@@ -58,36 +69,17 @@ proc repair_round {round margin} {
   }
   global_route -start_incremental
 
-  # Hold every cell outside the changed unit that neither drives nor loads it
-  # The repair would otherwise lift paths of the released top that lie under the margin far from the change.
-  # Clock and scan pins join no logic, so they make no cell a neighbour of the unit.
+  # Hold every cell outside the changed unit
+  # The repair would otherwise lift paths of the released top that lie under the margin far from the change, and
+  # the gates that it resized next to the unit moved when legalized, which the frozen placement does not allow.
   set unit $::env(ECO_UNIT)
   set held {}
   foreach inst [$block getInsts] {
-    if {[string match $unit/* [$inst getName]] || [$inst isDoNotTouch]} {
+    if {[string match $unit/* [$inst getName]] || [$inst isDoNotTouch] || [dict exists $::eco_new [$inst getName]]} {
       continue
     }
-    set boundary 0
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 64
-          || [[$pin getMTerm] getName] in {CLK SE SI}} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        if {[string match $unit/* [[$other getInst] getName]]} {
-          set boundary 1
-          break
-        }
-      }
-      if {$boundary} {
-        break
-      }
-    }
-    if {!$boundary} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
   puts "route: round $round, [llength $held] cells outside $unit held"
 
