@@ -256,13 +256,14 @@ sequencer up to 10 cycles for a batch, and at 6,096 pixels the sink waited 1 cyc
 rate model gives the sequencer no wait at any width of 32 pages. With 52 words 14 words are left at the source, the
 window waits at most 62 cycles and the sequencer never, and no width class lets the sink wait (run 029). A buffer of
 64 words left 2 words and gave the sink no wait either (run 028), but its 624 flops and 16 clock gates did not fit
-the released placement of the line store, and the ECO's route did not close. The 4 more words take 156 flops and 4
-clock gates, and the fill count stays 6 bits. The line store drives the unpacker's ready from that count, low once
+the released placement of the line store, and the ECO's route did not close. The 4 more words take 164 flops (156 in the
+entries, 8 in the one-hot pointers) and 4 clock gates, and the fill count stays 6 bits. The line store drives the unpacker's ready from that count, low once
 the fill and the word in the unpacker's output register reach 51, so no other unit holds the depth. At N of 31 or
 less the deeper buffer holds up to 51 words of row 2k+5 at a quad row's end under a slow sink, against 47, and the
 input is held back that much later. The rates do not change.
 
-With both steps ECO 1 adds 178 flops (22 for the alignment and 156 for the buffer) and 4 clock gates to the top.
+With both steps ECO 1 adds 186 flops (22 for the alignment, 156 for the buffer's entries and 8 for its one-hot pointers)
+and 4 clock gates to the top.
 
 A full buffer holds the input back through ``s_axis_tready``. The words of the first page always reach the head, so a
 full buffer never stops the window.
