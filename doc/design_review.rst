@@ -10,7 +10,8 @@ of 32 pages to the end of their last page to remove that miss, and rows E1 to E7
 plan, which worked width changes between frames, frame start and end, the last rows and the bottom mirror, first and
 last pages of every size, a stalling and bursting source, output backpressure with pages pending and a core reset in
 mid-frame through it and found no case of wrong data or deadlock. Rows E8 to E13 come from a second fresh review,
-of the staging buffer's deepening to 64 words that followed run 027.
+of the staging buffer's deepening to 64 words that followed run 027. ECO 1 then took a buffer of 52 words, because the
+ECO's route did not close with 64 (run 028), and the fixes below give the 52-word figures.
 
 .. list-table::
    :header-rows: 1
@@ -260,21 +261,23 @@ of the staging buffer's deepening to 64 words that followed run 027.
        18 tail words for a stalling source), where 64 words leave 2 words and at most 61 cycles. A source that stalls
        for 5,000 cycles in row 2k+4 leaves hundreds of tail words, not 18.
      - medium
-     - The figures are the 64-word ones, and the stalling source's case no longer names a bound.
+     - The figures are those of the buffer that ECO 1 has (52 words: 14 words at the source, at most 62 cycles), and
+       the stalling source's case no longer names a bound.
      - rate model ``--height 16 --source backpressure --rows``; run 028
    * - E9
      - The plan said that ECO 1 changes nothing at N of 31 or less, but at 5,104 pixels under the slow sink the deeper
-       buffer holds 63 words of row 2k+5 at a quad row's end instead of 47, and the input is held back later.
+       buffer holds 63 words of row 2k+5 at a quad row's end instead of 47, and the input is held back later (51 words
+       with the 52-word buffer).
      - medium
      - The plan states what the deeper buffer changes there and that the rates do not change.
-     - run 028 at the 14 classes of 31 pages or less (the same cycles a quad as release 1.0)
+     - runs 028 and 029 at the 14 classes of 31 pages or less (the same cycles a quad as release 1.0)
    * - E10
      - The plan placed the hold-back in the unpacker, which ECO 1 does not change, so a 48-word limit or a 6-bit fill
        count there would keep the old depth or wrap at 64.
      - medium
-     - The line store drives the unpacker's ready from its own 7-bit fill count, and the plan says so.
-     - run 028 (staging peak 63 in the rate model, sink never waiting); bench runs ``pages`` and ``slot6144`` with a
-       bursting source
+     - The line store drives the unpacker's ready from its own fill count, and the plan says so.
+     - runs 028 and 029 (staging peak 63 and 51 in the rate model, sink never waiting); bench runs ``pages`` and
+       ``slot6144`` with a bursting source
    * - E11
      - The slow-sink counts did not add up by one rule (written, staged and to come give P - 1 in three release 1.0
        rows), and the text said that the buffer gets row 2k+4 written whole, where it only gets it off the source.
@@ -284,10 +287,11 @@ of the staging buffer's deepening to 64 words that followed run 027.
    * - E12
      - The flop counts disagreed (6 and 22 flops for the alignment) and ECO 1's total was not given.
      - low
-     - 22 flops for the alignment and 647 flops and 16 clock gates in all.
+     - 22 flops for the alignment, and 186 flops and 4 clock gates in all with the 52-word buffer that ECO 1 took in the
+       end (the review saw 64 words, 647 flops and 16 clock gates).
      - the ECO's cell figures in its sign-off (cells_added)
    * - E13
      - The plan did not say what a core reset in mid-frame does to the line store.
      - low
      - The plan states what is reset and why the rest needs no reset.
-     - bench run ``core_reset`` and ``resets`` on ECO 1's sources (run 028)
+     - bench run ``core_reset`` and ``resets`` on ECO 1's sources (runs 028 and 029)
