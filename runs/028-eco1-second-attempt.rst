@@ -166,5 +166,10 @@ cycles a quad as release 1.0 and the first attempt in run 027. At 32 pages:
 ``wide``, ``slot4384``, ``slot5104``, ``tall1920`` and ``tail6128`` (10.145 under the slow sink) passed as well, and so
 did the 11 short runs. The sustained rate at 6,144 pixels from a paced source stays 8.000 cycles a quad.
 
-Not run: widths between the classes below 32 pages, more than one frame content a width, and the bench on the ECO's
-netlists, which the ECO's sign-off runs. The ECO's layout is recorded separately.
+The layout of this attempt did not close. ECO 1's edit placed the 679 new flops and 16 clock gates at the mean of
+their connections, and the legalizer moved them up to 73 um in the crowded line store. The first route left no
+marker after a repair on estimated wires (setup -132 ps), but the setup repair rounds on extracted wires then changed
+2,236 to 3,204 cells, and the router left 8,553 to 39,037 markers in the line store's area, so extraction refused the
+layout (RCX-0577). The third attempt (run 029) keeps the row alignment with a buffer of 52 words.
+
+Not run: widths between the classes below 32 pages, more than one frame content a width, and the bench on netlists.
