@@ -26,4 +26,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 025,2026-12-23,rms_tile,mutants,,,,,,,tile mutants on the top testbench alone (release bars): 96.7% / 85%; survivors 8 91 94 107 shown indistinguishable at the top ports (stalls begin only at slot cycles 24 to 37); tile bench catches 8 and 94; no test added
 026,2026-12-23,rms_top,hand-off,,,,,,,hand-off SDC of both modes written on the routed top with resolved reference pins and read back in sta without the sign-off helper: clocks, case analysis, 13 sample ports and worst endpoints match; fails on the committed SDC (source refused) and on an altered delay
 027,2026-12-23,rms_top,RTL simulation,,,,,,,slow-sink runs at 26 width classes from 5104 to 6144 pixels (16 rows): released RTL lets the sink wait at 5968 to 6080 (131 down to 1 cycle); ECO 1 (e661f90) only at 6096 (1 cycle); all bit-exact; ECO 1 long runs 21 of 21 pass
-028,2026-12-23,rms_top,route,,,,8553,,,ECO 1 second attempt (2a83724: row alignment and 64-word staging): slow-sink runs at all 26 width classes give the sink no wait; 21 long and 11 short runs pass bit-exact; the ECO layout did not route (8553 to 39037 markers after the setup repair rounds)
+028,2026-12-23,rms_top,route,,,,,8553,,ECO 1 second attempt (2a83724: row alignment and 64-word staging): slow-sink runs at all 26 width classes give the sink no wait; 21 long and 11 short runs pass bit-exact; the ECO layout did not route (8553 to 39037 markers after the setup repair rounds)
