@@ -344,7 +344,7 @@ rms_top_eco1: rms_top_eco1-gds rms_top_eco1-views
 .PHONY: checks-eco1
 checks-eco1: rms_top_eco1 rms_top_eco1-source
 	$(MAKE) -k checks check-width-classes TOP_BUILD=$(ECO1) CHECK_BUILD=build/checks_eco1 BENCH_SOURCES=$(ECO1) \
-	  FOUR_STATE_FILES="$$(ls $(ECO1)/rtl/rms_pkg.sv; ls $(ECO1)/rtl/*.sv | grep -v /rms_pkg.sv)"
+	  FOUR_STATE_FILES="$$(echo $(ECO1)/rtl/rms_pkg.sv $$(ls $(ECO1)/rtl/*.sv | grep -v /rms_pkg.sv))"
 
 # Every level from RTL to GDS and views, release 1.0 and then ECO 1, and sign-off of each
 # The top's feed points are written again first, so that they lie on the grid that was just built. The ECO keeps the

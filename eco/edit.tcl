@@ -467,7 +467,7 @@ proc connect_anchor {name} {
   }
 }
 
-# Bring every anchor of the changed unit to the resynthesized netlist
+# Bring every anchor to the resynthesized netlist, the new ones of the changed unit first
 set anchors 0
 dict for {name cell} $eco_cells {
   if {[string match $unit/* $name] && [lindex [master_info [lindex $cell 0]] 0] eq "anchor"} {
@@ -477,11 +477,20 @@ dict for {name cell} $eco_cells {
     incr anchors
   }
 }
+
+# Compare the anchors outside the unit too. Synthesis optimizes across module borders, so a cone outside the unit can
+# hold logic of the unit: the unpacker's registers read the line store's ready, whose threshold the change moves.
+set outside 0
 dict for {name cell} $eco_cells {
-  if {[string match $unit/* $name] && [lindex [master_info [lindex $cell 0]] 0] eq "anchor"} {
+  if {[lindex [master_info [lindex $cell 0]] 0] eq "anchor" && [$block findInst $name] ne "NULL"} {
+    set before [llength $reconnected]
     connect_anchor $name
+    if {![string match $unit/* $name] && [llength $reconnected] > $before} {
+      incr outside
+    }
   }
 }
+puts "edit: $outside anchors outside $unit reconnected"
 while {[llength $pending_anchors]} {
   set name [lindex $pending_anchors 0]
   set pending_anchors [lrange $pending_anchors 1 end]
