@@ -327,6 +327,35 @@ proc reads_new {net} {
   return $result
 }
 
+# Tell whether a net of the resynthesized netlist reads a register of the changed unit
+# A cone outside the unit that does so keeps its cells only where its logic is the same, since the change can act
+# on it in states that random words seldom reach (the unpacker's ready at a fill of 48 to 51 words).
+set reads_unit {}
+proc reads_unit {net} {
+  global reads_unit eco_driver eco_cells unit
+  if {[dict exists $reads_unit $net]} {
+    return [dict get $reads_unit $net]
+  }
+  set result 0
+  if {[dict exists $eco_driver $net]} {
+    set name [lindex [dict get $eco_driver $net] 0]
+    lassign [dict get $eco_cells $name] master pins
+    lassign [master_info $master] kind family inputs
+    if {$kind eq "anchor"} {
+      set result [string match $unit/* $name]
+    } else {
+      foreach input $inputs {
+        if {[dict exists $pins $input] && [reads_unit [dict get $pins $input]]} {
+          set result 1
+          break
+        }
+      }
+    }
+  }
+  dict set reads_unit $net $result
+  return $result
+}
+
 # Number the functions of the released netlist
 # Repair keeps the function of every net that it leaves under its name, so a net of the released netlist
 # stands for the database's net of the same name.
@@ -434,7 +463,7 @@ proc build_net {eco_net} {
 # The clock and scan pins of new flops are joined once they are placed.
 set reconnected {}
 proc connect_anchor {name} {
-  global eco_cells base_cells block touched reconnected new_flops new_gates
+  global eco_cells base_cells block touched reconnected new_flops new_gates unit
   set inst [$block findInst $name]
   lassign [dict get $eco_cells $name] master pins
   lassign [master_info $master] kind family inputs
@@ -448,6 +477,7 @@ proc connect_anchor {name} {
     if {$net ne "NULL" && [dict exists $base_cells $name]} {
       set base_pins [lindex [dict get $base_cells $name] 1]
       if {[dict exists $base_pins $input] && ![reads_new $eco_net]
+          && ([string match $unit/* $name] || ![reads_unit $eco_net])
           && [net_word base [dict get $base_pins $input]] == [net_word eco $eco_net]} {
         continue
       }
