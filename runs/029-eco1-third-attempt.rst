@@ -174,12 +174,19 @@ cells are placed at the mean of their connections and legalized alone, repaired 
 outside the line store held, routed incrementally, repaired twice on extracted wires, again with every cell outside
 the unit held, and then pass the base flow's timing ECO (``flow/eco.tcl``), fill, GDS and views.
 
-Two fixes came out of this run. At the synthesized ``ICGx1`` the new clock gates' outputs reached a slew of 386 ps
+Three fixes came out of this run. At the synthesized ``ICGx1`` the new clock gates' outputs reached a slew of 386 ps
 against 320 on the way to their six leaf buffers, where the released gates beside them are ``ICGx3`` to ``ICGx8DC``,
-so a new gate now takes the master of its nearest released sibling. And the setup repair resized and the legalizer
-moved 108 released cells next to the unit, which the frozen placement does not allow, so the repair rounds now hold
-every cell outside the unit. The timing ECO still upsizes three stream port buffers (``input6585``, ``input6586``,
-``output6700``) on paths into the new cones, and the frozen table lists them.
+so a new gate now takes the master of its nearest released sibling. The setup repair resized and the legalizer moved
+108 released cells next to the unit, which the frozen placement does not allow, so the repair rounds now hold every
+cell outside the unit. And the first whole sign-off of the layout (run 030's first try) failed equivalence on 120
+registers of the unpacker, and the final netlist's bench runs failed: synthesis optimizes across module borders, so
+the unpacker's registers read the line store's ready, whose threshold moves from 47 to 51 words, and the edit had
+compared only the line store's registers. Comparing every register still kept two cones whose words agreed on 8,192
+random patterns (``u_unpacker.ev_long_line`` and a skid pointer, which differ only at a fill of 48 to 51 words), so
+a cone outside the unit that reads a line store register is now kept only where its logic is the same. The edit then
+rebuilt 1,080 registers' cones outside the unit, in the window, the unpacker, the configuration block and the top's
+own gates, and sign-off's equivalence passed. The timing ECO upsizes eight stream port buffers on paths into the new
+cones, and the frozen table lists them with those units.
 
 .. list-table:: ECO 1's layout, flow figures at SS and FF on extracted wires
    :header-rows: 1
@@ -187,21 +194,19 @@ every cell outside the unit. The timing ECO still upsizes three stream port buff
    * - step
      - result
    * - edit
-     - 4,624 anchors of the line store compared, 626 pins reconnected, 1,352 cells added (186 flops, 4 clock gates,
-       24 leaf buffers), 758 removed, 0 flops dropped, 4,779 nets to route
+     - 4,624 anchors of the line store compared, 1,080 anchors outside it reconnected, 1,706 pins reconnected in all,
+       2,004 cells added (186 flops, 4 clock gates, 24 leaf buffers), 1,975 removed, 0 flops dropped, 6,254 nets to
+       route; setup -11.4 ps on estimated wires after the repair with every other cell held
    * - route, repair round 1
-     - setup -24.2 ps and hold -3.4 ps before, 1,370 cells added or resized, 2,694 nets rerouted, 0 markers
+     - setup +2.8 ps and hold -36.7 ps before, 973 cells added or resized, 1,977 nets rerouted, 0 markers
    * - route, repair round 2
-     - setup +31.2 ps before, 283 cells added or resized, 657 nets rerouted, 0 markers
+     - setup +67.8 ps before, 159 cells added or resized, 392 nets rerouted, 0 markers
    * - timing ECO
-     - setup -35.6 to +11.9 ps, hold -4.2 to +13.6 ps, 699 cells added, 275 resized, 1,806 nets rerouted, 0 markers,
-       no slew, load or fanout violation
-   * - frozen figures
-     - 3,217 cells added, 1,153 removed, 1,422 resized, 549 moved (all in the line store but three port buffers),
-       11,392 nets rerouted
+     - setup +75.7 to +59.0 ps, hold -36.5 to +13.6 ps, 752 cells added, 281 resized, 1,847 nets rerouted,
+       0 markers, no slew, load or fanout violation
+   * - frozen figures (sign-off)
+     - 3,688 cells added, 2,330 removed, 1,376 resized, 506 moved, 12,662 nets rerouted
 
-The stages took 5 s (synthesis), 25 s (edit), 50 s (route), 41 s (timing ECO) and 5 s (fill) on 8 cores, and the
-whole ECO about 3 minutes with its GDS and views. The global route's overflow after the last round was 3 gcell edges
-over the adjusted capacity, all with free tracks. The released top has 70.8 ps of setup slack in sign-off, and ECO 1
-ends its flow with 11.9 ps: the second repair round's reroute took setup to -35.6 ps, and the timing ECO recovered it
-by upsizing. The sign-off of this layout is run 030.
+The stages took 5 s (synthesis), 76 s (edit), 74 s (route), 36 s (timing ECO) and 10 s (fill) on 8 cores, and the
+whole ECO about 5 minutes with its GDS and views. The global route's overflow after the last round was 2 gcell edges
+over the adjusted capacity, all with free tracks. The sign-off of this layout is run 030.
