@@ -36,7 +36,9 @@ Release 1.0 is the RTL in ``rtl/``. ECO 1 changes ``rms_line_store`` alone, by t
 which make applies to a copy of the released sources, so that ``rtl/`` and the flow still rebuild release 1.0. The
 ECO's scripts in ``eco/`` start from the routed top of release 1.0 as make rebuilds it, and
 ``signoff/rms_top_eco1.toml`` signs it off with the same limits as the top and a frozen table that holds the released
-ports, pins, pin order, outline and placement outside the changed unit. It
+ports, pins, pin order, outline and placement outside the changed unit. Synthesis optimizes across module borders, so
+the cones of the window, the unpacker, the configuration block and the top that read the line store hold some of its
+logic, and the ECO rebuilds those whose logic changed as well. It
 aligns a row of 32 pages to the end of its last page (see Row alignment), so that a sink slower than the source is
 fed at every width. This plan describes the line store with ECO 1, and says where release 1.0 differs.
 
