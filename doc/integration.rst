@@ -235,8 +235,9 @@ the old frame finishes its last two quad rows. The figures below are from the te
      - 8.000
      - 7.500 to 7.507
 
-A sink slower than the block sets the rate. At 5,968 pixels, a sink that takes 7 quads in 71 cycles waits 131 cycles
-for quads in a 16-row frame, which is listed below.
+A sink slower than the block sets the rate. In release 1.0, a sink that takes 7 quads in 71 cycles waits for quads at
+the line widths of 32 pages from 5,968 to 6,080 pixels, 131 cycles at 5,968 in a 16-row frame (run 027). ECO 1 (see
+below) removes that wait at every width class from 5,104 to 6,144 pixels (run 029).
 
 Scan
 ----
@@ -256,8 +257,16 @@ that bank's parameter words 56 to 69 into the tiles, and starts. To change the w
 idle bank and set ``CTRL.bank``. The new bank takes effect at the next frame's start, after the last quads of the
 running frame have left. :doc:`interface` gives the registers and the weight layout.
 
-Open items
-----------
+ECO 1
+-----
+
+ECO 1 is a functional change of the line store on the released top: rows of 32 pages are aligned to end on a page
+boundary, and the staging buffer holds 52 words instead of 48 (:doc:`plan`, Row alignment and Staging buffer). Its
+ports, pins, pin order, outline and power grid are release 1.0's, and the tile is unchanged. ``make rms_top_eco1``
+builds it from the released routed top into ``build/rms_top_eco1``, with GDS, LEF, Liberty at SS, TT and FF, netlist
+and SPEF under the same names as the top's, and ``signoff/rms_top_eco1.toml`` signs it off (run 030). It is not yet
+part of a release, so the hand-off views in ``build/handoff`` are release 1.0's until release 1.1.
+
 
 Both levels gave SIGNOFF PASS in run 023, and again with the release bars in run 024. Flat timing across the
 hierarchy passes (SS setup +20.0 ps, FF hold +10.1 ps). One of the project's own checks misses, and it stands in
