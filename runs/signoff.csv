@@ -40,3 +40,25 @@ rms_top,setup_slack_ns,0.070762
 rms_top,synth_cells,23121
 rms_top,timed_endpoints,47728
 rms_top,wire_length_um,651741
+rms_top_eco1,bench_cycles,28213
+rms_top_eco1,bench_mac_lanes,16
+rms_top_eco1,bench_quad_cycles,8
+rms_top_eco1,bench_quad_cycles_W256,8
+rms_top_eco1,bench_quad_cycles_burst_W256,7.5
+rms_top_eco1,bench_workload_from_ns,12052.3
+rms_top_eco1,bench_workload_to_ns,26335.8
+rms_top_eco1,cell_area_um2,7811.35
+rms_top_eco1,core_area_um2,65276.4
+rms_top_eco1,die_area_um2,97833.4
+rms_top_eco1,excepted_endpoints,1654
+rms_top_eco1,exceptions,20
+rms_top_eco1,hold_slack_ns,0.013044
+rms_top_eco1,max_delays_ns,5.941
+rms_top_eco1,outline_aspect,1.3078
+rms_top_eco1,period_ns,0.941
+rms_top_eco1,power_mw,50.8537
+rms_top_eco1,quad_cycles_at_16_lanes,8
+rms_top_eco1,setup_slack_ns,0.077011
+rms_top_eco1,synth_cells,23519
+rms_top_eco1,timed_endpoints,48480
+rms_top_eco1,wire_length_um,700996
