@@ -40,22 +40,52 @@ Figures come from release 1.0: run 023 in `runs/`, a `make signoff` of both leve
 | mutants, all / control | 85% / 70% | 100% / 90%; 96.7% / 85% at the release | 90% / 100% |
 | scan chains, shift simulation | every chain | 8 of 8 | 9 of 9 |
 
+## ECO 1
+
+ECO 1 is a functional change of the line store, made on the released top as an ECO: rows of 32 pages are aligned to
+end on a page boundary, and the staging buffer holds 52 words instead of 48 (doc/plan.rst, Row alignment and
+Staging buffer). Its patch is `eco/line_store.patch`, which make applies to a copy of the sources, so `rtl/` and the
+flow still rebuild release 1.0. `make rms_top_eco1` takes the released routed top, rebuilds the changed cones, places,
+scans, clocks and routes them incrementally, repairs timing and writes GDS and views into `build/rms_top_eco1`.
+Figures come from runs 029 (bench and layout) and 030 (`signoff run signoff/rms_top_eco1.toml`) at commit d173a4f.
+
+| target | limit | release 1.0 | ECO 1 |
+|---|---|---|---|
+| slow sink (7 quads in 71 cycles), 26 width classes from 5,104 to 6,144 pixels | no wait | waits at 5,968 to 6,080 (up to 131 cycles) | no wait at any class |
+| rate from a paced source at 6,144 pixels | 8 cycles a quad | 8.000 | 8.000 |
+| setup slack at SS / hold slack at FF, sign-off | >= 0 | +70.8 / +9.8 ps | +77.0 / +13.0 ps |
+| flat timing, SS setup / FF hold | >= 0 | +20.0 / +10.1 ps | +20.0 / +10.3 ps |
+| static IR drop, VDD / VSS | 2% | 1.35% | 1.23% / 1.02% |
+| frozen ports, pins, pin order, outline, placement outside the changed cones | unchanged | | 0 changes |
+| cells added / removed (goal) | 4,050 / 2,560 | | 3,688 / 2,330 |
+| mutants, all / control | 85% / 70% | 90% / 100% | 90% / 100% |
+| utilization of the logic region | 52% | 52.3% | 53.6% |
+
 ## Status
 
-This is release 1.0, commit 77a3e0e. Both levels are signed off: `signoff` gave SIGNOFF PASS at `rms_tile` and at
-`rms_top` in run 023, one `make signoff` of that commit from a clean checkout (65 minutes on 8 cores), and again with
-the release bars in run 024. The line store is paged (doc/plan.rst), so lines up to 6,144 pixels run at one quad per
-8 cycles. Every own check passed but one, which stands in `signoff/pending` with its figure and cause: at 5,968
-pixels a sink that takes 7 quads in 71 cycles waits 131 cycles for quads (long run `tail5968`). The release bars do
-not read the project's own pending rows, so the release passed while this item is open.
+Release 1.0, commit 77a3e0e (tag `v1.0`), is signed off: `signoff` gave SIGNOFF PASS at `rms_tile` and `rms_top`
+in run 023, one `make signoff` of that commit from a clean checkout, and again with the release bars in run 024. Its
+one open own target, a slow sink waiting at 5,968 pixels, is the reason for ECO 1.
 
-Known weaknesses are in the run records. At the release, where the tile's extra bench does not count, the top's
-testbench catches 29 of 30 of the tile's mutants and 17 of 20 control mutants. The top's three survivors change
-nothing at the ports. The SRAMs have typical timing views only, so paths through them and their power are estimates.
+ECO 1 meets its targets in runs 029 and 030, and every own check passes on its build (`make checks-eco1`: scan
+shift, four-state, flat timing, floorplan and pin order, utilization, SLVT share, weight latency, the 21 long runs
+and the 26 width classes). Its first whole sign-off in run 030 passed every check but `levels`, which needs a run of
+the tile's own on the same GDS, and `make signoff` runs that first. It is not yet released: release 1.1 needs `make
+signoff` from a clean checkout, which now builds 1.0 and then the ECO and signs off `rms_tile`, `rms_top` and
+`rms_top_eco1`, and `signoff run --release` on each configuration. `signoff/pending` is empty.
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) are built into `build/handoff` by
-`make rms_top` and listed in doc/integration.rst, with the pin order in `flow/pin_order.txt` and the west pins in
-`flow/pin_order_west.txt`. `tools/README.rst` lists the tools and which one runs each step.
+Known weaknesses are in the run records. At the release bars the top's testbench catches 29 of 30 of the tile's
+mutants and 17 of 20 control mutants; the four survivors cannot be told from the design at the top's ports (run
+025). The sign-off bench holds no line of 32 pages, because one such run takes 25 to 50 s against the bench's budget
+of 40 s for all runs, so the ECO's new read decode survives one mutant there (run 030) and the width-class runs are
+the project's own check. ECO 1's sign-off gave 50.9 mW of power against release 1.0's 96.2 mW on the same workload
+setting, and the cause has not been examined. The SRAMs have typical timing views only, so paths through them and
+their power are estimates.
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC written with resolved clock references
+and read back without the sign-off command's helper) are built into `build/handoff` by `make rms_top` and listed in
+doc/integration.rst, with the pin order in `flow/pin_order.txt` and the west pins in `flow/pin_order_west.txt`. They
+are release 1.0's until release 1.1. `tools/README.rst` lists the tools and which one runs each step.
 
 ## Using the repository
 
@@ -68,7 +98,9 @@ Make `build/` a link to a folder with some 20 GB of space before the first run.
 | `bash .ci/run` | the test command: model checks, the bench, the tile through placement, equivalence and the early sign-off |
 | `tests/run_bench.sh` | the testbench's runs in Verilator (`--long` adds the wide-line rate runs) |
 | `make rms_tile`, `make rms_top` | a level from RTL to GDS and its views |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make rms_top_eco1` | ECO 1 on the released top, to GDS and views |
+| `make signoff` | both levels and ECO 1 from a clean checkout to GDS, then `signoff run` on each and the project's own checks on the ECO |
+| `make check-width-classes` | the slow-sink runs at every width class (`BENCH_SOURCES=build/rms_top_eco1` for the ECO) |
 
 The specification is in `doc/`: `plan.rst` (architecture, schedules, rates, floorplan), `interface.rst` (ports,
 registers, packets), `arithmetic.rst`, `integration.rst`, `design_review.rst` and `test_plan.rst` (what each bench
