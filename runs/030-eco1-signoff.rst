@@ -42,7 +42,21 @@ The second try, on that build, with ``--record``:
    SIGNOFF FAIL rms_top_eco1 (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
 
 Every check but ``levels`` passed. ``levels`` needs a run of the tile's own on the same GDS, which this machine's
-build did not yet have. ``make signoff`` signs off the tile first. The third try followed a sign-off of the tile.
+build did not yet have. ``make signoff`` signs off the tile first. The third try followed a sign-off of the tile
+(``signoff run signoff/rms_tile.toml``: SIGNOFF PASS, 28 passed) and had every check but one pass:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       23 of 24 items passed, 0 s
+           fail power_mw: 96.513, recorded as 50.854 (within 1.02)
+   SIGNOFF FAIL rms_top_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The second try had recorded 50.854 mW of power, and the third measured 96.513 mW on the same build and settings,
+in line with release 1.0's 96.2 mW. Why the second try's figure was half is not known. ``runs/signoff.csv`` now
+holds the third try's figure, written from its report by hand, and no whole run has yet been made against it, so
+ECO 1 has no SIGNOFF PASS yet.
 
 .. list-table:: Release 1.0's top against ECO 1 in sign-off
    :header-rows: 1
@@ -67,7 +81,7 @@ build did not yet have. ``make signoff`` signs off the tile first. The third try
      - 23,519
    * - power, workload at TT
      - 96.2 mW
-     - 50.9 mW
+     - 96.5 mW (50.9 mW in the second try)
    * - mutants, all / control
      - 90% / 100%
      - 90% / 100%
@@ -78,8 +92,7 @@ build did not yet have. ``make signoff`` signs off the tile first. The third try
      -
      - 3,688 cells added, 2,330 removed, 1,376 resized, 506 moved, 12,662 nets rerouted
 
-The power figure fell from 96.2 to 50.9 mW with the same ``[power]`` setting, and the cause has not been examined:
-the activity window of this run was 159,047 to 173,330 ns of the workload run. Of the mutants, survivor 3 lies in
+Of the mutants, survivor 3 lies in
 ECO 1's new read decode (``read_word[10:6] == 5'(e - 1)``), which only lines of 32 pages reach, and the sign-off bench
 holds none because one such run takes 25 to 50 s. Whether the width-class runs catch it was not tried.
 

@@ -28,4 +28,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 027,2026-12-23,rms_top,RTL simulation,,,,,,,slow-sink runs at 26 width classes from 5104 to 6144 pixels (16 rows): released RTL lets the sink wait at 5968 to 6080 (131 down to 1 cycle); ECO 1 (e661f90) only at 6096 (1 cycle); all bit-exact; ECO 1 long runs 21 of 21 pass
 028,2026-12-23,rms_top,route,,,,,8553,,ECO 1 second attempt (2a83724: row alignment and 64-word staging): slow-sink runs at all 26 width classes give the sink no wait; 21 long and 11 short runs pass bit-exact; the ECO layout did not route (8553 to 39037 markers after the setup repair rounds)
 029,2026-12-24,rms_top,views,59.0,0,13.6,2,0,,ECO 1 third attempt (a03dc1d: row alignment and 52-word staging): 26 width classes with no sink wait, 21 long and 11 short runs pass bit-exact; make rms_top_eco1 from the released routed top to GDS and views: 3688 cells added 2330 removed, 0 router markers (flow figures); cones outside the line store that read it rebuilt
-030,2026-12-24,rms_top,signoff,77.0,0,13.0,,0,7811.4,sign-off of ECO 1 (d173a4f): first try failed equiv (120 unpacker registers) and gatesim; fixed in the edit; second try (--record) passed 29 checks and failed only levels (no own run of the tile on this build); own checks on the ECO build all pass
+030,2026-12-24,rms_top,signoff,77.0,0,13.0,,0,7811.4,sign-off of ECO 1 (d173a4f): first try failed equiv and gatesim (unpacker cones), fixed in the edit; second try passed all but levels (recorded power 50.9 mW); third try after the tile sign-off (PASS) passed 30 checks and failed record (power 96.5 mW); own checks on the ECO build all pass

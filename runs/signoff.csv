@@ -56,7 +56,7 @@ rms_top_eco1,hold_slack_ns,0.013044
 rms_top_eco1,max_delays_ns,5.941
 rms_top_eco1,outline_aspect,1.3078
 rms_top_eco1,period_ns,0.941
-rms_top_eco1,power_mw,50.8537
+rms_top_eco1,power_mw,96.513
 rms_top_eco1,quad_cycles_at_16_lanes,8
 rms_top_eco1,setup_slack_ns,0.077011
 rms_top_eco1,synth_cells,23519
