@@ -54,9 +54,13 @@ build did not yet have. ``make signoff`` signs off the tile first. The third try
    SIGNOFF FAIL rms_top_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
 
 The second try had recorded 50.854 mW of power, and the third measured 96.513 mW on the same build and settings,
-in line with release 1.0's 96.2 mW. Why the second try's figure was half is not known. ``runs/signoff.csv`` now
-holds the third try's figure, written from its report by hand, and no whole run has yet been made against it, so
-ECO 1 has no SIGNOFF PASS yet.
+in line with release 1.0's 96.2 mW. ``runs/signoff.csv`` now holds the third try's figure, written from its report
+by hand, and no whole run has yet been made against it, so ECO 1 has no SIGNOFF PASS yet.
+
+The cause of the difference, read afterwards from the third try's power report: its notes say that each ``rms_tile``
+counts with the 5.707 mW of the tile's own run. The second try had no tile run on this build (the reason ``levels``
+failed), so its power left the eight tiles out: 96.513 - 50.854 = 45.659 mW, and 8 x 5.707 = 45.656 mW. The top's
+power is only whole after the tile's own sign-off on the same build, which is the order that ``make signoff`` keeps.
 
 .. list-table:: Release 1.0's top against ECO 1 in sign-off
    :header-rows: 1
@@ -81,7 +85,7 @@ ECO 1 has no SIGNOFF PASS yet.
      - 23,519
    * - power, workload at TT
      - 96.2 mW
-     - 96.5 mW (50.9 mW in the second try)
+     - 96.5 mW (50.9 mW in the second try, without the tiles' 45.7 mW)
    * - mutants, all / control
      - 90% / 100%
      - 90% / 100%

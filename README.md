@@ -71,8 +71,9 @@ one open own target, a slow sink waiting at 5,968 pixels, is the reason for ECO 
 ECO 1 meets its targets in runs 029 and 030, and every own check passes on its build (`make checks-eco1`: scan
 shift, four-state, flat timing, floorplan and pin order, utilization, SLVT share, weight latency, the 21 long runs
 and the 26 width classes). In run 030 its last whole sign-off, after the tile's own on the same GDS, passed 30 checks
-and failed only `record`: the try before had recorded 50.9 mW of power, this one measured 96.5 mW (release 1.0:
-96.2 mW), and `runs/signoff.csv` now holds 96.5 mW by hand, so ECO 1 has no SIGNOFF PASS yet. It is not yet released: release 1.1 needs `make
+and failed only `record`: the try before, made with no tile run on the build, had recorded 50.9 mW of power,
+which leaves out the eight tiles' 45.7 mW; this one measured 96.5 mW (release 1.0: 96.2 mW), and `runs/signoff.csv`
+now holds 96.5 mW by hand, so ECO 1 has no SIGNOFF PASS yet. It is not yet released: release 1.1 needs `make
 signoff` from a clean checkout, which now builds 1.0 and then the ECO and signs off `rms_tile`, `rms_top` and
 `rms_top_eco1`, and `signoff run --release` on each configuration. `signoff/pending` is empty.
 
@@ -80,7 +81,7 @@ Known weaknesses are in the run records. At the release bars the top's testbench
 mutants and 17 of 20 control mutants; the four survivors cannot be told from the design at the top's ports (run
 025). The sign-off bench holds no line of 32 pages, because one such run takes 25 to 50 s against the bench's budget
 of 40 s for all runs, so the ECO's new read decode survives one mutant there (run 030) and the width-class runs are
-the project's own check. Why one sign-off try gave half the power of the next on the same build is not known. The SRAMs have typical timing views only, so paths through them and
+the project's own check. The SRAMs have typical timing views only, so paths through them and
 their power are estimates.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC written with resolved clock references
