@@ -327,16 +327,44 @@ $(ECO1)/final.gds: $(ECO1)/final.odb flow/gds.py $(ECO1)/macros.md5
 	  -rd empty="$(EMPTY_MACROS_rms_top)" -rd tech=$(KIT_LAYERS) > $(ECO1)/logs/gds.log 2>&1 \
 	  || { tail -30 $(ECO1)/logs/gds.log; exit 1; }
 
+# Hand-off views of the ECO, as for the released top
+# The ECO changes the clock tree inside the line store, so its constraints are read on its own routed netlist and
+# written out with the clock references resolved there, then read back without the helper as the top's are.
+ECO1_HANDOFF = build/handoff_eco1
+ECO1_HANDOFF_FILES = $(addprefix $(ECO1)/views/,rms_top.lef rms_top.v rms_top.spef rms_top_ss.lib rms_top_tt.lib \
+  rms_top_ff.lib) build/rms_tile/views/rms_tile.v flow/pin_order.txt
+ECO1_HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(ECO1)/views/rms_top.$(mode).resolved.sdc)
+
+$(ECO1)/views/rms_top.%.resolved.sdc: $(ECO1)/views/rms_top_ss.lib constraints/rms_top.%.sdc flow/handoff_sdc.tcl \
+  flow/sdc_summary.tcl scripts/check_handoff_sdc.tcl scripts/run_sta.sh
+	@echo "rms_top_eco1: hand-off constraints, $*"
+	@LEVEL=rms_top BUILD=$(ECO1) THREADS=$(THREADS) SDC_MODE=$* $(PIN) openroad -no_init -no_splash -exit \
+	  flow/handoff_sdc.tcl > $(ECO1)/logs/handoff_sdc_$*.log 2>&1 || { tail -30 $(ECO1)/logs/handoff_sdc_$*.log; exit 1; }
+	@CHECK_THREADS=$(THREADS) $(PIN) scripts/run_sta.sh scripts/check_handoff_sdc.tcl sdc=$@ netlist=$(ECO1)/views/rms_top.v \
+	  macros=$(ECO1)/macros reference=$(ECO1)/views/rms_top.$*.summary.txt > $(ECO1)/logs/handoff_sdc_$*_check.log 2>&1 \
+	  || { grep "^handoff_sdc\|^CHECK" $(ECO1)/logs/handoff_sdc_$*_check.log; exit 1; }
+	@grep "^CHECK" $(ECO1)/logs/handoff_sdc_$*_check.log
+
+$(ECO1_HANDOFF)/rms_top.gds: $(ECO1)/final.gds $(ECO1)/views/rms_top_ss.lib build/rms_tile/views/rms_tile_ss.lib \
+  flow/pin_order.txt $(ECO1_HANDOFF_SDC)
+	@echo "rms_top_eco1: hand-off views"
+	@rm -rf $(ECO1_HANDOFF)
+	@mkdir -p $(ECO1_HANDOFF)
+	@cp $(ECO1_HANDOFF_FILES) $(ECO1_HANDOFF)/
+	@for mode in $(HANDOFF_MODES); do cp $(ECO1)/views/rms_top.$$mode.resolved.sdc $(ECO1_HANDOFF)/rms_top.$$mode.sdc; done
+	@cp $(ECO1)/final.gds $@
+
 # ECO targets
 .PHONY: rms_top_eco1 rms_top_eco1-synth rms_top_eco1-edit rms_top_eco1-route rms_top_eco1-eco rms_top_eco1-gds
-.PHONY: rms_top_eco1-views
+.PHONY: rms_top_eco1-views rms_top_eco1-handoff
 rms_top_eco1-synth: $(ECO1)/synth.v
 rms_top_eco1-edit: $(ECO1)/edit.odb
 rms_top_eco1-route: $(ECO1)/route.odb
 rms_top_eco1-eco: $(ECO1)/eco.odb
 rms_top_eco1-gds: $(ECO1)/final.gds
 rms_top_eco1-views: $(ECO1)/views/rms_top_ss.lib
-rms_top_eco1: rms_top_eco1-gds rms_top_eco1-views
+rms_top_eco1-handoff: $(ECO1_HANDOFF)/rms_top.gds
+rms_top_eco1: rms_top_eco1-gds rms_top_eco1-views rms_top_eco1-handoff
 
 # Own checks on ECO 1's build and sources
 # The tile is frozen, so its checks read the released tile. The top's checks, the four-state run and the bench runs
