@@ -109,6 +109,13 @@ prints the classes, and their cases are written into ``build/widths/cases`` when
 to commit. A class fails when its run is not bit-exact or the sink waited. With ``BENCH_SOURCES=build/rms_top_eco1``
 both this check and ``make check-long-runs`` run on ECO 1's patched sources.
 
+``tests/probe_select_entry.sh`` probes ECO 1's read decode, where sign-off's mutant 3 survives the sign-off bench
+(no line there has 32 pages). For each map entry in turn it inverts bit 2 of the entry's wrapped compare constant
+(``e - 1``) in a copy of ECO 1's sources and plays the width-class run at the widths given (5,968 by default). An
+entry outside 0 to 31 changes nothing and is the probe's control, which must pass. The probe exits 0 only when every
+change was caught and the control passed; in run 031 the change at entry 0 survived, so it exits 1 (a listed
+weakness).
+
 Tile bench
 ----------
 
