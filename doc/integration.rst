@@ -5,7 +5,9 @@ This page is for you if you place Pocono-RMS in the SoC top. The block is ``rms_
 357.696 x 273.510 um with its own power grid up to M9, and it contains eight copies of the hardened tile ``rms_tile``
 and six SRAM macros. Every figure that depends on a run names that run in ``runs/``, and unless it names another, it
 comes from run 023, the ``make signoff`` of release 1.0 (commit 77a3e0e) from a clean checkout, whose figures equal
-those of run 021.
+those of run 021. Release 1.1 (commit 11264c3, runs 031 and 032) is release 1.0 with ECO 1 on the top, which keeps
+the ports, pins, outline, grid and tile: where ECO 1 changes a figure, the sections below and the section ECO 1 say
+so.
 
 Hand-off views
 --------------
@@ -205,9 +207,10 @@ block's budget is 2% of the supply, and the tile keeps 1% of its own, inside the
    * - figure
      - value
    * - power on the sustained workload, TT
-     - 96.3 mW, of which the SRAMs' share rests on their typical-only models (estimate)
+     - 96.3 mW in release 1.0, 96.5 mW with ECO 1 (run 031), of which the SRAMs' share rests on their typical-only
+       models (estimate)
    * - static drop, top (limit 2%)
-     - 1.35%
+     - 1.35% in release 1.0 and with ECO 1 (VDD; VSS 1.13% and 1.08%)
    * - static drop, tile (limit 1%)
      - 0.23%
 
@@ -236,8 +239,9 @@ the old frame finishes its last two quad rows. The figures below are from the te
      - 7.500 to 7.507
 
 A sink slower than the block sets the rate. In release 1.0, a sink that takes 7 quads in 71 cycles waits for quads at
-the line widths of 32 pages from 5,968 to 6,080 pixels, 131 cycles at 5,968 in a 16-row frame (run 027). ECO 1 (see
-below) removes that wait at every width class from 5,104 to 6,144 pixels (run 029).
+the line widths of 32 pages from 5,968 to 6,080 pixels, 131 cycles at 5,968 in a 16-row frame (runs 027 and 031).
+ECO 1 (see below), and so release 1.1, removes that wait at every width class from 5,104 to 6,144 pixels (runs 029
+and 031).
 
 Scan
 ----
@@ -264,14 +268,24 @@ ECO 1 is a functional change of the line store on the released top: rows of 32 p
 boundary, and the staging buffer holds 52 words instead of 48 (:doc:`plan`, Row alignment and Staging buffer). Its
 ports, pins, pin order, outline and power grid are release 1.0's, and the tile is unchanged. ``make rms_top_eco1``
 builds it from the released routed top into ``build/rms_top_eco1``, with GDS, LEF, Liberty at SS, TT and FF, netlist
-and SPEF under the same names as the top's, and ``signoff/rms_top_eco1.toml`` signs it off (run 030). It is not yet
-part of a release, so the hand-off views in ``build/handoff`` are release 1.0's until release 1.1.
+and SPEF under the same names as the top's, and ``signoff/rms_top_eco1.toml`` signs it off. Release 1.1 is release
+1.0 with ECO 1: the block to integrate is ECO 1's layout and views, beside release 1.0's tile.
 
+The ECO's hand-off set is collected in ``build/handoff_eco1`` with the same files and names as ``build/handoff``
+above, ECO 1's layout, abstract, netlist, parasitics and timing models in place of the released top's (the target
+``rms_top_eco1-handoff``, part of ``make rms_top_eco1`` from commit d3661fd on). Its constraints are read on the
+ECO's routed netlist and written with the clock references resolved there, then read back without the sign-off
+command's helper. Both modes gave the same files, byte for byte, as release 1.0's hand-off constraints, so the
+constraints in ``build/handoff`` serve ECO 1 as well. Release 1.1's commit (11264c3) builds ECO 1's views, with
+the original constraints copied beside them, and release 1.0's hand-off set, but not yet ``build/handoff_eco1``.
 
-Both levels gave SIGNOFF PASS in run 023, and again with the release bars in run 024. Flat timing across the
-hierarchy passes (SS setup +20.0 ps, FF hold +10.1 ps). One of the project's own checks misses, and it stands in
-``signoff/pending``:
+Status
+------
 
-- At 5,968 pixels, a sink that takes 7 quads in 71 cycles waits 131 cycles for quads.
+Release 1.1 (commit 11264c3) gave SIGNOFF PASS at ``rms_tile``, ``rms_top`` and ``rms_top_eco1`` in run 031, one
+``make signoff`` from a clean checkout, and again with the release bars in run 032. Every own check passed on the
+ECO's build: flat timing across the hierarchy (SS setup +20.0 ps, FF hold +10.3 ps), scan shift through every
+chain, pin order and the slow-sink runs at all 26 width classes, where the sink never waits. ``signoff/pending`` is
+empty.
 
 The SRAMs have typical-only views, so the timing models near them and the power are estimates.

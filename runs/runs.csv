@@ -29,3 +29,5 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 028,2026-12-23,rms_top,route,,,,,8553,,ECO 1 second attempt (2a83724: row alignment and 64-word staging): slow-sink runs at all 26 width classes give the sink no wait; 21 long and 11 short runs pass bit-exact; the ECO layout did not route (8553 to 39037 markers after the setup repair rounds)
 029,2026-12-24,rms_top,views,59.0,0,13.6,2,0,,ECO 1 third attempt (a03dc1d: row alignment and 52-word staging): 26 width classes with no sink wait, 21 long and 11 short runs pass bit-exact; make rms_top_eco1 from the released routed top to GDS and views: 3688 cells added 2330 removed, 0 router markers (flow figures); cones outside the line store that read it rebuilt
 030,2026-12-24,rms_top,signoff,77.0,0,13.0,,0,7811.4,sign-off of ECO 1 (d173a4f): first try failed equiv and gatesim (unpacker cones), fixed in the edit; second try passed all but levels (recorded power 50.9 mW); third try after the tile sign-off (PASS) passed 30 checks and failed record (power 96.5 mW); own checks on the ECO build all pass
+031,2026-12-24,rms_top_eco1,signoff,77.0,0,13.0,,0,7811.4,release 1.1 (11264c3): make signoff from a clean checkout in 97 min; SIGNOFF PASS at rms_tile (27 checks) rms_top (29) and rms_top_eco1 (30); own checks on the ECO build all pass; slow sink at 26 width classes: release 1.0 RTL waits at 8 (5968 to 6080) and ECO 1 at none; probe of survivor 3: 31 of 32 entries caught
+032,2026-12-24,rms_top_eco1,signoff --release,77.0,0,13.0,,0,7811.4,release bars on the build of run 031: SIGNOFF PASS at rms_tile rms_top and rms_top_eco1 (13 + 28 + 27 min)
