@@ -275,8 +275,9 @@ The ECO's hand-off set is collected in ``build/handoff_eco1`` with the same file
 above, ECO 1's layout, abstract, netlist, parasitics and timing models in place of the released top's (the target
 ``rms_top_eco1-handoff``, part of ``make rms_top_eco1`` from commit d3661fd on). Its constraints are read on the
 ECO's routed netlist and written with the clock references resolved there, then read back without the sign-off
-command's helper. Both modes gave the same files, byte for byte, as release 1.0's hand-off constraints, so the
-constraints in ``build/handoff`` serve ECO 1 as well. Release 1.1's commit (11264c3) builds ECO 1's views, with
+command's helper. Both modes gave the same lines as release 1.0's hand-off constraints, so the constraints in
+``build/handoff`` serve ECO 1 as well. Only the order of the four derate lines of the SRAMs (one for each name and
+corner) can differ between two builds, as OpenSTA's ``write_sdc`` lists them. Release 1.1's commit (11264c3) builds ECO 1's views, with
 the original constraints copied beside them, and release 1.0's hand-off set, but not yet ``build/handoff_eco1``.
 
 Status

@@ -373,7 +373,9 @@ Commit 11264c3 builds ECO 1's views into ``build/rms_top_eco1/views`` with the o
 them, and release 1.0's hand-off set in ``build/handoff``. Commit d3661fd, after the release, adds the target
 ``rms_top_eco1-handoff`` (part of ``make rms_top_eco1``), which reads both modes' constraints on ECO 1's routed
 netlist, writes them with resolved clock references and reads them back without the helper: both passed (990
-summary lines each), and both files equal release 1.0's hand-off constraints byte for byte. It was run on the
+summary lines each), and both files equal release 1.0's hand-off constraints byte for byte. Run 033 later showed
+that this equality is only up to the order of the four derate lines of the SRAMs, which ``write_sdc`` varies between
+sessions: sorted, the files of both builds are the same. It was run on the
 working tree's build, whose databases have the same checksums as run 031's.
 
 CI

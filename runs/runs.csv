@@ -31,3 +31,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 030,2026-12-24,rms_top,signoff,77.0,0,13.0,,0,7811.4,sign-off of ECO 1 (d173a4f): first try failed equiv and gatesim (unpacker cones), fixed in the edit; second try passed all but levels (recorded power 50.9 mW); third try after the tile sign-off (PASS) passed 30 checks and failed record (power 96.5 mW); own checks on the ECO build all pass
 031,2026-12-24,rms_top_eco1,signoff,77.0,0,13.0,,0,7811.4,release 1.1 (11264c3): make signoff from a clean checkout in 97 min; SIGNOFF PASS at rms_tile (27 checks) rms_top (29) and rms_top_eco1 (30); own checks on the ECO build all pass; slow sink at 26 width classes: release 1.0 RTL waits at 8 (5968 to 6080) and ECO 1 at none; probe of survivor 3: 31 of 32 entries caught
 032,2026-12-24,rms_top_eco1,signoff --release,77.0,0,13.0,,0,7811.4,release bars on the build of run 031: SIGNOFF PASS at rms_tile rms_top and rms_top_eco1 (13 + 28 + 27 min)
+033,2026-12-24,rms_top_eco1,signoff,77.0,0,13.0,,0,7811.4,make signoff of the tip 4853541 (ECO 1 hand-off target and probe after release 1.1) from a clean checkout in 103 min: SIGNOFF PASS at all three; own checks pass; databases equal run 031's; v1.0 rebuilds to the same databases; CI 12 of 12

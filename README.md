@@ -78,7 +78,9 @@ Release 1.1, commit 11264c3 (tag `v1.1`), is signed off: `signoff` gave SIGNOFF 
 `rms_top_eco1` in run 031, one `make signoff` of that commit from a clean checkout, and again with the release bars
 in run 032. Every own check passed on the ECO's build, the 26 width classes with no wait of the sink among them, so
 the last open own target of release 1.0 is closed. `signoff/pending` is empty. Release 1.0, commit 77a3e0e (tag
-`v1.0`), stays buildable from its commit, and run 031 built its tile and top again with the same sign-off figures.
+`v1.0`), stays buildable from its commit: a clean clone of it built the same tile and top databases as run 031
+(run 033). Run 033, `make signoff` of commit 4853541 after the release, which adds ECO 1's hand-off set and the
+probe below, passed again at all three configurations with the same databases.
 
 Known weaknesses are in the run records. At the release bars the top's testbench catches 29 of 30 of the tile's
 mutants and 17 of 20 control mutants; the four survivors cannot be told from the design at the top's ports (run
@@ -93,8 +95,8 @@ The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, and SDC w
 and read back without the sign-off command's helper) are built into `build/handoff` by `make rms_top` for release
 1.0's top, and into `build/handoff_eco1` by `make rms_top_eco1` for the top with ECO 1, which release 1.1 delivers.
 Both are listed in doc/integration.rst, with the pin order in `flow/pin_order.txt` and the west pins in
-`flow/pin_order_west.txt`. The ECO's hand-off target came after the release commit (d3661fd); its constraints equal
-release 1.0's hand-off constraints byte for byte (run 031). `tools/README.rst` lists the tools and which one runs
+`flow/pin_order_west.txt`. The ECO's hand-off target came after the release commit (d3661fd); its constraints hold
+the same lines as release 1.0's hand-off constraints (runs 031 and 033). `tools/README.rst` lists the tools and which one runs
 each step.
 
 ## Using the repository
