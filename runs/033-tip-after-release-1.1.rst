@@ -1,5 +1,5 @@
 Run 033: make signoff of the tip after release 1.1
-=================================================
+==================================================
 
 Run 033 is ``make signoff`` in a fresh clone of commit 4853541, which adds to release 1.1 (11264c3) the target
 that collects ECO 1's hand-off set (d3661fd), the probe ``tests/probe_select_entry.sh`` and the records of runs 031
