@@ -215,174 +215,13 @@ rms_top: rms_top-groute rms_top-gds rms_top-views rms_top-handoff
 rms_top-power-sources: build/rms_top/final.odb
 	@python3 flow/top/power_sources.py build/rms_top/power_sources.toml signoff/rms_top.toml
 
-# Functional ECO 1
-# The ECO's RTL and testbench are copies of rtl/ and tb/ with the patches in eco/ applied, so that the released
-# sources stay as they are and make still rebuilds release 1.0 from them.
-ECO1 = build/rms_top_eco1
-ECO1_PATCHES = eco/line_store.patch
-
-$(ECO1)/source.md5: FORCE $(wildcard rtl/*.sv) $(wildcard tb/*) $(ECO1_PATCHES)
-	$(call stamp,$(filter-out FORCE,$^),eco1)
-
-$(ECO1)/rtl/rms_top.sv: $(ECO1)/source.md5
-	@echo "rms_top_eco1: patched sources"
-	@rm -rf $(ECO1)/rtl $(ECO1)/tb
-	@cp -r rtl tb $(ECO1)/
-	@for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1) < $$patch || exit 1; done
-	@touch $@
-
-.PHONY: rms_top_eco1-source
-rms_top_eco1-source: $(ECO1)/rtl/rms_top.sv
-
-# The tile is frozen, so the ECO takes the released top's macros folder as it is.
-$(ECO1)/macros.md5: FORCE build/rms_top/macros.md5
-	@mkdir -p $(ECO1)/macros $(ECO1)/logs
-	@cp build/rms_top/macros/* $(ECO1)/macros/
-	$(call stamp,$(ECO1)/macros/*,$(LAYOUT_VERSION))
-
-# Synthesis of the patched RTL, with the top's script, settings and constraints
-ECO1_SYNTH_FILES = $(filter-out $(ECO1)/rtl/rms_tile.sv $(ECO1)/rtl/rms_tile_%.sv,$(call rtl_files,rms_top_eco1))
-
-$(ECO1)/synth.md5: FORCE $(ECO1)/rtl/rms_top.sv $(ECO1)/macros.md5 tools/synth.tcl flow/settings/rms_top.tcl \
-  constraints/rms_top.func.sdc
-	$(call stamp,$(filter-out FORCE,$^) $(ECO1_SYNTH_FILES),$(SYNTH_VERSION))
-
-$(ECO1)/synth.v: $(ECO1)/synth.md5
-	@echo "rms_top_eco1: synthesis"
-	@start=$$(date +%s); \
-	  $(SYNTH) rms_top $(ECO1) $(THREADS) constraints/rms_top.func.sdc $(ECO1_SYNTH_FILES) \
-	  > $(ECO1)/logs/synth.log 2>&1 || { tail -30 $(ECO1)/logs/synth.log; exit 1; }; \
-	  echo $$(( $$(date +%s) - start )) > $(ECO1)/logs/synth.seconds
-	@grep -E "FLOW-04[0-2]" $(ECO1)/logs/synth.log
-
-# Layout stages of the ECO, on the released top's final database
-# Both netlists are written as tables first. The edit brings the line store's registers, clock gates and macros
-# to the resynthesized netlist and keeps every cell whose logic the new netlist repeats. The timing ECO and the
-# views are the base flow's scripts.
-ECO1_START = build/rms_top/final.odb
-ECO1_UNIT = u_line_store
-ECO1_STAGES = netlist base edit route eco finish
-# Setup is repaired 10 ps beyond the released top's slack in sign-off, 70.8 ps, for the wires that repair changes.
-ECO1_SETUP_MARGIN = 80
-ECO1_ENV = LEVEL=rms_top BUILD=$(ECO1) THREADS=$(THREADS) ECO_START=$(ECO1_START) ECO_UNIT=$(ECO1_UNIT) \
-  ECO_SETUP_MARGIN=$(ECO1_SETUP_MARGIN)
-eco1_script_netlist = eco/netlist.tcl
-eco1_script_base = eco/netlist.tcl
-eco1_script_edit = eco/edit.tcl
-eco1_script_route = eco/route.tcl tools/repair_effort.tcl
-eco1_script_eco = flow/eco.tcl
-eco1_script_finish = eco/finish.tcl
-eco1_input_netlist = $(ECO1)/synth.v
-eco1_input_base = build/rms_top/synth.v
-eco1_input_edit = $(ECO1)/netlist.tbl $(ECO1)/netlist_base.tbl $(ECO1_START)
-eco1_input_route = $(ECO1)/edit.odb
-eco1_input_eco = $(ECO1)/route.odb
-eco1_input_finish = $(ECO1)/eco.odb
-eco1_output_netlist = $(ECO1)/netlist.tbl
-eco1_output_base = $(ECO1)/netlist_base.tbl
-eco1_output_edit = $(ECO1)/edit.odb
-eco1_output_route = $(ECO1)/route.odb
-eco1_output_eco = $(ECO1)/eco.odb
-eco1_output_finish = $(ECO1)/final.odb
-
-define eco1_stage
-$(ECO1)/$(1).md5: FORCE $(eco1_input_$(1)) $(eco1_script_$(1)) $(FLOW_COMMON) flow/settings/rms_top.tcl \
-  constraints/rms_top.func.sdc $(ECO1)/macros.md5
-	$$(call stamp,$$(filter-out FORCE,$$^),$(LAYOUT_VERSION) $(ECO1_UNIT) $(ECO1_SETUP_MARGIN))
-
-$(eco1_output_$(1)): $(ECO1)/$(1).md5
-	@echo "rms_top_eco1: $(1)"
-	@start=$$$$(date +%s); \
-	  $(ECO1_ENV) STAGE_INPUT=$(firstword $(eco1_input_$(1))) STAGE_OUTPUT=$(eco1_output_$(1)) \
-	  $(LAYOUT) $(firstword $(eco1_script_$(1))) > $(ECO1)/logs/$(1).log 2>&1 \
-	  || { tail -30 $(ECO1)/logs/$(1).log; exit 1; }; \
-	  echo $$$$(( $$$$(date +%s) - start )) > $(ECO1)/logs/$(1).seconds
-endef
-$(foreach stage,$(ECO1_STAGES),$(eval $(call eco1_stage,$(stage))))
-
-# Views and GDS of the ECO, under the top's names
-$(ECO1)/views/rms_top.views.sdc: constraints/rms_top.func.sdc
-	@mkdir -p $(@D)
-	@{ echo "# Generated from $< without set_driving_cell"; grep -v "^set_driving_cell" $<; } > $@
-
-$(ECO1)/views.md5: FORCE $(ECO1)/final.odb $(ECO1)/views/rms_top.views.sdc flow/views.tcl $(FLOW_COMMON) \
-  flow/settings/rms_top.tcl $(ECO1)/macros.md5
-	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
-
-$(ECO1)/views/rms_top_ss.lib: $(ECO1)/views.md5
-	@for corner in ss tt ff; do \
-	  echo "rms_top_eco1: views at $$corner"; \
-	  VIEW_CORNER=$$corner LEVEL=rms_top BUILD=$(ECO1) THREADS=$(THREADS) $(LAYOUT) flow/views.tcl \
-	    > $(ECO1)/logs/views_$$corner.log 2>&1 || { tail -30 $(ECO1)/logs/views_$$corner.log; exit 1; }; \
-	done
-	@cp constraints/rms_top.func.sdc constraints/rms_top.shift.sdc $(ECO1)/views/
-
-ECO1_MACRO_LEFS = $(subst build/rms_top/,$(ECO1)/,$(MACRO_LEFS_rms_top))
-ECO1_MACRO_GDS = $(subst build/rms_top/,$(ECO1)/,$(MACRO_GDS_rms_top))
-
-$(ECO1)/final.gds: $(ECO1)/final.odb flow/gds.py $(ECO1)/macros.md5
-	@echo "rms_top_eco1: GDS"
-	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd design=$(ECO1)/final.def -rd output=$@ \
-	  -rd lefs="$(KIT_LEFS) $(abspath $(ECO1_MACRO_LEFS))" -rd gds="$(KIT_GDS) $(abspath $(ECO1_MACRO_GDS))" \
-	  -rd empty="$(EMPTY_MACROS_rms_top)" -rd tech=$(KIT_LAYERS) > $(ECO1)/logs/gds.log 2>&1 \
-	  || { tail -30 $(ECO1)/logs/gds.log; exit 1; }
-
-# Hand-off views of the ECO, as for the released top
-# The ECO changes the clock tree inside the line store, so its constraints are read on its own routed netlist and
-# written out with the clock references resolved there, then read back without the helper as the top's are.
-ECO1_HANDOFF = build/handoff_eco1
-ECO1_HANDOFF_FILES = $(addprefix $(ECO1)/views/,rms_top.lef rms_top.v rms_top.spef rms_top_ss.lib rms_top_tt.lib \
-  rms_top_ff.lib) build/rms_tile/views/rms_tile.v flow/pin_order.txt
-ECO1_HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(ECO1)/views/rms_top.$(mode).resolved.sdc)
-
-$(ECO1)/views/rms_top.%.resolved.sdc: $(ECO1)/views/rms_top_ss.lib constraints/rms_top.%.sdc flow/handoff_sdc.tcl \
-  flow/sdc_summary.tcl scripts/check_handoff_sdc.tcl scripts/run_sta.sh
-	@echo "rms_top_eco1: hand-off constraints, $*"
-	@LEVEL=rms_top BUILD=$(ECO1) THREADS=$(THREADS) SDC_MODE=$* $(PIN) openroad -no_init -no_splash -exit \
-	  flow/handoff_sdc.tcl > $(ECO1)/logs/handoff_sdc_$*.log 2>&1 || { tail -30 $(ECO1)/logs/handoff_sdc_$*.log; exit 1; }
-	@CHECK_THREADS=$(THREADS) $(PIN) scripts/run_sta.sh scripts/check_handoff_sdc.tcl sdc=$@ netlist=$(ECO1)/views/rms_top.v \
-	  macros=$(ECO1)/macros reference=$(ECO1)/views/rms_top.$*.summary.txt > $(ECO1)/logs/handoff_sdc_$*_check.log 2>&1 \
-	  || { grep "^handoff_sdc\|^CHECK" $(ECO1)/logs/handoff_sdc_$*_check.log; exit 1; }
-	@grep "^CHECK" $(ECO1)/logs/handoff_sdc_$*_check.log
-
-$(ECO1_HANDOFF)/rms_top.gds: $(ECO1)/final.gds $(ECO1)/views/rms_top_ss.lib build/rms_tile/views/rms_tile_ss.lib \
-  flow/pin_order.txt $(ECO1_HANDOFF_SDC)
-	@echo "rms_top_eco1: hand-off views"
-	@rm -rf $(ECO1_HANDOFF)
-	@mkdir -p $(ECO1_HANDOFF)
-	@cp $(ECO1_HANDOFF_FILES) $(ECO1_HANDOFF)/
-	@for mode in $(HANDOFF_MODES); do cp $(ECO1)/views/rms_top.$$mode.resolved.sdc $(ECO1_HANDOFF)/rms_top.$$mode.sdc; done
-	@cp $(ECO1)/final.gds $@
-
-# ECO targets
-.PHONY: rms_top_eco1 rms_top_eco1-synth rms_top_eco1-edit rms_top_eco1-route rms_top_eco1-eco rms_top_eco1-gds
-.PHONY: rms_top_eco1-views rms_top_eco1-handoff
-rms_top_eco1-synth: $(ECO1)/synth.v
-rms_top_eco1-edit: $(ECO1)/edit.odb
-rms_top_eco1-route: $(ECO1)/route.odb
-rms_top_eco1-eco: $(ECO1)/eco.odb
-rms_top_eco1-gds: $(ECO1)/final.gds
-rms_top_eco1-views: $(ECO1)/views/rms_top_ss.lib
-rms_top_eco1-handoff: $(ECO1_HANDOFF)/rms_top.gds
-rms_top_eco1: rms_top_eco1-gds rms_top_eco1-views rms_top_eco1-handoff
-
-# Own checks on ECO 1's build and sources
-# The tile is frozen, so its checks read the released tile. The top's checks, the four-state run and the bench runs
-# take the ECO's layout and patched sources.
-.PHONY: checks-eco1
-checks-eco1: rms_top_eco1 rms_top_eco1-source
-	$(MAKE) -k checks check-width-classes TOP_BUILD=$(ECO1) CHECK_BUILD=build/checks_eco1 BENCH_SOURCES=$(ECO1) \
-	  FOUR_STATE_FILES="$$(echo $(ECO1)/rtl/rms_pkg.sv $$(ls $(ECO1)/rtl/*.sv | grep -v /rms_pkg.sv))"
-
-# Every level from RTL to GDS and views, release 1.0 and then ECO 1, and sign-off of each
-# The top's feed points are written again first, so that they lie on the grid that was just built. The ECO keeps the
-# released grid, and its configuration holds the same points. The project's own checks run on the ECO's build.
+# Every level from RTL to GDS and views, and sign-off of each
+# The top's feed points are written again first, so that they lie on the grid that was just built.
 .PHONY: signoff
-signoff: rms_tile rms_top rms_top-power-sources rms_top_eco1
+signoff: rms_tile rms_top rms_top-power-sources
 	$(PIN) signoff run signoff/rms_tile.toml
 	$(PIN) signoff run signoff/rms_top.toml
-	$(PIN) signoff run signoff/rms_top_eco1.toml
-	$(MAKE) -k checks-eco1
+	$(MAKE) -k checks check-width-classes
 
 # Layout picture for the README, drawn from the routed top
 .PHONY: picture
@@ -413,11 +252,8 @@ help:
 	@echo "make rms_top           top from RTL to GDS and views, with the tile's, and the hand-off folder"
 	@echo "make rms_top-STAGE     top up to synth, place, cts, groute, route, eco, gds, views or handoff"
 	@echo "make rms_top-power-sources  supply feed points of the routed top into signoff/rms_top.toml"
-	@echo "make signoff           every level to GDS, ECO 1 included, then sign-off of each and the own checks"
+	@echo "make signoff           every level to GDS, then sign-off of each and the own checks"
 	@echo "make ci-flow           tile through placement, with the placed design check"
-	@echo "make rms_top_eco1-source  released sources with the ECO's patches, in build/rms_top_eco1"
-	@echo "make rms_top_eco1      ECO 1 on the released top, to GDS and views in build/rms_top_eco1"
-	@echo "make rms_top_eco1-STAGE  ECO 1 up to synth, edit, route, eco, gds or views"
 
 .PHONY: FORCE
 FORCE:

@@ -44,7 +44,7 @@ package rms_pkg;
   localparam int WINDOW_WORDS   = 8;
   localparam int SPINE_COPIES   = 4;
   localparam int SKID_DEPTH     = 4;
-  localparam int STAGE_DEPTH    = 48;
+  localparam int STAGE_DEPTH    = 52;
   localparam int OUTPUT_DEPTH   = 16;
   localparam int OUTPUT_STALL   = 8;
   localparam int TAG_DEPTH      = 8;
