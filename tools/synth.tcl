@@ -45,6 +45,9 @@ set_keep_hierarchy rms_clock_gate
 if {[info exists kept_modules]} {
   set_keep_hierarchy {*}$kept_modules
 }
+if {[info exists kept_units]} {
+  set_keep_hierarchy -in_place {*}$kept_units
+}
 
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
