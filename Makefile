@@ -46,12 +46,13 @@ endef
 FLOW_COMMON = flow/load.tcl flow/report_area.tcl
 
 # Layout stages in order, each with the database that it reads
-LAYOUT_STAGES = floorplan scan pdn place chains cts groute route eco finish
+LAYOUT_STAGES = floorplan scan pdn place spares chains cts groute route eco finish
 input_floorplan = synth.v
 input_scan = floorplan.odb
 input_pdn = scan.odb
 input_place = pdn.odb
-input_chains = place.odb
+input_spares = place.odb
+input_chains = spares.odb
 input_cts = chains.odb
 input_groute = cts.odb
 input_route = groute.odb

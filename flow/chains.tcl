@@ -1,6 +1,6 @@
 # Scan chains and legalization
 
-set design_input $::env(BUILD)/place.odb
+set design_input $::env(BUILD)/spares.odb
 source flow/load.tcl
 set block [ord::get_db_block]
 

@@ -28,6 +28,16 @@ if {[info exists clock_detached_masters]} {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
+# Keep the repair stages off the spare flops, now that they hang on the tree
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "cts: $held spare flops held from repair"
+
 # Tell whether a clock net reaches its port through tree buffers alone, with no clock gate on the way
 proc ungated {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {

@@ -62,6 +62,29 @@ set scan_out scan_out
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_L
 
+# Spare cells
+# Islands of spare gates and scan flops on a square grid over the rows, for fixes in the metal layers alone.
+# Each grid square that holds a row piece of at least spare_row_piece um gets one island, placed on the row
+# point nearest the square's centre. Every input is tied low inside the island, and outputs stay open.
+# The 2-input multiplexer is the AND-OR with the island's inverter on its select, as the kit has no mux cell.
+set spare_prefix spare
+set spare_island {
+  INVx2_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AO21x1_ASAP7_75t_L 1
+  OA21x2_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 2
+  TIELOx1_ASAP7_75t_L 2
+  TIEHIx1_ASAP7_75t_L 1
+}
+set spare_clock clk
+set spare_pitch 21.5
+set spare_row_piece 4.0
+set spare_reach 25.0
+
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -22,6 +22,13 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 # bypass mux into the reset logic behind it, and each first stage feeds only its second stage.
 set kept_modules {rms_reset_sync rms_sync}
 
+# The top's units keep their borders and ports as written, and nothing is optimized across them, so that a
+# later fix inside one unit changes only that unit's cells.
+set kept_units {
+  rms_config rms_input_unpacker rms_line_store rms_window rms_sequencer rms_weight_store rms_spine
+  rms_output_collector
+}
+
 # Floorplan
 # The outline, the blocks and their halos follow from the tile's abstract.
 set floorplan_script flow/top/floorplan.tcl
@@ -44,6 +51,29 @@ set scan_out scan_out
 # Placement
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Spare cells
+# Islands of spare gates and scan flops on a square grid over the rows of the logic region, for fixes in the metal layers alone.
+# Each grid square that holds a row piece of at least spare_row_piece um gets one island, placed on the row
+# point nearest the square's centre. Every input is tied low inside the island, and outputs stay open.
+# The 2-input multiplexer is the AND-OR with the island's inverter on its select, as the kit has no mux cell.
+set spare_prefix spare
+set spare_island {
+  INVx2_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AO21x1_ASAP7_75t_L 1
+  OA21x2_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  AO22x1_ASAP7_75t_L 1
+  SDFHx1_ASAP7_75t_L 2
+  TIELOx1_ASAP7_75t_L 2
+  TIEHIx1_ASAP7_75t_L 1
+}
+set spare_clock clk
+set spare_pitch 21.5
+set spare_row_piece 4.0
+set spare_reach 25.0
 
 # Routing
 # Over a tile the top has only M7. The router's checker still needs M1 for the pins.
