@@ -52,10 +52,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$half - 1}]]] \
     [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
 
-  # Keep a synchronizer's first stage off the end of the chain, where it would drive more than its second stage
+  # Keep a synchronizer's first stage off the end of the chain, where it would drive more than its second stage,
+  # and a spare flop too, so that a fix that uses it never loads a scan output
   set end_index [expr {[llength $order] - 1}]
   for {set index $end_index} {$index >= 0} {incr index -1} {
-    if {![string match *first_stage* [[lindex $order $index 0] getName]]} {
+    set name [[lindex $order $index 0] getName]
+    if {![string match *first_stage* $name] && ![string match ${spare_prefix}_* $name]} {
       break
     }
   }

@@ -24,19 +24,24 @@ if {[info exists clock_detached_masters]} {
   puts "cts: [llength $detached] macro clock pins taken off the clock"
 }
 
+# Free the spare flops while the tree is built, since the tree builder stops at a flop under dont_touch
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 
-# Keep the repair stages off the spare flops, now that they hang on the tree
-set held 0
-foreach inst [$block getInsts] {
-  if {[string match ${spare_prefix}_* [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    incr held
-  }
+# Hold the spare flops again, now that they hang on the tree
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
 }
-puts "cts: $held spare flops held from repair"
+puts "cts: [llength $spare_flops] spare flops on the tree and held from repair"
 
 # Tell whether a clock net reaches its port through tree buffers alone, with no clock gate on the way
 proc ungated {net} {

@@ -46,6 +46,21 @@ proc island_place {x0 y0 x1 y1} {
   return $best
 }
 
+# Find the fence that holds a point
+# The legalizer keeps cells that do not belong to a fence out of it, so an island that stands in a fence
+# joins it.
+proc fence_at {x y} {
+  global block
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
 # Build one island
 # The cells stand side by side along two rows from the island's place, and the legalizer of the next stage
 # moves them onto free sites nearby. Each tie cell feeds its own group of inputs, so that no tie drives more than 14.
@@ -112,19 +127,17 @@ proc build_island {name x y} {
     }
   }
 
-  # Keep the repair stages off the gates and ties
-  # The flops stay free until the tree is built, since the tree builder stops at a flop under dont_touch.
+  # Keep the repair stages off every spare
   foreach inst $cells {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
+    $inst setDoNotTouch 1
   }
-  return [llength $cells]
+  return $cells
 }
 
 # Build the islands
 set islands 0
 set spare_cells 0
+set fenced 0
 set report [open $::env(BUILD)/spare_islands.tsv w]
 puts $report "island\tcolumn\trow\tx_um\ty_um"
 for {set row 0} {$row < $grid_rows} {incr row} {
@@ -139,13 +152,77 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     }
     lassign $place x y
     set name ${spare_prefix}_${column}_$row
-    incr spare_cells [build_island $name [expr {$x - $piece / 2}] $y]
+    set cells [build_island $name [expr {$x - $piece / 2}] $y]
+    incr spare_cells [llength $cells]
+    set fence [fence_at $x $y]
+    if {$fence ne "NULL"} {
+      foreach inst $cells {
+        $fence addInst $inst
+      }
+      incr fenced
+    }
     puts $report [format "%s\t%d\t%d\t%.3f\t%.3f" $name $column $row [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr islands
   }
 }
 close $report
-puts "spares: $islands islands of [dict size $spare_island] kinds, $spare_cells cells, on a grid of $columns by $grid_rows squares of $spare_pitch um"
+puts "spares: $islands islands of [dict size $spare_island] kinds, $spare_cells cells, on a grid of $columns by $grid_rows squares of $spare_pitch um, $fenced in fences"
+
+# Give each other clock domain its spare flops
+# They stand on the row point nearest the centre of the domain's registers, with a tie of their own, and
+# the chain stage puts them on that clock's chain.
+set flop_master_name [lindex [lsearch -inline -glob [dict keys $spare_island] SDF*] 0]
+set tie_master [[ord::get_db] findMaster [lsearch -inline -glob [dict keys $spare_island] TIELO*]]
+dict for {clock count} $spare_domain_flops {
+  set domain_net [[$block findBTerm $clock] getNet]
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} {
+      continue
+    }
+    if {[clock_port [[$inst findITerm CLK] getNet]] eq $clock} {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    error "spares: no registers on clock $clock"
+  }
+  set centre_x [expr {$sum_x / $registers}]
+  set centre_y [expr {$sum_y / $registers}]
+  lassign [island_place [expr {$centre_x - $pitch}] [expr {$centre_y - $pitch}] [expr {$centre_x + $pitch}] \
+    [expr {$centre_y + $pitch}]] x y
+  set cells [list [odb::dbInst_create $block $tie_master ${spare_prefix}_${clock}_[lindex [split [$tie_master getName] _] 0]_0]]
+  set tie_net [odb::dbNet_create $block [[lindex $cells 0] getName]_net]
+  [[lindex $cells 0] findITerm L] connect $tie_net
+  for {set index 0} {$index < $count} {incr index} {
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster $flop_master_name] \
+      ${spare_prefix}_${clock}_[lindex [split $flop_master_name _] 0]_$index]
+    [$flop findITerm D] connect $tie_net
+    [$flop findITerm CLK] connect $domain_net
+    [$flop findITerm SE] connect $enable_net
+    lappend cells $flop
+  }
+  set offset 0
+  foreach inst $cells {
+    $inst setLocation [expr {$x - $piece / 2 + $offset}] $y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr offset [[$inst getMaster] getWidth]
+  }
+  set fence [fence_at $x $y]
+  if {$fence ne "NULL"} {
+    foreach inst $cells {
+      $fence addInst $inst
+    }
+  }
+  puts [format "spares: %d flops on clock %s at %.1f %.1f um, beside %d registers" $count $clock \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $registers]
+}
 
 # Join the new cells to the supplies
 global_connect

@@ -36,7 +36,11 @@ proc few {entries} {
   if {![llength $entries]} {
     return none
   }
-  return [join [lrange $entries 0 4] ", "]
+  set shown [join [lrange $entries 0 4] ", "]
+  if {[llength $entries] > 5} {
+    append shown " and [expr {[llength $entries] - 5}] more"
+  }
+  return $shown
 }
 
 # Print one result and count a failure
@@ -123,36 +127,40 @@ foreach inst [concat $memories $tiles] {
 foreach channel [tile_channels $tiles [expr {round(($widest_channel + 0.5) * $dbu)}]] {
   lappend keep_boxes [list channel $channel]
 }
+# Name the keep-out that a box enters, if any
+proc keepout_of {box} {
+  global keep_boxes
+  foreach entry $keep_boxes {
+    lassign [lindex $entry 1] x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return [lindex $entry 0]
+    }
+  }
+  return ""
+}
+
 set intruders 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[is_block $master] || ![$inst isPlaced]} {
     continue
   }
-  set box [$inst getBBox]
-  foreach entry $keep_boxes {
-    lassign [lindex $entry 1] x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      if {$intruders < 5} {
-        puts "$check_name: [plain_name $inst] lies in the keep-out of [lindex $entry 0]"
-      }
-      incr intruders
-      break
+  set keepout [keepout_of [$inst getBBox]]
+  if {$keepout ne ""} {
+    if {$intruders < 5} {
+      puts "$check_name: [plain_name $inst] lies in the keep-out of $keepout"
     }
+    incr intruders
   }
 }
 set crossing_rows 0
 foreach row [$block getRows] {
-  set box [$row getBBox]
-  foreach entry $keep_boxes {
-    lassign [lindex $entry 1] x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      if {$crossing_rows < 5} {
-        puts "$check_name: row [$row getName] runs into the keep-out of [lindex $entry 0]"
-      }
-      incr crossing_rows
-      break
+  set keepout [keepout_of [$row getBBox]]
+  if {$keepout ne ""} {
+    if {$crossing_rows < 5} {
+      puts "$check_name: row [$row getName] runs into the keep-out of $keepout"
     }
+    incr crossing_rows
   }
 }
 if {[llength $keep_boxes]} {
@@ -475,6 +483,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend broken "chain $chain $ended"
   } elseif {$last ne "NULL" && [string match $synchronizer_first_stage [plain_name $last]]} {
     lappend broken "chain $chain ends on synchronizer stage [plain_name $last]"
+  } elseif {$last ne "NULL" && [string match [setting spare_prefix]_* [plain_name $last]]} {
+    lappend broken "chain $chain ends on spare flop [plain_name $last]"
   } elseif {[llength $tiles] && $chain != $ring_chain && $tiles_passed != [llength $tiles]} {
     lappend broken "chain $chain passes $tiles_passed of [llength $tiles] tiles"
   } elseif {[llength $tiles] && $chain == $ring_chain && $tiles_passed != 0} {
@@ -495,6 +505,350 @@ foreach inst $flops {
 item chains [expr {[llength $broken] == 0 ? "PASS" : "FAIL"}] "$chain_count chains, faults: [few $broken]"
 item chain_cover [expr {[llength $off_chain] == 0 ? "PASS" : "FAIL"}] \
   "[dict size $on_chain] of [llength $flops] flops on chains, off: [few $off_chain]"
+
+# Spare cell settings
+set spare_prefix [setting spare_prefix]
+set spare_island [setting spare_island]
+set spare_clock [setting spare_clock]
+set spare_domain_flops [setting spare_domain_flops]
+if {[catch {dict size $spare_domain_flops}]} {
+  error "spare_domain_flops is not a list of clocks and counts"
+}
+set scan_enable [setting scan_enable]
+foreach name {spare_pitch spare_row_piece spare_reach} {
+  set $name [setting $name]
+  if {![string is double -strict [set $name]] || [set $name] <= 0} {
+    error "$name is [set $name], not a length in um"
+  }
+}
+if {![regexp {^\w+$} $spare_prefix]} {
+  error "spare_prefix '$spare_prefix' is not a plain name"
+}
+if {[catch {dict size $spare_island} kinds] || $kinds == 0} {
+  error "spare_island is not a list of masters and counts"
+}
+
+# Name every cell of an island by kind and index
+set island_cells [dict create]
+dict for {master_name count} $spare_island {
+  if {[[ord::get_db] findMaster $master_name] eq "NULL"} {
+    error "spare_island names $master_name, which no library holds"
+  }
+  if {![string is integer -strict $count] || $count < 1} {
+    error "spare_island gives $master_name a count of $count"
+  }
+  set kind [lindex [split $master_name _] 0]
+  for {set index 0} {$index < $count} {incr index} {
+    if {[dict exists $island_cells ${kind}_$index]} {
+      error "spare_island holds two masters of kind $kind"
+    }
+    dict set island_cells ${kind}_$index $master_name
+  }
+}
+
+# Sort the spare cells into islands
+# An island is keyed by column and row as its names give them, so a name with leading zeros matches no square.
+set islands [dict create]
+set domain_spares [dict create]
+set strays {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match ${spare_prefix}_* $name]} {
+    continue
+  }
+  set rest [string range $name [string length ${spare_prefix}_] end]
+  set domain ""
+  foreach clock [dict keys $spare_domain_flops] {
+    if {[string match ${clock}_* $rest]} {
+      set domain $clock
+    }
+  }
+  if {$domain ne ""} {
+    dict lappend domain_spares $domain $inst
+  } elseif {[regexp {^(\d+)_(\d+)_([^_]+_\d+)$} $rest -> column row cell]} {
+    dict set islands ${column}_$row $cell $inst
+  } else {
+    lappend strays $name
+  }
+}
+
+# Find the grid squares that hold a long enough row piece
+# The DEF carries no core area, so the grid starts from the box of the rows and blocks. The rows never leave that box,
+# so each square holds the same row pieces as in the flow.
+lassign [core_box $block] core_x0 core_y0 core_x1 core_y1
+set pitch [expr {round($spare_pitch * $dbu)}]
+set piece [expr {round($spare_row_piece * $dbu)}]
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set squares [dict create]
+for {set row 0} {$core_y0 + $row * $pitch < $core_y1} {incr row} {
+  for {set column 0} {$core_x0 + $column * $pitch < $core_x1} {incr column} {
+    set x0 [expr {$core_x0 + $column * $pitch}]
+    set y0 [expr {$core_y0 + $row * $pitch}]
+    set x1 [expr {min($x0 + $pitch, $core_x1)}]
+    set y1 [expr {min($y0 + $pitch, $core_y1)}]
+    foreach box $row_boxes {
+      lassign $box left bottom right top
+      if {$bottom >= $y0 && $top <= $y1 && min($right, $x1) - max($left, $x0) >= $piece} {
+        dict set squares ${column}_$row [list $x0 $y0 $x1 $y1]
+        break
+      }
+    }
+  }
+}
+puts "$check_name: [dict size $islands] spare islands, [dict size $squares] grid squares of $spare_pitch um hold\
+  a row piece of $spare_row_piece um"
+
+# Islands against squares
+set missing {}
+set unexpected {}
+foreach key [lsort -dictionary [dict keys $squares]] {
+  if {![dict exists $islands $key]} {
+    lappend missing ${spare_prefix}_$key
+  }
+}
+foreach key [lsort -dictionary [dict keys $islands]] {
+  if {![dict exists $squares $key]} {
+    lappend unexpected ${spare_prefix}_$key
+  }
+}
+item spare_count [expr {[llength $missing] == 0 && [llength $unexpected] == 0 ? "PASS" : "FAIL"}] \
+  "[dict size $islands] islands on [dict size $squares] squares, missing: [few $missing], unexpected: [few $unexpected]"
+
+# Island contents
+set mix_faults {}
+foreach name $strays {
+  lappend mix_faults "$name (no island name)"
+}
+foreach key [lsort -dictionary [dict keys $islands]] {
+  set cells [dict get $islands $key]
+  dict for {cell master_name} $island_cells {
+    if {![dict exists $cells $cell]} {
+      lappend mix_faults "${spare_prefix}_${key}_$cell missing"
+    } elseif {[[[dict get $cells $cell] getMaster] getName] ne $master_name} {
+      lappend mix_faults "${spare_prefix}_${key}_$cell is [[[dict get $cells $cell] getMaster] getName]"
+    }
+  }
+  foreach cell [dict keys $cells] {
+    if {![dict exists $island_cells $cell]} {
+      lappend mix_faults "${spare_prefix}_${key}_$cell extra"
+    }
+  }
+}
+item spare_mix [expr {[llength $mix_faults] == 0 ? "PASS" : "FAIL"}] \
+  "[dict size $islands] islands held to [dict size $island_cells] cells of [dict size $spare_island] masters,\
+  faults: [few $mix_faults]"
+
+# Island places
+# Each square is grown by 2.2 um. An island of 4.7 um on a row piece that begins 4 um from its square's edge reaches
+# 0.7 um past the edge, and the legalizer moved spare cells by up to 1.45 um along the rows in the routed tile.
+set spare_margin [expr {round(2.2 * $dbu)}]
+set misplaced_spares {}
+set farthest_out 0
+dict for {key cells} $islands {
+  lassign [split $key _] column row
+  set x0 [expr {$core_x0 + $column * $pitch - $spare_margin}]
+  set y0 [expr {$core_y0 + $row * $pitch - $spare_margin}]
+  set x1 [expr {min($core_x0 + ($column + 1) * $pitch, $core_x1) + $spare_margin}]
+  set y1 [expr {min($core_y0 + ($row + 1) * $pitch, $core_y1) + $spare_margin}]
+  set out_cells 0
+  set island_out 0
+  dict for {cell inst} $cells {
+    set box [$inst getBBox]
+    set outside [expr {max($x0 - [$box xMin], $y0 - [$box yMin], [$box xMax] - $x1, [$box yMax] - $y1)}]
+    set farthest_out [expr {max($farthest_out, $outside + $spare_margin)}]
+    if {![$inst isPlaced]} {
+      lappend misplaced_spares "[$inst getName] not placed"
+    } elseif {[keepout_of $box] ne ""} {
+      lappend misplaced_spares "[$inst getName] in the keep-out of [keepout_of $box]"
+    } elseif {$outside > 0} {
+      incr out_cells
+      set island_out [expr {max($island_out, $outside + $spare_margin)}]
+    }
+  }
+  if {$out_cells} {
+    lappend misplaced_spares [format "%s_%s %d cells up to %.2f um out" $spare_prefix $key $out_cells \
+      [expr {double($island_out) / $dbu}]]
+  }
+}
+item spare_place [expr {[llength $misplaced_spares] == 0 ? "PASS" : "FAIL"}] \
+  [format "cells up to %.2f um outside their squares against %.1f um, faults: %s" \
+  [expr {double(max($farthest_out, 0)) / $dbu}] [expr {double($spare_margin) / $dbu}] [few $misplaced_spares]]
+
+# Find the port behind a net through buffers and inverters, with the inverter count
+proc driving_port {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [list [[lindex $bterms 0] getName] $inversions]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer $driver]} {
+      break
+    }
+    incr inversions [string match INV* [[$driver getMaster] getName]]
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return [list none $inversions]
+}
+
+# Ties, open outputs, flop clock, scan enable and chain
+set tie_faults {}
+dict for {key cells} $islands {
+  set tie_nets {}
+  dict for {cell inst} $cells {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend tie_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  dict for {cell inst} $cells {
+    set master [$inst getMaster]
+    if {[string match TIELO* [$master getName]]} {
+      continue
+    }
+    set flop [$master isSequential]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$flop && $pin in {CLK SE}} {
+        set port [expr {$pin eq "CLK" ? $spare_clock : $scan_enable}]
+        lassign [driving_port $net] found inversions
+        if {$found ne $port || $inversions % 2} {
+          lappend tie_faults "[$inst getName]/$pin from $found, $inversions inversions"
+        }
+      } elseif {$flop && $pin eq "SI"} {
+        if {![dict exists $on_chain [$inst getName]]} {
+          lappend tie_faults "[$inst getName] off the chains"
+        }
+      } elseif {[$iterm isInputSignal] && $net ni $tie_nets} {
+        lappend tie_faults "[$inst getName]/$pin [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
+      } elseif {[$iterm isOutputSignal] && !$flop && $net ne "NULL"} {
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          incr loads [$other isInputSignal]
+        }
+        if {$loads} {
+          lappend tie_faults "[$inst getName]/$pin drives $loads pins"
+        }
+      }
+    }
+  }
+}
+item spare_ties [expr {[llength $tie_faults] == 0 ? "PASS" : "FAIL"}] \
+  "inputs tied low in their island, outputs open, flops on $spare_clock, $scan_enable and a chain,\
+  faults: [few $tie_faults]"
+
+# Spare flops of the other clock domains
+set domain_faults {}
+set domain_count 0
+dict for {clock count} $spare_domain_flops {
+  set tie_net NULL
+  set flops_found 0
+  foreach inst [expr {[dict exists $domain_spares $clock] ? [dict get $domain_spares $clock] : {}}] {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      set tie_net [[$inst findITerm L] getNet]
+    }
+  }
+  foreach inst [expr {[dict exists $domain_spares $clock] ? [dict get $domain_spares $clock] : {}}] {
+    set master [$inst getMaster]
+    if {[string match TIELO* [$master getName]]} {
+      continue
+    }
+    if {![$master isSequential]} {
+      lappend domain_faults "[$inst getName] is [$master getName]"
+      continue
+    }
+    incr flops_found
+    lassign [driving_port [[$inst findITerm CLK] getNet]] found inversions
+    if {$found ne $clock || $inversions % 2} {
+      lappend domain_faults "[$inst getName]/CLK from $found"
+    }
+    lassign [driving_port [[$inst findITerm SE] getNet]] found inversions
+    if {$found ne $scan_enable || $inversions % 2} {
+      lappend domain_faults "[$inst getName]/SE from $found"
+    }
+    if {$tie_net eq "NULL" || [[$inst findITerm D] getNet] ne $tie_net} {
+      lappend domain_faults "[$inst getName]/D not on the domain's tie"
+    }
+    if {![dict exists $on_chain [$inst getName]]} {
+      lappend domain_faults "[$inst getName] off the chains"
+    }
+  }
+  if {$flops_found != $count} {
+    lappend domain_faults "$flops_found flops on $clock against $count"
+  }
+  incr domain_count $flops_found
+}
+item spare_domains [expr {[llength $domain_faults] == 0 ? "PASS" : "FAIL"}] \
+  "$domain_count spare flops on [dict size $spare_domain_flops] other clocks, faults: [few $domain_faults]"
+
+# Island centres
+set centres {}
+dict for {key cells} $islands {
+  set x0 inf
+  set y0 inf
+  set x1 -inf
+  set y1 -inf
+  dict for {cell inst} $cells {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  lappend centres [list ${spare_prefix}_$key [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+# Farthest register from its nearest island
+set reach -1.0
+set registers 0
+foreach inst $flops {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest inf
+  foreach centre $centres {
+    lassign $centre island island_x island_y
+    set distance [expr {abs($x - $island_x) + abs($y - $island_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_island $island
+    }
+  }
+  if {$nearest > $reach} {
+    set reach $nearest
+    set farthest "[plain_name $inst] to $nearest_island"
+  }
+}
+if {![llength $centres] || $registers == 0} {
+  item spare_reach FAIL "[llength $centres] islands and $registers registers"
+} else {
+  set reach_um [expr {$reach / $dbu}]
+  item spare_reach [expr {$reach_um <= $spare_reach ? "PASS" : "FAIL"}] \
+    [format "%.1f um against %.1f um, from %s, over %d registers" $reach_um $spare_reach $farthest $registers]
+}
 
 # Routing layers
 # Layer names end in their level, M1 to M9.

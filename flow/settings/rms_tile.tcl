@@ -81,6 +81,7 @@ set spare_island {
   TIEHIx1_ASAP7_75t_L 1
 }
 set spare_clock clk
+set spare_domain_flops {}
 set spare_pitch 21.5
 set spare_row_piece 4.0
 set spare_reach 25.0

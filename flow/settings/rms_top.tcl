@@ -71,6 +71,8 @@ set spare_island {
   TIEHIx1_ASAP7_75t_L 1
 }
 set spare_clock clk
+# The ring clock's domain gets two spare flops of its own beside its registers, on its own chain.
+set spare_domain_flops {ring_clk 2}
 set spare_pitch 21.5
 set spare_row_piece 4.0
 set spare_reach 25.0
