@@ -79,7 +79,8 @@
       "+test=ring_reset",
       "+test=resets",
       "+test=rate",
-      "+test=pages"
+      "+test=pages",
+      "+test=recycle"
     ],
     "timescale": "1ns/1ps"
   },

@@ -71,6 +71,12 @@ Runs
      - The workload case from a paced source that pauses for 300 cycles before word 64 of row 5 and then sends
        everything left as a burst, so the newest row crosses into its second 64-word page late and every later row
        is written right behind the window's reads, into the start of the second frame.
+   * - ``recycle``
+     - The 5,968 x 24 case from a bursting source. Its rows of 32 pages start partway into their first page, so a
+       read above the split offset takes the map entry after its word page. From row 21 on, map entries 0 and 28 of
+       a row can hold pages of different macros, so a wrapped read of word page 27 that also selected entry 0 would
+       return the wrong page. The run ends with quad row 0, where every wrapped read must select exactly one entry.
+       The change at entry 0 shows only from quad row 9 on, which the long run of this case checks.
 
 The long runs in ``tb/long_runs`` take from 10 seconds to over 2 minutes each, too long for sign-off.
 ``tests/run_bench.sh --long`` adds them, and ``make check-long-runs`` runs them with the project's own checks.
@@ -101,20 +107,25 @@ The long runs in ``tb/long_runs`` take from 10 seconds to over 2 minutes each, t
      - The narrowest line of 32 pages (last page of 6 words) and one near 6,144 pixels (59 words), 16 rows each, so
        that five quad rows show the tail of row 2k+4 under the slow sink. Release 1.0 lets the sink wait 131 cycles
        at 5,968 pixels, so this run fails on the released RTL and passes on ECO 1's.
+   * - ``recycle5968`` with ``+pattern=burst``
+     - The whole frame of the ``recycle`` run, all 12 quad rows, which shows a wrong select of map entry 0 from quad
+       row 9 on.
 
 The width-class runs (``tests/run_widths.sh``, ``make check-width-classes``) play the slow-sink run at every width
 class of the line store from 5,104 to 6,144 pixels: the first, a middle and the last width of each page count from
 27 to 31 and every width of 32 pages, 26 in all, 16 rows each. ``python3 model/gen_cases.py --classes --list``
 prints the classes, and their cases are written into ``build/widths/cases`` when missing, since they are too large
-to commit. A class fails when its run is not bit-exact or the sink waited. With ``BENCH_SOURCES=build/rms_top_eco1``
-both this check and ``make check-long-runs`` run on ECO 1's patched sources.
+to commit. A class fails when its run is not bit-exact or the sink waited. With ``BENCH_SOURCES=DIR`` both this check
+and ``make check-long-runs`` take ``rtl/`` and ``tb/`` from DIR instead of the checkout.
 
-``tests/probe_select_entry.sh`` probes ECO 1's read decode, where sign-off's mutant 3 survives the sign-off bench
-(no line there has 32 pages). For each map entry in turn it inverts bit 2 of the entry's wrapped compare constant
-(``e - 1``) in a copy of ECO 1's sources and plays the width-class run at the widths given (5,968 by default). An
-entry outside 0 to 31 changes nothing and is the probe's control, which must pass. The probe exits 0 only when every
-change was caught and the control passed; in run 031 the change at entry 0 survived, so it exits 1 (a listed
-weakness).
+``tests/probe_select_entry.sh`` probes the line store's read decode, where sign-off's mutant 3 lies. For each map
+entry in turn it inverts bit 2 of the entry's wrapped compare constant (``e - 1``) in a copy of ``rtl/`` and ``tb/``
+and plays the width-class run at the widths given (5,968 by default), 16 lines a frame unless you give
+``--height``. An entry outside 0 to 31 changes nothing and is the probe's control, which must pass. The probe exits 0
+only when every change was caught and the control passed. At 16 lines it exits 1, because the change at entry 0
+shows only from row 21 on, and at 24 lines it catches entry 0 as well (run 036). The long run ``recycle5968``
+catches the change at entry 0, and the sign-off bench run ``recycle`` the change at entry 10, where the draw of ECO
+1's sign-off placed mutant 3.
 
 Tile bench
 ----------

@@ -41,6 +41,7 @@ CASES = (
     Case("spare64", 64, 32, (0,), 118, "scene", "frames"),
     Case("tail5968", 5968, 16, (1,), 119, "scene", "frames"),
     Case("tail6128", 6128, 16, (0,), 120, "scene", "frames"),
+    Case("recycle5968", 5968, 24, (0,), 121, "scene", "frames"),
 )
 
 # Width classes of the paged line store

@@ -32,3 +32,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 031,2026-12-24,rms_top_eco1,signoff,77.0,0,13.0,,0,7811.4,release 1.1 (11264c3): make signoff from a clean checkout in 97 min; SIGNOFF PASS at rms_tile (27 checks) rms_top (29) and rms_top_eco1 (30); own checks on the ECO build all pass; slow sink at 26 width classes: release 1.0 RTL waits at 8 (5968 to 6080) and ECO 1 at none; probe of survivor 3: 31 of 32 entries caught
 032,2026-12-24,rms_top_eco1,signoff --release,77.0,0,13.0,,0,7811.4,release bars on the build of run 031: SIGNOFF PASS at rms_tile rms_top and rms_top_eco1 (13 + 28 + 27 min)
 033,2026-12-24,rms_top_eco1,signoff,77.0,0,13.0,,0,7811.4,make signoff of the tip 4853541 (ECO 1 hand-off target and probe after release 1.1) from a clean checkout in 103 min: SIGNOFF PASS at all three; own checks pass; databases equal run 031's; v1.0 rebuilds to the same databases; CI 12 of 12
+036,2026-12-24,rms_top,bench,,,,,,,survivor 3 of the read decode: the change at map entry 0 shows from row 21 at widths of 32 pages with a pad (5968 to 6128) since entries 0 and 28 then hold pages of different macros; long run recycle5968 catches it (quad row 9); sign-off bench run recycle (quad row 0 of that frame) catches entry 10 (ECO 1 draw of mutant 3) in 3 to 5 s; running it to quad row 9 in the bench took the runs to 74 s

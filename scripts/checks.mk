@@ -64,7 +64,7 @@ check-scan-top:
 
 # Bench sources
 # BENCH_SOURCES names a tree whose rtl/ and tb/ the bench runs take instead of the checkout's, for example
-# build/rms_top_eco1, which make writes first.
+# a copy with a change under test.
 BENCH_SOURCES ?=
 BENCH_TREE = $(if $(BENCH_SOURCES),--sources $(BENCH_SOURCES))
 WIDTH_JOBS ?= 4

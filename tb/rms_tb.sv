@@ -2530,6 +2530,25 @@ module rms_tb;
     $display("FIGURE quad_cycles_burst_W%0d %0.3f", case_width, quad_rate(1, 1, case_height / 2 - 2));
   endtask
 
+  // Rows of 32 pages that start partway into their first page, from a bursting source. Every wrapped read must
+  // select exactly one map entry. The run ends with quad row 0 to keep the sign-off bench short. Row 21 is the
+  // first whose map entries 0 and 28 hold pages of two different macros, so a wrong select of entry 0 shows only
+  // from quad row 9 on, which the long run of this case checks (32 s, over the bench's budget).
+  task automatic test_recycle();
+    int per_row;
+    prepare_case("recycle5968");
+    per_row = case_width / 2;
+    source_mode = SOURCE_BURST;
+    sink_mode = SINK_ALWAYS;
+    stream_setup(0, case_beats, 0, case_quads);
+    set_ctrl(1'b1, frame_bank[0]);
+    source_allow = 1;
+    source_on = 1'b1;
+    wait_quads(per_row);
+    $display("case %s: %0d of %0d quads checked at %0.1f us, quad row 0", case_name, scoreboard_index,
+             case_quads, $realtime / 1000.0);
+  endtask
+
   // The sustained rate at the widest line, from a source at one beat every 8 cycles. The throughput goal judges the
   // figure, so a miss is noted here rather than failed. The run ends at the first quad of the last quad row that
   // the figure needs, to keep the sign-off bench short, and the long runs check the rest of the frame.
@@ -2636,6 +2655,14 @@ module rms_tb;
     end
   end
 
+  initial begin : run_recycle
+    wait (bench_ready);
+    if (test_name == "recycle") begin
+      test_recycle();
+      finish_run();
+    end
+  end
+
   initial begin : run_rate
     wait (bench_ready);
     if (test_name == "rate") begin
@@ -2663,7 +2690,7 @@ module rms_tb;
       void'($urandom(seed));
     end
     case (test_name)
-      "workload", "narrow", "errors", "bankswap", "rewrite", "long", "rate", "pages": begin
+      "workload", "narrow", "errors", "bankswap", "rewrite", "long", "rate", "pages", "recycle": begin
         ring_ns = RING_FAST_NS;
       end
       "ring", "core_reset", "ring_reset", "resets": begin
