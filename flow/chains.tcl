@@ -123,6 +123,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $report
 puts "scan: $count flops in $scan_chains chains"
 
+# Hold the spare flops from repair, now that they are on their chains
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Buffer the ports and repair slew, load and fanout
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 estimate_parasitics -placement

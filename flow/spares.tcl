@@ -127,9 +127,12 @@ proc build_island {name x y} {
     }
   }
 
-  # Keep the repair stages off every spare
+  # Keep the repair stages off the gates and ties
+  # The flops are held once the chain stage has stitched them.
   foreach inst $cells {
-    $inst setDoNotTouch 1
+    if {![[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch 1
+    }
   }
   return $cells
 }
@@ -211,7 +214,7 @@ dict for {clock count} $spare_domain_flops {
   foreach inst $cells {
     $inst setLocation [expr {$x - $piece / 2 + $offset}] $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
+    $inst setDoNotTouch [expr {![[$inst getMaster] isSequential]}]
     incr offset [[$inst getMaster] getWidth]
   }
   set fence [fence_at $x $y]
