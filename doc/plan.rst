@@ -32,15 +32,14 @@ and ``slot6144`` measured 11.45 and 11.46 cycles a quad from a source at 0.5 pix
 five row slots gave way to the paged store below, with changes to ``rms_line_store``, ``rms_window``,
 ``rms_input_unpacker``, ``rms_top`` and ``rms_pkg`` only. The ports of ``rms_top`` and the tile did not change.
 
-Release 1.0 is the RTL in ``rtl/``. ECO 1 changes ``rms_line_store`` alone, by the patch ``eco/line_store.patch``,
-which make applies to a copy of the released sources, so that ``rtl/`` and the flow still rebuild release 1.0. The
-ECO's scripts in ``eco/`` start from the routed top of release 1.0 as make rebuilds it, and
-``signoff/rms_top_eco1.toml`` signs it off with the same limits as the top and a frozen table that holds the released
-ports, pins, pin order, outline and placement outside the changed unit. Synthesis optimizes across module borders, so
-the cones of the window, the unpacker, the configuration block and the top that read the line store hold some of its
-logic, and the ECO rebuilds those whose logic changed as well. It
-aligns a row of 32 pages to the end of its last page (see Row alignment), so that a sink slower than the source is
-fed at every width. This plan describes the line store with ECO 1, and says where release 1.0 differs.
+Release 1.0 froze with the line store of five row slots replaced by the paged store. Release 1.1 changed
+``rms_line_store`` alone as ECO 1 on release 1.0's routed top, by a patch that make applied to a copy of the sources.
+It aligns a row of 32 pages to the end of its last page (see Row alignment), so that a sink slower than the source is
+fed at every width. Release 1.2 takes ECO 1 into ``rtl/``, so the RTL there is release 1.1's, and make builds the tile
+and the top from it. The patch, the ECO's sign-off configuration and the make stages that built it stay at tag
+``v1.1``. Release 1.2 also adds spare cells to both levels (see Spare cells) and keeps the top's units apart in
+synthesis (see Synthesis of the top), so that a later fix can be made in the metal layers alone. A later ECO starts
+from release 1.2's RTL at tag ``v1.2``.
 
 Size parameter
 --------------
@@ -92,6 +91,26 @@ The register file holds 864 storage flops. Entries 0 to 11 store bytes [47:0] of
 the residual in bytes [63:48], and entries 12 to 15 are full width. Bytes [63:48] of entries 2 to 11 would have no
 writer and no reader, so they are not built, and they read as zero. Scan flops add about 390 um2, and placement, the
 clock tree and hold repair bring the routed tile to about 3,800 um2, which at 54% sets a core of about 84 x 82 um.
+
+Synthesis of the top
+--------------------
+
+The top's units (``rms_config``, ``rms_input_unpacker``, ``rms_line_store``, ``rms_window``, ``rms_sequencer``,
+``rms_weight_store``, ``rms_spine`` and ``rms_output_collector``) are synthesized in place, each with the ports of its
+RTL and no optimization across its border. Their submodules, the reset synchronizers and the clock gates are kept as
+before. Up to release 1.1 the top was optimized across the unit borders, so the window, the unpacker, the
+configuration block and the top's own gates held parts of the line store's logic, and ECO 1 had to rebuild cones in
+all of them and reroute 12,662 nets for a change inside one unit. With the borders kept, the logic of a fix inside
+one unit lies in that unit's cones alone, and the synthesized netlist names the unit's ports as the RTL does, so the
+fix can be worked out against the RTL. The layout's netlist is flat, and a fix that takes spare cells (see Spare
+cells) adds cells that belong to no unit, so such a fix is proven flat against the changed RTL.
+
+Run 034 measured the cost from the same RTL with and without the borders kept. Synthesis gives 23,543 cells in place
+against 23,533, placement 1.7% more cells and 0.2 points more utilization. Placement misses by more in place (-111.0
+against -86.1 ps from register to register), since no logic moves across a border, but the repair after the clock
+tree closes both within 7 ps of each other, and global route leaves the in-place top 14 ps ahead. Keeping the tile's
+unit borders was not measured, and the tile is synthesized as before, so a fix inside the tile can spread over its
+units.
 
 Line store
 ----------
@@ -724,6 +743,98 @@ The top's floorplan, its arrangement against the alternatives, the channel track
 :doc:`floorplan`. Four tiles stand across the north edge, and below them lie the line store and weight store at the
 south-west, the west stack of two tiles, the spine and the east stack. The stream pins are on the south edge and the
 ring, clock, reset and test pins on the west edge.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry islands of spare cells, so that a fix found after the views are with chip integration can be made
+in the metal layers alone. They serve no function of the block until a fix connects them. Each island holds the
+gates that a late fix needs and two scan flops of the design's reset style, which is a plain scan flop with the
+synchronous reset in its logic:
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use in a fix
+   * - ``INVx2``
+     - 2
+     - inversion, and the select of the multiplexer
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - an added or removed term, a synchronous reset
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - an AND-OR or OR-AND condition
+   * - ``XOR2x1``
+     - 1
+     - a 1-bit compare or a parity bit
+   * - ``AO22x1``
+     - 1
+     - a 2-input multiplexer with one inverter, since the kit has no mux cell
+   * - ``SDFHx1``
+     - 2
+     - an added state bit
+   * - ``TIELOx1``
+     - 2
+     - ties for every input of the island
+   * - ``TIEHIx1``
+     - 1
+     - a constant 1 for a fix
+
+Every input is tied low inside the island, one tie cell for the inverters, NAND and NOR gates (10 inputs) and one for
+the other gates and the flops' D pins (14 inputs). Outputs are left open. The cells are named ``spare_C_R_KIND_N``
+for the island in grid column C and row R. The layout's repair steps neither remove nor resize them: the gates and
+ties are held from the spares stage on and the flops from the chain stage on, right after they are stitched, and the
+flops are freed only while the clock tree is built, since the tree builder does not take a held flop.
+
+The mix is sized for small fixes, and the scan flop's only output is ``QN``. A state bit with an enable and a
+synchronous reset is stored inverted, so that ``QN`` gives the bit: D is a NAND of the reset and a multiplexer of the
+new value and ``QN`` under the enable (``AO22x1`` with an inverter), three gates and a flop. In a tile the enable
+also waits for the stall, which takes a NOR and a second inverter, so five gates. One island therefore holds one
+added state bit with its logic and a few gates more, or two in the top, or three or four changed conditions. A fix
+that needs more draws on the next island, 21.5 um away. A change the size of ECO 1, with 186 flops, four clock gates
+and adders, is beyond the spares and needs new base layers.
+
+The number follows from those fixes and the grid. With one island on every 21.5 um square of rows, the tile gets 16
+islands (240 cells), and the top's logic region 62 islands (930 cells) and two spare flops for the ring clock (below).
+That is 1.1% of the tile's placed cells and 2.0% of the top's own, within the usual 1% to 3%. The top's share is
+higher because its logic region is long and narrow, between the memories and under the tiles, and needs more squares
+for the same reach. Eight of its islands stand in the strip under the two stacks, which holds few registers; they
+keep the grid rule simple and cost 120 cells.
+
+The grid pitch comes from the wire that a fix may add. A fix taps a signal near a register, takes it to the nearest
+island and brings the result back, so it adds about twice the register-to-island distance of wire. At SS an x1 spare
+gate drives about 5.1 ps/fF and the wire has about 0.17 fF/um, so each um of distance costs about 1.8 ps. To keep
+the added wire under 45 ps, about 5% of the 941 ps period, no register may lie more than 25 um from an island. An
+island on the centre of a square of pitch p is at most p from any point of the square (in x plus y), so the pitch is
+21.5 um, which leaves room for islands that have to move off the centre to the nearest row. The grid starts at the
+core's lower left corner. The flow places each island on the row point nearest its square's centre, on a row piece
+of at least 4 um, and squares without such a piece, over the memories and tiles, get none. An island takes about
+4.7 um of two rows. Where its place lies in a fence, such as the stream port registers' strip, it joins the fence,
+since the legalizer keeps other cells out of fences. The distance is measured from each register's centre to the
+centre of the nearest island's cells, and the project's floorplan check fails above 25 um on every placed and routed
+layout.
+
+The spare flops hang on the clock and the scan chains from the start. The spares stage connects each flop's clock
+pin to the net of port ``clk`` and its scan enable to ``scan_en`` before the clock tree is built, so the tree builder
+takes the flops as sinks of ungated leaves, and the chain stage stitches them by location like every other scan flop,
+but never as a chain's last flop, so that a fix never loads a scan output. A fix that uses a spare flop moves only
+its D pin from the tie to the new logic and takes the bit from ``QN``, which already drives the next flop's scan
+input. The chains keep their order and length. The ring clock's domain (156 flops in the configuration block) gets
+two spare flops of its own with their tie, on the row point nearest the centre of its registers, which hang on the
+ring clock's tree and on chain 8. A fix there takes its gates from the nearest island.
+
+Equivalence and LVS see the spares as they are. The synthesized netlist has none. The placed and routed netlists
+carry them, and the equivalence proof of the placed tile in CI holds with them, since nothing that the ports observe
+reads them while ``scan_en`` is 0. LVS compares the layout with the netlist that holds them, open outputs and tied
+inputs alike. Hold is not affected, since a tie has no timing arc and a spare flop's scan input is an ordinary chain
+hop, which hold repair covers.
+
+The spares add about 0.4 points to the tile's utilization and about 0.7 points to the top's logic region, which
+stay within the project's band of 3 points around 54% and 52%. The outline, the pins and the macros did not change.
+Run 035 gives the measured shares, utilizations and distances.
 
 Clocks, resets and modes
 ------------------------
