@@ -11,7 +11,11 @@ plan, which worked width changes between frames, frame start and end, the last r
 last pages of every size, a stalling and bursting source, output backpressure with pages pending and a core reset in
 mid-frame through it and found no case of wrong data or deadlock. Rows E8 to E13 come from a second fresh review,
 of the staging buffer's deepening to 64 words that followed run 027. ECO 1 then took a buffer of 52 words, because the
-ECO's route did not close with 64 (run 028), and the fixes below give the 52-word figures.
+ECO's route did not close with 64 (run 028), and the fixes below give the 52-word figures. Rows M1 to M13 come from
+the review of release 1.2's changes, given only the requirements and the changed plan: the spare cells and the top's
+synthesis with its units in place. It worked through the chain order and the shift simulation with spare flops in
+the chains, the clock tree's sinks and skew, hold on tied and spare cells, drop and density of the islands beside
+the macros, utilization against the locked outline, and equivalence and LVS with the added cells.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +299,88 @@ ECO's route did not close with 64 (run 028), and the fixes below give the 52-wor
      - low
      - The plan states what is reset and why the rest needs no reset.
      - bench run ``core_reset`` and ``resets`` on ECO 1's sources (runs 028 and 029)
+   * - M1
+     - The ring clock's domain (the configuration block's ring side) had no spare flop: every spare flop hangs on
+       ``clk``, so a fix that adds a state bit there would need a new clock connection.
+     - high
+     - Two spare flops with their tie for ``ring_clk``, on the row point nearest the centre of its registers, on the
+       ring clock's tree and on chain 8.
+     - the floorplan check's ``spare_domains`` item on every placed and routed top; scan shift through chain 8 (run
+       035, ``check-scan-top``); sign-off's clock and crossing items (run 035)
+   * - M2
+     - The plan quoted the top's rise in utilization from the spares without a measurement, and its figure did not
+       follow from the island count and the logic region's area.
+     - medium
+     - The plan gives the rise as computed from the cells' area, and run 035 gives the measured utilization of both
+       levels.
+     - ``check-utilization-tile`` and ``check-utilization-top`` (run 035)
+   * - M3
+     - The top's spare share was stated against all the placed cells under it, tiles included, which hides that the
+       share of its own cells is twice the tile's, and islands stand where few registers are.
+     - medium
+     - The plan states the share of the top's own placed cells (2.2%), why it is higher than the tile's, and that
+       eight islands in the strip under the two stacks cost 120 cells.
+     - the floorplan check's ``spare_count`` item (run 035)
+   * - M4
+     - The plan did not say how the equivalence proof and LVS treat cells that no RTL has.
+     - medium
+     - The plan states it: the synthesized netlist has no spares, the placed and routed netlists carry them, and
+       nothing that the ports observe reads them while ``scan_en`` is 0.
+     - CI's equivalence proof of the placed tile with its spares (EQUIVALENT); sign-off's equivalence and LVS items on
+       both levels (run 035)
+   * - M5
+     - The plan claimed that a fix inside a unit changes only that unit's cells, but a fix that takes spare cells
+       adds cells of no unit, and the layout's netlist is flat.
+     - medium
+     - The claim is restricted to the synthesized logic, and a fix with spares is proven flat against the changed RTL.
+     - the plan's Synthesis of the top; run 034
+   * - M6
+     - The mix was presented as enough for the fixes seen so far, but ECO 1 (186 flops, four clock gates and adders)
+       is far beyond any island.
+     - medium
+     - The plan states the mix's scope: one added state bit with its logic, or a few changed conditions an island,
+       and that a change of ECO 1's size needs new base layers.
+     - the plan's Spare cells
+   * - M7
+     - The plan's three gates for a state bit with enable and reset do not hold in a tile, whose enable also waits for
+       the stall.
+     - low
+     - The plan gives the mapping in each level: three gates and a flop in the top, five gates in a tile.
+     - the plan's Spare cells
+   * - M8
+     - Spare flops were free until the clock tree, so the placement repair could resize or remove them.
+     - low
+     - The flops are held from the chain stage on, right after they are stitched, freed only while the tree is built,
+       then held again.
+     - the floorplan check's ``spare_mix`` item on the routed layouts of both levels (run 035)
+   * - M9
+     - The reason given for not keeping the tile's unit borders did not follow from any measurement.
+     - low
+     - The plan says that the tile's borders were not measured and that a fix inside the tile can spread over its
+       units.
+     - none; listed in the README as open
+   * - M10
+     - The synthesis change had no measured timing cost.
+     - low
+     - Run 034 builds both ways from the same RTL and compares cells, utilization and setup at placement, after the
+       tree and at global route.
+     - run 034
+   * - M11
+     - The grid's origin, an island's size and the reference point of the distance were not stated.
+     - low
+     - The plan states the origin (the core's lower left corner), an island's footprint (about 4.7 um of two rows) and
+       that the distance runs from a register's centre to the centre of the island's cells.
+     - the floorplan check's ``spare_place`` and ``spare_reach`` items, and their bad inputs in
+       ``tests/cases/check_floorplan``. In run 035 ``spare_reach`` passes (22.3 um) and ``spare_place`` fails on one
+       spare flop of the top, 4.18 um outside its square, which stays open
+   * - M12
+     - A spare flop stitched last in a chain drives a scan output, so a fix that uses it loads that output.
+     - low
+     - The chain stage never puts a spare flop last, and the floorplan check fails a chain that ends on one.
+     - the floorplan check on every placed and routed layout (run 035)
+   * - M13
+     - The plan did not say that the spares need no timing exception, nor from which RTL a later ECO starts.
+     - low
+     - The plan states that a tie has no timing arc and a spare flop's scan input is an ordinary chain hop, and that a
+       later ECO starts from release 1.2's RTL at tag ``v1.2``.
+     - sign-off's exceptions item (2 exceptions, as before; run 035)

@@ -7,7 +7,8 @@ and six SRAM macros. Every figure that depends on a run names that run in ``runs
 comes from run 023, the ``make signoff`` of release 1.0 (commit 77a3e0e) from a clean checkout, whose figures equal
 those of run 021. Release 1.1 (commit 11264c3, runs 031 and 032) is release 1.0 with ECO 1 on the top, which keeps
 the ports, pins, outline, grid and tile: where ECO 1 changes a figure, the sections below and the section ECO 1 say
-so.
+so. Release 1.2, not yet released, builds ECO 1 from ``rtl/`` with spare cells in both levels; run 035 signed off its
+layout on a working build, and the sections Spare cells and Status give what it changes.
 
 Hand-off views
 --------------
@@ -280,6 +281,19 @@ command's helper. Both modes gave the same lines as release 1.0's hand-off const
 corner) can differ between two builds, as OpenSTA's ``write_sdc`` lists them. Release 1.1's commit (11264c3) builds ECO 1's views, with
 the original constraints copied beside them, and release 1.0's hand-off set, but not yet ``build/handoff_eco1``.
 
+Spare cells
+-----------
+
+From release 1.2 on, the tile and the top carry islands of spare cells for fixes in the metal layers alone: 16
+islands in each tile and 62 in the top's logic region, 15 cells each, on a 21.5 um grid (:doc:`plan`, Spare cells).
+They are named ``spare_C_R_KIND_N``; their inputs are tied low to the island's ``TIELOx1`` cells and their outputs
+are open, so they change no function and need no timing exception. The two ``SDFHx1`` flops of each island hang on
+``clk`` and ``scan_en`` and sit inside the scan chains, never last, so the chains' lengths in the run record include
+them. The ring clock's domain has two spare flops of its own on chain 8. A fix that uses a spare gate connects its
+inputs and output by new wires and leaves the tie where an input stays unused. A fix that uses a spare flop moves
+its D pin from the tie to the new logic and takes the bit from ``QN``, which already drives the next scan input.
+The views carry the spares as cells of the netlist, with no effect at the pins.
+
 Status
 ------
 
@@ -288,5 +302,11 @@ Release 1.1 (commit 11264c3) gave SIGNOFF PASS at ``rms_tile``, ``rms_top`` and 
 ECO's build: flat timing across the hierarchy (SS setup +20.0 ps, FF hold +10.3 ps), scan shift through every
 chain, pin order and the slow-sink runs at all 26 width classes, where the sink never waits. ``signoff/pending`` is
 empty.
+
+Release 1.2 is not yet released. In run 035 its layout on a working build gave SIGNOFF PASS at ``rms_tile`` and
+``rms_top`` (top setup +116.9 ps at SS, hold +10.4 ps at FF, static drop 1.58% on VDD and 1.44% on VSS, 98.0 mW on
+the workload), and every own check passed except the floorplan check, on one spare flop of the top placed 4.18 um
+outside its grid square. The clean-checkout build, the release bars and the rebuilt hand-off views of release 1.2
+are still to come, so the views to integrate are release 1.1's.
 
 The SRAMs have typical-only views, so the timing models near them and the power are estimates.

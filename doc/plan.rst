@@ -799,7 +799,7 @@ and adders, is beyond the spares and needs new base layers.
 
 The number follows from those fixes and the grid. With one island on every 21.5 um square of rows, the tile gets 16
 islands (240 cells), and the top's logic region 62 islands (930 cells) and two spare flops for the ring clock (below).
-That is 1.1% of the tile's placed cells and 2.0% of the top's own, within the usual 1% to 3%. The top's share is
+That is 1.1% of the tile's placed cells and 2.2% of the top's own (run 035), within the usual 1% to 3%. The top's share is
 higher because its logic region is long and narrow, between the memories and under the tiles, and needs more squares
 for the same reach. Eight of its islands stand in the strip under the two stacks, which holds few registers; they
 keep the grid rule simple and cost 120 cells.
@@ -830,11 +830,14 @@ Equivalence and LVS see the spares as they are. The synthesized netlist has none
 carry them, and the equivalence proof of the placed tile in CI holds with them, since nothing that the ports observe
 reads them while ``scan_en`` is 0. LVS compares the layout with the netlist that holds them, open outputs and tied
 inputs alike. Hold is not affected, since a tie has no timing arc and a spare flop's scan input is an ordinary chain
-hop, which hold repair covers.
+hop, which hold repair covers. The spares need no timing exception: an open output ends no path, and a tied input
+starts none.
 
-The spares add about 0.4 points to the tile's utilization and about 0.7 points to the top's logic region, which
-stay within the project's band of 3 points around 54% and 52%. The outline, the pins and the macros did not change.
-Run 035 gives the measured shares, utilizations and distances.
+The spares add about 0.4 points to the tile's utilization and about 0.8 points to the top's logic region, which
+stay within the project's band of 3 points around 54% and 52% (56.1% and 49.6% in run 035). The outline, the pins and the macros did not change.
+Run 035 gives the measured shares, utilizations and distances (20.9 um in the tile, 22.3 um in the top). In that
+run one spare flop of the top stood 4.18 um outside its square, since the flow holds spares from resizing and
+removal but not yet from moving, and the floorplan check failed on it.
 
 Clocks, resets and modes
 ------------------------
