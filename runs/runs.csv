@@ -35,3 +35,4 @@ run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell a
 036,2026-12-24,rms_top,bench,,,,,,,survivor 3 of the read decode: the change at map entry 0 shows from row 21 at widths of 32 pages with a pad (5968 to 6128) since entries 0 and 28 then hold pages of different macros; long run recycle5968 catches it (quad row 9); sign-off bench run recycle (quad row 0 of that frame) catches entry 10 (ECO 1 draw of mutant 3) in 3 to 5 s; running it to quad row 9 in the bench took the runs to 74 s
 034,2026-12-24,rms_top,groute,65.3,0,10.0,,,,top units kept in place against optimized across their borders from the same RTL (f29bf25) without spares: +10 synthesized cells +510 placed (1.7%) +0.2 points; setup after the tree 33.5 against 40.9 ps and at global route 65.3 against 51.3 ps
 035,2026-12-24,rms_top,signoff,116.9,0,10.4,,0,7222.4,release 1.2 layout on the working build: first try (58ee4bc) top FAIL ir 3.40% VDD under the lower tiles (M6 VDD strap cut to a stub there) and levels; second try (7578dc4 M6 offset 0.4) SIGNOFF PASS at rms_tile (27) and rms_top (29); drop 1.58/1.44%; own checks pass but floorplan_top (one spare flop 4.18 um outside its square); groute repair taken back (RSZ-9988)
+037,2026-12-24,rms_top,views,124.4,0,10.3,,,,spare cells firm from the chain stage on (not committed): spare_place passes at both levels but the top utilization falls to 47.9% (FAIL; 40772 cells); not adopted; sign-off stopped; CI at 8572e7f 10 of 10 in 10.5 min

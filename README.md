@@ -22,14 +22,16 @@ gave SIGNOFF PASS at `rms_tile` (27 checks) and `rms_top` (29 checks) in run 035
 - `make signoff` from a clean checkout, `signoff run --release` on each level, the rebuilt hand-off views and the
   release's before-and-after table against release 1.1 have not been run. The tag `v1.2` is not set.
 - The project's floorplan check fails on the routed top in run 035: one spare flop (`spare_10_2_SDFHx1_0`) stands
-  4.18 um outside its grid square against 2.2 um, because the flow holds spare cells from resizing and removal but
-  not from moving. Every other own check passed on that build (flat timing, scan shift through all 8 and 9 chains
+  4.18 um outside its grid square against 2.2 um: the legalization after the clock tree moved it while the spare
+  flops were free. Holding every spare cell in place from the chain stage on mended that but took the top's
+  utilization to 47.9%, below the band, so it was not adopted (run 037). Every other own check passed on that build (flat timing, scan shift through all 8 and 9 chains
   with the spare flops in them, weight latency, four-state, pin order, the long runs); the 26 width classes were not
   run on it.
 - The top's repair after global routing is taken back whole in this build (RSZ-9988, no room in the stream port
   fences), so the top carries about 8,000 fewer buffers than release 1.1, most of which were against crosstalk,
   which no limit asks for. Sign-off passes without them, and the top's utilization is 49.6%, within the band of
   52% +- 3 but 0.6 points above its floor (run 035).
+- CI (`bash .ci/run`) passed 10 of 10 steps at commit 8572e7f in a fresh clone with an empty HOME (run 037).
 - A clean clone of tag `v1.1` rebuilt release 1.1's tile, top and ECO 1 (`make rms_tile rms_top rms_top_eco1`, exit
   0) with 21,991, 48,384 and 49,742 placed cells, as in run 031, but run 031's databases were no longer at hand to
   compare checksums, and the rebuild was not signed off again. Its checksums are in run 035 for a later comparison.
