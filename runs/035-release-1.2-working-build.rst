@@ -126,7 +126,8 @@ between neighbouring wires, which no limit asks for. In this build that repair i
 repair is taken back: the rows have no places for its cells``), so the top has 42,194 cells against release 1.0's
 48,384. In diagnostic sessions on the clock tree's database, the repair went through with the stream port
 registers' fences removed (7,767 buffers) and was taken back with the broadcast and capture fences removed, so the
-fences under the stream pins are where it finds no room; which cell it could not place was not found. The tile is
+fences under the stream pins are where it finds no room. Run 037 narrows it to the spare islands that stand in those
+fences. The tile is
 not affected. Sign-off's electrical, slack and routing items pass without those buffers, and setup is 46 ps better
 than release 1.1's top; the utilization stays within the band, 0.6 points above its floor. This is listed as a
 weakness of the flow.

@@ -37,6 +37,17 @@ adopted and run 035's flow stands. Sign-off was started on this build and stoppe
 figure comes from it. Holding the islands without losing the top's utilization needs the cause of the taken-back
 repair first (run 035).
 
+The taken-back repair
+---------------------
+
+One more diagnostic session on run 035's first-try clock tree database (the same flow up to that stage) took the
+135 spare cells that stand in the stream port fences (nine islands) out of those fences, and changed nothing else.
+The repair after global routing then went through (``Inserted 8087 buffers in 7114 nets``, 42,434 to 50,521 cells),
+where with the islands in the fences it is taken back (``RSZ-9988``). So the islands that join the stream port
+fences are the cause, not the fences alone. The next step is to place the islands of those squares beside the
+fences instead of in them, which brings back the repair's buffers and the top's utilization, and then to hold the
+spares in place as above. Neither was built or signed off in this session.
+
 CI at commit 8572e7f
 --------------------
 

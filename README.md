@@ -27,8 +27,8 @@ gave SIGNOFF PASS at `rms_tile` (27 checks) and `rms_top` (29 checks) in run 035
   utilization to 47.9%, below the band, so it was not adopted (run 037). Every other own check passed on that build (flat timing, scan shift through all 8 and 9 chains
   with the spare flops in them, weight latency, four-state, pin order, the long runs); the 26 width classes were not
   run on it.
-- The top's repair after global routing is taken back whole in this build (RSZ-9988, no room in the stream port
-  fences), so the top carries about 8,000 fewer buffers than release 1.1, most of which were against crosstalk,
+- The top's repair after global routing is taken back whole in this build (RSZ-9988). The cause is the nine spare
+  islands that stand in the stream port fences: taken out of them, the repair went through (run 037). So the top carries about 8,000 fewer buffers than release 1.1, most of which were against crosstalk,
   which no limit asks for. Sign-off passes without them, and the top's utilization is 49.6%, within the band of
   52% +- 3 but 0.6 points above its floor (run 035).
 - CI (`bash .ci/run`) passed 10 of 10 steps at commit 8572e7f in a fresh clone with an empty HOME (run 037).
