@@ -10,7 +10,7 @@ checks-eco1``, in 97 minutes 29 seconds (exit 0). Run 032 is ``signoff run NAME.
 configurations of that build, one after the other, each with a folder of its own.
 
 The clone lay outside the working tree, where no locked set lies beside it, so ``lock`` was not applicable in every
-run (``there is no ../shared/lock, so nothing was compared``). ``signoff lock`` in the working tree at the same
+run (the sign-off command found no locked set beside the clone, so nothing was compared). ``signoff lock`` in the working tree at the same
 commit, with nothing changed, gave ``LOCK PASS`` (0 of 2 locked files missing or changed).
 
 Every database of run 031 had the same checksum as the working tree's build of the same files: the tile's, release
