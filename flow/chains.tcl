@@ -139,6 +139,15 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Keep the spare cells where this first legalization put them, on their islands, so that the clock tree's and
+# the repairs' legalizations move other cells around them; the final database gives them back the status of
+# every other placed cell
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # Report
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

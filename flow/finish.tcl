@@ -9,6 +9,17 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# The spare cells are firm from the chain stage's legalization on, so that no later legalization moves them off
+# their islands; the final database gives them back the status of every other placed cell.
+set spare_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+    incr spare_cells
+  }
+}
+puts "finish: $spare_cells spare cells placed as every other cell"
+
 # Write before extraction, which drops the router's patches
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def

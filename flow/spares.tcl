@@ -19,9 +19,67 @@ set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
 set grid_rows [expr {int(ceil(double([$core dy]) / $pitch))}]
 set piece [expr {round($spare_row_piece * $dbu)}]
 
+# Width of an island
+# build_island lays the cells along two rows, the first half of them on the lower one.
+set island_width 0
+set row_width 0
+set position 0
+set island_size [tcl::mathop::+ {*}[dict values $spare_island]]
+dict for {master_name count} $spare_island {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spares: no master $master_name"
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    if {$position == $island_size / 2} {
+      set island_width [expr {max($island_width, $row_width)}]
+      set row_width 0
+    }
+    incr row_width [$master getWidth]
+    incr position
+  }
+}
+set island_width [expr {max($island_width, $row_width)}]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+
+# Remove the places whose island would overlap a fence
+# An island spans [x - piece/2, x - piece/2 + island_width] on two rows from y. A fence's legalization keeps
+# cells of other groups out of it, and island cells that joined a stream port fence filled the rows that the
+# repair after global routing needed there (run 037), so no island stands in a fence.
+proc outside_fences {low high y} {
+  global block piece island_width row_height
+  set spans [list [list $low $high]]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {[$box yMin] >= $y + 2 * $row_height || [$box yMax] <= $y} {
+        continue
+      }
+      set blocked_low [expr {[$box xMin] - $island_width + $piece / 2}]
+      set blocked_high [expr {[$box xMax] + $piece / 2}]
+      set next {}
+      foreach span $spans {
+        lassign $span span_low span_high
+        if {$blocked_high <= $span_low || $blocked_low >= $span_high} {
+          lappend next $span
+          continue
+        }
+        if {$blocked_low > $span_low} {
+          lappend next [list $span_low $blocked_low]
+        }
+        if {$blocked_high < $span_high} {
+          lappend next [list $blocked_high $span_high]
+        }
+      }
+      set spans $next
+    }
+  }
+  return $spans
+}
+
 # Find the island's place in one grid square
 # The place is the point nearest the square's centre on a row piece of at least spare_row_piece inside the
-# square, kept half a piece from the piece's ends. Squares without such a piece get no island.
+# square, kept half a piece from the piece's ends and clear of every fence. Squares without such a place get
+# no island.
 proc island_place {x0 y0 x1 y1} {
   global block piece
   set centre_x [expr {($x0 + $x1) / 2}]
@@ -35,30 +93,33 @@ proc island_place {x0 y0 x1 y1} {
     if {[$box yMin] < $y0 || [$box yMax] > $y1 || $right - $left < $piece} {
       continue
     }
-    set x [expr {min(max($centre_x, $left + $piece / 2), $right - $piece / 2)}]
     set y [$box yMin]
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$distance < $best_distance} {
-      set best [list $x $y]
-      set best_distance $distance
+    foreach span [outside_fences [expr {$left + $piece / 2}] [expr {$right - $piece / 2}] $y] {
+      lassign $span low high
+      set x [expr {min(max($centre_x, $low), $high)}]
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance < $best_distance} {
+        set best [list $x $y]
+        set best_distance $distance
+      }
     }
   }
   return $best
 }
 
-# Find the fence that holds a point
-# The legalizer keeps cells that do not belong to a fence out of it, so an island that stands in a fence
-# joins it.
-proc fence_at {x y} {
+# Find the fence that holds a cell
+proc fence_holding {inst} {
   global block
+  set cell [$inst getBBox]
   foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        return $region
+      if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] \
+        && [$cell yMax] > [$box yMin]} {
+        return [$region getName]
       }
     }
   }
-  return NULL
+  return {}
 }
 
 # Build one island
@@ -140,7 +201,6 @@ proc build_island {name x y} {
 # Build the islands
 set islands 0
 set spare_cells 0
-set fenced 0
 set report [open $::env(BUILD)/spare_islands.tsv w]
 puts $report "island\tcolumn\trow\tx_um\ty_um"
 for {set row 0} {$row < $grid_rows} {incr row} {
@@ -157,19 +217,12 @@ for {set row 0} {$row < $grid_rows} {incr row} {
     set name ${spare_prefix}_${column}_$row
     set cells [build_island $name [expr {$x - $piece / 2}] $y]
     incr spare_cells [llength $cells]
-    set fence [fence_at $x $y]
-    if {$fence ne "NULL"} {
-      foreach inst $cells {
-        $fence addInst $inst
-      }
-      incr fenced
-    }
     puts $report [format "%s\t%d\t%d\t%.3f\t%.3f" $name $column $row [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     incr islands
   }
 }
 close $report
-puts "spares: $islands islands of [dict size $spare_island] kinds, $spare_cells cells, on a grid of $columns by $grid_rows squares of $spare_pitch um, $fenced in fences"
+puts "spares: $islands islands of [dict size $spare_island] kinds, $spare_cells cells, on a grid of $columns by $grid_rows squares of $spare_pitch um"
 
 # Give each other clock domain its spare flops
 # They stand on the row point nearest the centre of the domain's registers, with a tie of their own, and
@@ -217,15 +270,22 @@ dict for {clock count} $spare_domain_flops {
     $inst setDoNotTouch [expr {![[$inst getMaster] isSequential]}]
     incr offset [[$inst getMaster] getWidth]
   }
-  set fence [fence_at $x $y]
-  if {$fence ne "NULL"} {
-    foreach inst $cells {
-      $fence addInst $inst
-    }
-  }
   puts [format "spares: %d flops on clock %s at %.1f %.1f um, beside %d registers" $count $clock \
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $registers]
 }
+
+# Check that no spare cell stands in a fence
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]] && [fence_holding $inst] ne {}} {
+    puts "spares: [$inst getName] stands in fence [fence_holding $inst]"
+    incr fenced
+  }
+}
+if {$fenced} {
+  error "spares: $fenced spare cells stand in a fence"
+}
+puts [format "spares: islands %.3f um wide on two rows, none in a fence" [expr {double($island_width) / $dbu}]]
 
 # Join the new cells to the supplies
 global_connect

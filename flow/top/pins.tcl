@@ -144,7 +144,11 @@ proc port_register {net depth} {
 # Keep the register of each stream port in the south strip, in a region over its own group of pins.
 # A region over the whole span let the output registers gather at the collector, up to 130 um from
 # their pins, and the port paths then took long buffer chains. The strip ends one halo under the
-# memories, and under the spines at the same height.
+# memories, and under the spines at the same height. The regions end two rows below the strip's top: the
+# rows above them stay free for the spare islands of the grid squares under the memories and for the
+# repair's buffers. Islands that joined the regions left the repair after global routing no rows and it was
+# taken back (run 037); kept out of regions that reached the strip's top, three squares under the memories
+# had no island, and their registers stood 28.4 um from the nearest one (run 038).
 set pins_per_region 8
 set memory_bottom {}
 foreach inst $blocks {
@@ -154,13 +158,15 @@ foreach inst $blocks {
 }
 set memory_bottom [lindex [lsort -integer $memory_bottom] 0]
 set strip_top [expr {$memory_bottom - round(1.08 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set region_top [expr {[$core yMin] + (($strip_top - [$core yMin]) / $row_height - 2) * $row_height}]
 set port_registers {}
 for {set first 0} {$first < [llength $south_pins]} {incr first $pins_per_region} {
   set group [lrange $south_pins $first [expr {$first + $pins_per_region - 1}]]
   set region [odb::dbRegion_create $block "stream_ports_$first"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round(([dict get $pin_x [lindex $group 0]] - 1.0) * $dbu)}] 0 \
-    [expr {round(([dict get $pin_x [lindex $group end]] + 1.0) * $dbu)}] $strip_top
+    [expr {round(([dict get $pin_x [lindex $group end]] + 1.0) * $dbu)}] $region_top
   foreach pin $group {
     set register [port_register [[$block findBTerm $pin] getNet] 0]
     if {$register ne {} && $register ni $port_registers} {
