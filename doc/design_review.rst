@@ -313,14 +313,14 @@ the macros, utilization against the locked outline, and equivalence and LVS with
      - medium
      - The plan gives the rise as computed from the cells' area, and run 035 gives the measured utilization of both
        levels.
-     - ``check-utilization-tile`` and ``check-utilization-top`` (run 035)
+     - ``check-utilization-tile`` and ``check-utilization-top`` (run 035; 56.1% and 52.2% in run 038)
    * - M3
      - The top's spare share was stated against all the placed cells under it, tiles included, which hides that the
        share of its own cells is twice the tile's, and islands stand where few registers are.
      - medium
-     - The plan states the share of the top's own placed cells (2.2%), why it is higher than the tile's, and that
-       eight islands in the strip under the two stacks cost 120 cells.
-     - the floorplan check's ``spare_count`` item (run 035)
+     - The plan states the share of the top's own placed cells (1.9% in run 038, 2.2% in run 035), why it is higher
+       than the tile's, and that eight islands in the strip under the two stacks cost 120 cells.
+     - the floorplan check's ``spare_count`` item (runs 035 and 038)
    * - M4
      - The plan did not say how the equivalence proof and LVS treat cells that no RTL has.
      - medium
@@ -371,8 +371,9 @@ the macros, utilization against the locked outline, and equivalence and LVS with
      - The plan states the origin (the core's lower left corner), an island's footprint (about 4.7 um of two rows) and
        that the distance runs from a register's centre to the centre of the island's cells.
      - the floorplan check's ``spare_place`` and ``spare_reach`` items, and their bad inputs in
-       ``tests/cases/check_floorplan``. In run 035 ``spare_reach`` passes (22.3 um) and ``spare_place`` fails on one
-       spare flop of the top, 4.18 um outside its square, which stays open
+       ``tests/cases/check_floorplan``. In run 035 ``spare_reach`` passed (22.3 um) and ``spare_place`` failed on one
+       spare flop of the top, 4.18 um outside its square; with the spares firm from the chain stage and clear of
+       the fences, both pass at both levels in run 038 (22.0 um in the top, no cell more than 0.13 um out)
    * - M12
      - A spare flop stitched last in a chain drives a scan output, so a fix that uses it loads that output.
      - low

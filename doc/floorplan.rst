@@ -152,7 +152,10 @@ four capture registers at the north ends of the memories.
      - 150 registers
 
 Each stream port register is held in the south strip over its own group of 8 pins (run 013). One region over the
-whole span of the stream pins let the output registers gather at the collector, up to 127 um from their pins.
+whole span of the stream pins let the output registers gather at the collector, up to 127 um from their pins. The
+table gives the arrangement of run 017. In releases 1.0 and 1.1 the regions reach 12.98 um, a halo under the
+memories; from release 1.2 they end at 10.80 um, two rows lower, and the two rows above them take the spare islands
+of the squares under the memories and the repairs' buffers (doc/plan.rst, Spare cells; run 038).
 
 ``floorplan.tcl`` puts a soft placement blockage in front of each open end of a channel between two tiles, 4 um
 deep and as wide as the channel (run 014). Run 017 holds 10 of them. The ones that count stand under the two north

@@ -787,7 +787,9 @@ Every input is tied low inside the island, one tie cell for the inverters, NAND 
 the other gates and the flops' D pins (14 inputs). Outputs are left open. The cells are named ``spare_C_R_KIND_N``
 for the island in grid column C and row R. The layout's repair steps neither remove nor resize them: the gates and
 ties are held from the spares stage on and the flops from the chain stage on, right after they are stitched, and the
-flops are freed only while the clock tree is built, since the tree builder does not take a held flop.
+flops are freed only while the clock tree is built, since the tree builder does not take a held flop. Every spare
+cell is also firm from the chain stage's legalization on, so that the legalizations of the clock tree and the repairs
+move other cells around the islands; the final database gives the spares the status of any placed cell.
 
 The mix is sized for small fixes, and the scan flop's only output is ``QN``. A state bit with an enable and a
 synchronous reset is stored inverted, so that ``QN`` gives the bit: D is a NAND of the reset and a multiplexer of the
@@ -799,7 +801,7 @@ and adders, is beyond the spares and needs new base layers.
 
 The number follows from those fixes and the grid. With one island on every 21.5 um square of rows, the tile gets 16
 islands (240 cells), and the top's logic region 62 islands (930 cells) and two spare flops for the ring clock (below).
-That is 1.1% of the tile's placed cells and 2.2% of the top's own (run 035), within the usual 1% to 3%. The top's share is
+That is 1.1% of the tile's placed cells and 1.9% of the top's own (run 038), within the usual 1% to 3%. The top's share is
 higher because its logic region is long and narrow, between the memories and under the tiles, and needs more squares
 for the same reach. Eight of its islands stand in the strip under the two stacks, which holds few registers; they
 keep the grid rule simple and cost 120 cells.
@@ -812,8 +814,11 @@ island on the centre of a square of pitch p is at most p from any point of the s
 21.5 um, which leaves room for islands that have to move off the centre to the nearest row. The grid starts at the
 core's lower left corner. The flow places each island on the row point nearest its square's centre, on a row piece
 of at least 4 um, and squares without such a piece, over the memories and tiles, get none. An island takes about
-4.7 um of two rows. Where its place lies in a fence, such as the stream port registers' strip, it joins the fence,
-since the legalizer keeps other cells out of fences. The distance is measured from each register's centre to the
+4.7 um of two rows, and its place keeps the whole island clear of every fence (placement region), since the
+legalizer keeps other cells out of a fence and islands that joined the stream port fences left the repair after
+global routing no rows, so that it was taken back (run 037). The stream port fences end two rows below the top of
+the strip under the memories, so that the three squares there whose rows all lie in that strip still get an island
+in those two rows. The distance is measured from each register's centre to the
 centre of the nearest island's cells, and the project's floorplan check fails above 25 um on every placed and routed
 layout.
 
@@ -834,10 +839,11 @@ hop, which hold repair covers. The spares need no timing exception: an open outp
 starts none.
 
 The spares add about 0.4 points to the tile's utilization and about 0.8 points to the top's logic region, which
-stay within the project's band of 3 points around 54% and 52% (56.1% and 49.6% in run 035). The outline, the pins and the macros did not change.
-Run 035 gives the measured shares, utilizations and distances (20.9 um in the tile, 22.3 um in the top). In that
-run one spare flop of the top stood 4.18 um outside its square, since the flow holds spares from resizing and
-removal but not yet from moving, and the floorplan check failed on it.
+stay within the project's band of 3 points around 54% and 52% (56.1% and 52.2% in run 038). The outline, the pins
+and the macros did not change. Run 038 gives the measured shares, utilizations and distances (21.0 um in the tile,
+22.0 um in the top), with every spare cell inside its square but for 0.13 um. In run 035, before the spares were
+held in place, one spare flop of the top stood 4.18 um outside its square, moved by the legalization after the
+clock tree while the flops were free, and the floorplan check failed on it.
 
 Clocks, resets and modes
 ------------------------
