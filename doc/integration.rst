@@ -7,8 +7,9 @@ and six SRAM macros. Every figure that depends on a run names that run in ``runs
 comes from run 023, the ``make signoff`` of release 1.0 (commit 77a3e0e) from a clean checkout, whose figures equal
 those of run 021. Release 1.1 (commit 11264c3, runs 031 and 032) is release 1.0 with ECO 1 on the top, which keeps
 the ports, pins, outline, grid and tile: where ECO 1 changes a figure, the sections below and the section ECO 1 say
-so. Release 1.2, not yet released, builds ECO 1 from ``rtl/`` with spare cells in both levels; run 035 signed off its
-layout on a working build, and the sections Spare cells and Status give what it changes.
+so. Release 1.2 (tag ``v1.2``, runs 039 and 040) builds ECO 1 from ``rtl/`` with spare cells in both levels and
+keeps the ports, pins, outline and SRAMs; the sections Supply and power, Spare cells and Status give what it changes,
+and its views are the ones to integrate.
 
 Hand-off views
 --------------
@@ -208,12 +209,13 @@ block's budget is 2% of the supply, and the tile keeps 1% of its own, inside the
    * - figure
      - value
    * - power on the sustained workload, TT
-     - 96.3 mW in release 1.0, 96.5 mW with ECO 1 (run 031), of which the SRAMs' share rests on their typical-only
-       models (estimate)
+     - 98.0 mW in release 1.2 (run 039); 96.3 mW in release 1.0, 96.5 mW with ECO 1 (run 031); the SRAMs' share
+       rests on their typical-only models (estimate)
    * - static drop, top (limit 2%)
-     - 1.35% in release 1.0 and with ECO 1 (VDD; VSS 1.13% and 1.08%)
+     - 1.35% on VDD and 1.06% on VSS in release 1.2 (run 039); 1.35% in release 1.0 and with ECO 1 (VSS 1.13% and
+       1.08%)
    * - static drop, tile (limit 1%)
-     - 0.23%
+     - 0.19% in release 1.2 (run 039); 0.23% before
 
 Throughput
 ----------
@@ -281,6 +283,10 @@ command's helper. Both modes gave the same lines as release 1.0's hand-off const
 corner) can differ between two builds, as OpenSTA's ``write_sdc`` lists them. Release 1.1's commit (11264c3) builds ECO 1's views, with
 the original constraints copied beside them, and release 1.0's hand-off set, but not yet ``build/handoff_eco1``.
 
+From release 1.2 on, ECO 1 is part of ``rtl/`` and ``make rms_top`` builds it into the top's own layout and
+``build/handoff``; ``make rms_top_eco1``, ``signoff/rms_top_eco1.toml`` and ``eco/line_store.patch`` belong to tag
+``v1.1``, where they still build release 1.1.
+
 Spare cells
 -----------
 
@@ -303,10 +309,11 @@ ECO's build: flat timing across the hierarchy (SS setup +20.0 ps, FF hold +10.3 
 chain, pin order and the slow-sink runs at all 26 width classes, where the sink never waits. ``signoff/pending`` is
 empty.
 
-Release 1.2 is not yet released. In run 035 its layout on a working build gave SIGNOFF PASS at ``rms_tile`` and
-``rms_top`` (top setup +116.9 ps at SS, hold +10.4 ps at FF, static drop 1.58% on VDD and 1.44% on VSS, 98.0 mW on
-the workload), and every own check passed except the floorplan check, on one spare flop of the top placed 4.18 um
-outside its grid square. The clean-checkout build, the release bars and the rebuilt hand-off views of release 1.2
-are still to come, so the views to integrate are release 1.1's.
+Release 1.2 (tag ``v1.2``) gave SIGNOFF PASS at ``rms_tile`` and ``rms_top`` in run 039, ``make signoff`` of commit
+b947d6c from a clean checkout, and again with the release bars in run 040. The top's setup slack is +61.3 ps at SS
+and its hold slack +9.3 ps at FF; flat timing across the hierarchy gives +25.9 ps and +10.0 ps. Every own check
+passed: scan shift through every chain with the spare flops in it, weight latency, four-state, pin order, the long
+runs and the slow-sink runs at all 26 width classes, where the sink never waits. The views in ``build/handoff/`` of
+that build are release 1.2's. ``signoff/pending`` is empty.
 
 The SRAMs have typical-only views, so the timing models near them and the power are estimates.

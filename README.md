@@ -9,68 +9,62 @@ hardened on ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) as eight copies of
 
 ![Routed top: two tile stacks at the west and east edges, four tiles across the north, the memories between two spines](doc/rms_top.png)
 
-The picture is release 1.2's routed top of run 035 (commit 7578dc4), drawn by `make picture`.
+The picture is release 1.2's routed top of run 039 (commit b947d6c), drawn by `make picture`.
 
 ## Status
 
-Release 1.2 is not yet released. The tip builds release 1.2's tile and top from `rtl/`, which holds ECO 1, with the
-top's units kept apart in synthesis and spare cells in both levels for later fixes in the metal layers alone
-(doc/plan.rst, RTL freeze, Synthesis of the top and Spare cells). On the working build of commit 7578dc4, `signoff`
-gave SIGNOFF PASS at `rms_tile` (27 checks) and `rms_top` (29 checks) in run 035, with figures recorded in
-`runs/signoff.csv`. Open:
+Release 1.2 is released: tag `v1.2`. Its tile and top are built from `rtl/`, which holds ECO 1, with the top's
+units kept apart in synthesis and spare cells in both levels for later fixes in the metal layers alone (doc/plan.rst,
+RTL freeze, Synthesis of the top and Spare cells). `make signoff` of commit b947d6c from a clean checkout (run 039)
+gave SIGNOFF PASS at `rms_tile` (27 checks) and `rms_top` (29), every own check passed, and `signoff run --release`
+on that build passed at both levels (run 040). The tagged commit differs from b947d6c only in records, documents and
+the layout picture, so it rebuilds the same databases. The figures below are run 039's.
 
-- `make signoff` from a clean checkout, `signoff run --release` on each level, the rebuilt hand-off views and the
-  release's before-and-after table against release 1.1 have not been run. The tag `v1.2` is not set.
-- The project's floorplan check fails on the routed top in run 035: one spare flop (`spare_10_2_SDFHx1_0`) stands
-  4.18 um outside its grid square against 2.2 um: the legalization after the clock tree moved it while the spare
-  flops were free. Holding every spare cell in place from the chain stage on mended that but took the top's
-  utilization to 47.9%, below the band, so it was not adopted (run 037). Every other own check passed on that build (flat timing, scan shift through all 8 and 9 chains
-  with the spare flops in them, weight latency, four-state, pin order, the long runs); the 26 width classes were not
-  run on it.
-- The top's repair after global routing is taken back whole in this build (RSZ-9988). The cause is the nine spare
-  islands that stand in the stream port fences: taken out of them, the repair went through (run 037). So the top carries about 8,000 fewer buffers than release 1.1, most of which were against crosstalk,
-  which no limit asks for. Sign-off passes without them, and the top's utilization is 49.6%, within the band of
-  52% +- 3 but 0.6 points above its floor (run 035).
-- CI (`bash .ci/run`) passed 10 of 10 steps at commit 8572e7f in a fresh clone with an empty HOME (run 037).
-- A clean clone of tag `v1.1` rebuilt release 1.1's tile, top and ECO 1 (`make rms_tile rms_top rms_top_eco1`, exit
-  0) with 21,991, 48,384 and 49,742 placed cells, as in run 031, but run 031's databases were no longer at hand to
-  compare checksums, and the rebuild was not signed off again. Its checksums are in run 035 for a later comparison.
+Closed in release 1.2: the spare islands stay clear of the placement fences and hold their places from the chain
+stage on (run 038), so the top's repair after global routing is kept (it was taken back in run 035) and every spare
+cell lies within its grid square; the top's utilization is 52.2%.
+
+Open and known:
+
+- The SRAMs have typical timing views only, so paths through them and the power are estimates.
+- The tile's locked cell limit (52,000) and the top's (32,000) are twice the specification's estimates (26,000 and
+  16,000); they are listed here and not changed.
 - The tile's unit borders are not kept in synthesis, so a fix inside the tile can spread over its units; that was
   not measured.
+- At the release bars the top's mutant survivors are 2 and 29 and the tile's 8, 91, 94 and 107 (run 040), all of
+  them survivors of release 1.1 too; release 1.1's survivor 3 is caught by the bench run `recycle` (run 036).
+- CI (`bash .ci/run`) passed 10 of 10 steps at commit b947d6c in a fresh clone with an empty HOME (run 040).
 
 Release 1.1 (tag `v1.1`, commit 11264c3, runs 031 and 032) and release 1.0 (tag `v1.0`, commit 77a3e0e, runs 023
 and 024) are signed off. To rebuild one, check out its tag and run `make signoff` (release 1.1's builds ECO 1 on
-release 1.0's routed top with `eco/line_store.patch`).
+release 1.0's routed top with `eco/line_store.patch`). A clean clone of `v1.1` rebuilt the same databases twice
+(runs 035 and 039), with release 1.1's sign-off figures for cell area, wire length and slack (run 039).
 
 ## Targets and results
 
-Release 1.2's figures come from run 035 on the working build of commit 7578dc4 (not a clean checkout). Release
-1.1's come from run 031, `make signoff` of commit 11264c3 from a clean checkout.
+Release 1.2's figures come from run 039, `make signoff` of commit b947d6c from a clean checkout. Release 1.1's come
+from run 031, `make signoff` of commit 11264c3 from a clean checkout.
 
 | target | limit | tile, 1.2 | top, 1.2 | top, release 1.1 (ECO 1) |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | sustained rate, 16 lanes, at 6,144 pixels | 8 cycles a quad | | 8.0 (long runs pass) | 8.0 |
 | MAC lanes | 12 to 16 | 16 | | |
-| cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 22,556 placed | 23,544 synthesized, 42,194 placed | 23,519 / 49,742 |
-| spare cells, share of the level's own | 1% to 3% usual | 240, 1.1% | 933, 2.2% | none |
-| largest register-to-island distance | 25 um (plan) | 20.9 um | 22.3 um | |
-| setup slack at SS, 941 ps, 5% OCV | >= 0 | +40.8 ps | +116.9 ps | +77.0 ps |
-| hold slack at FF | >= 0 | +11.0 ps | +10.4 ps | +13.0 ps |
-| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +27.5 / +10.9 ps | +20.0 / +10.3 ps |
+| cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 22,583 placed | 23,553 synthesized, 48,157 placed | 23,519 / 49,742 |
+| spare cells, share of the level's own | 1% to 3% usual | 240, 1.1% | 933, 1.9% | none |
+| largest register-to-island distance | 25 um (plan) | 21.0 um | 22.0 um | |
+| setup slack at SS, 941 ps, 5% OCV | >= 0 | +31.0 ps | +61.3 ps | +77.0 ps |
+| hold slack at FF | >= 0 | +10.8 ps | +9.3 ps | +13.0 ps |
+| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +25.9 / +10.0 ps | +20.0 / +10.3 ps |
 | register file share of tile cell area | <= 40% | 9.4% | | |
 | weight latency | <= 5 cycles | | 4 cycles | 4 cycles |
-| static IR drop | 1% tile, 2% top | 0.19% | 1.58% (VDD), 1.44% (VSS) | 1.35% / 1.08% |
-| SLVT share of cells | <= 25% | 6.7% | 2.8% | 6.5% |
-| utilization | 54% tile, 52% top logic region | 56.1% | 49.6% | 53.6% |
+| static IR drop | 1% tile, 2% top | 0.19% | 1.35% (VDD), 1.06% (VSS) | 1.35% / 1.08% |
+| SLVT share of cells | <= 25% | 7.2% | 5.5% | 6.5% |
+| utilization | 54% tile, 52% top logic region | 56.1% | 52.2% | 53.6% |
 | outline | about 4:3, top at most 98,500 um2 | 83.86 x 86.40 um | 357.70 x 273.51 um | same |
 | scan chains, shift simulation | every chain | 8 of 8 | 9 of 9 | 9 of 9 |
+| slow-sink widths with a wait of the sink | none of 26 | | 0 of 26 | 0 of 26 |
 | power on the workload at TT (estimate) | | 5.99 mW | 98.0 mW | 96.5 mW |
-
-The SRAMs have typical timing views only, so paths through them and the power are estimates. The tile's locked cell
-limit (52,000) and the top's (32,000) are twice the specification's estimates. At the top's mutants, survivor 3 of
-release 1.1 (ECO 1's read decode) is caught by the bench run `recycle` (run 036); the top's survivors in run 035 are
-2 and 29.
 
 ## Spare cells and later fixes
 
