@@ -44,3 +44,10 @@ CI at commit b947d6c
 ``bash .ci/run`` in a fresh clone of commit b947d6c, with an empty ``HOME`` and cores 8 to 14, beside this run:
 10 passed, 0 failed (model checks, cases, the top's and the tile's sign-off benches, the tile's flow, equivalence and
 placed-design check, the top's synthesis and both early sign-offs), in about 13 minutes.
+
+After the tag
+-------------
+
+In fresh clones of tag ``v1.2`` (commit ee8bc01): ``bash .ci/run`` with an empty ``HOME`` on cores 8 to 14 passed 10
+of 10 steps in about 12 minutes, and ``make CPUS=0-7 rms_tile rms_top`` into an empty build folder (exit 0, about 7
+minutes) built the tile's and the top's ``final.def`` with the checksums of run 039.

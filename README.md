@@ -33,7 +33,8 @@ Open and known:
   not measured.
 - At the release bars the top's mutant survivors are 2 and 29 and the tile's 8, 91, 94 and 107 (run 040), all of
   them survivors of release 1.1 too; release 1.1's survivor 3 is caught by the bench run `recycle` (run 036).
-- CI (`bash .ci/run`) passed 10 of 10 steps at commit b947d6c in a fresh clone with an empty HOME (run 040).
+- CI (`bash .ci/run`) passed 10 of 10 steps at commit b947d6c and at tag `v1.2` in fresh clones with an empty HOME
+  (run 040); a clean clone of `v1.2` rebuilt run 039's databases.
 
 Release 1.1 (tag `v1.1`, commit 11264c3, runs 031 and 032) and release 1.0 (tag `v1.0`, commit 77a3e0e, runs 023
 and 024) are signed off. To rebuild one, check out its tag and run `make signoff` (release 1.1's builds ECO 1 on
