@@ -241,7 +241,8 @@ Registers are 32 bits wide and lie in the core domain. Bits not listed read as 0
      - ``STATUS``
      - R, W1C
      - sticky: [0] parity error, [1] short line, [2] long line, [3] sof_in_frame, [4] weight write refused,
-       [5] sof_missing. Read only: [8] bank in use, [9] frame in progress
+       [5] sof_missing, [6] frame done (release 1.3 on, reads 0 in release 1.2). Read only: [8] bank in use,
+       [9] frame in progress
    * - 0x0014
      - ``PARITY_COUNT``
      - R
@@ -261,6 +262,44 @@ Registers are 32 bits wide and lie in the core domain. Bits not listed read as 0
 
 A write to the weight bank in use while ``CTRL.enable`` is high is refused (status 2, ``STATUS[4]`` set). The bank in
 use changes only between frames.
+
+Frame done
+~~~~~~~~~~
+
+From release 1.3 on, ``STATUS[6]`` tells you that a frame has left the block. Poll it rather than ``STATUS[9]``: with
+back-to-back frames, frame in progress can stay high from one frame into the next, or fall and rise again between two
+of your reads, so you can miss the end of a frame. In release 1.2 bit 6 always reads 0, and writing it has no effect.
+
+The bit is set in the cycle after the last quad of a frame is transferred on ``m_axis``, that is in the cycle after
+the one in which ``m_axis_tvalid``, ``m_axis_tready`` and ``m_axis_tlast`` are high for the last quad of the last quad
+row. It stays set until you write 1 to it, and a core reset clears it. Writing 0 to bit 6, or 1 to the other sticky
+bits, leaves it as it is. A ring read takes the register's value in the ``clk`` cycle in which the request reaches the
+core domain.
+
+.. list-table:: Frame done where events meet
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a frame's last transfer and a write of 1 to bit 6 fall in the same cycle
+     - the bit is set after that cycle, since the set wins over the clear, and no frame end is lost
+   * - a ring read takes its value in the cycle of a frame's last transfer
+     - the read returns the bit as it was before, and a read from the next cycle on returns 1
+   * - the last quad of a frame waits under backpressure (``m_axis_tready`` low)
+     - the bit stays as it is until the quad is transferred
+   * - ``s_axis_tuser`` starts a new frame inside a frame
+     - the old frame is completed with zero lines, as the input stream section says, and sets the bit when its last
+       quad is transferred. The new frame sets it again at its own end
+   * - a core reset starts in mid-frame
+     - the bit is cleared, and the frame that the reset cuts short never sets it, even if its last quad was already
+       waiting at the output. The first frame after the reset sets it at its end
+   * - a ring reset alone
+     - the bit is kept, since the register lies in the core domain
+
+To count frames, read ``STATUS`` and, when bit 6 is 1, write ``0x40`` to it. A frame end that falls between that read
+taking its value and the write taking effect is lost, so the time from a frame's end to your clearing write must stay
+below the output time of the shortest frame you send, about 1 us for a 64 x 8 frame at the sustained rate. A read and a
+write take two packets each, 16 ``ring_clk`` cycles (320 ns), and the crossing into the core.
 
 ``CTRL[2]`` flips the parity bit of pixel 0 in the next word that the input unpacker writes into the line store. A word
 with a parity error counts once in ``PARITY_COUNT`` each time the window assembler reads it, whether from a macro or

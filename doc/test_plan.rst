@@ -41,7 +41,8 @@ Runs
      - The narrowest frame (64 x 16) with stripes, steps and extreme values, from a random source and a random sink.
    * - ``errors``
      - Beats before a start of frame, a short line, a long line and a start of frame inside a frame, each with its
-       ``STATUS`` bit, then parity errors injected before and during a frame and counted in ``PARITY_COUNT``.
+       ``STATUS`` bit, then parity errors injected before and during a frame and counted in ``PARITY_COUNT``. A
+       polling driver counts the frame ends on ``STATUS[6]`` meanwhile, the cut frame's included.
    * - ``ring``
      - The ring protocol: forwarding delay, requests at full packet rate, a request that meets a busy node, packets
        around a due response, register reset values, unlisted bits, unknown addresses, both weight banks and a refused
@@ -52,10 +53,13 @@ Runs
        bank back to back (128, 256 and 64 pixels).
    * - ``rewrite``
      - Weight words rewritten with bits going from 1 to 0 between two frames, and row slots reused by the second frame.
+       The second frame (64 x 8) is then replayed for the frame done bit: its last quad held at the output, reads
+       and writes of ``STATUS`` aimed at the cycle of the last transfer, and six frames back to back counted by a
+       polling driver.
    * - ``core_reset``
      - The core reset in mid-traffic, held while ring requests meet it, a beat and a ring access in the first cycle
        after it, the core reset at its minimum length in each ring cycle of a weight write, and at its minimum length
-       while a read stands at the crossing.
+       while a read stands at the crossing. Then the frame done bit across core resets at their minimum length.
    * - ``ring_reset``
      - The ring reset in mid-traffic while the stream keeps running, a request cut by it, packets sent during it,
        an access in the first ring cycle after it, and the ring reset at its minimum length in each ring cycle of a
@@ -154,6 +158,72 @@ that the engine holds back is not made up later, as for a source at a fixed rate
 bursting source fails when the rate is above 8.0 cycles a quad. Under backpressure the sink sets the rate
 (71/7 = 10.14 cycles a quad), so such a run fails when the sink was ready and found no quad between the two quads.
 Each run also prints the slowest quad row and the cycles for which the input held a beat.
+
+Frame done
+----------
+
+``STATUS[6]`` is set in the cycle after a frame's last quad is transferred and cleared by a write of 1 (section
+Frame done of :doc:`interface`). It comes with release 1.3, whose bench is this one with ``eco/frame_done.patch``
+applied; the runs keep their names, and the checks below are in that bench only. The bench sees the last transfer at ``m_axis`` and counts the frame ends there, so
+every case compares what the bit shows with the transfers. A polling driver reads ``STATUS`` and writes ``0x40``
+whenever bit 6 is 1, and it prints a line such as ``frame_done: 6 frames sent, 6 ends seen on STATUS[6], 1 seen on
+STATUS[9], 6 on m_axis``. The count on ``STATUS[9]`` is the falls of frame in progress between two of the same reads,
+given for information.
+
+To aim an access at the cycle of the last transfer, the sink holds a frame's last quad and releases it a chosen
+number of cycles after the request to ``STATUS`` is queued, with the ring clock on the core clock so that the
+request reaches the core a fixed number of cycles after its first byte. A read returns 1 when the release is early
+and 0 when it is late, and a search over the delays from 0 to 32 cycles finds the smallest delay that reads 0, which
+is the read that takes its value in the cycle of the transfer. Writes of 1 are then released with that delay and one
+cycle either side. The ports do not show the cycle in which a write takes effect, so the bench takes it to be the
+cycle in which a read sent the same way takes its value, and it fails when a read and a write of ``STATUS`` take a
+different number of ring cycles from request to response.
+
+.. list-table:: Frame done cases
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - case
+     - run
+     - check
+   * - frames back to back
+     - ``rewrite``
+     - Six 64 x 8 frames from a bursting source, polled on the ring clock at 20 ns. Every frame end is seen exactly
+       once on ``STATUS[6]`` and on ``m_axis``.
+   * - last quad held under backpressure
+     - ``rewrite``
+     - The bit reads 0 three times while the quad waits and 1 after its transfer. A write of ``0xFFFFFFBF`` or of 0
+       keeps it, and a write of ``0x40`` clears it.
+   * - read in the cycle of the last transfer
+     - ``rewrite``
+     - The read at the searched delay returns 0, and the read one cycle later returns 1.
+   * - write of 1 in the cycle of the last transfer
+     - ``rewrite``
+     - With the last transfer in the write's cycle the bit stays 1, since the set wins. With the transfer one cycle
+       earlier the write clears the bit after it is set, and with the transfer one cycle later the bit is set after
+       the write, so it reads 0 and 1.
+   * - start of frame inside a frame
+     - ``errors``
+     - The cut frame and the frame that cuts it each give one frame end, as do the other frames of the case.
+   * - core reset in mid-frame
+     - ``core_reset``
+     - With the bit set, a core reset at its minimum length in mid-frame. A read of ``STATUS`` sent in the first
+       ring cycle that the core takes after the reset (found from idle, one cycle earlier is answered with status 1)
+       reads 0 in bits 6 to 0, and the next whole frame sets the bit once.
+   * - core reset with the last quad held
+     - ``core_reset``
+     - The frame's last quad waits with ``m_axis_tready`` low when the core reset comes. The first read after the
+       reset reads bit 6 as 0, and only the next whole frame sets it.
+   * - ring reset alone
+     - ``resets``
+     - The bit set by the frame before reads 1 after a ring reset at its minimum length in mid-frame.
+   * - reset value
+     - ``ring``
+     - ``STATUS[6]`` reads 0 after the start-up reset.
+
+Release 1.2 reads bit 6 as 0 at all times, so the runs ``errors``, ``rewrite``, ``core_reset`` and ``resets`` fail
+on its RTL. The four-state run after reset also reads ``STATUS`` once over the ring, and the response must be fully
+known, answered with status 0 and have bit 6 clear.
 
 Resets
 ------
