@@ -1,7 +1,24 @@
 # Floorplan and scan check
 
-lassign $argv def_file settings_file
-set extra_lefs [lrange $argv 2 end]
+# Arguments
+# A word NAME=VALUE is an option, and the others are the DEF, the settings and any LEFs.
+set positional {}
+set used_given 0
+foreach word $argv {
+  if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
+    lappend positional $word
+  } elseif {$key eq "used_spares"} {
+    set used_given 1
+    set used_file $value
+  } else {
+    error "unknown option $key"
+  }
+}
+lassign $positional def_file settings_file
+set extra_lefs [lrange $positional 2 end]
+if {$settings_file eq ""} {
+  error "usage: check_floorplan.tcl DEF SETTINGS \[LEF ...\] \[used_spares=FILE\]"
+}
 set script_dir [file dirname [info script]]
 source [file join $script_dir layout.tcl]
 
@@ -18,10 +35,22 @@ set ring_chain 8
 set pin_order_file [file join $script_dir .. flow pin_order.txt]
 set synchronizer_first_stage *first_stage*
 
-# Load
-if {$settings_file eq ""} {
-  error "usage: check_floorplan.tcl DEF SETTINGS \[LEF ...\]"
+# Read the spares that an ECO used, one instance a line, its first word
+set used_spares [dict create]
+if {$used_given} {
+  if {$used_file eq "" || [catch {open $used_file} stream]} {
+    error "cannot read the used spare list '$used_file'"
+  }
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      dict set used_spares [lindex $line 0] 1
+    }
+  }
+  close $stream
 }
+
+# Load
 set block [load_def $def_file $extra_lefs]
 set design [$block getName]
 if {![dict exists $targets $design]} {
@@ -642,6 +671,40 @@ item spare_mix [expr {[llength $mix_faults] == 0 ? "PASS" : "FAIL"}] \
   "[dict size $islands] islands held to [dict size $island_cells] cells of [dict size $spare_island] masters,\
   faults: [few $mix_faults]"
 
+# Used spares
+# A listed spare keeps every rule of its island but the ties and open outputs, and none of its inputs may float.
+if {$used_given} {
+  set spare_names [dict create]
+  dict for {key cells} $islands {
+    dict for {cell inst} $cells {
+      dict set spare_names [$inst getName] $inst
+    }
+  }
+  dict for {clock instances} $domain_spares {
+    foreach inst $instances {
+      dict set spare_names [$inst getName] $inst
+    }
+  }
+  set used_faults {}
+  set used_count 0
+  foreach name [dict keys $used_spares] {
+    if {![dict exists $spare_names $name]} {
+      lappend used_faults [expr {[$block findInst $name] eq "NULL" ? "$name missing" : "$name no spare cell"}]
+      continue
+    }
+    set inst [dict get $spare_names $name]
+    puts "$check_name: used spare $name, [lindex [split [[$inst getMaster] getName] _] 0]"
+    incr used_count
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend used_faults "$name/[[$iterm getMTerm] getName] open"
+      }
+    }
+  }
+  item spare_used [expr {[llength $used_faults] == 0 ? "PASS" : "FAIL"}] \
+    "$used_count used spares of [dict size $used_spares] names in [file tail $used_file], faults: [few $used_faults]"
+}
+
 # Island places
 # Each square is grown by 2.2 um. An island of 4.7 um on a row piece that begins 4 um from its square's edge reaches
 # 0.7 um past the edge, and the legalizer moved spare cells by up to 1.45 um along the rows in the routed tile.
@@ -721,9 +784,28 @@ dict for {key cells} $islands {
   }
   dict for {cell inst} $cells {
     set master [$inst getMaster]
+    set used [dict exists $used_spares [$inst getName]]
+
+    # Hold an unused tie to the inputs of its own island
     if {[string match TIELO* [$master getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {$used || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        set outside [llength [$net getBTerms]]
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && [$load getInst] ni [dict values $cells]} {
+            incr outside
+          }
+        }
+        if {$outside} {
+          lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] drives $outside pins outside its island"
+        }
+      }
       continue
     }
+
     set flop [$master isSequential]
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
@@ -738,6 +820,8 @@ dict for {key cells} $islands {
         if {![dict exists $on_chain [$inst getName]]} {
           lappend tie_faults "[$inst getName] off the chains"
         }
+      } elseif {$used} {
+        continue
       } elseif {[$iterm isInputSignal] && $net ni $tie_nets} {
         lappend tie_faults "[$inst getName]/$pin [expr {$net eq "NULL" ? "open" : "on [$net getName]"}]"
       } elseif {[$iterm isOutputSignal] && !$flop && $net ne "NULL"} {
@@ -752,8 +836,9 @@ dict for {key cells} $islands {
     }
   }
 }
+set used_note [expr {$used_given ? " apart from $used_count listed as used" : ""}]
 item spare_ties [expr {[llength $tie_faults] == 0 ? "PASS" : "FAIL"}] \
-  "inputs tied low in their island, outputs open, flops on $spare_clock, $scan_enable and a chain,\
+  "inputs tied low in their island, outputs open$used_note, flops on $spare_clock, $scan_enable and a chain,\
   faults: [few $tie_faults]"
 
 # Spare flops of the other clock domains
@@ -762,12 +847,28 @@ set domain_count 0
 dict for {clock count} $spare_domain_flops {
   set tie_net NULL
   set flops_found 0
-  foreach inst [expr {[dict exists $domain_spares $clock] ? [dict get $domain_spares $clock] : {}}] {
+  set instances [expr {[dict exists $domain_spares $clock] ? [dict get $domain_spares $clock] : {}}]
+  foreach inst $instances {
     if {[string match TIELO* [[$inst getMaster] getName]]} {
       set tie_net [[$inst findITerm L] getNet]
+      set tie_used [dict exists $used_spares [$inst getName]]
     }
   }
-  foreach inst [expr {[dict exists $domain_spares $clock] ? [dict get $domain_spares $clock] : {}}] {
+
+  # Hold an unused tie to the D pins of its domain's spare flops
+  if {$tie_net ne "NULL" && !$tie_used} {
+    set outside [llength [$tie_net getBTerms]]
+    foreach load [$tie_net getITerms] {
+      if {[$load isInputSignal] && ([$load getInst] ni $instances || [[$load getMTerm] getName] ne "D")} {
+        incr outside
+      }
+    }
+    if {$outside} {
+      lappend domain_faults "[$tie_net getName] drives $outside pins outside the domain's spare flops"
+    }
+  }
+
+  foreach inst $instances {
     set master [$inst getMaster]
     if {[string match TIELO* [$master getName]]} {
       continue
@@ -785,7 +886,8 @@ dict for {clock count} $spare_domain_flops {
     if {$found ne $scan_enable || $inversions % 2} {
       lappend domain_faults "[$inst getName]/SE from $found"
     }
-    if {$tie_net eq "NULL" || [[$inst findITerm D] getNet] ne $tie_net} {
+    set used [dict exists $used_spares [$inst getName]]
+    if {!$used && ($tie_net eq "NULL" || [[$inst findITerm D] getNet] ne $tie_net)} {
       lappend domain_faults "[$inst getName]/D not on the domain's tie"
     }
     if {![dict exists $on_chain [$inst getName]]} {

@@ -49,10 +49,13 @@ check-utilization-top:
 	$(OPENROAD_CHECK) scripts/utilization.tcl $(TOP_DEF) $(TOP_LEFS)
 
 # Floorplan, pins, keep-outs, chains and layers against the settings
+# TOP_USED_SPARES names the list of spare cells that an ECO used, which the check exempts from the ties and open outputs.
+TOP_USED_SPARES ?=
 check-floorplan-tile:
 	$(OPENROAD_CHECK) scripts/check_floorplan.tcl $(TILE_DEF) flow/settings/rms_tile.tcl
 check-floorplan-top:
-	$(OPENROAD_CHECK) scripts/check_floorplan.tcl $(TOP_DEF) flow/settings/rms_top.tcl $(TOP_LEFS)
+	$(OPENROAD_CHECK) scripts/check_floorplan.tcl $(TOP_DEF) flow/settings/rms_top.tcl $(TOP_LEFS) \
+	  $(if $(TOP_USED_SPARES),used_spares=$(TOP_USED_SPARES))
 
 # Scan shift through every chain
 check-scan-tile:
