@@ -15,7 +15,12 @@ ECO's route did not close with 64 (run 028), and the fixes below give the 52-wor
 the review of release 1.2's changes, given only the requirements and the changed plan: the spare cells and the top's
 synthesis with its units in place. It worked through the chain order and the shift simulation with spare flops in
 the chains, the clock tree's sinks and skew, hold on tied and spare cells, drop and density of the islands beside
-the macros, utilization against the locked outline, and equivalence and LVS with the added cells.
+the macros, utilization against the locked outline, and equivalence and LVS with the added cells. Rows F1 to F12
+come from the review of release 1.3's frame done fix, given only the requirements, the plan and the changed
+interface. It worked the set against the clear, reads in the cycle of a set, resets with the last quad held, the
+claim that one TLAST quad is in flight after ``frame_captured``, the long wires and ``m_axis_tready`` at 941 ps, hold
+and the chains with used spare flops, and equivalence, LVS, the frozen layers and the rerouted nets, and found
+those sound but for the rows below.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +390,82 @@ the macros, utilization against the locked outline, and equivalence and LVS with
      - The plan states that a tie has no timing arc and a spare flop's scan input is an ordinary chain hop, and that a
        later ECO starts from release 1.2's RTL at tag ``v1.2``.
      - sign-off's exceptions item (2 exceptions, as before; run 035)
+   * - F1
+     - The fix is right only if ``frame_captured`` is a one-cycle pulse, 0 after reset, no later than the cycle before
+       the last quad can first be transferred. Held high, it would keep the pending flop set and flag the next
+       frame's first quad row; with a FIFO that passes a quad through in its cycle, the last transfer would come
+       before the pending flop is set.
+     - high
+     - The plan states that ``frame_captured`` is a register, 0 after reset, high for the one cycle after the last
+       quad is written, and that the FIFO has no path from input to output within a cycle, so the last transfer comes
+       a cycle after the pending flop is set at the earliest.
+     - bench run ``rewrite``: six 64 x 8 frames back to back from a bursting source into a sink that is always ready
+       between the held cases, each end seen once on ``STATUS[6]`` and on ``m_axis`` (run 041); the mutants of the
+       patched sources (run 041)
+   * - F2
+     - Nets held as special wiring lose their parasitics and antenna check if the final layout keeps them so.
+     - medium
+     - None needed: special wiring lives only in the routing session, and the splice puts every other net's wiring
+       back as release 1.2 had it, as regular wiring. The plan says so.
+     - sign-off's parasitics item (every loaded net annotated) and routing check (run 041)
+   * - F3
+     - A changed net that had wiring on M6 or higher would change the frozen layers when it is routed anew.
+     - medium
+     - None of the 57 had wiring above M5 in release 1.2. The route stage now fails if one has.
+     - the route stage's check; sign-off's frozen item, layers V5 to M9 unchanged (run 041)
+   * - F4
+     - The interface's Resets section says that the core takes a ring access from the next ``clk`` cycle, but the
+       ring side's copy of the core reset lags by two ring cycles, so the first request taken is not defined.
+     - medium
+     - Not changed in this release, since it concerns release 1.2's reset behaviour too. The bench finds the first
+       request taken after a core reset of minimum length and checks that one sent ten cycles earlier is answered
+       with status 1.
+     - bench run ``core_reset`` (run 041); open in the README
+   * - F5
+     - The start of a core reset is not defined, and ``m_axis_tvalid`` stays high for two or three cycles after
+       ``rst_n`` falls, so a quad transferred then ends a frame that never sets the bit.
+     - low
+     - Not changed: the interface says that the reset clears the bit and that the frame it cuts never sets it.
+     - bench run ``core_reset`` (reset with the last quad held, run 041)
+   * - F6
+     - The plan's spacing of the clear's ten inverters (30 um at most) cannot hold on the islands named.
+     - low
+     - The plan gives each chain's islands and the longest hop, 43 um, and the measured slack.
+     - sign-off's slack item, setup at SS +52.5 ps (run 041)
+   * - F7
+     - The stored polarity of the two bits and of the reset net was not stated, and one sentence was garbled.
+     - low
+     - The plan states that both bits are held true, ``QN`` giving the inverse, and that the reset net is high out of
+       reset.
+     - sign-off's equiv item (run 041)
+   * - F8
+     - ``ID`` reads the same in releases 1.2 and 1.3, so software cannot tell them apart.
+     - low
+     - None: the ID's value is made by gates in the base layers, and changing it is beyond the fix. The integration
+       notes tell the releases apart by their hand-off.
+     - none; listed in the README as open
+   * - F9
+     - The new paths into the two spare flops start at the collector's registers and ``m_axis_tready`` through three
+       to five gates, and no hold buffer can be added.
+     - low
+     - Hold at FF is met on them: +6.9 ps from ``m_axis_tready`` to the frame done flop, the design's worst hold
+       path. Two spare inverters on the way are left as the repair if a later corner needs it.
+     - sign-off's slack item, hold at FF (run 041)
+   * - F10
+     - The plan did not name the fix's sign-off configuration, its ``[frozen]`` table, or which hand-off views change.
+     - low
+     - The plan names ``signoff/rms_top_eco2.toml`` and says that the netlist, SPEF, GDS and timing views change and
+       the LEF does not.
+     - ``make rms_top_eco2-views`` compares the LEF with release 1.2's, pin by pin (run 041)
+   * - F11
+     - The select is found twice, in the read data's logic and at the write strobe's AND, and the two might differ.
+     - low
+     - The edit fails unless the write strobe's AND takes the select that the read data's logic gave.
+     - the edit stage (run 041)
+   * - F12
+     - The core cycle in which a ring access takes effect cannot be seen at the ports, so the bench's aimed read and
+       write rest on a stated assumption.
+     - low
+     - The test plan states the assumption; the bench fails if a read and a write of ``STATUS`` take a different
+       number of ring cycles. A copy of the patched RTL in which the clear wins fails the aimed write.
+     - bench run ``rewrite`` (run 041)

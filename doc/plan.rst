@@ -845,6 +845,94 @@ and the macros did not change. Run 038 gives the measured shares, utilizations a
 held in place, one spare flop of the top stood 4.18 um outside its square, moved by the legalization after the
 clock tree while the flops were free, and the floorplan check failed on it.
 
+Frame done fix (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds ``STATUS[6]`` (frame done, see the interface's Frame done section) to release 1.2's routed top in
+the metal layers alone, with its spare cells. No cell is added, moved, removed or resized, and ``make rms_top_eco2``
+makes the fix as a script on the routed database. The RTL of the fix is ``eco/frame_done.patch``.
+
+The output FIFO carries TLAST for each quad row, not for the frame, so the fix notes the frame's end in a pending
+flop. The collector's ``frame_captured`` is a register, 0 after reset, that is high for one cycle, the cycle after
+the one in which the frame's last quad is written into the FIFO. The FIFO has no path from its input to its output
+within a cycle, so that quad can be read from it in that cycle at the earliest and reaches ``m_axis`` one cycle
+later, when the pending flop is already set. From then on the quad is the only one with TLAST in the FIFO (16 quads)
+and the output register (one quad), because a quad row holds at least 32 quads. The next TLAST transfer is therefore the frame's last, and it sets frame done and
+clears the pending flop. The register block clears frame done on a write of 1 to bit 6 of ``STATUS``, and the set
+wins. Both flops hold their bit true, so that ``QN`` gives its inverse, and take the core reset in their logic
+(the reset net is high out of reset), as every flop of the design does.
+
+.. list-table:: Logic of the fix
+   :header-rows: 1
+
+   * - signal
+     - function
+     - cells
+   * - frame end
+     - pending and ``m_axis_tlast`` and ``m_axis_tvalid`` and ``m_axis_tready``, TREADY last
+     - ``INVx2``, ``NOR2x1``, ``NAND2x1``, ``NOR2x1``
+   * - pending, next
+     - reset and (``frame_captured`` or (pending and not frame end))
+     - ``INVx2``, ``NOR2x1``, ``AO22x1``, ``SDFHx1``
+   * - clear
+     - write access and data bit 6 and the ``STATUS`` select, the select last
+     - ``AO22x1``, ``AO21x1`` (their OR inputs kept on the tie)
+   * - frame done, next
+     - reset and (frame end or (frame done and not clear))
+     - ``NOR2x1``, ``AO22x1``, ``SDFHx1``
+   * - read data bit 6
+     - the first half of the bit's read value, inverted, ANDed with (not select or not frame done)
+     - ``OA21x2``
+
+``m_axis_tready`` enters the frame end 425 ps into the cycle, so both flops stand beside the output collector
+(islands ``spare_12_0`` and ``spare_12_1``), and the two signals that cross the die between the register block and
+the collector run from flop to flop with a whole cycle: the clear, to the collector, and the frame done bit, back to
+the read data. Each runs 300 um along the register block's column and the strip under the tiles, through spare
+inverters in pairs. The clear follows the address decode, about 380 ps after the clock at SS, so it takes ten
+inverters, aimed 27 um apart, on ``spare_4_5``, ``spare_4_3`` to ``spare_4_0`` and ``spare_6_0`` to ``spare_9_0``
+and ``spare_11_0``, each on the island nearest its aimed point, so the longest hop is the 43 um from ``spare_4_0``
+to ``spare_6_0``. The bit takes six, aimed
+43 um apart, on ``spare_10_0``, ``spare_8_0``, ``spare_6_0``, ``spare_4_0``, ``spare_4_2`` and ``spare_4_4``. The
+clear's gates beside the register block are ``spare_4_6``'s. The new paths into the two flops are short where they
+start at the collector's registers and ports, and hold at FF is met on them without repair.
+
+.. list-table:: Spare cells used
+   :header-rows: 1
+
+   * - islands
+     - cells
+   * - ``spare_12_0``, ``spare_12_1``
+     - both flops (``spare_12_0_SDFHx1_0`` pending, ``spare_12_0_SDFHx1_1`` frame done), 2 ``INVx2``, 4 ``NOR2x1``,
+       1 ``NAND2x1``, 2 ``AO22x1``
+   * - ``spare_4_6``
+     - ``AO22x1``, ``AO21x1``, ``OA21x2``
+   * - ``spare_4_0`` to ``spare_4_5``, ``spare_6_0`` to ``spare_11_0``
+     - 16 ``INVx2``, the repeaters
+
+The edit finds its nets by query from named registers and ports, and fails when the structure is not the one it
+expects. The read data's bit 6 register is driven through an inverter by an OR-AND gate whose first two terms each
+hold the load condition beside half of the read value, so the fix ANDs the first half with (not select or not frame
+done). The ``STATUS`` select is the signal that meets each sticky bit in one term of the read data's logic, and the
+write strobe the one that meets each bit of the write data in the sticky bits' logic; the strobe's AND gives the
+write access and the select. Each other signal is taken from the copy of the wanted polarity nearest the island,
+through buffers and inverters: ``m_axis_tvalid``, ``m_axis_tlast`` and ``frame_captured`` from their flops,
+``m_axis_tready`` after its port buffer, the core reset from its synchronizer's output and write data bit 6 from its
+holding register.
+
+The fix's sign-off configuration is ``signoff/rms_top_eco2.toml``, with release 1.2's routed top as the start of
+its ``[frozen]`` table. It changes the netlist, the SPEF, the GDS and the timing views of the hand-off, not the LEF.
+
+The nets rerouted are those whose pins change: the 28 outputs of the gates used, the two spare flops' outputs,
+which gain loads beside their scan chain hops, 10 functional nets that gain or lose a pin (TVALID, TLAST, TREADY,
+``frame_captured``, the reset at the collector, the write access, the select and its inverse, write data bit 6 and
+the read value's first half), and the 17 island ties that lose pins, 57 in all. The route stage holds every other
+net as special wiring and routes these 57 alone on M1 to M5, with vias V1 to V4, and fails if one of them had wiring
+higher up. The special wiring lives only in the routing session: the final layout takes release 1.2's wiring for
+every other net as it was and keeps every net regular. The layers from V5 up, M6 and M7
+and the supply layers M8 and M9 among them, stay as they were, and the cells, clock tree, pins and outline too. The
+spare flops keep their clock, scan enable and chain hops, so the chains keep their order and length.
+
+
 Clocks, resets and modes
 ------------------------
 

@@ -22,6 +22,9 @@ while {[gets $channel name] >= 0} {
 }
 close $channel
 
+# A changed net that had wiring above the fix's layers would change them when routed anew.
+set top_level [[[ord::get_db_tech] findLayer $eco_top_layer] getRoutingLevel]
+
 # Hold every other net in place
 # Each routed net that the edit left alone is made special, its wires and vias copied to special shapes, so that
 # the router routes around them and moves none. The changed nets lose their wires and are routed anew.
@@ -35,6 +38,13 @@ foreach net [$block getNets] {
     continue
   }
   if {[dict exists $changed [$net getName]]} {
+    $itr begin $wire
+    while {[$itr next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        puts "route: FAIL [$net getName] has wiring on [[$shape getTechLayer] getName], above $eco_top_layer"
+        exit 1
+      }
+    }
     odb::dbWire_destroy $wire
     continue
   }
