@@ -1,3 +1,4 @@
 038,2026-12-24,rms_top,signoff,61.3,0,9.3,,0,7611.7,spare islands clear of the fences (stream port fences end two rows lower) and firm from the chain stage (396abcf) on the working build: groute repair kept (7654 buffers; no RSZ-9988); top utilization 52.2% (49.6% in 035); floorplan check passes at both levels (62 islands; 0.13 um out at most; reach 22.0 um); SIGNOFF PASS rms_tile (+31.0/+10.8 ps) and rms_top (29); own checks all pass with 26 width classes =
 039,2026-12-24,rms_top,signoff,61.3,0,9.3,,0,7611.7,release 1.2 (b947d6c): make signoff from a clean checkout in 58 min; SIGNOFF PASS at rms_tile (27) and rms_top (29); final.def equal to run 038's; every own check passes (26 width classes; scan 8/8 and 9/9 with spares); tag v1.1 rebuilt again with run 035's checksums and run 031's sign-off figures (placement slack routing)
 040,2026-12-24,rms_top,signoff --release,61.3,0,9.3,,0,7611.7,release bars on the build of run 039: SIGNOFF PASS at rms_tile and rms_top (14 + 21 min); CI at b947d6c 10 of 10
+041,2026-12-24,rms_top_eco2,signoff,52.5,0,6.9,,0,7611.7,ECO 2 frame done on release 1.2's routed top (3818e54) on the working build: 30 spare cells and 57 nets rerouted on M1-M5 with no cell added moved removed or resized; SIGNOFF PASS rms_top_eco2 (30) with frozen layers V5-M9 unchanged; own checks on the ECO all pass; release 1.2 bench evidence: STATUS[9] polling saw 1 of 6 frame ends

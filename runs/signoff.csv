@@ -62,3 +62,25 @@ rms_top_eco1,setup_slack_ns,0.077011
 rms_top_eco1,synth_cells,23519
 rms_top_eco1,timed_endpoints,48480
 rms_top_eco1,wire_length_um,700996
+rms_top_eco2,bench_cycles,28213
+rms_top_eco2,bench_mac_lanes,16
+rms_top_eco2,bench_quad_cycles,8
+rms_top_eco2,bench_quad_cycles_W256,8
+rms_top_eco2,bench_quad_cycles_burst_W256,7.5
+rms_top_eco2,bench_workload_from_ns,12052.3
+rms_top_eco2,bench_workload_to_ns,26335.8
+rms_top_eco2,cell_area_um2,7611.69
+rms_top_eco2,core_area_um2,65276.4
+rms_top_eco2,die_area_um2,97833.4
+rms_top_eco2,excepted_endpoints,1666
+rms_top_eco2,exceptions,20
+rms_top_eco2,hold_slack_ns,0.006906
+rms_top_eco2,max_delays_ns,5.941
+rms_top_eco2,outline_aspect,1.3078
+rms_top_eco2,period_ns,0.941
+rms_top_eco2,power_mw,98.0534
+rms_top_eco2,quad_cycles_at_16_lanes,8
+rms_top_eco2,setup_slack_ns,0.052458
+rms_top_eco2,synth_cells,23575
+rms_top_eco2,timed_endpoints,48756
+rms_top_eco2,wire_length_um,625707
