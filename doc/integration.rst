@@ -8,8 +8,9 @@ comes from run 023, the ``make signoff`` of release 1.0 (commit 77a3e0e) from a 
 those of run 021. Release 1.1 (commit 11264c3, runs 031 and 032) is release 1.0 with ECO 1 on the top, which keeps
 the ports, pins, outline, grid and tile: where ECO 1 changes a figure, the sections below and the section ECO 1 say
 so. Release 1.2 (tag ``v1.2``, runs 039 and 040) builds ECO 1 from ``rtl/`` with spare cells in both levels and
-keeps the ports, pins, outline and SRAMs; the sections Supply and power, Spare cells and Status give what it changes,
-and its views are the ones to integrate.
+keeps the ports, pins, outline and SRAMs; the sections Supply and power, Spare cells and Status give what it changes.
+Release 1.3 is release 1.2 with ECO 2 in the metal layers alone, which adds the frame done bit ``STATUS[6]``; the
+section ECO 2 gives the layers it changes, and its views, in ``build/handoff_eco2/``, are the ones to integrate.
 
 Hand-off views
 --------------
@@ -286,6 +287,32 @@ the original constraints copied beside them, and release 1.0's hand-off set, but
 From release 1.2 on, ECO 1 is part of ``rtl/`` and ``make rms_top`` builds it into the top's own layout and
 ``build/handoff``; ``make rms_top_eco1``, ``signoff/rms_top_eco1.toml`` and ``eco/line_store.patch`` belong to tag
 ``v1.1``, where they still build release 1.1.
+
+ECO 2
+-----
+
+ECO 2 adds ``STATUS[6]``, frame done, which a driver polls for the end of each frame (:doc:`interface`, Frame
+done). It is made on release 1.2's routed top with 30 of its spare cells and changes no cell: the base layers, the
+placement, the clock tree, the ports, pins, outline and power grid are release 1.2's (:doc:`plan`, Frame done fix).
+``make rms_top_eco2`` builds it into ``build/rms_top_eco2`` and collects its views in ``build/handoff_eco2/``, with the
+same files as ``build/handoff/``. Its sign-off configuration is ``signoff/rms_top_eco2.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mask layers
+     - in release 1.3
+   * - M1, V1, M2, V2, M3, V3, M4, V4, M5
+     - changed: 57 nets routed anew
+   * - V5, M6, V6, M7, V7, M8, V8, M9 and every layer below M1
+     - release 1.2's, checked by sign-off's frozen check
+   * - rms_tile and the SRAMs
+     - release 1.2's
+
+The LEF abstract equals release 1.2's pin by pin, with the supply pins listed first, so the SoC floorplan needs no
+change. The netlist, the SPEF, the GDS and the timing models change. ``m_axis_tready`` now also feeds the frame end
+logic beside the output collector, and the models carry its new arcs. The ``ID`` register reads the same in releases
+1.2 and 1.3, so software cannot tell them apart; you tell them apart by the hand-off you integrate.
 
 Spare cells
 -----------
