@@ -343,4 +343,11 @@ passed: scan shift through every chain with the spare flops in it, weight latenc
 runs and the slow-sink runs at all 26 width classes, where the sink never waits. The views in ``build/handoff/`` of
 that build are release 1.2's. ``signoff/pending`` is empty.
 
+Release 1.3 (tag ``v1.3``) gave SIGNOFF PASS at ``rms_tile``, ``rms_top`` and ``rms_top_eco2`` in run 042, ``make
+signoff`` from a clean checkout, and again with the release bars in run 043. The tile and release 1.2's top are run
+039's databases. ECO 2's setup slack is +52.5 ps at SS and its hold slack +6.9 ps at FF, on its own path from
+``m_axis_tready``; flat timing across the hierarchy gives +25.9 ps and +10.0 ps, and the drop is 1.35% (VDD) and
+1.06% (VSS). Every own check passed on the ECO's layout and sources. The views in ``build/handoff_eco2/`` of that
+build are release 1.3's. ``signoff/pending`` is empty.
+
 The SRAMs have typical-only views, so the timing models near them and the power are estimates.
