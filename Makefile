@@ -216,165 +216,13 @@ rms_top: rms_top-groute rms_top-gds rms_top-views rms_top-handoff
 rms_top-power-sources: build/rms_top/final.odb
 	@python3 flow/top/power_sources.py build/rms_top/power_sources.toml signoff/rms_top.toml
 
-# ECO 2: frame done in the metal layers alone
-# The ECO's RTL and testbench are copies of rtl/ and tb/ with eco/frame_done.patch applied, so that the released
-# sources stay as they are and make still rebuilds release 1.2 from them. The layout starts from release 1.2's
-# routed top and maps the new logic onto its spare cells, with no cell added, moved, removed or resized.
-ECO2 = build/rms_top_eco2
-ECO2_PATCHES = eco/frame_done.patch
-ECO2_START = build/rms_top/final.odb
-
-$(ECO2)/source.md5: FORCE $(wildcard rtl/*.sv) $(wildcard tb/*) $(ECO2_PATCHES)
-	$(call stamp,$(filter-out FORCE,$^),eco2)
-
-$(ECO2)/rtl/rms_top.sv: $(ECO2)/source.md5
-	@echo "rms_top_eco2: patched sources"
-	@rm -rf $(ECO2)/rtl $(ECO2)/tb
-	@cp -r rtl tb $(ECO2)/
-	@for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2) < $$patch || exit 1; done
-	@touch $@
-
-# The tile is frozen, so the ECO takes the released top's macros folder as it is.
-$(ECO2)/macros.md5: FORCE build/rms_top/macros.md5
-	@mkdir -p $(ECO2)/macros $(ECO2)/logs
-	@cp build/rms_top/macros/* $(ECO2)/macros/
-	$(call stamp,$(ECO2)/macros/*,$(LAYOUT_VERSION))
-
-# Synthesis of the patched RTL, which equivalence proves the ECO's netlist against
-ECO2_SYNTH_FILES = $(filter-out $(ECO2)/rtl/rms_tile.sv $(ECO2)/rtl/rms_tile_%.sv,$(call rtl_files,rms_top_eco2))
-
-$(ECO2)/synth.md5: FORCE $(ECO2)/rtl/rms_top.sv $(ECO2)/macros.md5 tools/synth.tcl flow/settings/rms_top.tcl \
-  constraints/rms_top.func.sdc
-	$(call stamp,$(filter-out FORCE,$^) $(ECO2_SYNTH_FILES),$(SYNTH_VERSION))
-
-$(ECO2)/synth.v: $(ECO2)/synth.md5
-	@echo "rms_top_eco2: synthesis"
-	@start=$$(date +%s); \
-	  $(SYNTH) rms_top $(ECO2) $(THREADS) constraints/rms_top.func.sdc $(ECO2_SYNTH_FILES) \
-	  > $(ECO2)/logs/synth.log 2>&1 || { tail -30 $(ECO2)/logs/synth.log; exit 1; }; \
-	  echo $$(( $$(date +%s) - start )) > $(ECO2)/logs/synth.seconds
-	@grep -E "FLOW-04[0-2]" $(ECO2)/logs/synth.log
-
-# Layout stages of the ECO
-# The edit finds the nets and maps the logic onto spare cells, the route stage routes the changed nets alone
-# around every other wire, the splice puts their wiring into the edited layout, and the finish writes the final
-# database, netlist and parasitics and times the fix.
-ECO2_ENV = LEVEL=rms_top BUILD=$(ECO2) THREADS=$(THREADS) ECO_START=$(ECO2_START)
-
-$(ECO2)/edit.md5: FORCE $(ECO2_START) eco/frame_done_edit.tcl $(FLOW_COMMON) flow/settings/rms_top.tcl \
-  constraints/rms_top.func.sdc $(ECO2)/macros.md5
-	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
-
-$(ECO2)/edit.odb: $(ECO2)/edit.md5
-	@echo "rms_top_eco2: edit"
-	@$(ECO2_ENV) $(LAYOUT) eco/frame_done_edit.tcl > $(ECO2)/logs/edit.log 2>&1 || { tail -30 $(ECO2)/logs/edit.log; exit 1; }
-	@grep "^edit: [0-9]" $(ECO2)/logs/edit.log
-
-$(ECO2)/route.md5: FORCE $(ECO2)/edit.odb eco/frame_done_route.tcl $(FLOW_COMMON) flow/settings/rms_top.tcl
-	$(call stamp,$(filter-out FORCE,$^) $(ECO2)/eco_nets.txt,$(LAYOUT_VERSION))
-
-$(ECO2)/route_changed.def: $(ECO2)/route.md5
-	@echo "rms_top_eco2: route"
-	@$(ECO2_ENV) $(LAYOUT) eco/frame_done_route.tcl > $(ECO2)/logs/route.log 2>&1 || { tail -30 $(ECO2)/logs/route.log; exit 1; }
-	@grep "^route: " $(ECO2)/logs/route.log
-
-$(ECO2)/route.def: $(ECO2)/route_changed.def eco/splice_nets.py
-	@python3 eco/splice_nets.py $(ECO2)/edit.def $(ECO2)/route_changed.def $(ECO2)/eco_nets.txt $@.part
-	@mv $@.part $@
-
-$(ECO2)/finish.md5: FORCE $(ECO2)/route.def eco/frame_done_finish.tcl $(FLOW_COMMON) flow/settings/rms_top.tcl \
-  constraints/rms_top.func.sdc
-	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
-
-$(ECO2)/final.odb: $(ECO2)/finish.md5
-	@echo "rms_top_eco2: finish"
-	@$(ECO2_ENV) $(LAYOUT) eco/frame_done_finish.tcl > $(ECO2)/logs/finish.log 2>&1 || { tail -30 $(ECO2)/logs/finish.log; exit 1; }
-	@grep "^worst slack" $(ECO2)/logs/finish.log
-
-# GDS, views and hand-off of the ECO, under the top's names
-ECO2_MACRO_LEFS = $(subst build/rms_top/,$(ECO2)/,$(MACRO_LEFS_rms_top))
-ECO2_MACRO_GDS = $(subst build/rms_top/,$(ECO2)/,$(MACRO_GDS_rms_top))
-
-$(ECO2)/final.gds: $(ECO2)/final.odb flow/gds.py $(ECO2)/macros.md5
-	@echo "rms_top_eco2: GDS"
-	@QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py -rd design=$(ECO2)/final.def -rd output=$@ \
-	  -rd lefs="$(KIT_LEFS) $(abspath $(ECO2_MACRO_LEFS))" -rd gds="$(KIT_GDS) $(abspath $(ECO2_MACRO_GDS))" \
-	  -rd empty="$(EMPTY_MACROS_rms_top)" -rd tech=$(KIT_LAYERS) > $(ECO2)/logs/gds.log 2>&1 \
-	  || { tail -30 $(ECO2)/logs/gds.log; exit 1; }
-
-$(ECO2)/views/rms_top.views.sdc: constraints/rms_top.func.sdc
-	@mkdir -p $(@D)
-	@{ echo "# Generated from $< without set_driving_cell"; grep -v "^set_driving_cell" $<; } > $@
-
-$(ECO2)/views.md5: FORCE $(ECO2)/final.odb $(ECO2)/views/rms_top.views.sdc flow/views.tcl $(FLOW_COMMON) \
-  flow/settings/rms_top.tcl $(ECO2)/macros.md5
-	$(call stamp,$(filter-out FORCE,$^),$(LAYOUT_VERSION))
-
-# The ECO's LEF must equal release 1.2's. The database read back from the spliced DEF lists the supply pins first, so
-# the pins are compared one by one, whatever their order.
-$(ECO2)/views/rms_top_ss.lib: $(ECO2)/views.md5 build/rms_top/views/rms_top_ss.lib eco/compare_lef.py
-	@for corner in ss tt ff; do \
-	  echo "rms_top_eco2: views at $$corner"; \
-	  VIEW_CORNER=$$corner LEVEL=rms_top BUILD=$(ECO2) THREADS=$(THREADS) $(LAYOUT) flow/views.tcl \
-	    > $(ECO2)/logs/views_$$corner.log 2>&1 || { tail -30 $(ECO2)/logs/views_$$corner.log; exit 1; }; \
-	done
-	@cp constraints/rms_top.func.sdc constraints/rms_top.shift.sdc $(ECO2)/views/
-	@python3 eco/compare_lef.py build/rms_top/views/rms_top.lef $(ECO2)/views/rms_top.lef
-
-ECO2_HANDOFF = build/handoff_eco2
-ECO2_HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(ECO2)/views/rms_top.$(mode).resolved.sdc)
-
-$(ECO2)/views/rms_top.%.resolved.sdc: $(ECO2)/views/rms_top_ss.lib constraints/rms_top.%.sdc flow/handoff_sdc.tcl \
-  flow/sdc_summary.tcl scripts/check_handoff_sdc.tcl scripts/run_sta.sh
-	@echo "rms_top_eco2: hand-off constraints, $*"
-	@LEVEL=rms_top BUILD=$(ECO2) THREADS=$(THREADS) SDC_MODE=$* $(PIN) openroad -no_init -no_splash -exit \
-	  flow/handoff_sdc.tcl > $(ECO2)/logs/handoff_sdc_$*.log 2>&1 || { tail -30 $(ECO2)/logs/handoff_sdc_$*.log; exit 1; }
-	@CHECK_THREADS=$(THREADS) $(PIN) scripts/run_sta.sh scripts/check_handoff_sdc.tcl sdc=$@ netlist=$(ECO2)/views/rms_top.v \
-	  macros=$(ECO2)/macros reference=$(ECO2)/views/rms_top.$*.summary.txt > $(ECO2)/logs/handoff_sdc_$*_check.log 2>&1 \
-	  || { grep "^handoff_sdc\|^CHECK" $(ECO2)/logs/handoff_sdc_$*_check.log; exit 1; }
-	@grep "^CHECK" $(ECO2)/logs/handoff_sdc_$*_check.log
-
-$(ECO2_HANDOFF)/rms_top.gds: $(ECO2)/final.gds $(ECO2)/views/rms_top_ss.lib build/rms_tile/views/rms_tile_ss.lib \
-  flow/pin_order.txt $(ECO2_HANDOFF_SDC)
-	@echo "rms_top_eco2: hand-off views"
-	@rm -rf $(ECO2_HANDOFF)
-	@mkdir -p $(ECO2_HANDOFF)
-	@cp $(subst build/rms_top/,$(ECO2)/,$(HANDOFF_FILES)) $(ECO2_HANDOFF)/
-	@for mode in $(HANDOFF_MODES); do cp $(ECO2)/views/rms_top.$$mode.resolved.sdc $(ECO2_HANDOFF)/rms_top.$$mode.sdc; done
-	@cp $(ECO2)/final.gds $@
-
-# ECO targets
-.PHONY: rms_top_eco2 rms_top_eco2-source rms_top_eco2-synth rms_top_eco2-edit rms_top_eco2-route rms_top_eco2-gds
-.PHONY: rms_top_eco2-views rms_top_eco2-handoff
-rms_top_eco2-source: $(ECO2)/rtl/rms_top.sv
-rms_top_eco2-synth: $(ECO2)/synth.v
-rms_top_eco2-edit: $(ECO2)/edit.odb
-rms_top_eco2-route: $(ECO2)/final.odb
-rms_top_eco2-gds: $(ECO2)/final.gds
-rms_top_eco2-views: $(ECO2)/views/rms_top_ss.lib
-rms_top_eco2-handoff: $(ECO2_HANDOFF)/rms_top.gds
-rms_top_eco2: rms_top_eco2-synth rms_top_eco2-gds rms_top_eco2-views rms_top_eco2-handoff
-
-# Own checks on ECO 2's build and sources
-# The tile is frozen, so its checks read the released tile. The top's checks, the four-state run and the bench runs
-# take the ECO's layout and patched sources, and the floorplan check takes the used spare cells from the edit.
-.PHONY: checks-eco2
-checks-eco2: rms_top_eco2 rms_top_eco2-source
-	$(MAKE) -k checks check-width-classes TOP_BUILD=$(ECO2) CHECK_BUILD=build/checks_eco2 BENCH_SOURCES=$(ECO2) \
-	  TOP_USED_SPARES=$(ECO2)/used_spares.txt \
-	  FOUR_STATE_FILES="$$(echo $(ECO2)/rtl/rms_pkg.sv $$(ls $(ECO2)/rtl/*.sv | grep -v /rms_pkg.sv))"
-
-# Every level from RTL to GDS and views, release 1.2 and then ECO 2, and sign-off of each
-# The top's feed points are written again first, so that they lie on the grid that was just built. The ECO keeps the
-# released grid, and its configuration takes the same points. The own checks run on release 1.2 and on the ECO.
+# Every level from RTL to GDS and views, and sign-off of each
+# The top's feed points are written again first, so that they lie on the grid that was just built.
 .PHONY: signoff
-signoff: rms_tile rms_top rms_top-power-sources rms_top_eco2
-	@python3 flow/top/power_sources.py build/rms_top/power_sources.toml signoff/rms_top_eco2.toml
+signoff: rms_tile rms_top rms_top-power-sources
 	$(PIN) signoff run signoff/rms_tile.toml
 	$(PIN) signoff run signoff/rms_top.toml
-	$(PIN) signoff run signoff/rms_top_eco2.toml
 	$(MAKE) -k checks check-width-classes
-	$(MAKE) -k checks-eco2
 
 # Layout picture for the README, drawn from the routed top
 .PHONY: picture
@@ -405,11 +253,8 @@ help:
 	@echo "make rms_top           top from RTL to GDS and views, with the tile's, and the hand-off folder"
 	@echo "make rms_top-STAGE     top up to synth, place, cts, groute, route, eco, gds, views or handoff"
 	@echo "make rms_top-power-sources  supply feed points of the routed top into signoff/rms_top.toml"
-	@echo "make signoff           every level to GDS, ECO 2 included, then sign-off of each and the own checks"
+	@echo "make signoff           every level to GDS, then sign-off of each and the own checks"
 	@echo "make ci-flow           tile through placement, with the placed design check"
-	@echo "make rms_top_eco2-source  released sources with the frame done patch, in build/rms_top_eco2"
-	@echo "make rms_top_eco2      ECO 2 on release 1.2's routed top, to GDS, views and hand-off in build/rms_top_eco2"
-	@echo "make checks-eco2       the own checks on ECO 2's layout and patched sources"
 
 .PHONY: FORCE
 FORCE:

@@ -43,6 +43,8 @@
       "rtl/rms_sram_line.sv",
       "rtl/rms_sram_weight.sv",
       "rtl/rms_sync.sv",
+      "rtl/rms_tie_high.sv",
+      "rtl/rms_tie_low.sv",
       "rtl/rms_top.sv",
       "rtl/rms_weight_store.sv",
       "rtl/rms_window.sv",

@@ -17,6 +17,8 @@
     "rtl/rms_sram_line.sv",
     "rtl/rms_sram_weight.sv",
     "rtl/rms_sync.sv",
+    "rtl/rms_tie_high.sv",
+    "rtl/rms_tie_low.sv",
     "rtl/rms_tile.sv",
     "rtl/rms_tile_control.sv",
     "rtl/rms_tile_fusion.sv",

@@ -417,10 +417,11 @@ those sound but for the rows below.
      - The interface's Resets section says that the core takes a ring access from the next ``clk`` cycle, but the
        ring side's copy of the core reset lags by two ring cycles, so the first request taken is not defined.
      - medium
-     - Not changed in this release, since it concerns release 1.2's reset behaviour too. The bench finds the first
-       request taken after a core reset of minimum length and checks that one sent ten cycles earlier is answered
-       with status 1.
-     - bench run ``core_reset`` (run 041); open in the README
+     - Not changed in release 1.3. From release 1.4 on, the interface's Resets section gives it in ring cycles: a
+       request whose last byte is sampled on the third rising edge of ``ring_clk`` after ``rst_n`` rises or later is
+       taken, one on the first edge or earlier is answered with status 1. The bench finds the first request taken
+       after a core reset of minimum length and checks that one sent ten cycles earlier is answered with status 1.
+     - bench run ``core_reset`` (run 041, and on release 1.4's RTL)
    * - F5
      - The start of a core reset is not defined, and ``m_axis_tvalid`` stays high for two or three cycles after
        ``rst_n`` falls, so a quad transferred then ends a frame that never sets the bit.
@@ -441,9 +442,10 @@ those sound but for the rows below.
    * - F8
      - ``ID`` reads the same in releases 1.2 and 1.3, so software cannot tell them apart.
      - low
-     - None: the ID's value is made by gates in the base layers, and changing it is beyond the fix. The integration
-       notes tell the releases apart by their hand-off.
-     - none; listed in the README as open
+     - None in release 1.3, whose ``ID`` is made by gates in the base layers. From release 1.4 on, ``ID`` reads
+       0x524D5314, and each revision bit is driven by a tie cell of its own, held from repair in the layout, so that a
+       fix in the metal layers can change the revision.
+     - bench runs that read ``ID`` (``ring``, ``core_reset``) on release 1.4's RTL
    * - F9
      - The new paths into the two spare flops start at the collector's registers and ``m_axis_tready`` through three
        to five gates, and no hold buffer can be added.

@@ -224,7 +224,7 @@ Registers are 32 bits wide and lie in the core domain. Bits not listed read as 0
    * - 0x0000
      - ``ID``
      - R
-     - 0x524D5301
+     - [31:8] 0x524D53, [7:0] revision (see Identification)
    * - 0x0004
      - ``CTRL``
      - RW
@@ -262,6 +262,24 @@ Registers are 32 bits wide and lie in the core domain. Bits not listed read as 0
 
 A write to the weight bank in use while ``CTRL.enable`` is high is refused (status 2, ``STATUS[4]`` set). The bank in
 use changes only between frames.
+
+Identification
+~~~~~~~~~~~~~~
+
+``ID`` reads 0x524D53 in bits [31:8] and the revision in bits [7:0]. From release 1.4 on, the revision holds the
+release number in two digits, [7:4] the major and [3:0] the minor one, and each of its eight bits is driven by a tie
+cell of its own, so that a release made in the metal layers alone can carry its own value. Releases 1.0 to 1.3 all
+read 0x01, so software cannot tell them apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ``ID``
+   * - 1.0, 1.1, 1.2, 1.3
+     - 0x524D5301
+   * - 1.4
+     - 0x524D5314
 
 Frame done
 ~~~~~~~~~~
@@ -371,7 +389,16 @@ Resets
 
 Each reset passes a two-flop synchronizer, so a domain leaves reset at the second rising edge of its clock after the
 pin rises. The ring node takes a packet whose first byte stands at ``ring_in`` in the cycle that follows, and the core
-can accept a beat or a ring access from the next ``clk`` cycle on, subject to ``CTRL.enable``, which reset clears. A
+can accept a beat from the next ``clk`` cycle on, subject to ``CTRL.enable``, which reset clears.
+
+The ring side learns that the core has left reset through a two-flop synchronizer of ``rst_n`` on ``ring_clk``, so
+ring requests are judged in ring cycles. Count the rising edges of ``ring_clk`` after ``rst_n`` rises. A request
+whose last byte is sampled at ``ring_in`` on the third of these edges or later is taken by the core. One whose last
+byte is sampled on the first edge or earlier is answered with status 1. At the second edge the outcome depends on
+where ``rst_n`` rose within the ring cycle, so either can happen. The core domain has left reset long before, since it
+needs two ``clk`` cycles. The bench run ``core_reset`` sends a read of ``STATUS`` at every gap from ten ring cycles
+before the end of a core reset of minimum length, checks that the earliest is answered with status 1 and that one is
+taken within 24 ring cycles, and prints the first that is taken. A
 response with status 1 means that the access may or may not have taken effect (a weight-store write interrupted by a
 core reset may already be written), so you should repeat it.
 

@@ -6,6 +6,23 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
+# Hold the cells that a fix in the metal layers alone relies on
+if {[info exists held_cells]} {
+  set held 0
+  foreach inst [$block getInsts] {
+    foreach pattern $held_cells {
+      if {[string match $pattern [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr held
+      }
+    }
+  }
+  puts "floorplan: $held cells held from repair"
+  if {$held == 0} {
+    error "floorplan: no cell matches held_cells"
+  }
+}
+
 # A level with blocks brings its own outline and block placement
 if {[info exists floorplan_script]} {
   source $floorplan_script

@@ -25,7 +25,8 @@ module rms_output_collector
 
   // sequencer
   output logic                              output_stall,
-  output logic                              frame_captured
+  output logic                              frame_captured,
+  output wire                               frame_end
 );
 
   localparam int PAIRS = TILES / 2;
@@ -148,6 +149,23 @@ module rms_output_collector
     end else begin
       output_stall <= (fifo_fill >= 5'(OUTPUT_STALL));
       frame_captured <= last_tile && tag_head[2];
+    end
+  end
+
+  // Flag the transfer of the frame's last quad
+  // Once frame_captured is high, the last quad of the frame is the only one with TLAST left in the FIFO and the output
+  // register, since a quad row of 32 quads or more is longer than both together.
+  logic last_transfer;
+  logic frame_end_pending;
+
+  assign last_transfer = m_axis_tvalid && m_axis_tready && m_axis_tlast;
+  assign frame_end = frame_end_pending && last_transfer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_end_pending <= 1'b0;
+    end else begin
+      frame_end_pending <= frame_captured || (frame_end_pending && !last_transfer);
     end
   end
 

@@ -20,6 +20,7 @@ module rms_regs (
   input  wire         ev_long_line,
   input  wire         ev_sof_in_frame,
   input  wire         ev_sof_missing,
+  input  wire         ev_frame_end,
   input  wire         st_bank_in_use,
   input  wire         st_frame_busy,
   output wire         ws_request,
@@ -59,6 +60,7 @@ module rms_regs (
   logic [12:0]  width;
   logic [12:0]  height;
   logic [5:0]   sticky;
+  logic         frame_done;
   logic [15:0]  parity_count;
   logic [7:0]   weight_address;
   logic [127:0] weight_data;
@@ -172,6 +174,19 @@ module rms_regs (
     end
   end
 
+  // Set frame done at each frame's last output transfer, which also wins over a clear
+  logic frame_done_clear;
+
+  assign frame_done_clear = write_status && access_data[6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= ev_frame_end || (frame_done && !frame_done_clear);
+    end
+  end
+
   // Count parity errors up to saturation
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,14 +244,30 @@ module rms_regs (
     end
   end
 
+  // Drive each revision bit from a tie cell of its own
+  // A fix in the metal layers alone can then change the revision by moving a bit to a spare tie cell.
+  logic [7:0] revision;
+
+  for (genvar index = 0; index < 8; index++) begin : g_revision
+    if (rms_pkg::CHIP_REVISION[index]) begin : g_high
+      rms_tie_high u_tie (
+        .value(revision[index])
+      );
+    end else begin : g_low
+      rms_tie_low u_tie (
+        .value(revision[index])
+      );
+    end
+  end
+
   // Select the read value from one-hot selects
   logic [31:0] read_value;
 
-  assign read_value = ({32{select_id}} & rms_pkg::CHIP_ID)
+  assign read_value = ({32{select_id}} & {rms_pkg::CHIP_NAME, revision})
                     | ({32{select_ctrl}} & {29'd0, parity_inject, bank, enable})
                     | ({32{select_width}} & {19'd0, width})
                     | ({32{select_height}} & {19'd0, height})
-                    | ({32{select_status}} & {22'd0, st_frame_busy, st_bank_in_use, 2'd0, sticky})
+                    | ({32{select_status}} & {22'd0, st_frame_busy, st_bank_in_use, 1'b0, frame_done, sticky})
                     | ({32{select_parity_count}} & {16'd0, parity_count})
                     | ({32{select_waddr}} & {24'd0, weight_address})
                     | ({32{select_wdata[0]}} & weight_data[31:0])

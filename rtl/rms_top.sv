@@ -117,6 +117,7 @@ module rms_top
   // output collector
   wire         output_stall;
   wire         frame_captured;
+  wire         frame_end;
 
   // spine
   wire [SPINE_COPIES-1:0]                   spine_stall;
@@ -178,6 +179,7 @@ module rms_top
     .ev_long_line(ev_long_line),
     .ev_sof_in_frame(ev_sof_in_frame),
     .ev_sof_missing(ev_sof_missing),
+    .ev_frame_end(frame_end),
     .st_bank_in_use(bank_in_use),
     .st_frame_busy(st_frame_busy),
     .ws_request(ws_request),
@@ -546,7 +548,8 @@ module rms_top
     .m_axis_tlast(m_axis_tlast),
     .m_axis_tready(m_axis_tready),
     .output_stall(output_stall),
-    .frame_captured(frame_captured)
+    .frame_captured(frame_captured),
+    .frame_end(frame_end)
   );
 
 endmodule

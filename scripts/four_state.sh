@@ -23,12 +23,13 @@ else
   done
 fi
 
-# Add the memory models and the bench, and take the clock gate and AND-OR cells from the kit's four-state models
+# Add the memory models and the bench, and take the clock gate, AND-OR and tie cells from the kit's four-state models
 {
   printf '%s\n' "${sources[@]}" "$root/sim/fakeram7_2048x39.v" "$root/sim/fakeram_256x128.v" \
     "$root/scripts/four_state_bench.sv"
   echo "-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   echo "-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v"
+  echo "-v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 } > "$out_dir/files.f"
 echo "four_state: ${#sources[@]} design files, bench four_state_bench"
 

@@ -80,6 +80,23 @@ endmodule
 MODEL
 files+=("$bench/cells/ICGx1_ASAP7_75t_R.v")
 
+# Model the kit's tie cells, which the revision bits of ID instantiate
+cat > "$bench/cells/TIEHIx1_ASAP7_75t_R.v" <<'MODEL'
+// Tie-high cell, behaviour only
+module TIEHIx1_ASAP7_75t_R (H);
+  output H;
+  assign H = 1'b1;
+endmodule
+MODEL
+cat > "$bench/cells/TIELOx1_ASAP7_75t_R.v" <<'MODEL'
+// Tie-low cell, behaviour only
+module TIELOx1_ASAP7_75t_R (L);
+  output L;
+  assign L = 1'b0;
+endmodule
+MODEL
+files+=("$bench/cells/TIEHIx1_ASAP7_75t_R.v" "$bench/cells/TIELOx1_ASAP7_75t_R.v")
+
 # Model the AND-OR cell of the reset bypass
 cat > "$bench/cells/AO22x1_ASAP7_75t_R.v" <<'MODEL'
 // AND-OR cell, behaviour only

@@ -19,8 +19,9 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # Synthesis
 # The reset and crossing synchronizers keep their borders, so that synthesis does not merge the reset
-# bypass mux into the reset logic behind it, and each first stage feeds only its second stage.
-set kept_modules {rms_reset_sync rms_sync}
+# bypass mux into the reset logic behind it, and each first stage feeds only its second stage. The tie cells of
+# the revision bits keep theirs, so that their constants are not folded into the read multiplexer.
+set kept_modules {rms_reset_sync rms_sync rms_tie_high rms_tie_low}
 
 # The top's units keep their borders and ports as written, and nothing is optimized across them, so that a
 # later fix inside one unit changes only that unit's cells.
@@ -31,6 +32,8 @@ set kept_units {
 
 # Floorplan
 # The outline, the blocks and their halos follow from the tile's abstract.
+# The tie cells of the revision bits are held, so that no repair merges or moves them.
+set held_cells {u_config/u_regs/g_revision*/u_cell}
 set floorplan_script flow/top/floorplan.tcl
 
 # Power grid and pins

@@ -14,20 +14,19 @@ cell and every wire of it but 57 nets on M1 to M5.
 
 ## Status
 
-Release 1.3 is released: tag `v1.3`. It is release 1.2 with ECO 2, which adds the sticky frame done bit `STATUS[6]`
-(doc/interface.rst, Frame done) in the metal layers alone: `make rms_top_eco2` maps it onto 30 spare cells of
-release 1.2's routed top and routes 57 nets anew on M1 to M5, with no cell added, moved, removed or resized
-(doc/plan.rst, Frame done fix). `rtl/` and `tb/` stay at release 1.2, and `eco/frame_done.patch` makes the ECO's
-sources. `make signoff` from a clean checkout (run 042) rebuilt release 1.2's tile and top with run 039's databases
-and then the ECO, and gave SIGNOFF PASS at `rms_tile` (28 checks), `rms_top` (30) and `rms_top_eco2` (31, its
-`[frozen]` table included); every own check passed on release 1.2 and on the ECO. `signoff run --release` passed on
-all three (run 043). The ECO's configuration had to be fixed during run 042 (its feed points were not its last
-table, so it could not be read once make had written them); the checkout was brought to the fixed commit 8afb05d,
-which differs from the built one only in that file, and the rest of `make signoff` ran on the same build. The
-figures below are run 042's.
+Work on release 1.4 has begun. `rtl/` now holds ECO 2's change, so the next base has release 1.3's function, and
+`tb/` is release 1.3's bench. `ID` reads 0x524D5314 from this base on, with its revision bits driven by tie cells
+that a fix in the metal layers can move (doc/interface.rst, Identification), and the interface's Resets section now
+gives the first ring request that the core takes after a core reset in ring cycles. ECO 2's make target and its CI
+steps are retired. Nothing of release 1.4 is signed off yet, and the figures below are release 1.3's.
 
-Closed in release 1.3: a driver that polls `STATUS[9]` missed frame ends of back-to-back frames (1 of 6 seen in
-the bench on release 1.2); `STATUS[6]` shows every frame end once (6 of 6, run 041).
+Release 1.3 is released: tag `v1.3`. It is release 1.2 with ECO 2, which adds the sticky frame done bit `STATUS[6]`
+in the metal layers alone on release 1.2's routed top (30 spare cells, 57 nets rerouted on M1 to M5, no cell added,
+moved, removed or resized). To rebuild it, check out `v1.3` and run `make signoff`, which builds release 1.2's tile
+and top and then `make rms_top_eco2`. `make signoff` from a clean checkout (run 042) gave SIGNOFF PASS at `rms_tile`
+(28 checks), `rms_top` (30) and `rms_top_eco2` (31, its `[frozen]` table included), and `signoff run --release`
+passed on all three (run 043). The ECO's configuration had to be fixed during run 042, so that run was not one
+uninterrupted `make signoff`.
 
 Open and known:
 
@@ -36,18 +35,10 @@ Open and known:
   16,000); they are listed here and not changed.
 - The tile's unit borders are not kept in synthesis, so a fix inside the tile can spread over its units; that was
   not measured.
-- The top's mutant survivors are 2 and 29 and the tile's 8, 91, 94 and 107, as in release 1.2; no survivor lies in
-  the frame done logic.
-- The ECO's hold slack at FF is +6.9 ps, on its own path from `m_axis_tready` to the frame done flop (+9.3 ps in
-  release 1.2). Two spare inverters on the way are the repair if a later corner needs it.
+- The top's mutant survivors at release 1.3 are 2 and 29 and the tile's 8, 91, 94 and 107.
 - The bench's checks of a read and a write aimed at the cycle of a frame's last transfer assume that a write takes
-  effect in the cycle in which a read sent the same way takes its value (doc/test_plan.rst, Frame done). The
-  interface's Resets section does not give the first ring request that the core takes after a core reset in ring
-  cycles (review row F4), and `ID` reads the same in releases 1.2 and 1.3 (F8).
-- The patched bench takes about 58 s for its twelve runs, against 47 s for release 1.2's on the same machine, above
-  the 40 s that sign-off asks for.
-- CI (`bash .ci/run`) passed 12 of 12 steps at commit e3bdddb in a fresh clone with an empty HOME in 18 minutes
-  (run 043); a clean clone of `v1.2` rebuilt run 039's databases (run 043).
+  effect in the cycle in which a read sent the same way takes its value (doc/test_plan.rst, Frame done).
+- The bench takes about 58 s for its twelve runs, above the 40 s that sign-off asks for.
 
 Release 1.2 (tag `v1.2`, commit b947d6c, runs 039 and 040), release 1.1 (tag `v1.1`, commit 11264c3, runs 031 and
 032) and release 1.0 (tag `v1.0`, commit 77a3e0e, runs 023 and 024) are signed off. To rebuild one, check out its
@@ -85,8 +76,8 @@ clean checkout. The tile and release 1.2's top are the same databases as run 039
 Each level carries islands of 15 spare cells (inverters, NAND, NOR, AND-OR, OR-AND, XOR, the AND-OR as a 2-input
 multiplexer, two scan flops and ties) on a 21.5 um grid, named `spare_C_R_KIND_N`, inputs tied low, outputs open.
 The spare flops are on the clock tree and on the scan chains, never last in a chain. doc/integration.rst says how
-a fix uses them. ECO 2 is the first fix made with them (`eco/frame_done_*.tcl`); ECO 1's scripts stay in `eco/`
-for a later fix to start from, and make no longer calls them.
+a fix uses them. ECO 2 was the first fix made with them (its scripts are at tag `v1.3`); ECO 1's scripts stay in
+`eco/` for a later fix to start from, and make no longer calls them.
 
 ## Using the repository
 
@@ -96,11 +87,10 @@ Make `build/` a link to a folder with some 20 GB of space before the first run.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, the bench on release 1.2's and ECO 2's sources, the tile through placement, equivalence and the early sign-off |
+| `bash .ci/run` | the test command: model checks, the bench, mutants and coverage, the tile through placement, equivalence and the early sign-off |
 | `tests/run_bench.sh` | the testbench's runs in Verilator (`--long` adds the wide-line rate runs) |
 | `make rms_tile`, `make rms_top` | a level from RTL to GDS and its views |
-| `make rms_top_eco2` | ECO 2 on release 1.2's routed top, to GDS, views and `build/handoff_eco2/` |
-| `make signoff` | both levels and ECO 2 from a clean checkout to GDS and views, then `signoff run` on each and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS and views, then `signoff run` on each and the project's own checks |
 | `make check-width-classes` | the slow-sink runs at every width class |
 | `tests/probe_select_entry.sh` | the probe of the line store's read decode (survivor 3), one copy of the sources for each map entry |
 
