@@ -52,8 +52,9 @@ if {[info exists kept_units]} {
 # Constraints
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Keep the instantiated clock gates, also those that are always enabled
+# Keep the instantiated clock gates, also those that are always enabled, and the tie cells of the revision bits
 set_dont_touch [get_cells -hierarchical -filter {ref_name == rms_clock_gate}]
+set_dont_touch [get_cells -quiet -hierarchical -filter {ref_name == rms_tie_high || ref_name == rms_tie_low}]
 
 # Module of each instance under the top
 set modules {}
