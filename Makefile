@@ -43,7 +43,7 @@ define run_stage
   echo $$(( $$(date +%s) - start )) > build/$(1)/logs/$(2).seconds
 endef
 
-FLOW_COMMON = flow/load.tcl flow/report_area.tcl
+FLOW_COMMON = flow/load.tcl flow/report_area.tcl tools/layout_parts.tcl
 
 # Layout stages in order, each with the database that it reads
 LAYOUT_STAGES = floorplan scan pdn place spares chains cts groute route eco finish

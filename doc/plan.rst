@@ -849,8 +849,9 @@ Frame done fix (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 adds ``STATUS[6]`` (frame done, see the interface's Frame done section) to release 1.2's routed top in
-the metal layers alone, with its spare cells. No cell is added, moved, removed or resized, and ``make rms_top_eco2``
-makes the fix as a script on the routed database. The RTL of the fix is ``eco/frame_done.patch``.
+the metal layers alone, with its spare cells. From release 1.4 on, the same logic is in ``rtl/`` and is synthesized
+with the rest, and this section describes release 1.3's layout (tag ``v1.3``). No cell is added, moved, removed or resized, and ``make rms_top_eco2``
+makes the fix as a script on the routed database. The RTL of the fix was ``eco/frame_done.patch``.
 
 The output FIFO carries TLAST for each quad row, not for the frame, so the fix notes the frame's end in a pending
 flop. The collector's ``frame_captured`` is a register, 0 after reset, that is high for one cycle, the cycle after
@@ -932,6 +933,79 @@ every other net as it was and keeps every net regular. The layers from V5 up, M6
 and the supply layers M8 and M9 among them, stay as they were, and the cells, clock tree, pins and outline too. The
 spare flops keep their clock, scan enable and chain hops, so the chains keep their order and length.
 
+
+Power and area recovery (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps release 1.3's function, outlines, pins and tile arrangement, and recovers the power and area that
+the implementation spent without need. The breakdown of release 1.3 (run 044) is the reason for each change.
+
+.. list-table:: Release 1.3 on the workload at TT (run 044)
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - eight tiles (5.99 mW each)
+     - 47.9
+   * - SRAMs, their views' own power (of it the clock pins of the idle line store macros 1 to 4)
+     - 18.1 (11.4)
+   * - SRAMs, the fixed figures of the specification
+     - 17.0
+   * - the top's own cells (of it clock tree 3.9, repair against crosstalk 2.4, hold buffers 0.3)
+     - 15.0
+   * - total
+     - 98.1
+
+The target is 88.3 mW, 10% less, with the same workload and the same SRAM figures.
+
+SRAM clocks. Each line store macro is clocked through a clock gate of its own inside ``rms_sram_line``, enabled by
+the macro's chip enable, which is a register. A macro then sees a clock edge exactly in the cycles in which it is
+accessed, and the memory behaves as before. The workload's 256-pixel lines use macro 0 alone, so macros 1 to 4 stand
+idle, and macro 0 is accessed in 64% of the cycles. The weight store's macro is accessed in 94% of the cycles, so a
+gate there would save 0.2 mW and is not used. The gate's enable is a flop output, so it has almost a whole cycle.
+The gate stands beside its macro's clock pin, so the gated net is short.
+
+Memory clock arrival. A memory input has 50 ps of hold in its view, and the flops that drive it have about 36 ps
+from clock to output at FF, so with the memory clocked together with them each input needs some 30 ps of hold
+buffers, and release 1.3 had about 50 buffers an input. The tree therefore feeds each memory, or its gate, four
+levels above the leaves (``clock_macro_lead``), which with the gate and its buffer puts the memory's clock pin
+ahead of the flops around it,
+which also gives the read paths that time. The input paths start at registers and have over 500 ps to spare. A
+read path holds as long as the memory's clock to output (196 ps at FF from the typical view with the 10% early
+derate, an estimate) exceeds the lead, the uncertainty and the margin, about 80 ps. A gate is sized up to
+``ICGx4`` to drive the memory's clock pin.
+
+Scan chains and hold. The scan input of a flop has a hold time of about -4 ps, so a shift path between two flops on
+one leaf of the tree needs no buffer, but between two leaves it sees their skew and the 5% on-chip variation of the
+branches that they do not share. Release 1.3 stitched each chain by place before the tree was built, and 7,600 of
+its 10,970 hold buffers at the top sat on shift paths. The clock tree stage now takes the flops of each chain in
+groups by leaf, each group where its first flop stood, and keeps each chain's flops, its first flop and its last
+flop as they were, so no spare flop or synchronizer stage becomes last. Only the steps between groups still need
+buffers.
+
+Hold margin. The repairs aim at 3 ps of hold slack at FF on top of the 8 ps of hold uncertainty in the constraints.
+The margin covers the difference between the flow's extraction and sign-off's, which was under 1 ps on hold in
+release 1.2 (run 038), and leaves 2 ps for the tile's hold within the top, which flat timing checks. Crosstalk on
+hold is not in the margin: the crosstalk screen below bounds it and finds the ends that need more. The router's
+repair also pads ends that already meet the margin, by an allowance of its own for coupling and variation, which
+the flow turns off, because the margin and the screen hold those.
+
+Crosstalk. The router's repair after global routing buffered 6,810 nets of the top against crosstalk (7,654
+buffers, 2.4 mW of which 0.7 mW their own, 711 um2), most of them nets into or over the tiles, and no limit asks
+for that. The flow turns those cures off. ``scripts/crosstalk_screen.tcl`` then bounds crosstalk on the routed top:
+it times the layout with every coupling capacitor grounded as extracted, doubled (each neighbour switching the other
+way, setup at SS) and removed (each neighbour switching the same way, hold at FF), clock nets included and with no
+timing windows, so the bound is pessimistic. On the first layout without the cures the broadcast buses kept at
+least 259 ps of setup slack under the bound (the output quads 134 ps), so they need no protection. The ends that
+failed only under the bound were the window's and line store's read registers, the collector's FIFO, the
+unpacker's state and a clock net, 93 setup ends at SS, worst -100 ps. Their data nets, three gates back from the
+register, and every clock net get a routing rule of double spacing (``crosstalk_endpoints`` in the top's
+settings), and the screen is run again on the result. A hold end that fails the bound needs delay, not spacing,
+since the bound already takes its coupling away.
+
+Utilization. The tile's core stays at its released outline (83.86 x 86.40 um), and fewer hold buffers take the tile
+below 54%. The top's logic region loses the repair and hold buffers and falls below its band of 52% +-3 points.
+Its outline is fixed by the SoC, so it is listed with its figure, and no cell is added to fill it.
 
 Clocks, resets and modes
 ------------------------

@@ -63,7 +63,7 @@ if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {[sta::worst_slack -min] < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 }
 global_connect
 

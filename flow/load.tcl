@@ -44,6 +44,11 @@ if {[info exists design_input]} {
   }
 }
 
+# Repair parts of the router
+if {[info exists design_input]} {
+  source tools/layout_parts.tcl
+}
+
 # Find the clock port behind a clock net, through buffers and clock gates
 proc clock_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {

@@ -446,6 +446,7 @@ module rms_line_store
   for (genvar m = 0; m < LINE_MACROS; m++) begin : g_macro
     rms_sram_line u_sram (
       .clk(clk),
+      .test_enable(scan_en),
       .ce(macro_ce[m]),
       .we(macro_we[m]),
       .address(macro_address[m]),

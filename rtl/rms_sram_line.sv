@@ -1,6 +1,7 @@
 // Line store macro wrapper
 module rms_sram_line (
   input  wire        clk,
+  input  wire        test_enable,
   input  wire        ce,
   input  wire        we,
   input  wire [10:0] address,
@@ -8,8 +9,19 @@ module rms_sram_line (
   output wire [38:0] read_data
 );
 
-  fakeram7_2048x39 u_macro (
+  // Clock the macro only in cycles that access it
+  // Its clock pin draws most of its power, and a macro can stand idle for whole frames at narrow widths.
+  wire macro_clk;
+
+  rms_clock_gate u_gate (
     .clk(clk),
+    .enable(ce),
+    .test_enable(test_enable),
+    .gated_clk(macro_clk)
+  );
+
+  fakeram7_2048x39 u_macro (
+    .clk(macro_clk),
     .ce_in(ce),
     .we_in(we),
     .addr_in(address),

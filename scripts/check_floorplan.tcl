@@ -130,8 +130,13 @@ puts "$check_name: [llength $flops] flops, [llength $tiles] tiles, [llength $mem
 set target [dict get $targets $design utilization]
 set result [level_utilization $block $macro_keepout $widest_channel]
 set percent [dict get $result percent]
-item utilization [expr {abs($percent - $target) <= $tolerance ? "PASS" : "FAIL"}] \
-  [format "%.1f%% against %.0f%% +-%.0f" $percent $target $tolerance]
+if {$design eq "rms_tile"} {
+  item utilization [expr {$percent >= $target - $tolerance && $percent <= $target ? "PASS" : "FAIL"}] \
+    [format "%.1f%% against %.1f%% at most, %.0f%% at least" $percent $target [expr {$target - $tolerance}]]
+} else {
+  item utilization [expr {abs($percent - $target) <= $tolerance ? "PASS" : "FAIL"}] \
+    [format "%.1f%% against %.0f%% +-%.0f" $percent $target $tolerance]
+}
 if {[$settings eval {info exists core_utilization}]} {
   set planned [expr {100.0 * [setting core_utilization]}]
   item utilization_setting [expr {abs($planned - $target) < 0.05 ? "PASS" : "FAIL"}] \

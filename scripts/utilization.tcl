@@ -5,9 +5,11 @@ set extra_lefs [lrange $argv 1 end]
 source [file join [file dirname [info script]] layout.tcl]
 
 # Targets from the specification
-# A placed design may drift from its floorplan target by the tolerance, as repair adds buffers.
+# A placed design may drift from its floorplan target by the tolerance, as repair adds buffers. The tile may not
+# lie above its target, since it is paid for eight times.
 set targets {rms_tile 54.0 rms_top 52.0}
 set tolerance 3.0
+set ceilings {rms_tile 54.0}
 set widest_channel 10.0
 set macro_keepout 1.08
 
@@ -42,6 +44,12 @@ puts [format "$check_name: %d cells of %.1f um2 in %.1f um2" [dict get $result c
   [dict get $result cell_area] [dict get $result region_area]]
 
 # Judge
-set verdict [expr {abs($percent - $target) <= $tolerance ? "PASS" : "FAIL"}]
-puts [format "CHECK %s %s %.1f%% %.0f%%+-%.0f" $check_name $verdict $percent $target $tolerance]
+if {[dict exists $ceilings $design]} {
+  set ceiling [dict get $ceilings $design]
+  set verdict [expr {$percent >= $target - $tolerance && $percent <= $ceiling ? "PASS" : "FAIL"}]
+  puts [format "CHECK %s %s %.1f%% %.1f%%-%.0f..%.1f%%" $check_name $verdict $percent $target $tolerance $ceiling]
+} else {
+  set verdict [expr {abs($percent - $target) <= $tolerance ? "PASS" : "FAIL"}]
+  puts [format "CHECK %s %s %.1f%% %.0f%%+-%.0f" $check_name $verdict $percent $target $tolerance]
+}
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

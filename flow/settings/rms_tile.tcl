@@ -100,7 +100,7 @@ set clock_max_skew 30
 
 # Timing repair
 set setup_margin 10
-set hold_margin 10
+set hold_margin 3
 
 # Fill
 # Each threshold voltage needs its own filler to keep the implant layers continuous.

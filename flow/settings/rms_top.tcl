@@ -80,6 +80,17 @@ set spare_pitch 21.5
 set spare_row_piece 4.0
 set spare_reach 25.0
 
+# Crosstalk
+# The crosstalk screen of the routed top (scripts/crosstalk_screen.tcl) failed setup at SS at these registers, and
+# only there, with every neighbour taken to switch against them. Their nets, three gates deep, are spaced.
+set crosstalk_endpoints {
+  u_window/win_data* u_window/live_pixels* u_window/read_valid* u_window/g_row*/u_icg
+  u_line_store/live_word* u_line_store/read_page* u_line_store/macro_write_data* u_line_store/u_stage/g_entry*/u_icg
+  u_collector/u_fifo/g_entry*.data* u_collector/m_axis_tdata*
+  u_unpacker/state* u_unpacker/last_line*
+}
+set crosstalk_depth 3
+
 # Routing
 # Over a tile the top has only M7. The router's checker still needs M1 for the pins.
 set signal_layers M2-M7
@@ -96,10 +107,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set clock_detached_masters {fakeram7_2048x39 fakeram_256x128}
+# The memories, or their gates, take their clock four tree levels above the leaves, which puts a memory's clock pin
+# ahead of the flops around it at FF and meets its 50 ps input hold without hold buffers. A gate is sized up to
+# drive the memory's clock pin.
+set clock_macro_lead 4
+set clock_macro_gate ICGx4_ASAP7_75t_L
 
 # Timing repair
 set setup_margin 10
-set hold_margin 10
+set hold_margin 3
 
 # Fill
 set fill_cells {}

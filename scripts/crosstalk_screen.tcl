@@ -1,0 +1,442 @@
+# Crosstalk screen of the routed top
+
+# Read the arguments, each NAME=VALUE
+set options [dict create top_module rms_top tile_module rms_tile corners ss,ff ranked 50 \
+  buses {win_* wgt_* ctl_* quad_*}]
+foreach word $argv {
+  if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
+    error "argument $word is not NAME=VALUE"
+  }
+  dict set options $key $value
+}
+foreach key {netlist def spef macros sdc work} {
+  if {![dict exists $options $key]} {
+    error "usage: crosstalk_screen.tcl netlist=NETLIST def=DEF spef=SPEF macros=DIR sdc=SDC work=DIR\
+      \[spef_ss=SPEF\] \[spef_ff=SPEF\] \[spef_tt=SPEF\] \[corners=ss,ff,tt\] \[ranked=50\] \[buses=PATTERNS\]"
+  }
+}
+proc progress {message} {
+  puts "crosstalk_screen: $message"
+  flush stdout
+}
+proc input_file {key} {
+  global options
+  if {![dict exists $options $key]} {
+    error "no $key given"
+  }
+  set path [dict get $options $key]
+  if {![file isfile $path] || ![file readable $path]} {
+    error "cannot read $path ($key)"
+  }
+  return $path
+}
+
+# Check the corners and their parasitics
+# Setup is judged at SS and hold at FF, so both must be loaded.
+set kit_corners {ss SS tt TT ff FF}
+set corners [split [dict get $options corners] ,]
+foreach corner $corners {
+  if {![dict exists $kit_corners $corner]} {
+    error "corner $corner is none of [dict keys $kit_corners]"
+  }
+  set key [expr {[dict exists $options spef_$corner] ? "spef_$corner" : "spef"}]
+  dict set spef_files $corner [input_file $key]
+}
+foreach corner {ss ff} {
+  if {$corner ni $corners} {
+    error "corners must include ss and ff"
+  }
+}
+set netlist [input_file netlist]
+set def_file [input_file def]
+set sdc_file [input_file sdc]
+set work [dict get $options work]
+file mkdir $work
+
+# Double every coupling capacitor in a copy of each SPEF
+# This OpenSTA build grounds the coupling capacitors whole for any read_spef -coupling_reduction_factor above
+# zero, so the factor 2.0 is read as a copy with doubled coupling at factor 1.0. The copy also counts them.
+proc double_coupling {source target} {
+  set input [open $source]
+  set output [open $target w]
+  fconfigure $input -buffersize 1048576
+  fconfigure $output -buffersize 1048576
+  set couplings 0
+  set section ""
+  while {[gets $input line] >= 0} {
+    if {[string index $line 0] eq "*"} {
+      set section [lindex [split $line] 0]
+    } elseif {$section eq "*CAP" && [llength $line] == 4} {
+      lassign $line index first second value
+      set line "$index $first $second [expr {2.0 * $value}]"
+      incr couplings
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $couplings
+}
+set doubled_files {}
+dict for {corner path} $spef_files {
+  if {[dict exists $doubled_files $path]} {
+    continue
+  }
+  set copy [file join $work [file rootname [file tail $path]].coupling2.spef]
+  progress "doubling the coupling capacitors of $path"
+  set couplings [double_coupling $path $copy]
+  progress "$couplings coupling capacitors in $path"
+  if {$couplings == 0} {
+    error "$path has no coupling capacitors"
+  }
+  dict set doubled_files $path $copy
+}
+
+# Technology libraries by corner, with the tile and memory views
+set platform $::env(FLOW_HOME)/platforms/asap7
+set library_files {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz}
+define_corners {*}$corners
+foreach corner $corners {
+  progress "reading the libraries of corner $corner"
+  set kit_corner [dict get $kit_corners $corner]
+  foreach vt {LVT RVT SLVT} {
+    dict for {group suffix} $library_files {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$suffix
+    }
+  }
+  set macro_libs [glob -nocomplain [file join [dict get $options macros] *_$corner.lib]]
+  if {![llength $macro_libs]} {
+    error "no macro Liberty for corner $corner in [dict get $options macros]"
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# Netlist
+progress "reading $netlist"
+read_verilog $netlist
+link_design [dict get $options top_module]
+
+# Parasitics at a coupling factor
+proc read_parasitics {factor} {
+  global spef_files doubled_files
+  dict for {corner path} $spef_files {
+    if {$factor == 2.0} {
+      read_spef -corner $corner -coupling_reduction_factor 1.0 [dict get $doubled_files $path]
+    } else {
+      read_spef -corner $corner -coupling_reduction_factor $factor $path
+    }
+  }
+}
+progress "reading the parasitics at factor 1.0"
+read_parasitics 1.0
+
+# Constraints against the built clock tree
+# The port budgets are measured once, at factor 1.0, and stay fixed through the other factors.
+progress "reading $sdc_file"
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Parse an endpoint report
+proc endpoint_slacks {args} {
+  sta::redirect_string_begin
+  set failed [catch {report_checks {*}$args -format end} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error $message
+  }
+  set slacks {}
+  set groups 0
+  foreach line [split $text \n] {
+    if {[regexp {_delay/(setup|hold) group} $line]} {
+      incr groups
+    } elseif {[regexp {^(\S+)\s+\([^)]*\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line \
+        -> endpoint required arrival slack]} {
+      if {![dict exists $slacks $endpoint] || $slack < [dict get $slacks $endpoint]} {
+        dict set slacks $endpoint $slack
+      }
+    }
+  }
+  if {(!$groups || ![dict size $slacks]) && ![string match "*No paths found*" $text]} {
+    error "cannot parse the endpoint report of report_checks $args"
+  }
+  return $slacks
+}
+proc worst_slack {args} {
+  set slacks [endpoint_slacks {*}$args -group_path_count 1]
+  if {![dict size $slacks]} {
+    error "no timed endpoint in report_checks $args"
+  }
+  tcl::mathfunc::min {*}[dict values $slacks]
+}
+proc failing {slacks} {
+  dict filter $slacks script {endpoint slack} {expr {$slack < 0.0}}
+}
+proc pin_slack {pin property} {
+  set slack [get_property $pin $property]
+  expr {[string is double -strict $slack] ? $slack : 1e30}
+}
+
+# Collect the broadcast nets at the tile pins, back through repeaters to their spine drivers
+proc is_repeater {instance} {
+  regexp {^(BUF|HB|INV|CKINV)} [get_property $instance ref_name]
+}
+set tiles [get_cells -filter "ref_name == [dict get $options tile_module]"]
+if {![llength $tiles]} {
+  error "no [dict get $options tile_module] in $netlist"
+}
+set bus_nets {}
+foreach pattern [dict get $options buses] {
+  foreach tile $tiles {
+    foreach pin [get_pins -quiet [get_full_name $tile]/$pattern] {
+      set net [get_nets -quiet -of_objects $pin]
+      for {set depth 0} {$depth < 24 && [llength $net] && $net ne "NULL"} {incr depth} {
+        set name [get_full_name $net]
+        if {[dict exists $bus_nets $name]} {
+          break
+        }
+        dict set bus_nets $name $pattern
+        set next {}
+        foreach other [get_pins -quiet -of_objects $net] {
+          set instance [get_cells -quiet -of_objects $other]
+          if {![llength $instance] || ![is_repeater $instance]} {
+            continue
+          }
+          set direction [get_property $other direction]
+          if {[get_property $pin direction] eq "input" && $direction eq "output"} {
+            set next [get_nets -quiet -of_objects [get_pins -quiet -of_objects $instance -filter "direction == input"]]
+          } elseif {[get_property $pin direction] eq "output" && $direction eq "input"} {
+            set next [get_nets -quiet -of_objects [get_pins -quiet -of_objects $instance -filter "direction == output"]]
+          }
+        }
+        set net $next
+      }
+    }
+  }
+}
+if {![dict size $bus_nets]} {
+  error "no net at the tile pins [dict get $options buses]"
+}
+progress "[dict size $bus_nets] broadcast nets on [llength $tiles] tiles"
+
+# Find the driver of every net
+set all_nets [get_nets *]
+set setup_scene [sta::find_scene ss]
+set drivers {}
+foreach pin [get_pins -hierarchical -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] && $net ne "NULL"} {
+    lappend drivers $pin [get_full_name $net]
+    set pin_cap([get_full_name $net]) [$net pin_capacitance $setup_scene max]
+  }
+}
+
+# Time each factor
+# 1.0 grounds the coupling as extracted, 2.0 has every neighbour switching the other way (setup) and 0.0 every
+# neighbour switching the same way (hold).
+foreach factor {1.0 2.0 0.0} {
+  progress "reading the parasitics at factor $factor"
+  read_parasitics $factor
+
+  # Report each corner
+  foreach corner $corners {
+    set worst_setup($factor,$corner) [worst_slack -path_delay max -scenes $corner]
+    set worst_hold($factor,$corner) [worst_slack -path_delay min -scenes $corner]
+    set setup($factor,$corner) [endpoint_slacks -path_delay max -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0.0]
+    set hold($factor,$corner) [endpoint_slacks -path_delay min -scenes $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max 0.0]
+    progress [format "factor %s %s worst setup %.1f ps, worst hold %.1f ps, failing endpoints %d setup %d hold" \
+      $factor $corner $worst_setup($factor,$corner) $worst_hold($factor,$corner) \
+      [dict size [failing $setup($factor,$corner)]] [dict size [failing $hold($factor,$corner)]]]
+  }
+
+  # Record the wire capacitance of every net
+  foreach net $all_nets {
+    set wire($factor,[get_full_name $net]) [$net wire_capacitance $setup_scene max]
+  }
+
+  # Record the slack at the driver of every net
+  foreach {pin name} $drivers {
+    set slack_max($factor,$name) [pin_slack $pin slack_max]
+    set slack_min($factor,$name) [pin_slack $pin slack_min]
+  }
+}
+
+# Check that the factors took effect
+set nominal 0.0
+set doubled 0.0
+set grounded 0.0
+foreach net $all_nets {
+  set name [get_full_name $net]
+  set nominal [expr {$nominal + $wire(1.0,$name)}]
+  set doubled [expr {$doubled + $wire(2.0,$name)}]
+  set grounded [expr {$grounded + $wire(0.0,$name)}]
+}
+set coupling [expr {$nominal - $grounded}]
+progress [format "coupling %.1f pF of %.1f pF wire capacitance, %.1f pF at factor 2.0" \
+  [expr {$coupling * 1e12}] [expr {$nominal * 1e12}] [expr {$doubled * 1e12}]]
+if {$coupling <= 0.0 || abs($doubled - $nominal - $coupling) > 0.01 * $coupling} {
+  error "the coupling factors did not change the wire capacitance as expected"
+}
+
+# List the endpoints that fail only under coupling
+proc coupling_only {nominal bound} {
+  set found {}
+  dict for {endpoint slack} [failing $bound] {
+    if {![dict exists $nominal $endpoint] || [dict get $nominal $endpoint] >= 0.0} {
+      dict set found $endpoint $slack
+    }
+  }
+  return $found
+}
+puts "\nWorst slacks (ps) in mode func"
+puts [format "%-8s %12s %12s" factor "setup SS" "hold FF"]
+foreach factor {1.0 2.0 0.0} {
+  puts [format "%-8s %12.1f %12.1f" $factor $worst_setup($factor,ss) $worst_hold($factor,ff)]
+}
+foreach corner $corners {
+  if {$corner in {ss ff}} {
+    continue
+  }
+  foreach factor {1.0 2.0 0.0} {
+    puts [format "%-8s %s setup %.1f hold %.1f" $factor $corner $worst_setup($factor,$corner) \
+      $worst_hold($factor,$corner)]
+  }
+}
+set setup_only [coupling_only $setup(1.0,ss) $setup(2.0,ss)]
+set hold_only [coupling_only $hold(1.0,ff) $hold(0.0,ff)]
+puts "\nEndpoints failing only under coupling: [dict size $setup_only] setup at SS, [dict size $hold_only] hold at FF"
+dict for {endpoint slack} $setup_only {
+  puts [format "  setup %-70s %8.1f" $endpoint $slack]
+}
+dict for {endpoint slack} $hold_only {
+  puts [format "  hold  %-70s %8.1f" $endpoint $slack]
+}
+
+# List the nets that fail only under coupling
+# Slacks at a driver pin are the worst over the loaded corners.
+set net_only {}
+foreach key [array names slack_max 1.0,*] {
+  set name [string range $key 4 end]
+  if {$slack_max(1.0,$name) >= 0.0 && $slack_max(2.0,$name) < 0.0} {
+    lappend net_only [list setup $name $slack_max(2.0,$name)]
+  }
+  if {$slack_min(1.0,$name) >= 0.0 && $slack_min(0.0,$name) < 0.0} {
+    lappend net_only [list hold $name $slack_min(0.0,$name)]
+  }
+}
+puts "Nets failing only under coupling: [llength $net_only]"
+foreach entry [lsort -real -index 2 $net_only] {
+  puts [format "  %-5s %-70s %8.1f" {*}$entry]
+}
+
+# Rank the nets by coupling share
+# Nets under 1 fF of coupling are left out, since a short stub can be all coupling and still harmless.
+set shares {}
+foreach net $all_nets {
+  set name [get_full_name $net]
+  set couple [expr {$wire(1.0,$name) - $wire(0.0,$name)}]
+  if {$couple < 1e-15 || ![info exists pin_cap($name)]} {
+    continue
+  }
+  lappend shares [list $name [expr {$couple / ($wire(1.0,$name) + $pin_cap($name))}]]
+}
+set ranked [lrange [lsort -real -decreasing -index 1 $shares] 0 [dict get $options ranked]-1]
+
+# Measure the routed length of the listed nets
+proc plain {name} {
+  string map {\\ {}} $name
+}
+set listed {}
+dict for {name pattern} $bus_nets {
+  dict set listed [plain $name] 0
+}
+foreach entry $ranked {
+  dict set listed [plain [lindex $entry 0]] 0
+}
+progress "measuring [dict size $listed] nets in $def_file"
+set stream [open $def_file]
+fconfigure $stream -buffersize 1048576
+set units 0
+set in_nets 0
+set current ""
+while {[gets $stream line] >= 0} {
+  if {!$in_nets} {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+    if {[regexp {^NETS \d+} $line]} {
+      set in_nets 1
+    }
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> name]} {
+    set current [expr {[dict exists $listed [plain $name]] ? [plain $name] : ""}]
+  }
+  if {$current eq "" || ![regexp {(?:ROUTED|NEW)\s+\S+\s+(.*)$} $line -> shape]} {
+    continue
+  }
+  set x ""
+  set y ""
+  set length 0
+  foreach {point px py} [regexp -all -inline {\(\s+([-0-9*]+)\s+([-0-9*]+)(?:\s+-?[0-9]+)?\s+\)} $shape] {
+    if {$px eq "*"} {
+      set px $x
+    }
+    if {$py eq "*"} {
+      set py $y
+    }
+    if {$x ne ""} {
+      set length [expr {$length + abs($px - $x) + abs($py - $y)}]
+    }
+    set x $px
+    set y $py
+  }
+  dict incr listed $current $length
+}
+close $stream
+if {!$units || !$in_nets} {
+  error "cannot parse the nets of $def_file"
+}
+
+# Print the listed nets
+proc net_line {name} {
+  global wire pin_cap slack_max listed units
+  set ground $wire(0.0,$name)
+  set couple [expr {$wire(1.0,$name) - $ground}]
+  set total [expr {$wire(1.0,$name) + $pin_cap($name)}]
+  format "%-48s %8.1f %7.2f %7.2f %6.3f %8.1f %8.1f" $name [expr {[dict get $listed [plain $name]] / double($units)}] \
+    [expr {$couple * 1e15}] [expr {$ground * 1e15}] [expr {$couple / $total}] \
+    [expr {$slack_max(1.0,$name)}] [expr {$slack_max(2.0,$name)}]
+}
+set heading [format "%-48s %8s %7s %7s %6s %8s %8s" net "um" "Cc fF" "Cg fF" share "setup1" "setup2"]
+puts "\nBroadcast nets (slack in ps at factor 1.0 and 2.0)"
+foreach pattern [dict get $options buses] {
+  set members [dict keys [dict filter $bus_nets value $pattern]]
+  set members [lsort -dictionary [lmap name $members {expr {[info exists pin_cap($name)] ? $name : [continue]}}]]
+  if {![llength $members]} {
+    continue
+  }
+  set shares [lmap name $members {expr {($wire(1.0,$name) - $wire(0.0,$name)) / ($wire(1.0,$name) + $pin_cap($name))}}]
+  set lengths [lmap name $members {expr {[dict get $listed [plain $name]] / double($units)}}]
+  set worst_nominal [tcl::mathfunc::min {*}[lmap name $members {set slack_max(1.0,$name)}]]
+  set worst_doubled [tcl::mathfunc::min {*}[lmap name $members {set slack_max(2.0,$name)}]]
+  puts [format "%s: %d nets, longest %.0f um, coupling share mean %.3f max %.3f, worst setup %.1f ps at 1.0, %.1f ps at 2.0" \
+    $pattern [llength $members] [tcl::mathfunc::max {*}$lengths] \
+    [expr {[tcl::mathop::+ {*}$shares] / [llength $shares]}] [tcl::mathfunc::max {*}$shares] \
+    [expr {$worst_nominal}] [expr {$worst_doubled}]]
+  puts $heading
+  foreach name $members {
+    puts [net_line $name]
+  }
+}
+puts "\nNets with the largest coupling share"
+puts $heading
+foreach entry $ranked {
+  puts [net_line [lindex $entry 0]]
+}
+progress "done"
