@@ -20,7 +20,12 @@ come from the review of release 1.3's frame done fix, given only the requirement
 interface. It worked the set against the clear, reads in the cycle of a set, resets with the last quad held, the
 claim that one TLAST quad is in flight after ``frame_captured``, the long wires and ``m_axis_tready`` at 941 ps, hold
 and the chains with used spare flops, and equivalence, LVS, the frozen layers and the rerouted nets, and found
-those sound but for the rows below.
+those sound but for the rows below. Rows N1 to N10 come from the review of release 1.4's power and area recovery,
+given only the requirements, the plan and the power breakdown of run 044, before the layout changed. It worked
+crosstalk on the unprotected nets at 941 ps, hold at FF with fewer hold buffers, the memories' clock gates against
+the ring crossing, resets and scan shift, the chain order by clock leaf, the drop at the new power, the SLVT share
+and the spares' reach, and found the gate's enable timing, the resets, the ring crossing, shift, the chain lengths,
+the SLVT share, the drop and the spares sound but for the rows below.
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +476,75 @@ those sound but for the rows below.
      - The test plan states the assumption; the bench fails if a read and a write of ``STATUS`` take a different
        number of ring cycles. A copy of the patched RTL in which the clear wins fails the aimed write.
      - bench run ``rewrite`` (run 041)
+   * - N1
+     - The top's logic region held 7,611.7 um2 of cells at 52.2%. Taking out the crosstalk repair's 711 um2 alone
+       leaves 47.3%, below the band's floor of 49%, and the hold buffers as well leave about 43%, so the floorplan
+       and utilization checks fail.
+     - high
+     - The outline is fixed by the SoC and no cell is added or kept to fill it, so the miss is listed in
+       ``signoff/pending`` with its figure (41.4%) and cause, as the release's targets allow. A smaller logic region
+       would move the tiles or the memories, which the SoC holds.
+     - ``make check-utilization-top`` and the floorplan check (runs 045 and 046)
+   * - N2
+     - The screen bounds hold with every coupling capacitor removed, so double spacing cannot cure a hold end that
+       fails the bound.
+     - medium
+     - Spacing serves the setup ends only. The last repair on extracted wires now also times the layout under the
+       bound (coupling doubled at SS, removed at FF) and repairs the ends that miss there with buffers and sizes. On
+       release 1.4's top it found setup at -5.3 ps and hold at -13.7 ps and added 14 cells, and the screen then
+       found no end failing.
+     - the ECO stage's log and the crosstalk screen on release 1.4's top (run 045)
+   * - N3
+     - Doubling and removing coupling bound the delay only for equal slews. A slow victim beside a fast neighbour
+       can see more than twice its coupling, or less than none.
+     - medium
+     - Not changed. The screen reports the slack left under the bound (the output quads keep 134 ps, the broadcast
+       buses 259 ps or more), which covers a larger factor on those nets, and the electrical check still holds every
+       slew limit. A screen with factors 3 and -1 was not run.
+     - crosstalk screen (run 045); sign-off's electrical item (run 046)
+   * - N4
+     - The screen scales clock nets like data, and the plan gave clock nets no spacing rule, so two leaves could
+       drift apart under coupling by more than the 3 ps hold margin.
+     - medium
+     - Every clock net of the top now gets the double-spacing rule. A screen with the clock nets scaled apart from
+       the data was not run.
+     - the global route stage's log and the crosstalk screen (run 045)
+   * - N5
+     - The screen's figures for the broadcast buses came from release 1.3's layout, with its 7,654 cures, and the
+       new layout has other neighbours.
+     - medium
+     - The screen was run again on each of release 1.4's layouts: without protection 93 setup ends failed only
+       under the bound (none on a broadcast bus), with the spacing rules 5 setup and 5 hold ends, and with the
+       repair under the bound none.
+     - crosstalk screen on release 1.4's layouts (run 045)
+   * - N6
+     - The screen covers the top only, and the tile's hold margin also drops to 3 ps without the router's own
+       allowance for coupling, eight times over.
+     - medium
+     - The tile's last repair also times it under the bound: setup +33.4 ps at SS with coupling doubled and hold
+       +2.3 ps at FF with it removed, so no cell was needed. The screen script itself was not run on the tile.
+     - the tile's ECO stage log (run 045); sign-off's slack item and flat timing (run 046)
+   * - N7
+     - Grouping a chain by leaf could move the chain's last flop forward, and a spare flop could become last.
+     - low
+     - The regrouping keeps each chain's first and last flop in place and groups only the flops between them.
+     - the floorplan check's chain items and the shift simulation (run 046)
+   * - N8
+     - With the gate, a memory that is not accessed holds its last word instead of an unknown, so a lost read
+       enable would no longer show as unknown data.
+     - low
+     - None: the line store takes a macro's data only in the cycle after that macro's read, by a register of the
+       read, and the bench compares every output bit-exact with the model.
+     - the bench's bit-exact runs (run 046)
+   * - N9
+     - With the memories clocked ahead at FF, a read path holds only while the memory's clock to output exceeds the
+       lead, uncertainty and margin.
+     - low
+     - The plan gives the memory's clock to output at FF (196 ps, an estimate from the typical view) against about
+       80 ps.
+     - sign-off's slack item, hold at FF (run 046)
+   * - N10
+     - The plan credited 2.8 mW to the crosstalk repair, where run 044 gives 2.4 mW, of which 0.7 mW is its own.
+     - low
+     - The plan quotes 2.4 mW and 0.7 mW.
+     - run 044

@@ -1000,8 +1000,10 @@ least 259 ps of setup slack under the bound (the output quads 134 ps), so they n
 failed only under the bound were the window's and line store's read registers, the collector's FIFO, the
 unpacker's state and a clock net, 93 setup ends at SS, worst -100 ps. Their data nets, three gates back from the
 register, and every clock net get a routing rule of double spacing (``crosstalk_endpoints`` in the top's
-settings), and the screen is run again on the result. A hold end that fails the bound needs delay, not spacing,
-since the bound already takes its coupling away.
+settings). A hold end that fails the bound needs delay, not spacing, since the bound already takes its coupling
+away. The last repair on extracted wires therefore times each level under the bound as well, and buffers or sizes
+the few ends that miss there (``crosstalk_bound``). With both, the screen finds no end of the top failing under the
+bound.
 
 Utilization. The tile's core stays at its released outline (83.86 x 86.40 um), and fewer hold buffers take the tile
 below 54%. The top's logic region loses the repair and hold buffers and falls below its band of 52% +-3 points.

@@ -65,6 +65,34 @@ if {[sta::worst_slack -max] < $setup_margin} {
 if {[sta::worst_slack -min] < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 }
+
+# Repair what misses under the crosstalk bound
+# With every coupling capacitor doubled each neighbour switches against the net at SS, and with none each switches
+# along with it at FF. The few ends that miss there get buffers and sizes, since spacing cannot cure hold. The
+# extracted wires are read back as they are afterwards, and the margins are checked again.
+if {[info exists crosstalk_bound] && $crosstalk_bound} {
+  read_spef -corner ss -coupling_reduction_factor 2 $build/eco_ss.spef
+  read_spef -corner ff -coupling_reduction_factor 0 $build/eco_ff.spef
+  set bound_before [list setup_ps [format %.1f [sta::worst_slack -max -corner [sta::find_corner ss]]] \
+    hold_ps [format %.1f [sta::worst_slack -min -corner [sta::find_corner ff]]]]
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0
+  }
+  if {[sta::worst_slack -min] < 0} {
+    repair_timing -hold -hold_margin 0 {*}$::hold_repair_options
+  }
+  set bound_after [list setup_ps [format %.1f [sta::worst_slack -max -corner [sta::find_corner ss]]] \
+    hold_ps [format %.1f [sta::worst_slack -min -corner [sta::find_corner ff]]]]
+  puts "eco: under the crosstalk bound, before $bound_before, after $bound_after"
+  read_spef -corner ss $build/eco_ss.spef
+  read_spef -corner ff $build/eco_ff.spef
+  if {[sta::worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  if {[sta::worst_slack -min] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+  }
+}
 global_connect
 
 # Legalize the new and resized cells alone

@@ -99,6 +99,8 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 
 # Timing repair
+# The last repair on extracted wires also meets setup and hold under the crosstalk bound.
+set crosstalk_bound 1
 set setup_margin 10
 set hold_margin 3
 
