@@ -103,8 +103,9 @@ set_propagated_clock [all_clocks]
 read_parasitics
 
 # Count the drivers that the parasitics missed
+# An output left open, such as a spare cell's, or one whose net has no load, has no parasitics and is not counted.
 sta::redirect_string_begin
-set failed [catch {report_parasitic_annotation} message]
+set failed [catch {report_parasitic_annotation -report_unannotated} message]
 set annotation [sta::redirect_string_end]
 if {$failed} {
   error $message
@@ -112,10 +113,31 @@ if {$failed} {
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "no parasitic annotation report"
 }
+set open_outputs 0
+set missed {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "unannotated driver $name is not a pin of the design"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr open_outputs
+  } else {
+    lappend missed $name
+  }
+}
+if {$open_outputs + [llength $missed] != $unannotated} {
+  error "read [expr {$open_outputs + [llength $missed]}] of $unannotated unannotated drivers"
+}
 set drivers [llength [get_pins -hierarchical -filter "direction == output"]]
-puts "$check_name: $unannotated of $drivers driver pins without parasitics"
-if {$unannotated > 0.01 * $drivers} {
-  error "parasitics miss $unannotated of $drivers drivers"
+puts "$check_name: $unannotated of $drivers driver pins without parasitics, $open_outputs of them open or without loads"
+if {[llength $missed]} {
+  error "parasitics miss [llength $missed] connected drivers, such as [lindex $missed 0]"
 }
 
 # Report each corner
