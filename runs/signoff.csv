@@ -6,18 +6,18 @@ rms_tile,bench_quad_cycles_W256,8
 rms_tile,bench_quad_cycles_burst_W256,7.5
 rms_tile,bench_workload_from_ns,12052.3
 rms_tile,bench_workload_to_ns,26335.8
-rms_tile,cell_area_um2,3862.93
+rms_tile,cell_area_um2,3671.36
 rms_tile,core_area_um2,6882.58
 rms_tile,die_area_um2,7245.68
 rms_tile,excepted_endpoints,0
 rms_tile,exceptions,2
-rms_tile,hold_slack_ns,0.010784
+rms_tile,hold_slack_ns,0.00242
 rms_tile,period_ns,0.941
-rms_tile,power_mw,5.98845
-rms_tile,setup_slack_ns,0.03104
+rms_tile,power_mw,5.93307
+rms_tile,setup_slack_ns,0.040046
 rms_tile,synth_cells,18216
 rms_tile,timed_endpoints,22112
-rms_tile,wire_length_um,108116
+rms_tile,wire_length_um,107773
 rms_top,bench_cycles,28213
 rms_top,bench_mac_lanes,16
 rms_top,bench_quad_cycles,8
@@ -25,21 +25,21 @@ rms_top,bench_quad_cycles_W256,8
 rms_top,bench_quad_cycles_burst_W256,7.5
 rms_top,bench_workload_from_ns,12052.3
 rms_top,bench_workload_to_ns,26335.8
-rms_top,cell_area_um2,7611.69
+rms_top,cell_area_um2,6029.4
 rms_top,core_area_um2,65276.4
 rms_top,die_area_um2,97833.4
-rms_top,excepted_endpoints,1662
+rms_top,excepted_endpoints,1666
 rms_top,exceptions,20
-rms_top,hold_slack_ns,0.009304
+rms_top,hold_slack_ns,0.00289
 rms_top,max_delays_ns,5.941
 rms_top,outline_aspect,1.3078
 rms_top,period_ns,0.941
-rms_top,power_mw,98.0496
+rms_top,power_mw,83.7872
 rms_top,quad_cycles_at_16_lanes,8
-rms_top,setup_slack_ns,0.061279
-rms_top,synth_cells,23553
-rms_top,timed_endpoints,48752
-rms_top,wire_length_um,624842
+rms_top,setup_slack_ns,0.059028
+rms_top,synth_cells,23569
+rms_top,timed_endpoints,48770
+rms_top,wire_length_um,601486
 rms_top_eco1,bench_cycles,28213
 rms_top_eco1,bench_mac_lanes,16
 rms_top_eco1,bench_quad_cycles,8
