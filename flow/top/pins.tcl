@@ -178,19 +178,28 @@ for {set first 0} {$first < [llength $south_pins]} {incr first $pins_per_region}
 puts "pins: [llength $port_registers] stream port registers kept under their pins"
 
 # West pins
-# Ring, clock, reset, scan and test pins go to the west edge wherever no block stands at the core's edge,
-# which is the channel between the two tiles of the west stack. Each block keeps them 0.2 um off its
-# edge, and the corners of the core margin take none.
-set pin_clearance 0.2
-set exclusions {-exclude bottom:* -exclude top:* -exclude right:*}
-lappend exclusions -exclude left:0-[format %.3f [expr {[$core yMin] / double($dbu)}]]
-lappend exclusions -exclude left:[format %.3f [expr {[$core yMax] / double($dbu)}]]-[format %.3f $die_height]
-foreach inst $blocks {
-  set box [$inst getBBox]
-  if {[$box xMin] <= [$core xMin]} {
-    set low [expr {max(0.0, [$box yMin] / double($dbu) - $pin_clearance)}]
-    set high [expr {min($die_height, [$box yMax] / double($dbu) + $pin_clearance)}]
-    lappend exclusions -exclude left:[format %.3f $low]-[format %.3f $high]
+# Ring, clock, reset, scan and test pins stand where the SoC has them since release 1.3, in the channel between the
+# two tiles of the west stack, as flow/pin_order_west.txt lists them.
+set west_pins 0
+set west_file [open flow/pin_order_west.txt]
+foreach line [split [read $west_file] "\n"] {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  lassign $line pin direction layer x y
+  if {[$block findBTerm $pin] eq "NULL"} {
+    error "pins: no port $pin for the west edge"
+  }
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size {0.084 0.024}
+  incr west_pins
+}
+close $west_file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    error "pins: port [$bterm getName] has no place"
   }
 }
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$exclusions
+puts "pins: $west_pins west pins placed from flow/pin_order_west.txt"
