@@ -10,7 +10,9 @@ the ports, pins, outline, grid and tile: where ECO 1 changes a figure, the secti
 so. Release 1.2 (tag ``v1.2``, runs 039 and 040) builds ECO 1 from ``rtl/`` with spare cells in both levels and
 keeps the ports, pins, outline and SRAMs; the sections Supply and power, Spare cells and Status give what it changes.
 Release 1.3 is release 1.2 with ECO 2 in the metal layers alone, which adds the frame done bit ``STATUS[6]``; the
-section ECO 2 gives the layers it changes, and its views, in ``build/handoff_eco2/``, are the ones to integrate.
+section ECO 2 gives the layers it changes. Release 1.4 (runs 046 and 047) is a new base with release 1.3's function
+built from ``rtl/``, and its views in ``build/handoff/`` are the ones to integrate; the section Release 1.4 gives
+what changes for you.
 
 Hand-off views
 --------------
@@ -103,9 +105,10 @@ check-floorplan-top``) reads the routed top and compares the placed south pins w
 ``pin_order PASS 168 south pins in the order of pin_order.txt, out of order: none``.
 
 The ring, clock, reset, scan and test pins lie on the west edge on M4, in the channel between the two tiles of the
-west stack. ``flow/pin_order_west.txt`` lists each of them with its layer and position, south to north. It is
-generated from the routed top by ``scripts/west_pins.py``. No signal pin or wire of the block is above M7, and M8 and
-M9 carry only the supply.
+west stack. ``flow/pin_order_west.txt`` lists each of them with its layer and position, south to north. It was
+generated from release 1.3's routed top (run 042) by ``scripts/west_pins.py``, and from release 1.4 on the flow
+places the west pins from it, so they stay where the SoC has them. No signal pin or wire of the block is above M7,
+and M8 and M9 carry only the supply.
 
 Clocks
 ------
@@ -314,6 +317,39 @@ change. The netlist, the SPEF, the GDS and the timing models change. ``m_axis_tr
 logic beside the output collector, and the models carry its new arcs. The ``ID`` register reads the same in releases
 1.2 and 1.3, so software cannot tell them apart; you tell them apart by the hand-off you integrate.
 
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's function, ports, pins, outline, tile arrangement and power grid, and rebuilds every
+layer. Its LEF abstract equals release 1.3's pin by pin (``scripts/compare_lef.py``, run 046), so the SoC
+floorplan needs no change. The netlist, SPEF, GDS and timing models change. ``ID`` reads 0x524D5314, so software can
+tell release 1.4 from the releases before it (:doc:`interface`, Identification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - workload power at TT (estimate)
+     - 98.1 mW
+     - 83.8 mW
+   * - static IR drop, VDD
+     - 1.35%
+     - 1.06%
+   * - placed cells of the top, of a tile
+     - 48,157, 22,583
+     - 30,150, 19,910
+   * - setup slack at SS, hold slack at FF
+     - +52.5 ps, +6.9 ps
+     - +59.0 ps, +2.9 ps
+
+The line store memories are clocked through clock gates of their own, which open on their chip enables, and each
+memory takes its clock ahead of the flops around it. With ``scan_en`` high every gate is open, as before. The hold
+slack at FF is smaller than in release 1.3 because the hold repair now aims at 3 ps, which the plan derives, and
+your top's timing at the block's pins should use the release 1.4 models. ECO 2's make target, configuration and
+hand-off folder belong to tag ``v1.3``.
+
 Spare cells
 -----------
 
@@ -351,3 +387,8 @@ signoff`` from a clean checkout, and again with the release bars in run 043. The
 build are release 1.3's. ``signoff/pending`` is empty.
 
 The SRAMs have typical-only views, so the timing models near them and the power are estimates.
+
+Release 1.4 gave SIGNOFF PASS at ``rms_tile`` and ``rms_top`` in run 046, ``make signoff`` from a clean checkout,
+and again with the release bars in run 047. Every own check passed but the top's utilization, which stands in
+``signoff/pending`` (41.4% of the logic region against 52% +-3, since the repair and hold buffers went and the
+outline is fixed). The views in ``build/handoff/`` of that build are release 1.4's.
