@@ -333,16 +333,16 @@ tell release 1.4 from the releases before it (:doc:`interface`, Identification).
      - release 1.4
    * - workload power at TT (estimate)
      - 98.1 mW
-     - 83.8 mW
+     - 84.4 mW
    * - static IR drop, VDD
      - 1.35%
-     - 1.06%
+     - 1.28%
    * - placed cells of the top, of a tile
      - 48,157, 22,583
-     - 30,150, 19,910
+     - 31,069, 19,910
    * - setup slack at SS, hold slack at FF
      - +52.5 ps, +6.9 ps
-     - +59.0 ps, +2.9 ps
+     - +127.9 ps, +2.2 ps
 
 The line store memories are clocked through clock gates of their own, which open on their chip enables, and each
 memory takes its clock ahead of the flops around it. With ``scan_en`` high every gate is open, as before. The hold
@@ -390,5 +390,5 @@ The SRAMs have typical-only views, so the timing models near them and the power 
 
 Release 1.4 gave SIGNOFF PASS at ``rms_tile`` and ``rms_top`` in run 046, ``make signoff`` from a clean checkout,
 and again with the release bars in run 047. Every own check passed but the top's utilization, which stands in
-``signoff/pending`` (41.4% of the logic region against 52% +-3, since the repair and hold buffers went and the
+``signoff/pending`` (42.8% of the logic region against 52% +-3, since the repair and hold buffers went and the
 outline is fixed). The views in ``build/handoff/`` of that build are release 1.4's.

@@ -9,67 +9,72 @@ hardened on ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) as eight copies of
 
 ![Routed top: two tile stacks at the west and east edges, four tiles across the north, the memories between two spines](doc/rms_top.png)
 
-The picture is release 1.2's routed top of run 039 (commit b947d6c), drawn by `make picture`. Release 1.3 keeps every
-cell and every wire of it but 57 nets on M1 to M5.
+The picture is release 1.4's routed top, drawn by `make picture` from the build of run 045 (commit e7aa0f7), whose
+databases run 046 rebuilt.
 
 ## Status
 
-Work on release 1.4 has begun. `rtl/` now holds ECO 2's change, so the next base has release 1.3's function, and
-`tb/` is release 1.3's bench. `ID` reads 0x524D5314 from this base on, with its revision bits driven by tie cells
-that a fix in the metal layers can move (doc/interface.rst, Identification), and the interface's Resets section now
-gives the first ring request that the core takes after a core reset in ring cycles. ECO 2's make target and its CI
-steps are retired. Nothing of release 1.4 is signed off yet, and the figures below are release 1.3's.
+Release 1.4 is a new base at release 1.3's function: ECO 2's frame done bit `STATUS[6]` is part of `rtl/`, and
+`ID` reads 0x524D5314, with its revision bits on tie cells that a fix in the metal layers can move
+(doc/interface.rst, Identification). It recovers power and area that release 1.3 spent without need (doc/plan.rst,
+Power and area recovery): the idle line store memories are no longer clocked, the scan chains follow the clock
+tree's leaves, the hold repairs aim at a margin derived in the plan, and the router no longer buffers nets against
+crosstalk that the project's own screen finds harmless. Workload power is 84.4 mW against release 1.3's 98.1 mW
+(-13.9%), the tile is used to 53.3% against 56.1%, and the top holds 31,069 cells against 48,157.
 
-Release 1.3 is released: tag `v1.3`. It is release 1.2 with ECO 2, which adds the sticky frame done bit `STATUS[6]`
-in the metal layers alone on release 1.2's routed top (30 spare cells, 57 nets rerouted on M1 to M5, no cell added,
-moved, removed or resized). To rebuild it, check out `v1.3` and run `make signoff`, which builds release 1.2's tile
-and top and then `make rms_top_eco2`. `make signoff` from a clean checkout (run 042) gave SIGNOFF PASS at `rms_tile`
-(28 checks), `rms_top` (30) and `rms_top_eco2` (31, its `[frozen]` table included), and `signoff run --release`
-passed on all three (run 043). The ECO's configuration had to be fixed during run 042, so that run was not one
-uninterrupted `make signoff`.
+RELEASE_STATUS
 
 Open and known:
 
-- The SRAMs have typical timing views only, so paths through them and the power are estimates.
+- The top's logic region is used to 42.8%, outside its band of 52% +-3 points, because the repair and hold buffers
+  went and the outline is fixed by the SoC. `utilization_top` and `floorplan_top` stand in `signoff/pending`; no
+  cell is added to fill the region.
+- Crosstalk is not timed by the sign-off command. The project's screen (`scripts/crosstalk_screen.tcl`) bounds it
+  with every coupling capacitor doubled or removed and no timing windows; every end of the top passes that bound
+  (run 045), but the screen was run in mode func only, at SS and FF, on the top only. The tile passes the same bound
+  in its last repair.
+- Hold slack at FF is +2.2 ps at the top and +2.4 ps in the tile (3 ps margin in the flow), and flat timing gives
+  +1.4 ps. The margin is derived in the plan; a later corner or model with more spread needs it reviewed.
+- The SRAMs have typical timing views only, so paths through them and the power are estimates. The sign-off
+  command counts each SRAM's view power and its fixed figure both.
+- The top's clock power rose by 0.9 mW (1,917 tree cells against 1,245, every clock net double-spaced); not
+  analysed further.
 - The tile's locked cell limit (52,000) and the top's (32,000) are twice the specification's estimates (26,000 and
   16,000); they are listed here and not changed.
-- The tile's unit borders are not kept in synthesis, so a fix inside the tile can spread over its units; that was
-  not measured.
-- The top's mutant survivors at release 1.3 are 2 and 29 and the tile's 8, 91, 94 and 107.
+- The top's mutant survivors are 2 and 29 and the tile's 8, 91, 94 and 107.
 - The bench's checks of a read and a write aimed at the cycle of a frame's last transfer assume that a write takes
   effect in the cycle in which a read sent the same way takes its value (doc/test_plan.rst, Frame done).
-- The bench takes about 58 s for its twelve runs, above the 40 s that sign-off asks for.
+- The bench takes about 55 to 61 s for its twelve runs, above the 40 s that sign-off asks for.
 
-Release 1.2 (tag `v1.2`, commit b947d6c, runs 039 and 040), release 1.1 (tag `v1.1`, commit 11264c3, runs 031 and
-032) and release 1.0 (tag `v1.0`, commit 77a3e0e, runs 023 and 024) are signed off. To rebuild one, check out its
-tag and run `make signoff` (release 1.1's builds ECO 1 on release 1.0's routed top with `eco/line_store.patch`).
+Release 1.3 (tag `v1.3`, runs 042 and 043) is release 1.2 with ECO 2 made in the metal layers alone. To rebuild
+it, check out `v1.3` and run `make signoff`, which builds release 1.2's tile and top and then the ECO; a clean
+clone of `v1.3` rebuilt run 042's three databases (run 046). Release 1.2 (tag `v1.2`, runs 039 and 040), release
+1.1 (tag `v1.1`, runs 031 and 032) and release 1.0 (tag `v1.0`, runs 023 and 024) are signed off the same way.
 
 ## Targets and results
 
-Release 1.3's figures come from run 042, `make signoff` of commit e3bdddb (8afb05d for the ECO's sign-off) from a
-clean checkout. The tile and release 1.2's top are the same databases as run 039's, whose figures they repeat.
+The figures come from run 046, `make signoff` of commit COMMIT from a clean checkout. Release 1.3's are run 042's.
 
-| target | limit | tile | top, release 1.2 | top, release 1.3 (ECO 2) |
+| target | limit | tile | top | top, release 1.3 |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS, `[frozen]` included |
-| sustained rate, 16 lanes, at 6,144 pixels | 8 cycles a quad | | 8.0 (long runs pass) | 8.0 (long runs pass) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| sustained rate, 16 lanes, at 6,144 pixels | 8 cycles a quad | | 8.0 (long runs pass) | 8.0 |
 | MAC lanes | 12 to 16 | 16 | | |
-| cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 22,583 placed | 23,553 synthesized, 48,157 placed | 23,575 synthesized, 48,157 placed |
-| cells added, removed, resized, moved by the ECO | 0 | | | 0, 0, 0, 0 |
-| spare cells used / left | | 0 / 240 | 0 / 933 | 30 / 903 |
-| nets rerouted, layers changed | at most 57 (plan) | | | 57, M1 to M5 and V1 to V4 |
-| setup slack at SS, 941 ps, 5% OCV | >= 0 | +31.0 ps | +61.3 ps | +52.5 ps |
-| hold slack at FF | >= 0 | +10.8 ps | +9.3 ps | +6.9 ps |
-| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +25.9 / +10.0 ps | +25.9 / +10.0 ps |
-| register file share of tile cell area | <= 40% | 9.4% | | |
+| cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 19,910 placed | 23,569 synthesized, 31,069 placed | 23,575, 48,157 |
+| hold buffers, crosstalk repair buffers | | 81, 4 | 896, 317 | 10,970, 8,219 |
+| setup slack at SS, 941 ps, 5% OCV | >= 0 | +40.0 ps | +127.9 ps | +52.5 ps |
+| hold slack at FF | >= 0 | +2.4 ps | +2.2 ps | +6.9 ps |
+| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +36.4 / +1.4 ps | +25.9 / +10.0 ps |
+| crosstalk screen, ends failing under the bound | none (own) | | 0 | 92 |
+| register file share of tile cell area | <= 40% | 9.9% | | |
 | weight latency | <= 5 cycles | | 4 cycles | 4 cycles |
-| static IR drop | 1% tile, 2% top | 0.19% | 1.35% (VDD), 1.06% (VSS) | 1.35% / 1.06% |
-| SLVT share of cells | <= 25% | 7.2% | 5.5% | 5.5% |
-| utilization | 54% tile, 52% top logic region | 56.1% | 52.2% | 52.2% |
-| outline | about 4:3, top at most 98,500 um2 | 83.86 x 86.40 um | 357.70 x 273.51 um | same |
+| static IR drop | 1% tile, 2% top | 0.20% | 1.28% | 1.35% |
+| SLVT share of cells | <= 25% | 7.6% | 3.3% | 5.5% |
+| utilization | tile at most 54%, top logic region 52% | 53.3% | 42.8% (pending) | 56.1%, 52.2% |
+| outline | about 4:3, top at most 98,500 um2 | 83.86 x 86.40 um | 357.70 x 273.51 um, LEF equal to release 1.3's | same |
 | scan chains, shift simulation | every chain | 8 of 8 | 9 of 9 | 9 of 9 |
 | slow-sink widths with a wait of the sink | none of 26 | | 0 of 26 | 0 of 26 |
-| power on the workload at TT (estimate) | | 5.99 mW | 98.0 mW | 98.1 mW |
+| power on the workload at TT (estimate) | top at most 88.3 mW | 5.93 mW | 84.4 mW | 98.1 mW |
 
 ## Spare cells and later fixes
 
@@ -77,7 +82,8 @@ Each level carries islands of 15 spare cells (inverters, NAND, NOR, AND-OR, OR-A
 multiplexer, two scan flops and ties) on a 21.5 um grid, named `spare_C_R_KIND_N`, inputs tied low, outputs open.
 The spare flops are on the clock tree and on the scan chains, never last in a chain. doc/integration.rst says how
 a fix uses them. ECO 2 was the first fix made with them (its scripts are at tag `v1.3`); ECO 1's scripts stay in
-`eco/` for a later fix to start from, and make no longer calls them.
+`eco/` for a later fix to start from, and make no longer calls them. From release 1.4 on, `ID`'s eight revision bits
+each hang on a tie cell of their own, so a fix can change the revision by moving a bit to a spare tie cell.
 
 ## Using the repository
 
