@@ -6,3 +6,5 @@
 043,2026-12-24,rms_top_eco2,signoff --release,52.5,0,6.9,,0,7611.7,release bars on the build of run 042: SIGNOFF PASS at rms_tile rms_top and rms_top_eco2; CI 12 of 12 at e3bdddb and 941c429; clean clone of v1.2 rebuilt run 039's final.def checksums
 044,2026-12-25,rms_top_eco2,power breakdown,52.5,0,6.9,,0,7611.7,release 1.3 on the workload at TT by level unit and kind (scripts/power_breakdown.py on run 042/043 reports): 98.05 mW = 8 tiles 47.9 + SRAM views 18.1 (11.4 of it idle line store macros clocked) + SRAM figures 17.0 + top cells 15.0; waste: idle SRAM clocks; crosstalk repair 2.4 mW and 711 um2; 10970 hold buffers at the top (884 um2) and 2770 a tile
 045,2026-12-25,rms_top,signoff --record,127.9,0,2.2,,0,6231.6,release 1.4 recovery on the working build (e7aa0f7): memory clock gates fed 4 levels ahead; chains by clock leaf; hold margin 3 ps without padding; crosstalk cures off with spacing and repair under the crosstalk bound (screen: 0 ends fail); west pins from release 1.3; SIGNOFF PASS rms_tile (+40.0/+2.4) and rms_top; 84.4 mW (98.1); tile 53.3%; top region 42.8% pending; hold buffers 896 (10970)
+046,2026-12-25,rms_top,signoff,127.9,0,2.2,,0,6231.6,release 1.4 (e135a0b): make signoff from a clean clone beside the lock in 68 min; SIGNOFF PASS rms_tile (28) and rms_top (30) with lock and record; own checks pass but utilization_top and floorplan_top (42.8% pending); final.def equal to run 045; LEF equal to release 1.3; v1.3 clone rebuilt run 042 databases; CI 10 of 10
+047,2026-12-25,rms_top,signoff --release,127.9,0,2.2,,0,6231.6,release bars on the build of run 046: SIGNOFF PASS at rms_tile (12 min) and rms_top (23 min); survivors top 2 and 29, tile 8 91 94 107

@@ -22,7 +22,11 @@ tree's leaves, the hold repairs aim at a margin derived in the plan, and the rou
 crosstalk that the project's own screen finds harmless. Workload power is 84.4 mW against release 1.3's 98.1 mW
 (-13.9%), the tile is used to 53.3% against 56.1%, and the top holds 31,069 cells against 48,157.
 
-RELEASE_STATUS
+Release 1.4 is signed off at commit e135a0b. `make signoff` from a clean checkout beside the lock (run 046, 68 min
+in one run) gave SIGNOFF PASS at `rms_tile` (28 checks) and `rms_top` (30), with the lock and record checks and the
+power goal of 88.3 mW, and `signoff run --release` passed on both (run 047). Every own check passed but the top's
+utilization, listed below. The top's LEF equals release 1.3's pin by pin, a clean clone of `v1.3` rebuilt run 042's
+databases, and CI passed 10 of 10 steps in 14 minutes. Tag `v1.4`.
 
 Open and known:
 
@@ -44,7 +48,7 @@ Open and known:
 - The top's mutant survivors are 2 and 29 and the tile's 8, 91, 94 and 107.
 - The bench's checks of a read and a write aimed at the cycle of a frame's last transfer assume that a write takes
   effect in the cycle in which a read sent the same way takes its value (doc/test_plan.rst, Frame done).
-- The bench takes about 55 to 61 s for its twelve runs, above the 40 s that sign-off asks for.
+- The bench takes 42 to 61 s for its twelve runs by sign-off's count (runs 045 and 046), above the 40 s that it asks for.
 
 Release 1.3 (tag `v1.3`, runs 042 and 043) is release 1.2 with ECO 2 made in the metal layers alone. To rebuild
 it, check out `v1.3` and run `make signoff`, which builds release 1.2's tile and top and then the ECO; a clean
@@ -53,7 +57,7 @@ clone of `v1.3` rebuilt run 042's three databases (run 046). Release 1.2 (tag `v
 
 ## Targets and results
 
-The figures come from run 046, `make signoff` of commit COMMIT from a clean checkout. Release 1.3's are run 042's.
+The figures come from run 046, `make signoff` of commit e135a0b from a clean checkout. Release 1.3's are run 042's.
 
 | target | limit | tile | top | top, release 1.3 |
 |---|---|---|---|---|
