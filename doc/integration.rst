@@ -297,8 +297,9 @@ ECO 2
 ECO 2 adds ``STATUS[6]``, frame done, which a driver polls for the end of each frame (:doc:`interface`, Frame
 done). It is made on release 1.2's routed top with 30 of its spare cells and changes no cell: the base layers, the
 placement, the clock tree, the ports, pins, outline and power grid are release 1.2's (:doc:`plan`, Frame done fix).
-``make rms_top_eco2`` builds it into ``build/rms_top_eco2`` and collects its views in ``build/handoff_eco2/``, with the
-same files as ``build/handoff/``. Its sign-off configuration is ``signoff/rms_top_eco2.toml``.
+At tag ``v1.3``, ``make rms_top_eco2`` builds it into ``build/rms_top_eco2`` and collects its views in
+``build/handoff_eco2/``, with the same files as ``build/handoff/``, and its sign-off configuration is
+``signoff/rms_top_eco2.toml``. From release 1.4 on, the frame done logic is part of ``rtl/``.
 
 .. list-table::
    :header-rows: 1

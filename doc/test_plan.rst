@@ -163,8 +163,9 @@ Frame done
 ----------
 
 ``STATUS[6]`` is set in the cycle after a frame's last quad is transferred and cleared by a write of 1 (section
-Frame done of :doc:`interface`). It comes with release 1.3, whose bench is this one with ``eco/frame_done.patch``
-applied; the runs keep their names, and the checks below are in that bench only. The bench sees the last transfer at ``m_axis`` and counts the frame ends there, so
+Frame done of :doc:`interface`). It came with release 1.3, and from release 1.4 on its logic and its checks are in
+``rtl/`` and ``tb/``; the runs keep their names. The bench sees the last transfer at ``m_axis`` and counts the frame
+ends there, so
 every case compares what the bit shows with the transfers. A polling driver reads ``STATUS`` and writes ``0x40``
 whenever bit 6 is 1, and it prints a line such as ``frame_done: 6 frames sent, 6 ends seen on STATUS[6], 1 seen on
 STATUS[9], 6 on m_axis``. The count on ``STATUS[9]`` is the falls of frame in progress between two of the same reads,
