@@ -55,10 +55,11 @@ value = "bench_quad_cycles * bench_mac_lanes / 16"
 max = 8.0
 
 # Outline, fixed at RTL freeze: about 4:3 and wider than tall, with the top's own cells at 52% of its
-# logic region and the tiles at 54% of theirs.
+# logic region and the tiles at 54% of theirs. From release 2.0 on it is sized to release 1.4's cells
+# (6,232 um2 in the logic region, tiles unchanged), which need about 2,600 um2 less than release 1.x.
 [[goal]]
 figure = "die_area_um2"
-max = 98500
+max = 96000
 
 [[goal]]
 figure = "outline_aspect"
