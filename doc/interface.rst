@@ -269,7 +269,8 @@ Identification
 ``ID`` reads 0x524D53 in bits [31:8] and the revision in bits [7:0]. From release 1.4 on, the revision holds the
 release number in two digits, [7:4] the major and [3:0] the minor one, and each of its eight bits is driven by a tie
 cell of its own, so that a release made in the metal layers alone can carry its own value. Releases 1.0 to 1.3 all
-read 0x01, so software cannot tell them apart by ``ID``.
+read 0x01, so software cannot tell them apart by ``ID``. Release 2.0 is release 1.4's function in a smaller outline
+for a new floorplan, and its ``ID`` is the only register that tells the two apart.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +281,8 @@ read 0x01, so software cannot tell them apart by ``ID``.
      - 0x524D5301
    * - 1.4
      - 0x524D5314
+   * - 2.0
+     - 0x524D5320
 
 Frame done
 ~~~~~~~~~~
