@@ -140,7 +140,7 @@ MACRO_GDS_rms_top = $(TOP_MACROS)/rms_tile.gds
 EMPTY_MACROS_rms_top = $(TOP_SRAMS)
 TOP_MACRO_FILES = $(MACRO_LEFS_rms_top) $(MACRO_GDS_rms_top) $(foreach corner,ss tt ff,$(TOP_MACROS)/rms_tile_$(corner).lib \
   $(foreach sram,$(TOP_SRAMS),$(TOP_MACROS)/$(sram)_$(corner).lib))
-LEVEL_INPUTS_rms_top = build/rms_top/macros.md5 $(wildcard flow/top/*.tcl)
+LEVEL_INPUTS_rms_top = build/rms_top/macros.md5 $(wildcard flow/top/*.tcl) flow/pin_order.txt flow/pin_order_west.txt
 TILE_VIEWS = build/rms_tile/views
 
 build/rms_top/macros.md5: FORCE $(TILE_VIEWS)/rms_tile_ss.lib build/rms_tile/final.gds

@@ -33,6 +33,7 @@ set widest_channel 10.0
 set macro_keepout 1.08
 set ring_chain 8
 set pin_order_file [file join $script_dir .. flow pin_order.txt]
+set west_order_file [file join $script_dir .. flow pin_order_west.txt]
 set synchronizer_first_stage *first_stage*
 
 # Read the spares that an ECO used, one instance a line, its first word
@@ -248,13 +249,18 @@ if {$design eq "rms_tile"} {
   item pin_sides [expr {[llength $misplaced] == 0 ? "PASS" : "FAIL"}] \
     "[llength $signal_pins] pins on the $side edge, elsewhere: [few $misplaced]"
 } else {
-  # Read the south edge order
+  # Read the south edge order and positions
   set south_pins {}
   set stream [open $pin_order_file]
   while {[gets $stream line] >= 0} {
     set line [string trim $line]
     if {$line ne "" && ![string match #* $line]} {
-      lappend south_pins $line
+      lassign $line name position
+      if {![string is double -strict $position]} {
+        error "$pin_order_file gives $name no position"
+      }
+      lappend south_pins $name
+      dict set south_x $name $position
     }
   }
   close $stream
@@ -262,9 +268,10 @@ if {$design eq "rms_tile"} {
     error "$pin_order_file lists no pin"
   }
 
-  # Hold the south pins to the order, west to east
+  # Hold the south pins to the order, west to east, and to their positions
   set last_x -inf
   set out_of_order {}
+  set moved {}
   foreach name $south_pins {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} {
@@ -281,10 +288,38 @@ if {$design eq "rms_tile"} {
       lappend out_of_order $name
     }
     set last_x $x
+    set offset [expr {($x - [[$block getDieArea] xMin]) / double($dbu) - [dict get $south_x $name]}]
+    if {abs($offset) > 0.0005} {
+      lappend moved "$name ([format %+.3f $offset] um)"
+    }
   }
   item pin_order [expr {[llength $out_of_order] == 0 ? "PASS" : "FAIL"}] \
     "[llength $south_pins] south pins in the order of [file tail $pin_order_file],\
     out of order: [few $out_of_order]"
+  item pin_positions [expr {[llength $moved] == 0 ? "PASS" : "FAIL"}] \
+    "[llength $south_pins] south pins at the positions of [file tail $pin_order_file], elsewhere: [few $moved]"
+
+  # Hold the west pins to their order, south to north
+  set west_order {}
+  set stream [open $west_order_file]
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend west_order [lindex $line 0]
+    }
+  }
+  close $stream
+  set west_found {}
+  foreach bterm $signal_pins {
+    if {[pin_side $bterm] eq "west"} {
+      set box [lindex [pin_box $bterm] 0]
+      lappend west_found [list [expr {[$box yMin] + [$box yMax]}] [$bterm getName]]
+    }
+  }
+  set west_found [lmap entry [lsort -integer -index 0 $west_found] {lindex $entry 1}]
+  item west_order [expr {$west_found eq $west_order ? "PASS" : "FAIL"}] \
+    "[llength $west_found] west pins, [llength $west_order] in [file tail $west_order_file],\
+    [expr {$west_found eq $west_order ? "same order" : "order differs"}]"
 
   # Hold the other pins to the west edge
   set west 0

@@ -93,11 +93,10 @@ foreach step [list $pair_pitch $back_pitch $pair_pitch] {
 # Stacks
 # Tiles 0 and 1 stand over each other at the west core edge and tiles 2 and 3 at the east one, under the
 # outer tiles of the north row. Both stacks turn their pins inwards to a spine.
-# Raise the stacks, and with them the north row and the memories, by a south strip of 6.48 um. The
-# strip gives the stream port registers and the paged line store room under the memories, and brings
-# the top's logic region to 52% of its cells (scripts/arrangements.py, run 020).
-set south_strip 6.48
-set stack_bottom [snap_up [expr {$core_margin + $south_strip}] $m4_pitch]
+# The stacks stand on the core's south edge. Release 1.x raised them and everything above by a south
+# strip of 6.48 um, which its buffers filled. The derivative's logic region is sized to release 1.4's cells, and
+# the stream port registers keep the rows that are left under the memories.
+set stack_bottom [snap_up $core_margin $m4_pitch]
 set stack_pitch [snap_up [expr {$tile_height + $west_pin_gap}] $m4_pitch]
 set stack_top [expr {$stack_bottom + $stack_pitch + $tile_height}]
 set north_y [snap_up [expr {$stack_top + $block_gap}] $m4_pitch]

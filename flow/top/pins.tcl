@@ -21,24 +21,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Span of the stream pins
-# The pins run under the west spine, the memories and the east spine, between the two stacks, which
-# stand on the core's south edge.
-set lowest_y [lindex [lsort -integer [lmap tile $tiles {[$tile getBBox] yMin}]] 0]
-set west_stack_x {}
-set east_stack_x {}
-foreach tile $tiles {
-  set box [$tile getBBox]
-  if {[$box yMin] == $lowest_y} {
-    lappend west_stack_x [$box xMax]
-    lappend east_stack_x [$box xMin]
-  }
-}
-set west_stack_x [lindex [lsort -integer $west_stack_x] 0]
-set east_stack_x [lindex [lsort -integer $east_stack_x] end]
-set pin_first [expr {$west_stack_x / double($dbu) + 2.0}]
-set pin_last [expr {$east_stack_x / double($dbu) - 2.0}]
-
 # Find the grid's M5 straps within 1 um of the south edge
 set blocked {}
 foreach net_name {VDD VSS} {
@@ -64,13 +46,18 @@ proc track_is_free {x blocked} {
 }
 
 # Stream pins
-# Read the neighbours' order and spread it evenly, each pin on the nearest free M5 track.
+# Each stays at its position of release 1.4 from the south-west corner, in the neighbours' order.
 set order_file [open flow/pin_order.txt]
 set south_pins {}
 foreach line [split [read $order_file] "\n"] {
   set line [string trim $line]
   if {$line ne "" && ![string match "#*" $line]} {
-    lappend south_pins $line
+    lassign $line pin x
+    if {![string is double -strict $x]} {
+      error "flow/pin_order.txt gives $pin no position"
+    }
+    lappend south_pins $pin
+    dict set pin_x $pin $x
   }
 }
 close $order_file
@@ -80,28 +67,19 @@ foreach bterm [$block getBTerms] {
     error "stream port $name is missing from flow/pin_order.txt"
   }
 }
-set pin_step [expr {($pin_last - $pin_first) / ([llength $south_pins] - 1)}]
-set index 0
-set previous -1.0
 foreach pin $south_pins {
   if {[$block findBTerm $pin] eq "NULL"} {
     error "flow/pin_order.txt names $pin, which is no port of the top"
   }
-  set wanted [expr {round(($pin_first + $index * $pin_step - $m5_offset) / $m5_pitch)}]
-  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
-    set x [expr {($wanted + $step) * $m5_pitch + $m5_offset}]
-    if {$x > $previous + 2 * $m5_pitch - 1e-6 && [track_is_free $x $blocked]} {
-      break
-    }
+  set x [dict get $pin_x $pin]
+  if {abs(($x - $m5_offset) / $m5_pitch - round(($x - $m5_offset) / $m5_pitch)) > 1e-3} {
+    error "$pin at $x um is off the M5 tracks"
   }
-  if {![track_is_free $x $blocked] || $x <= $previous} {
-    error "no free M5 track for $pin near [format %.3f $x] um"
+  if {![track_is_free $x $blocked]} {
+    error "$pin at $x um stands within two tracks of a strap"
   }
   place_pin -pin_name $pin -layer M5 -location [list $x [expr {$pin_depth / 2}]] \
     -pin_size [list 0.024 $pin_depth]
-  dict set pin_x $pin $x
-  set previous $x
-  incr index
 }
 
 # Find the register behind a port, through buffers and inverters
@@ -178,22 +156,50 @@ for {set first 0} {$first < [llength $south_pins]} {incr first $pins_per_region}
 puts "pins: [llength $port_registers] stream port registers kept under their pins"
 
 # West pins
-# Ring, clock, reset, scan and test pins stand where the SoC has them since release 1.3, in the channel between the
-# two tiles of the west stack, as flow/pin_order_west.txt lists them.
-set west_pins 0
+# Ring, clock, reset, scan and test pins keep release 1.4's order, south to north, two M4 tracks apart and
+# centred in the channel between the two lowest tiles on the west core edge.
 set west_file [open flow/pin_order_west.txt]
+set west_pins {}
 foreach line [split [read $west_file] "\n"] {
   if {[string match "#*" $line] || [string trim $line] eq ""} {
     continue
   }
-  lassign $line pin direction layer x y
+  lassign $line pin direction layer
   if {[$block findBTerm $pin] eq "NULL"} {
     error "pins: no port $pin for the west edge"
   }
-  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size {0.084 0.024}
-  incr west_pins
+  lappend west_pins [list $pin $layer]
 }
 close $west_file
+set stack_boxes {}
+foreach tile $tiles {
+  set box [$tile getBBox]
+  if {[$box xMin] == [$core xMin]} {
+    lappend stack_boxes [list [$box yMin] [$box yMax]]
+  }
+}
+set stack_boxes [lsort -integer -index 0 $stack_boxes]
+if {[llength $stack_boxes] < 2} {
+  error "pins: expected the west stack on the west core edge, found [llength $stack_boxes] tiles"
+}
+set channel_low [expr {[lindex $stack_boxes 0 1] / double($dbu)}]
+set channel_high [expr {[lindex $stack_boxes 1 0] / double($dbu)}]
+set m4_pitch 0.048
+set m4_offset 0.012
+set west_step [expr {2 * $m4_pitch}]
+set west_span [expr {([llength $west_pins] - 1) * $west_step}]
+set west_first [expr {round((($channel_low + $channel_high - $west_span) / 2 - $m4_offset) / $m4_pitch) * $m4_pitch \
+  + $m4_offset}]
+if {$west_first - 0.1 < $channel_low || $west_first + $west_span + 0.1 > $channel_high} {
+  error "pins: [llength $west_pins] west pins do not fit between $channel_low and $channel_high um"
+}
+set index 0
+foreach entry $west_pins {
+  lassign $entry pin layer
+  place_pin -pin_name $pin -layer $layer -location [list 0.042 [expr {$west_first + $index * $west_step}]] \
+    -pin_size {0.084 0.024}
+  incr index
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -202,4 +208,5 @@ foreach bterm [$block getBTerms] {
     error "pins: port [$bterm getName] has no place"
   }
 }
-puts "pins: $west_pins west pins placed from flow/pin_order_west.txt"
+puts [format "pins: %d west pins from %.3f to %.3f um" [llength $west_pins] $west_first \
+  [expr {$west_first + $west_span}]]
