@@ -12,11 +12,18 @@ if {$clock_net eq "NULL" || $enable_net eq "NULL"} {
   error "spares: no net on port $spare_clock or $scan_enable"
 }
 
-# Lay the grid over the core from its lower left corner
+# Lay the grid over the core from its lower left corner, or from an origin offset from it
+# A level whose blocks moved may keep its grid where it stood against them, so that no island lands in a new place.
 set core [$block getCoreArea]
 set pitch [expr {round($spare_pitch * $dbu)}]
-set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-set grid_rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+lassign [expr {[info exists spare_grid_origin] ? $spare_grid_origin : {0 0}}] origin_x origin_y
+if {$origin_x > 0 || $origin_y > 0 || $origin_x <= -$spare_pitch || $origin_y <= -$spare_pitch} {
+  error "spares: spare_grid_origin must lie within one pitch below and left of the core's corner"
+}
+set grid_x0 [expr {[$core xMin] + round($origin_x * $dbu)}]
+set grid_y0 [expr {[$core yMin] + round($origin_y * $dbu)}]
+set columns [expr {int(ceil(double([$core xMax] - $grid_x0) / $pitch))}]
+set grid_rows [expr {int(ceil(double([$core yMax] - $grid_y0) / $pitch))}]
 set piece [expr {round($spare_row_piece * $dbu)}]
 
 # Width of an island
@@ -205,8 +212,8 @@ set report [open $::env(BUILD)/spare_islands.tsv w]
 puts $report "island\tcolumn\trow\tx_um\ty_um"
 for {set row 0} {$row < $grid_rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    set x0 [expr {[$core xMin] + $column * $pitch}]
-    set y0 [expr {[$core yMin] + $row * $pitch}]
+    set x0 [expr {$grid_x0 + $column * $pitch}]
+    set y0 [expr {$grid_y0 + $row * $pitch}]
     set x1 [expr {min($x0 + $pitch, [$core xMax])}]
     set y1 [expr {min($y0 + $pitch, [$core yMax])}]
     set place [island_place $x0 $y0 $x1 $y1]

@@ -408,7 +408,7 @@ if {[llength $blocks]} {
 
 # Scan chains
 proc is_buffer {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Find the scan inputs, tile scan ports and scan outputs that a net reaches through buffers
@@ -441,7 +441,7 @@ proc scan_loads {net} {
       } elseif {[is_buffer $inst]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            set step [string match INV* [[$inst getMaster] getName]]
+            set step [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
             lappend pending [list [$output getNet] [expr {$inversions + $step}]]
           }
         }
@@ -647,16 +647,19 @@ foreach inst [$block getInsts] {
 lassign [core_box $block] core_x0 core_y0 core_x1 core_y1
 set pitch [expr {round($spare_pitch * $dbu)}]
 set piece [expr {round($spare_row_piece * $dbu)}]
+set grid_origin [expr {[catch {setting spare_grid_origin} origin] ? {0 0} : $origin}]
+set grid_x0 [expr {$core_x0 + round([lindex $grid_origin 0] * $dbu)}]
+set grid_y0 [expr {$core_y0 + round([lindex $grid_origin 1] * $dbu)}]
 set row_boxes {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set squares [dict create]
-for {set row 0} {$core_y0 + $row * $pitch < $core_y1} {incr row} {
-  for {set column 0} {$core_x0 + $column * $pitch < $core_x1} {incr column} {
-    set x0 [expr {$core_x0 + $column * $pitch}]
-    set y0 [expr {$core_y0 + $row * $pitch}]
+for {set row 0} {$grid_y0 + $row * $pitch < $core_y1} {incr row} {
+  for {set column 0} {$grid_x0 + $column * $pitch < $core_x1} {incr column} {
+    set x0 [expr {$grid_x0 + $column * $pitch}]
+    set y0 [expr {$grid_y0 + $row * $pitch}]
     set x1 [expr {min($x0 + $pitch, $core_x1)}]
     set y1 [expr {min($y0 + $pitch, $core_y1)}]
     foreach box $row_boxes {
@@ -753,10 +756,10 @@ set misplaced_spares {}
 set farthest_out 0
 dict for {key cells} $islands {
   lassign [split $key _] column row
-  set x0 [expr {$core_x0 + $column * $pitch - $spare_margin}]
-  set y0 [expr {$core_y0 + $row * $pitch - $spare_margin}]
-  set x1 [expr {min($core_x0 + ($column + 1) * $pitch, $core_x1) + $spare_margin}]
-  set y1 [expr {min($core_y0 + ($row + 1) * $pitch, $core_y1) + $spare_margin}]
+  set x0 [expr {$grid_x0 + $column * $pitch - $spare_margin}]
+  set y0 [expr {$grid_y0 + $row * $pitch - $spare_margin}]
+  set x1 [expr {min($grid_x0 + ($column + 1) * $pitch, $core_x1) + $spare_margin}]
+  set y1 [expr {min($grid_y0 + ($row + 1) * $pitch, $core_y1) + $spare_margin}]
   set out_cells 0
   set island_out 0
   dict for {cell inst} $cells {

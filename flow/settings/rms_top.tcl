@@ -79,6 +79,10 @@ set spare_domain_flops {ring_clk 2}
 set spare_pitch 21.5
 set spare_row_piece 4.0
 set spare_reach 25.0
+# The grid keeps release 1.4's squares against the blocks, which all moved down by its south strip of 6.48 um.
+# Laid from the new core corner, a square's centre fell on a broadcast fence, its island moved 6.8 um off the
+# centre, and a register stood 25.5 um from the nearest island.
+set spare_grid_origin {0 -6.48}
 
 # Crosstalk
 # The crosstalk screen of the routed top (scripts/crosstalk_screen.tcl) failed setup at SS at these registers, and
