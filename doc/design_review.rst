@@ -482,9 +482,11 @@ the SLVT share, the drop and the spares sound but for the rows below.
        and utilization checks fail.
      - high
      - The outline is fixed by the SoC and no cell is added or kept to fill it, so the miss is listed in
-       ``signoff/pending`` with its figure (41.4%) and cause, as the release's targets allow. A smaller logic region
-       would move the tiles or the memories, which the SoC holds.
-     - ``make check-utilization-top`` and the floorplan check (runs 045 and 046)
+       ``signoff/pending`` with its figure (42.8% in run 046) and cause, as the release's targets allow. The SoC
+       sees only the outline and the pins, so a smaller region needs a smaller outline, not fixed tiles or
+       memories. Release 2.0 takes that outline without the south strip (47.3% on release 1.4's cells), and the plan
+       (Derivative outline) gives why no arrangement with release 1.4's tiles and south pins reaches 49%.
+     - ``make check-utilization-top`` and the floorplan check (runs 045, 046 and 048 to 051)
    * - N2
      - The screen bounds hold with every coupling capacitor removed, so double spacing cannot cure a hold end that
        fails the bound.

@@ -1,8 +1,11 @@
 Floorplan
 =========
 
-The top ``rms_top`` is a block of 357.696 x 273.510 um (1.308:1, 97,833 um2), with a core inside a margin of
-1.08 um. Two stacks of two tiles stand at the west and east core edges, and four tiles stand across the north edge
+The top ``rms_top`` is a block of 357.696 x 267.030 um (1.340:1, 95,516 um2) from release 2.0 on, with a core
+inside a margin of 1.08 um. Release 1.x is 357.696 x 273.510 um (1.308:1, 97,833 um2), because its stacks, north row
+and memories stand 6.48 um higher on a south strip.
+
+Two stacks of two tiles stand at the west and east core edges, and four tiles stand across the north edge
 on top of them. Between the stacks lie the line store and the weight store, with a spine on each side of them. The
 stream pins run along the south edge between the stacks, and the ring, clock, reset and test pins sit on the west
 edge in a channel within the west stack.
@@ -17,8 +20,9 @@ which replaces the flops. ``broadcast.tcl`` keeps each pair's broadcast copy and
 
 Unless a figure names another run, it was read from run 017, which took this floorplan through global route
 (``make rms_top-groute``) with the tile abstract of 83.862 x 86.400 um. Run 020 then raised the stacks, the north
-row and the memories by a south strip of 6.48 um, and the block positions below are those of run 020. The routed
-timing, the power grid and the static drop of this floorplan are in the run records of runs 020 and 021.
+row and the memories by a south strip of 6.48 um for release 1.x. Release 2.0 drops the strip again (see the plan,
+Derivative outline), and the block positions below are those of release 2.0 (run 051). In release 1.x every y
+position is 6.48 um higher.
 
 Blocks
 ------
@@ -26,7 +30,7 @@ Blocks
 Each position is the lower left corner of the block in um, counted from the die's corner. A mirrored block (MY) has
 its pins on the east edge.
 
-.. list-table:: Blocks in run 020
+.. list-table:: Blocks in release 2.0 (run 051)
    :header-rows: 1
 
    * - block
@@ -34,35 +38,35 @@ its pins on the east edge.
      - orientation
      - pins face
    * - ``u_tile0``, ``u_tile1``
-     - 1.080, 7.584 and 1.080, 99.408
+     - 1.080, 1.104 and 1.080, 92.928
      - MY
      - west spine and line macro 0
    * - ``u_tile2``, ``u_tile3``
-     - 272.754, 7.584 and 272.754, 99.408
+     - 272.754, 1.104 and 272.754, 92.928
      - R0
      - east spine and the weight store
    * - ``u_tile4``, ``u_tile5``
-     - 1.080, 185.904 and 94.932, 185.904
+     - 1.080, 179.424 and 94.932, 179.424
      - MY, R0
      - channel between them, open to the west spine
    * - ``u_tile6``, ``u_tile7``
-     - 178.902, 185.904 and 272.754, 185.904
+     - 178.902, 179.424 and 272.754, 179.424
      - MY, R0
      - channel between them, open to the east spine
    * - line macro 0
-     - 109.512, 14.064
+     - 109.512, 7.584
      - R0
      - west spine and the west stack
    * - line macros 1 and 2
-     - 129.924, 14.064 and 160.272, 14.064
+     - 129.924, 7.584 and 160.272, 7.584
      - MY, R0
      - channel between them
    * - line macros 3 and 4
-     - 180.684, 14.064 and 211.032, 14.064
+     - 180.684, 7.584 and 211.032, 7.584
      - MY, R0
      - channel between them
    * - weight store
-     - 231.444, 57.408
+     - 231.444, 50.928
      - MY
      - east spine and the east stack
 
@@ -79,8 +83,8 @@ neighbouring memories are 0.082 um apart. No tile stands between a spine and the
 spine to the other pass over the memories, which block M1 to M4 only. The weight store stands across the channel
 of the east stack, so that it faces both tiles there.
 
-The line macros stand 6.504 um above the core's south edge, which leaves a strip for the stream port registers, and
-5.240 um below the north row. The rows in that passage are cut over the memories, so it carries routing only and
+The line macros stand 6.504 um above the core's south edge, which leaves 24 rows for the stream port registers
+(12.984 um in release 1.x), and 5.240 um below the north row. The rows in that passage are cut over the memories, so it carries routing only and
 gives the nets between the spines M2 and M4 as well as M6. In a trial of run 017 that kept the rows there, the
 passage drew buffers and registers, and the global route overflowed by 1,152 tracks.
 
@@ -148,13 +152,13 @@ four capture registers at the north ends of the memories.
      - 196 and 197 cells
    * - stream port registers
      - 21 regions, each over its own 8 pins
-     - 0 to 6.50
+     - 0 to 6.50 (0 to 5.94 in release 2.0)
      - 150 registers
 
 Each stream port register is held in the south strip over its own group of 8 pins (run 013). One region over the
 whole span of the stream pins let the output registers gather at the collector, up to 127 um from their pins. The
 table gives the arrangement of run 017. In releases 1.0 and 1.1 the regions reach 12.98 um, a halo under the
-memories; from release 1.2 they end at 10.80 um, two rows lower, and the two rows above them take the spare islands
+memories; from release 1.2 they end at 10.80 um, two rows lower (5.94 um in release 2.0), and the two rows above them take the spare islands
 of the squares under the memories and the repairs' buffers (doc/plan.rst, Spare cells; run 038).
 
 ``floorplan.tcl`` puts a soft placement blockage in front of each open end of a channel between two tiles, 4 um
@@ -213,6 +217,11 @@ and the memories (``D with a south strip`` in the table) adds 1,387 um2 of regio
 the stream port registers and the line store's staging logic stand, and ``scripts/utilization.tcl`` gives 52.3% on
 the routed top of run 020. The die grows to 97,833 um2 at 1.308:1, within the outline limits.
 
+Release 2.0 drops the strip, because release 1.4's cells (6,231.6 um2) would use 42.8% of the region with it. D
+without the strip is the smallest outline that keeps the stream pins where release 1.4 has them, and its region of
+13,186 um2 still leaves those cells at 47.3%, below the band. The plan (Derivative outline) gives the attempts to
+shrink it further and why they failed.
+
 Channels and tracks
 -------------------
 
@@ -256,8 +265,10 @@ tready). The 168 pins run from 86.940 to 270.732 um, 2 um clear of each stack, o
 grid's M5 straps. The input bus ends at 160.668 um, under line macro 2, and the output bus runs from 161.772 um to the
 east spine.
 
-The 42 ring, clock, reset, scan and test pins are on M4 at the west edge, from 87.708 to 92.700 um, in the channel
-between tiles 0 and 1, 0.2 um clear of each tile. The pin placer orders them by the cells that they drive.
+The 42 ring, clock, reset, scan and test pins are on M4 at the west edge, in the channel between tiles 0 and 1, two
+tracks apart and centred in it, in the order of ``flow/pin_order_west.txt``. In release 2.0 they run from 88.236 to
+92.172 um. The floorplan check holds the south pins to the positions of ``flow/pin_order.txt`` and the west pins to
+their order.
 
 Power grid
 ----------

@@ -100,15 +100,18 @@ Pins
 
 The stream pins lie on the south edge in the order of ``flow/pin_order.txt``, which is the order of the neighbours'
 pins: the input stream bus and its controls, then the output stream bus and its controls, west to east, LSB first.
-They are on M5, 1.68 to 1.73 um apart, between the two tile stacks. The floorplan check (``make
-check-floorplan-top``) reads the routed top and compares the placed south pins with the file. In run 023 it reported
-``pin_order PASS 168 south pins in the order of pin_order.txt, out of order: none``.
+They are on M5, 1.056 to 1.104 um apart, between the two tile stacks, and the file gives each pin's centre from the
+die's south-west corner. These are release 1.4's positions, and release 2.0 keeps them, so the stream channel's
+neighbours line up with either release. The file was generated from release 1.4's routed top (run 046) by
+``scripts/edge_pins.py``, and the flow places the south pins from it. The floorplan check (``make
+check-floorplan-top``) reads the routed top and compares the placed south pins with the file, in order and position.
 
 The ring, clock, reset, scan and test pins lie on the west edge on M4, in the channel between the two tiles of the
-west stack. ``flow/pin_order_west.txt`` lists each of them with its layer and position, south to north. It was
-generated from release 1.3's routed top (run 042) by ``scripts/west_pins.py``, and from release 1.4 on the flow
-places the west pins from it, so they stay where the SoC has them. No signal pin or wire of the block is above M7,
-and M8 and M9 carry only the supply.
+west stack. ``flow/pin_order_west.txt`` lists them south to north in release 1.4's order, and the flow places them
+two M4 tracks (0.096 um) apart, centred in that channel. Release 1.4 has them from 94.236 to 99.132 um, with
+``scan_in[8]`` alone at 1.116 um. Release 2.0 lowers the channel with the stacks and has all 42 in it, the n-th pin
+from the south (counted from 0) at y = 88.236 + 0.096 n um, up to 92.172 um, at x = 0.042 um. No signal pin or wire
+of the block is above M7, and M8 and M9 carry only the supply.
 
 Clocks
 ------

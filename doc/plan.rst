@@ -1009,6 +1009,107 @@ Utilization. The tile's core stays at its released outline (83.86 x 86.40 um), a
 below 54%. The top's logic region loses the repair and hold buffers and falls below its band of 52% +-3 points.
 Its outline is fixed by the SoC, so it is listed with its figure, and no cell is added to fill it.
 
+Derivative outline (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 is release 1.4's function and tiles in an outline sized to the block's own cells, for a floorplan that
+takes the block at that outline. The SoC that holds release 1.x's outline keeps release 1.4 (tag ``v1.4``). The
+tile is unchanged (83.862 x 86.400 um, 53.3%), and its database is release 1.4's. The only RTL change is the
+revision in ``ID``, 0x20, on the revision tie cells (``ID`` reads 0x524D5320, see :doc:`interface`).
+
+The outline follows from the pins and the tiles. The 168 stream pins keep release 1.4's positions from the die's
+south-west corner, 86.940 to 270.732 um along the south edge, 2 um clear of each stack, so the two stacks stand
+187.812 um apart and the die is 2 x 1.08 + 2 x 83.862 + 187.812 = 357.696 um wide. The north row of four tiles with
+its two channels of 9.99 um is exactly as wide. The height is three tile rows, the stacks' channel of 5.424 um that
+takes the 42 west pins, the 0.096 um between the stacks and the north row, and the margins. Release 1.x raised the
+stacks, the north row and the memories by a south strip of 6.48 um, which run 020 added to bring release 1.0's cells
+to 52%. Release 2.0 drops it, which gives 357.696 x 267.030 um (95,515.6 um2, 1.340:1) against at most 96,000 um2
+and 1.27 to 1.40.
+
+.. list-table:: Outline and logic region
+   :header-rows: 1
+
+   * - figure
+     - release 1.4 (run 046)
+     - release 2.0 (run 051)
+   * - die (um)
+     - 357.696 x 273.510
+     - 357.696 x 267.030
+   * - die area (um2) and aspect
+     - 97,833, 1.308:1
+     - 95,516, 1.340:1
+   * - logic region by ``make check-utilization-top`` (um2)
+     - 14,572.6
+     - 13,186.1
+   * - release 1.4's cells in it (6,231.6 um2)
+     - 42.8%
+     - 47.3%
+
+The logic region is what the memories and their halos leave of the box between the stacks, 187.812 x 178.224 um
+(33,472 um2). The strip gave 1,386.5 um2 of region, mostly under the memories, because under the stacks it lay in
+the tiles' halos. At 52%, release 1.4's cells need 11,984 um2, another 1,202 um2 less, and the box has only three
+dimensions that can shrink it. Each was tried at global route (runs 048 to 050):
+
+.. list-table:: Attempts at the logic region
+   :header-rows: 1
+
+   * - run
+     - change
+     - die (um2)
+     - region (um2)
+     - release 1.4's cells
+     - global route
+   * - 048
+     - strip dropped
+     - 95,516
+     - 13,186
+     - 47.3%
+     - 3 tracks over, setup +36 ps
+   * - 049
+     - and the stacks' channels cut to the 42 west pins (4.368 um)
+     - 95,130
+     - 12,990
+     - 48.0%
+     - 132 tracks over, setup +61.6 ps
+   * - 050
+     - strip dropped, north channels cut to 7.0 um
+     - 93,901
+     - 12,114
+     - 51.4%
+     - 2,132 tracks over
+
+The north channels cannot narrow. At their mouths the global route of run 048 takes 276 nets across 9.99 um, and
+at 7.0 um the mouths overflowed. They also move the east stack 5.98 um west, over the last six stream pins, whose
+positions are a target. The stacks' channel carries the west pins and, in the east stack, the weight store's face,
+and cutting it to the pins' own span overflowed by 132 tracks, mostly under line macros 2 to 4 beside the stream pins,
+for 196 um2 of region. The
+utilization target is therefore missed with release 2.0's outline, at the figure of the run in the table of
+``runs/051``, and listed in ``signoff/pending``. Only a different arrangement of the tiles, or tiles of another
+shape, could meet it, and both change what the SoC sees beyond the outline. No cell is added to fill the region.
+
+The strip held the stream port registers with their port buffers, part of the line store's staging logic and page
+maps, eight spare islands under the stacks and clock buffers. In release 2.0 the rows under the memories are
+6.504 um deep (24 rows) in place of 12.984 um. The data flow decides where each part goes:
+
+- Stream port registers. Each stays in its fence over its own group of 8 pins, now 18 rows (4.86 um) deep, with
+  two free rows above it under the memories' halo. An input register stands within a few um of its pin, and its
+  path to the line store or the unpacker leaves it on M5 to M7 over the memories. The port paths keep their budgets
+  of 941 - 380 ps (input stream) and 941 - 425 ps (output stream) less the uncertainty, judged by sign-off's port
+  budget items.
+- Line store. Its staging buffer and page maps stand in the pair channels beside the macros' pins, where the data
+  enters and leaves the macros, and in the rows under the memories next to them. The placer is free within the
+  logic region, since no fence holds the line store.
+- Spare islands. The eight islands under the stacks go with the strip. They served few registers. The grid keeps
+  release 1.4's squares against the blocks (``spare_grid_origin``, 6.48 um below the core's corner), so every
+  other island keeps its place against the logic, and the mix and pitch are unchanged. Laid from the new corner,
+  one square's centre fell on a broadcast fence, its island moved 6.8 um off the centre, and a register stood
+  25.5 um from the nearest island.
+- Clock buffers and port buffers follow their loads.
+
+The west pins keep release 1.4's order, south to north, on M4 two tracks apart, centred in the channel of the west
+stack (``flow/pin_order_west.txt``). ``scan_in[8]`` stood at the die's south-west corner in release 1.x and now
+stands with the others. :doc:`integration` gives their positions.
+
 Clocks, resets and modes
 ------------------------
 
