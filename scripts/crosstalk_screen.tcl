@@ -1,18 +1,32 @@
-# Crosstalk screen of the routed top
+# Crosstalk screen of a routed level
 
 # Read the arguments, each NAME=VALUE
-set options [dict create top_module rms_top tile_module rms_tile corners ss,ff ranked 50 \
-  buses {win_* wgt_* ctl_* quad_*}]
+set options [dict create level top mode func factors 2,0 top_module rms_top tile_module rms_tile corners ss,ff \
+  ranked 50 buses {win_* wgt_* ctl_* quad_*}]
+set usage "usage: crosstalk_screen.tcl netlist=NETLIST def=DEF spef=SPEF sdc=SDC work=DIR \[macros=DIR\]\
+  \[level=top|tile\] \[mode=func|shift\] \[factors=UPPER,LOWER\] \[spef_ss=SPEF\] \[spef_ff=SPEF\] \[spef_tt=SPEF\]\
+  \[corners=ss,ff,tt\] \[ranked=50\] \[buses=PATTERNS\]"
 foreach word $argv {
   if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
     error "argument $word is not NAME=VALUE"
   }
+  if {$key ni {netlist def spef spef_ss spef_ff spef_tt macros sdc work level mode factors top_module tile_module
+      corners ranked buses}} {
+    error "unknown argument $key\n$usage"
+  }
   dict set options $key $value
 }
-foreach key {netlist def spef macros sdc work} {
+set level [dict get $options level]
+if {$level ni {top tile}} {
+  error "level $level is neither top nor tile"
+}
+set required {netlist def spef sdc work}
+if {$level eq "top"} {
+  lappend required macros
+}
+foreach key $required {
   if {![dict exists $options $key]} {
-    error "usage: crosstalk_screen.tcl netlist=NETLIST def=DEF spef=SPEF macros=DIR sdc=SDC work=DIR\
-      \[spef_ss=SPEF\] \[spef_ff=SPEF\] \[spef_tt=SPEF\] \[corners=ss,ff,tt\] \[ranked=50\] \[buses=PATTERNS\]"
+    error $usage
   }
 }
 proc progress {message} {
@@ -53,43 +67,91 @@ set sdc_file [input_file sdc]
 set work [dict get $options work]
 file mkdir $work
 
-# Double every coupling capacitor in a copy of each SPEF
+# Check the mode against the constraints
+set mode [dict get $options mode]
+if {$mode ni {func shift}} {
+  error "mode $mode is neither func nor shift"
+}
+if {[regexp {\.(func|shift)\.sdc$} $sdc_file -> sdc_mode] && $sdc_mode ne $mode} {
+  error "mode $mode does not match the constraints $sdc_file"
+}
+progress "level $level, mode $mode"
+
+# Check the coupling factors
+# Setup is judged at the upper factor at SS and hold at the lower one at FF.
+if {![regexp {^([^,]+),([^,]+)$} [dict get $options factors] -> upper lower] ||
+    ![string is double -strict $upper] || ![string is double -strict $lower]} {
+  error "factors [dict get $options factors] are not UPPER,LOWER"
+}
+if {$upper <= 1.0 || $lower >= 1.0} {
+  error "factors must have UPPER above 1 and LOWER below 1, not $upper,$lower"
+}
+if {[format %.1f $upper] != $upper || [format %.1f $lower] != $lower} {
+  error "factors $upper,$lower have more than one decimal"
+}
+set upper [format %.1f $upper]
+set lower [format %.1f $lower]
+set factors [list 1.0 $upper $lower]
+progress "coupling factors 1.0, $upper (setup at SS), $lower (hold at FF)"
+
+# Scale every coupling capacitor in a copy of each SPEF
 # This OpenSTA build grounds the coupling capacitors whole for any read_spef -coupling_reduction_factor above
-# zero, so the factor 2.0 is read as a copy with doubled coupling at factor 1.0. The copy also counts them.
-proc double_coupling {source target} {
+# zero and refuses one below, so a factor other than 1 or 0 is read as a scaled copy at factor 1.0. The copy
+# also counts the coupling capacitors and sums them in farads.
+proc scale_coupling {source target factor} {
   set input [open $source]
   set output [open $target w]
   fconfigure $input -buffersize 1048576
   fconfigure $output -buffersize 1048576
   set couplings 0
+  set sum 0.0
+  set unit ""
   set section ""
   while {[gets $input line] >= 0} {
     if {[string index $line 0] eq "*"} {
       set section [lindex [split $line] 0]
+      if {$section eq "*C_UNIT"} {
+        set scale [dict create FF 1e-15 PF 1e-12 NF 1e-9]
+        if {![dict exists $scale [lindex $line 2]]} {
+          error "unknown capacitance unit in $source: $line"
+        }
+        set unit [expr {[lindex $line 1] * [dict get $scale [lindex $line 2]]}]
+      }
     } elseif {$section eq "*CAP" && [llength $line] == 4} {
       lassign $line index first second value
-      set line "$index $first $second [expr {2.0 * $value}]"
+      set line "$index $first $second [expr {$factor * $value}]"
       incr couplings
+      set sum [expr {$sum + $value}]
     }
     puts $output $line
   }
   close $input
   close $output
-  return $couplings
+  if {$unit eq ""} {
+    error "$source has no *C_UNIT"
+  }
+  return [list $couplings [expr {$sum * $unit}]]
 }
-set doubled_files {}
-dict for {corner path} $spef_files {
-  if {[dict exists $doubled_files $path]} {
+set scaled_files {}
+set coupling_sums {}
+foreach factor $factors {
+  if {$factor in {1.0 0.0}} {
     continue
   }
-  set copy [file join $work [file rootname [file tail $path]].coupling2.spef]
-  progress "doubling the coupling capacitors of $path"
-  set couplings [double_coupling $path $copy]
-  progress "$couplings coupling capacitors in $path"
-  if {$couplings == 0} {
-    error "$path has no coupling capacitors"
+  dict for {corner path} $spef_files {
+    if {[dict exists $scaled_files $factor,$path]} {
+      continue
+    }
+    set copy [file join $work [file rootname [file tail $path]].coupling$factor.spef]
+    progress "scaling the coupling capacitors of $path by $factor"
+    lassign [scale_coupling $path $copy $factor] couplings sum
+    progress [format "%d coupling capacitors in %s, %.3f pF" $couplings $path [expr {$sum * 1e12}]]
+    if {$couplings == 0} {
+      error "$path has no coupling capacitors"
+    }
+    dict set scaled_files $factor,$path $copy
+    dict set coupling_sums $path $sum
   }
-  dict set doubled_files $path $copy
 }
 
 # Technology libraries by corner, with the tile and memory views
@@ -104,6 +166,9 @@ foreach corner $corners {
       read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$suffix
     }
   }
+  if {![dict exists $options macros]} {
+    continue
+  }
   set macro_libs [glob -nocomplain [file join [dict get $options macros] *_$corner.lib]]
   if {![llength $macro_libs]} {
     error "no macro Liberty for corner $corner in [dict get $options macros]"
@@ -116,16 +181,16 @@ foreach corner $corners {
 # Netlist
 progress "reading $netlist"
 read_verilog $netlist
-link_design [dict get $options top_module]
+link_design [dict get $options ${level}_module]
 
 # Parasitics at a coupling factor
 proc read_parasitics {factor} {
-  global spef_files doubled_files
+  global spef_files scaled_files
   dict for {corner path} $spef_files {
-    if {$factor == 2.0} {
-      read_spef -corner $corner -coupling_reduction_factor 1.0 [dict get $doubled_files $path]
-    } else {
+    if {$factor in {1.0 0.0}} {
       read_spef -corner $corner -coupling_reduction_factor $factor $path
+    } else {
+      read_spef -corner $corner -coupling_reduction_factor 1.0 [dict get $scaled_files $factor,$path]
     }
   }
 }
@@ -180,46 +245,81 @@ proc pin_slack {pin property} {
 }
 
 # Collect the broadcast nets at the tile pins, back through repeaters to their spine drivers
+# In the tile they start at its own ports and run through repeaters into the tile.
 proc is_repeater {instance} {
   regexp {^(BUF|HB|INV|CKINV)} [get_property $instance ref_name]
 }
-set tiles [get_cells -filter "ref_name == [dict get $options tile_module]"]
-if {![llength $tiles]} {
+set tiles [get_cells -quiet -filter "ref_name == [dict get $options tile_module]"]
+if {$level eq "top" && ![llength $tiles]} {
   error "no [dict get $options tile_module] in $netlist"
+}
+if {$level eq "tile" && [llength $tiles]} {
+  error "[llength $tiles] [dict get $options tile_module] instances in the tile netlist $netlist"
+}
+proc bus_ends {pattern} {
+  global level tiles
+  if {$level eq "tile"} {
+    return [get_ports -quiet $pattern]
+  }
+  set ends {}
+  foreach tile $tiles {
+    lappend ends {*}[get_pins -quiet [get_full_name $tile]/$pattern]
+  }
+  return $ends
+}
+
+# Find the net at a tile pin, or at a port of the tile
+# A port's net carries the port's name, since get_nets takes no port.
+proc end_net {end} {
+  global level
+  if {$level eq "tile"} {
+    return [get_nets -quiet [get_full_name $end]]
+  }
+  get_nets -quiet -of_objects $end
 }
 set bus_nets {}
 foreach pattern [dict get $options buses] {
-  foreach tile $tiles {
-    foreach pin [get_pins -quiet [get_full_name $tile]/$pattern] {
-      set net [get_nets -quiet -of_objects $pin]
-      for {set depth 0} {$depth < 24 && [llength $net] && $net ne "NULL"} {incr depth} {
-        set name [get_full_name $net]
-        if {[dict exists $bus_nets $name]} {
-          break
+  foreach pin [bus_ends $pattern] {
+    set upstream [expr {([get_property $pin direction] eq "input") == ($level eq "top")}]
+    set queue [list [end_net $pin] 0]
+    while {[llength $queue]} {
+      set queue [lassign $queue net depth]
+      if {![llength $net] || $net eq "NULL" || $depth >= 24} {
+        continue
+      }
+      set name [get_full_name $net]
+      if {[dict exists $bus_nets $name]} {
+        continue
+      }
+      dict set bus_nets $name $pattern
+      foreach other [get_pins -quiet -of_objects $net] {
+        set instance [get_cells -quiet -of_objects $other]
+        if {![llength $instance] || ![is_repeater $instance]} {
+          continue
         }
-        dict set bus_nets $name $pattern
-        set next {}
-        foreach other [get_pins -quiet -of_objects $net] {
-          set instance [get_cells -quiet -of_objects $other]
-          if {![llength $instance] || ![is_repeater $instance]} {
-            continue
-          }
-          set direction [get_property $other direction]
-          if {[get_property $pin direction] eq "input" && $direction eq "output"} {
-            set next [get_nets -quiet -of_objects [get_pins -quiet -of_objects $instance -filter "direction == input"]]
-          } elseif {[get_property $pin direction] eq "output" && $direction eq "input"} {
-            set next [get_nets -quiet -of_objects [get_pins -quiet -of_objects $instance -filter "direction == output"]]
-          }
+        set direction [get_property $other direction]
+        if {$upstream && $direction eq "output"} {
+          set side input
+        } elseif {!$upstream && $direction eq "input"} {
+          set side output
+        } else {
+          continue
         }
-        set net $next
+        foreach next [get_nets -quiet -of_objects [get_pins -quiet -of_objects $instance -filter "direction == $side"]] {
+          lappend queue $next [expr {$depth + 1}]
+        }
       }
     }
   }
 }
 if {![dict size $bus_nets]} {
-  error "no net at the tile pins [dict get $options buses]"
+  error "no net at the tile [expr {$level eq "top" ? "pins" : "ports"}] [dict get $options buses]"
 }
-progress "[dict size $bus_nets] broadcast nets on [llength $tiles] tiles"
+if {$level eq "top"} {
+  progress "[dict size $bus_nets] broadcast nets on [llength $tiles] tiles"
+} else {
+  progress "[dict size $bus_nets] broadcast nets at the tile ports"
+}
 
 # Find the driver of every net
 set all_nets [get_nets *]
@@ -233,10 +333,21 @@ foreach pin [get_pins -hierarchical -filter "direction == output"] {
   }
 }
 
+# Take the tile's input ports as drivers too, since its broadcast nets start there
+if {$level eq "tile"} {
+  foreach port [get_ports -filter "direction == input"] {
+    set net [end_net $port]
+    if {[llength $net] && $net ne "NULL"} {
+      lappend drivers $port [get_full_name $net]
+      set pin_cap([get_full_name $net]) [$net pin_capacitance $setup_scene max]
+    }
+  }
+}
+
 # Time each factor
 # 1.0 grounds the coupling as extracted, 2.0 has every neighbour switching the other way (setup) and 0.0 every
 # neighbour switching the same way (hold).
-foreach factor {1.0 2.0 0.0} {
+foreach factor $factors {
   progress "reading the parasitics at factor $factor"
   read_parasitics $factor
 
@@ -251,6 +362,12 @@ foreach factor {1.0 2.0 0.0} {
     progress [format "factor %s %s worst setup %.1f ps, worst hold %.1f ps, failing endpoints %d setup %d hold" \
       $factor $corner $worst_setup($factor,$corner) $worst_hold($factor,$corner) \
       [dict size [failing $setup($factor,$corner)]] [dict size [failing $hold($factor,$corner)]]]
+    foreach check {setup hold} {
+      set ends [lsort -real -stride 2 -index 1 [failing [set ${check}($factor,$corner)]]]
+      if {[llength $ends]} {
+        progress [format "factor %s %s worst %s end %s at %.1f ps" $factor $corner $check {*}[lrange $ends 0 1]]
+      }
+    }
   }
 
   # Record the wire capacitance of every net
@@ -266,20 +383,26 @@ foreach factor {1.0 2.0 0.0} {
 }
 
 # Check that the factors took effect
-set nominal 0.0
-set doubled 0.0
-set grounded 0.0
-foreach net $all_nets {
-  set name [get_full_name $net]
-  set nominal [expr {$nominal + $wire(1.0,$name)}]
-  set doubled [expr {$doubled + $wire(2.0,$name)}]
-  set grounded [expr {$grounded + $wire(0.0,$name)}]
+# Each factor must move the wire capacitance by (factor - 1) times the coupling that the SPEF sums. OpenSTA
+# 3.1.0 counts a negative coupling capacitor as zero, without a message, so a negative factor fails here.
+set coupling [dict get $coupling_sums [dict get $spef_files ss]]
+foreach factor $factors {
+  set total($factor) 0.0
+  foreach net $all_nets {
+    set total($factor) [expr {$total($factor) + $wire($factor,[get_full_name $net])}]
+  }
 }
-set coupling [expr {$nominal - $grounded}]
-progress [format "coupling %.1f pF of %.1f pF wire capacitance, %.1f pF at factor 2.0" \
-  [expr {$coupling * 1e12}] [expr {$nominal * 1e12}] [expr {$doubled * 1e12}]]
-if {$coupling <= 0.0 || abs($doubled - $nominal - $coupling) > 0.01 * $coupling} {
-  error "the coupling factors did not change the wire capacitance as expected"
+set wrong {}
+foreach factor $factors {
+  set expected [expr {$total(1.0) + ($factor - 1.0) * $coupling}]
+  progress [format "factor %s wire capacitance %.3f pF, expected %.3f pF (coupling %.3f pF)" $factor \
+    [expr {$total($factor) * 1e12}] [expr {$expected * 1e12}] [expr {$coupling * 1e12}]]
+  if {$coupling <= 0.0 || abs($total($factor) - $expected) > 0.01 * $coupling} {
+    lappend wrong $factor
+  }
+}
+if {[llength $wrong]} {
+  error "the coupling factors [join $wrong {, }] did not change the wire capacitance as expected"
 }
 
 # List the endpoints that fail only under coupling
@@ -292,23 +415,24 @@ proc coupling_only {nominal bound} {
   }
   return $found
 }
-puts "\nWorst slacks (ps) in mode func"
+puts "\nWorst slacks (ps) of $level in mode $mode"
 puts [format "%-8s %12s %12s" factor "setup SS" "hold FF"]
-foreach factor {1.0 2.0 0.0} {
+foreach factor $factors {
   puts [format "%-8s %12.1f %12.1f" $factor $worst_setup($factor,ss) $worst_hold($factor,ff)]
 }
 foreach corner $corners {
   if {$corner in {ss ff}} {
     continue
   }
-  foreach factor {1.0 2.0 0.0} {
+  foreach factor $factors {
     puts [format "%-8s %s setup %.1f hold %.1f" $factor $corner $worst_setup($factor,$corner) \
       $worst_hold($factor,$corner)]
   }
 }
-set setup_only [coupling_only $setup(1.0,ss) $setup(2.0,ss)]
-set hold_only [coupling_only $hold(1.0,ff) $hold(0.0,ff)]
-puts "\nEndpoints failing only under coupling: [dict size $setup_only] setup at SS, [dict size $hold_only] hold at FF"
+set setup_only [coupling_only $setup(1.0,ss) $setup($upper,ss)]
+set hold_only [coupling_only $hold(1.0,ff) $hold($lower,ff)]
+puts "\nEndpoints failing only under coupling: [dict size $setup_only] setup at SS at factor $upper,\
+  [dict size $hold_only] hold at FF at factor $lower"
 dict for {endpoint slack} $setup_only {
   puts [format "  setup %-70s %8.1f" $endpoint $slack]
 }
@@ -321,16 +445,23 @@ dict for {endpoint slack} $hold_only {
 set net_only {}
 foreach key [array names slack_max 1.0,*] {
   set name [string range $key 4 end]
-  if {$slack_max(1.0,$name) >= 0.0 && $slack_max(2.0,$name) < 0.0} {
-    lappend net_only [list setup $name $slack_max(2.0,$name)]
+  if {$slack_max(1.0,$name) >= 0.0 && $slack_max($upper,$name) < 0.0} {
+    lappend net_only [list setup $name $slack_max($upper,$name)]
   }
-  if {$slack_min(1.0,$name) >= 0.0 && $slack_min(0.0,$name) < 0.0} {
-    lappend net_only [list hold $name $slack_min(0.0,$name)]
+  if {$slack_min(1.0,$name) >= 0.0 && $slack_min($lower,$name) < 0.0} {
+    lappend net_only [list hold $name $slack_min($lower,$name)]
   }
 }
-puts "Nets failing only under coupling: [llength $net_only]"
+puts "Nets failing only under coupling: [llength $net_only] (setup at factor $upper, hold at factor $lower)"
 foreach entry [lsort -real -index 2 $net_only] {
   puts [format "  %-5s %-70s %8.1f" {*}$entry]
+}
+
+# Split the wire capacitance of every net
+# The coupling comes from the upper factor, since the lower one need not remove it exactly.
+foreach net $all_nets {
+  set name [get_full_name $net]
+  set coupled($name) [expr {($wire($upper,$name) - $wire(1.0,$name)) / ($upper - 1.0)}]
 }
 
 # Rank the nets by coupling share
@@ -338,7 +469,7 @@ foreach entry [lsort -real -index 2 $net_only] {
 set shares {}
 foreach net $all_nets {
   set name [get_full_name $net]
-  set couple [expr {$wire(1.0,$name) - $wire(0.0,$name)}]
+  set couple $coupled($name)
   if {$couple < 1e-15 || ![info exists pin_cap($name)]} {
     continue
   }
@@ -405,30 +536,33 @@ if {!$units || !$in_nets} {
 
 # Print the listed nets
 proc net_line {name} {
-  global wire pin_cap slack_max listed units
-  set ground $wire(0.0,$name)
-  set couple [expr {$wire(1.0,$name) - $ground}]
+  global wire pin_cap slack_max listed units coupled upper
+  set ground [expr {$wire(1.0,$name) - $coupled($name)}]
   set total [expr {$wire(1.0,$name) + $pin_cap($name)}]
   format "%-48s %8.1f %7.2f %7.2f %6.3f %8.1f %8.1f" $name [expr {[dict get $listed [plain $name]] / double($units)}] \
-    [expr {$couple * 1e15}] [expr {$ground * 1e15}] [expr {$couple / $total}] \
-    [expr {$slack_max(1.0,$name)}] [expr {$slack_max(2.0,$name)}]
+    [expr {$coupled($name) * 1e15}] [expr {$ground * 1e15}] [expr {$coupled($name) / $total}] \
+    [expr {$slack_max(1.0,$name)}] [expr {$slack_max($upper,$name)}]
 }
-set heading [format "%-48s %8s %7s %7s %6s %8s %8s" net "um" "Cc fF" "Cg fF" share "setup1" "setup2"]
-puts "\nBroadcast nets (slack in ps at factor 1.0 and 2.0)"
+set heading [format "%-48s %8s %7s %7s %6s %8s %8s" net "um" "Cc fF" "Cg fF" share "setup1" "setup[format %g $upper]"]
+if {$level eq "top"} {
+  puts "\nBroadcast nets (slack in ps at factor 1.0 and $upper)"
+} else {
+  puts "\nBroadcast nets at the tile ports (slack in ps at factor 1.0 and $upper)"
+}
 foreach pattern [dict get $options buses] {
   set members [dict keys [dict filter $bus_nets value $pattern]]
   set members [lsort -dictionary [lmap name $members {expr {[info exists pin_cap($name)] ? $name : [continue]}}]]
   if {![llength $members]} {
     continue
   }
-  set shares [lmap name $members {expr {($wire(1.0,$name) - $wire(0.0,$name)) / ($wire(1.0,$name) + $pin_cap($name))}}]
+  set shares [lmap name $members {expr {$coupled($name) / ($wire(1.0,$name) + $pin_cap($name))}}]
   set lengths [lmap name $members {expr {[dict get $listed [plain $name]] / double($units)}}]
   set worst_nominal [tcl::mathfunc::min {*}[lmap name $members {set slack_max(1.0,$name)}]]
-  set worst_doubled [tcl::mathfunc::min {*}[lmap name $members {set slack_max(2.0,$name)}]]
-  puts [format "%s: %d nets, longest %.0f um, coupling share mean %.3f max %.3f, worst setup %.1f ps at 1.0, %.1f ps at 2.0" \
+  set worst_bound [tcl::mathfunc::min {*}[lmap name $members {set slack_max($upper,$name)}]]
+  puts [format "%s: %d nets, longest %.0f um, coupling share mean %.3f max %.3f, worst setup %.1f ps at 1.0, %.1f ps at %s" \
     $pattern [llength $members] [tcl::mathfunc::max {*}$lengths] \
     [expr {[tcl::mathop::+ {*}$shares] / [llength $shares]}] [tcl::mathfunc::max {*}$shares] \
-    [expr {$worst_nominal}] [expr {$worst_doubled}]]
+    [expr {$worst_nominal}] [expr {$worst_bound}] $upper]
   puts $heading
   foreach name $members {
     puts [net_line $name]
