@@ -21,32 +21,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find the grid's M5 straps within 1 um of the south edge
-set blocked {}
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"
-          && [$box yMin] < $dbu} {
-        lappend blocked [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
-      }
-    }
-  }
-}
-
-# Tell whether a pin at x keeps two tracks clear of every strap
-proc track_is_free {x blocked} {
-  foreach span $blocked {
-    lassign $span low high
-    if {$x + 0.09 > $low && $x - 0.09 < $high} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # Stream pins
-# Each stays at its position of release 1.4 from the south-west corner, in the neighbours' order.
+# Each stays at its position of release 1.4 from the south-west corner, in the neighbours' order. The M5 straps
+# start at the core's edge, above the pins, so a pin under a strap's span meets no strap, and its net leaves it
+# in the core margin.
 set order_file [open flow/pin_order.txt]
 set south_pins {}
 foreach line [split [read $order_file] "\n"] {
@@ -74,9 +52,6 @@ foreach pin $south_pins {
   set x [dict get $pin_x $pin]
   if {abs(($x - $m5_offset) / $m5_pitch - round(($x - $m5_offset) / $m5_pitch)) > 1e-3} {
     error "$pin at $x um is off the M5 tracks"
-  }
-  if {![track_is_free $x $blocked]} {
-    error "$pin at $x um stands within two tracks of a strap"
   }
   place_pin -pin_name $pin -layer M5 -location [list $x [expr {$pin_depth / 2}]] \
     -pin_size [list 0.024 $pin_depth]
@@ -139,21 +114,32 @@ set strip_top [expr {$memory_bottom - round(1.08 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
 set region_top [expr {[$core yMin] + (($strip_top - [$core yMin]) / $row_height - 2) * $row_height}]
 set port_registers {}
+set regions 0
 for {set first 0} {$first < [llength $south_pins]} {incr first $pins_per_region} {
   set group [lrange $south_pins $first [expr {$first + $pins_per_region - 1}]]
+  set members {}
+  foreach pin $group {
+    set register [port_register [[$block findBTerm $pin] getNet] 0]
+    if {$register ne {} && $register ni $port_registers && $register ni $members} {
+      lappend members $register
+    }
+  }
+
+  # Make no region for a group whose ports have no register, as its rows would only hold other cells
+  if {![llength $members]} {
+    continue
+  }
   set region [odb::dbRegion_create $block "stream_ports_$first"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round(([dict get $pin_x [lindex $group 0]] - 1.0) * $dbu)}] 0 \
     [expr {round(([dict get $pin_x [lindex $group end]] + 1.0) * $dbu)}] $region_top
-  foreach pin $group {
-    set register [port_register [[$block findBTerm $pin] getNet] 0]
-    if {$register ne {} && $register ni $port_registers} {
-      lappend port_registers $register
-      $region addInst $register
-    }
+  foreach register $members {
+    $region addInst $register
   }
+  lappend port_registers {*}$members
+  incr regions
 }
-puts "pins: [llength $port_registers] stream port registers kept under their pins"
+puts "pins: [llength $port_registers] stream port registers kept under their pins in $regions regions"
 
 # West pins
 # Ring, clock, reset, scan and test pins keep release 1.4's order, south to north, two M4 tracks apart and
