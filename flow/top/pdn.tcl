@@ -17,10 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # supply down from the mesh and also serve the tiles. M8 and M9 form the mesh that the bumps feed,
 # and M9 is the top's supply pin layer. M7 straps every 5.4 um and 2 um mesh straps keep the top's
 # static drop under 2% with eight tiles at about 24 mW each.
-# The M6 offset puts the first VDD strap wholly inside the four rows under the lower tiles' halos, so that
-# the M5 straps there get vias to it. At an offset of 0.513 um that strap met the halo and was cut back to
-# a 32 nm stub over the tiles' corners, which took no M5 via (PDN-0110), and those rows were fed only along
-# their M2 rails from the middle of the core.
+# The M6 offset puts the first VDD strap into the rows under the memories, between the stacks, so that the M5
+# straps there get vias to it. In release 1.x, whose stacks stood on a strip of rows, an offset of 0.513 um cut
+# that strap back to a 32 nm stub at the halo of the lower tiles, which took no M5 via (PDN-0110), and those
+# rows were fed only along their M2 rails.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
