@@ -11,7 +11,7 @@ import netlist  # noqa: E402
 
 SCAN_FLOP = re.compile(r"^SDF")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 CELL_OUTPUTS = {"QN", "Y", "Q"}
 
 
