@@ -25,7 +25,12 @@ given only the requirements, the plan and the power breakdown of run 044, before
 crosstalk on the unprotected nets at 941 ps, hold at FF with fewer hold buffers, the memories' clock gates against
 the ring crossing, resets and scan shift, the chain order by clock leaf, the drop at the new power, the SLVT share
 and the spares' reach, and found the gate's enable timing, the resets, the ring crossing, shift, the chain lengths,
-the SLVT share, the drop and the spares sound but for the rows below.
+the SLVT share, the drop and the spares sound but for the rows below. Rows V1 to V10 come from the review of release
+2.0's floorplan, given only the requirements, the plan and the derivative's floorplan with its first global route.
+It worked the spines and the rows under the memories, the stream port paths against their budgets, the broadcasts
+and the stall, the grid and the drop in the smaller die, the spares' reach, the chains by clock leaf, the west pins
+and the utilization miss, and found the outline's arithmetic, the west pins, the chains, the port budgets, the
+broadcasts, the stall and the spares' reach sound but for the rows below.
 
 .. list-table::
    :header-rows: 1
@@ -550,3 +555,68 @@ the SLVT share, the drop and the spares sound but for the rows below.
      - low
      - The plan quotes 2.4 mW and 0.7 mW.
      - run 044
+   * - V1
+     - The congestion picture marks about 800 gcells of the west spine above 100%, where the plan quotes the
+       router's 3 tracks over, and the white lies beside islands that a fix in the metal layers would use.
+     - medium
+     - The plan says what each measures: the picture counts guides against the tracks of every layer, pin access
+       included, and the router's own overflow is the figure. Detailed routing ends without a marker. The spine
+       fences were not narrowed, and no trial fix was routed to an island.
+     - global and detailed route of run 051; sign-off's routing and DRC items (run 052)
+   * - V2
+     - The two free rows under the memories are 85% full while the stream port regions beneath them are 13% full,
+       and the strip carries the output data, ``m_axis_tready``'s cone and the port registers' clock and scan.
+     - medium
+     - Two trials: regions of 8 rows drew the line store's cells into the freed rows (64 tracks over at global
+       route), and memories raised 2.16 um into the passage overflowed by 79. Both stay as they are.
+     - trials of run 051
+   * - V3
+     - The south pins' strap clearance test looked for M5 straps below 1 um, where none start, so it could never
+       fail, and 15 stream pins lie within two tracks of a strap's span.
+     - low
+     - The test is removed and ``pins.tcl`` says why a pin under a strap's span is clean: the straps start at the
+       core's edge, above the pins. The positions are release 1.4's, a target.
+     - sign-off's DRC and routing items (runs 051 and 052)
+   * - V4
+     - Laid from the core's corner, four squares' centres fall on broadcast fences, and the grid origin clears them
+       by only 0.23 and 0.37 um. The plan named one square.
+     - low
+     - The plan names the four squares and the margin. The origin stays, and its dependence is listed.
+     - the floorplan check's ``spare_reach`` (22.3 um, runs 051 and 052)
+   * - V5
+     - The drop assumes bumps 50 um apart from the die's south-west corner. At that phase VSS has 30 bumps over the
+       block and VDD 35, and another phase of the SoC's bump plan may leave fewer.
+     - low
+     - The integration notes give the bump plan as a condition of the drop figure. The drop at the worst phase was
+       not computed.
+     - sign-off's IR item (run 052)
+   * - V6
+     - The utilization check counts the passage over the memories, whose rows are cut, as logic region (427 um2).
+     - low
+     - The plan says so and gives 48.8% over placeable rows for release 1.4's cells, still below the band. The
+       check keeps the specification's definition.
+     - ``make check-utilization-top`` (run 051)
+   * - V7
+     - Run 049 cut the stacks' channel and also lowered the memories, so its overflow came from the four rows it
+       took from under them, and no clean alternative was shown.
+     - medium
+     - Run 049 was made again with the passage cut by the same amount: 9 tracks over, 48.0% on release 1.4's cells,
+       still below the band. It was not taken.
+     - run 049
+   * - V8
+     - The pin files name run 046, and the hand-off's pin order should match release 2.0's routed top.
+     - low
+     - The south positions written again from release 2.0's routed top equal ``flow/pin_order.txt``, and the west
+       order equals ``flow/pin_order_west.txt``. The west file holds the order only.
+     - ``scripts/edge_pins.py`` on run 051's DEF; the floorplan check's ``pin_positions`` and ``west_order``
+   * - V9
+     - Input bits 48 to 63 have no register, so two stream port regions had no member, and other cells, spare
+       cells among them, filled them.
+     - low
+     - Groups without a register get no region (19 regions). The global route did not change.
+     - run 051
+   * - V10
+     - The plan's 24 rows under the memories include the 4 rows of the memories' halo.
+     - low
+     - The plan says so.
+     - none needed

@@ -207,7 +207,9 @@ Supply and power
 VDD and VSS enter on M9, whose straps run north to south on a pitch of 10.8 um. The static drop was computed with
 the SoC's flip-chip bumps over the block: a bump on each rail every 50 um in both directions, VSS offset by 25 um from
 VDD, and a 16 um pad on each. The sign-off configuration lists each M9 strap under a pad as a feed point, 50 on VDD
-and 50 on VSS in run 023. If your bump plan is sparser, repeat the drop analysis with your own feed points. The
+and 50 on VSS in run 023. The bumps' phase counts from the die's south-west corner, VDD's first bump 25 um in from
+each edge. If your bump plan is sparser or has another phase over the block, repeat the drop analysis with your own
+feed points. The
 block's budget is 2% of the supply, and the tile keeps 1% of its own, inside the 3% that the SoC allows in all.
 
 .. list-table::

@@ -1066,11 +1066,11 @@ dimensions that can shrink it. Each was tried at global route (runs 048 to 050):
      - 47.3%
      - 3 tracks over, setup +36 ps
    * - 049
-     - and the stacks' channels cut to the 42 west pins (4.368 um)
+     - strip dropped, the stacks' channels cut to the 42 west pins (4.368 um) and the passage to 4.144 um
      - 95,130
      - 12,990
      - 48.0%
-     - 132 tracks over, setup +61.6 ps
+     - 9 tracks over, setup +100.7 ps
    * - 050
      - strip dropped, north channels cut to 7.0 um
      - 93,901
@@ -1078,37 +1078,63 @@ dimensions that can shrink it. Each was tried at global route (runs 048 to 050):
      - 51.4%
      - 2,132 tracks over
 
+The figures at global route are the router's own overflow after its repair. The congestion picture of each run
+(``groute_congestion.png``) counts the guides in each gcell against the tracks of every layer, pin access included,
+so it marks the spines, where the cells are densest, above 100% while the router finds 3 tracks short.
+
 The north channels cannot narrow. At their mouths the global route of run 048 takes 276 nets across 9.99 um, and
 at 7.0 um the mouths overflowed. They also move the east stack 5.98 um west, over the last six stream pins, whose
 positions are a target. The stacks' channel carries the west pins and, in the east stack, the weight store's face,
-and cutting it to the pins' own span overflowed by 132 tracks, mostly under line macros 2 to 4 beside the stream pins,
-for 196 um2 of region. The
+and it can lose only 1.056 um, since the pins span 3.96 um. Cut alone, it also lowered the memories and took four
+rows from under them, and that layout overflowed by 132 tracks beside the stream pins. Run 049 keeps those rows by
+taking the same 1.056 um from the passage over the memories, and routes globally with 9 tracks over. It still leaves
+release 1.4's cells a point below the band's floor, for 385 um2 of die, so release 2.0 keeps the stacks' channel
+that every release has routed. The
 utilization target is therefore missed with release 2.0's outline, at the figure of the run in the table of
-``runs/051``, and listed in ``signoff/pending``. Only a different arrangement of the tiles, or tiles of another
+``runs/051``, and listed in ``signoff/pending``. Note that the check counts the passage over the memories, whose
+rows are cut, as logic region (427 um2 between the memories' keep-out and the north tiles' halo). Over placeable
+rows, release 1.4's cells would use 48.8%, still below the band. The check keeps the specification's definition
+(the core less the tiles, the macros with halos and the channels). Only a different arrangement of the tiles, or tiles of another
 shape, could meet it, and both change what the SoC sees beyond the outline. No cell is added to fill the region.
 
 The strip held the stream port registers with their port buffers, part of the line store's staging logic and page
 maps, eight spare islands under the stacks and clock buffers. In release 2.0 the rows under the memories are
-6.504 um deep (24 rows) in place of 12.984 um. The data flow decides where each part goes:
+6.504 um deep (24 rows, of which the memories' halo takes 4) in place of 12.984 um. The data flow decides where each part goes:
 
 - Stream port registers. Each stays in its fence over its own group of 8 pins, now 18 rows (4.86 um) deep, with
   two free rows above it under the memories' halo. An input register stands within a few um of its pin, and its
   path to the line store or the unpacker leaves it on M5 to M7 over the memories. The port paths keep their budgets
   of 941 - 380 ps (input stream) and 941 - 425 ps (output stream) less the uncertainty, judged by sign-off's port
-  budget items.
-- Line store. Its staging buffer and page maps stand in the pair channels beside the macros' pins, where the data
-  enters and leaves the macros, and in the rows under the memories next to them. The placer is free within the
-  logic region, since no fence holds the line store.
+  budget items. A group whose ports have no register (the unread input bits 48 to 63) gets no region. The two free
+  rows are crowded (85% in run 048), but regions of 8 rows drew the line store's cells into the rows they freed and
+  overflowed by 64 tracks, and memories raised by 2.16 um into the passage overflowed by 79 (run 051), so both
+  stay as they are.
+- Line store. No fence holds it, and the placer puts its staging buffer and page maps in the pair channels beside
+  the macros' pins, where the data enters and leaves the macros, in the rows under the memories, and in the lower
+  west spine beside the unpacker (377 um2 at y 6 to 50 um in run 048, at about 62% density).
 - Spare islands. The eight islands under the stacks go with the strip. They served few registers. The grid keeps
   release 1.4's squares against the blocks (``spare_grid_origin``, 6.48 um below the core's corner), so every
   other island keeps its place against the logic, and the mix and pitch are unchanged. Laid from the new corner,
-  one square's centre fell on a broadcast fence, its island moved 6.8 um off the centre, and a register stood
-  25.5 um from the nearest island.
+  four squares' centres fell on broadcast fences, two in each spine. One island moved 6.8 um off its centre, and
+  a register stood 25.5 um from the nearest island. With the origin, those centres lie 0.23 and 0.37 um below the
+  fences, so the islands' places depend on it by that much.
 - Clock buffers and port buffers follow their loads.
 
 The west pins keep release 1.4's order, south to north, on M4 two tracks apart, centred in the channel of the west
 stack (``flow/pin_order_west.txt``). ``scan_in[8]`` stood at the die's south-west corner in release 1.x and now
 stands with the others. :doc:`integration` gives their positions.
+
+Clock tree size. Release 1.4's top took 0.9 mW more clock power than release 1.3's, with 1,917 tree cells against
+1,245. All of the growth comes from the tree builder, since the clock cells are the same after the tree stage and
+in the final database of either release. Left to its defaults, the builder cut release 1.4's placement into 1,282
+leaves of about 8 registers, where release 1.3's had 780 of about 13, and the leaves' smaller loads also took more
+upper levels (272 buffers against 107) and 8.4 mm more clock wire. The builder's leaf sizing follows the placement
+unsteadily: rebuilt on release 1.4's inputs with the router's crosstalk cures turned back on, as in release 1.3,
+the same tree had 972 buffers in place of 1,546, so turning the cures off moved the placement into this state.
+Explicit leaf bounds of 32 registers within 50 um gave release 1.4's placement 917 buffers and about 1.1 mW less,
+but on release 2.0's placement they gave 1,365 buffers, where the defaults give 958. Release 2.0 keeps the
+defaults, and its tree has 1,329 cells (848 leaves, 118 upper buffers, 357 clock gates and 6 memory taps). The
+figures of a release's tree stand in its run record, since a later placement can fall back into small leaves.
 
 Clocks, resets and modes
 ------------------------
