@@ -78,7 +78,7 @@ if {[regexp {\.(func|shift)\.sdc$} $sdc_file -> sdc_mode] && $sdc_mode ne $mode}
 progress "level $level, mode $mode"
 
 # Check the coupling factors
-# Setup is judged at the upper factor at SS and hold at the lower one at FF.
+# Setup at SS and hold at FF are judged at both factors, since a factor moves the clock nets as well as the data.
 if {![regexp {^([^,]+),([^,]+)$} [dict get $options factors] -> upper lower] ||
     ![string is double -strict $upper] || ![string is double -strict $lower]} {
   error "factors [dict get $options factors] are not UPPER,LOWER"
@@ -92,7 +92,7 @@ if {[format %.1f $upper] != $upper || [format %.1f $lower] != $lower} {
 set upper [format %.1f $upper]
 set lower [format %.1f $lower]
 set factors [list 1.0 $upper $lower]
-progress "coupling factors 1.0, $upper (setup at SS), $lower (hold at FF)"
+progress "coupling factors 1.0, $upper and $lower, setup at SS and hold at FF at each"
 
 # Scale every coupling capacitor in a copy of each SPEF
 # This OpenSTA build grounds the coupling capacitors whole for any read_spef -coupling_reduction_factor above
@@ -132,8 +132,119 @@ proc scale_coupling {source target factor} {
   }
   return [list $couplings [expr {$sum * $unit}]]
 }
+
+# Take each node's coupling off its ground capacitance in a copy of each SPEF
+# OpenSTA counts a negative capacitor as zero, so a negative factor drops the coupling capacitors and lowers the
+# ground capacitance of each coupled node by |factor| times its coupling instead. A node's ground can't go below
+# zero, so the copy also returns the nodes floored and the capacitance that the floor kept, in farads.
+proc reduce_ground {source target factor} {
+  set input [open $source]
+  set output [open $target w]
+  fconfigure $input -buffersize 1048576
+  fconfigure $output -buffersize 1048576
+  set magnitude [expr {abs($factor)}]
+  set couplings 0
+  set sum 0.0
+  set floored 0
+  set lost 0.0
+  set unit ""
+  set section ""
+  set prefix ""
+  set pins {}
+  set ground {}
+  set coupled {}
+  while {[gets $input line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[string index $line 0] eq "*"} {
+      set keyword [lindex $fields 0]
+
+      # Write the ground capacitors of the net just read
+      if {$section eq "*CAP" && $keyword ne "*CAP"} {
+        dict for {node entry} $ground {
+          lassign $entry index value
+          set value [expr {$value - $magnitude * ([dict exists $coupled $node] ? [dict get $coupled $node] : 0.0)}]
+          if {$value < 0.0} {
+            incr floored
+            set lost [expr {$lost - $value}]
+            set value 0
+          }
+          puts $output "$index $node $value"
+        }
+        dict for {node value} $coupled {
+          if {![dict exists $ground $node]} {
+            incr floored
+            set lost [expr {$lost + $magnitude * $value}]
+          }
+        }
+        set ground {}
+        set coupled {}
+      }
+
+      switch -- $keyword {
+        *C_UNIT {
+          set scale [dict create FF 1e-15 PF 1e-12 NF 1e-9]
+          if {![dict exists $scale [lindex $fields 2]]} {
+            error "unknown capacitance unit in $source: $line"
+          }
+          set unit [expr {[lindex $fields 1] * [dict get $scale [lindex $fields 2]]}]
+        }
+        *D_NET {
+          set prefix [lindex $fields 1]:
+          set pins {}
+        }
+        *I -
+        *P {
+          dict set pins [lindex $fields 1] 1
+        }
+      }
+      set section $keyword
+      puts $output $line
+      continue
+    }
+    if {$section ne "*CAP" || [llength $fields] < 3} {
+      puts $output $line
+      continue
+    }
+
+    # Collect the ground and coupling capacitors of a node
+    if {[llength $fields] == 3} {
+      lassign $fields index node value
+      if {[dict exists $ground $node]} {
+        dict set ground $node [list [lindex [dict get $ground $node] 0] \
+          [expr {[lindex [dict get $ground $node] 1] + $value}]]
+      } else {
+        dict set ground $node [list $index [expr {double($value)}]]
+      }
+      continue
+    }
+    if {[llength $fields] != 4} {
+      error "cannot read the capacitor $line in $source"
+    }
+    lassign $fields index first second value
+    set node ""
+    foreach candidate [list $first $second] {
+      if {[string first $prefix $candidate] == 0 || [dict exists $pins $candidate]} {
+        set node $candidate
+        break
+      }
+    }
+    if {$node eq ""} {
+      error "coupling capacitor $line in $source has no node on its own net"
+    }
+    dict set coupled $node [expr {([dict exists $coupled $node] ? [dict get $coupled $node] : 0.0) + $value}]
+    incr couplings
+    set sum [expr {$sum + $value}]
+  }
+  close $input
+  close $output
+  if {$unit eq ""} {
+    error "$source has no *C_UNIT"
+  }
+  return [list $couplings [expr {$sum * $unit}] $floored [expr {$lost * $unit}]]
+}
 set scaled_files {}
 set coupling_sums {}
+set floors {}
 foreach factor $factors {
   if {$factor in {1.0 0.0}} {
     continue
@@ -143,8 +254,16 @@ foreach factor $factors {
       continue
     }
     set copy [file join $work [file rootname [file tail $path]].coupling$factor.spef]
-    progress "scaling the coupling capacitors of $path by $factor"
-    lassign [scale_coupling $path $copy $factor] couplings sum
+    if {$factor > 0.0} {
+      progress "scaling the coupling capacitors of $path by $factor"
+      lassign [scale_coupling $path $copy $factor] couplings sum
+    } else {
+      progress "taking $factor times the coupling of each node off its ground capacitance in $path"
+      lassign [reduce_ground $path $copy $factor] couplings sum floored lost
+      dict set floors $factor,$path [list $floored $lost]
+      progress [format "factor %s as ground capacitance less the coupling, floored at zero at %d nodes\
+        (%.3f pF lost to the floor) in %s, an approximation" $factor $floored [expr {$lost * 1e12}] $path]
+    }
     progress [format "%d coupling capacitors in %s, %.3f pF" $couplings $path [expr {$sum * 1e12}]]
     if {$couplings == 0} {
       error "$path has no coupling capacitors"
@@ -188,9 +307,13 @@ proc read_parasitics {factor} {
   global spef_files scaled_files
   dict for {corner path} $spef_files {
     if {$factor in {1.0 0.0}} {
-      read_spef -corner $corner -coupling_reduction_factor $factor $path
+      set taken [read_spef -corner $corner -coupling_reduction_factor $factor $path]
     } else {
-      read_spef -corner $corner -coupling_reduction_factor 1.0 [dict get $scaled_files $factor,$path]
+      set path [dict get $scaled_files $factor,$path]
+      set taken [read_spef -corner $corner -coupling_reduction_factor 1.0 $path]
+    }
+    if {$taken eq "0"} {
+      error "OpenSTA did not read $path"
     }
   }
 }
@@ -345,8 +468,8 @@ if {$level eq "tile"} {
 }
 
 # Time each factor
-# 1.0 grounds the coupling as extracted, 2.0 has every neighbour switching the other way (setup) and 0.0 every
-# neighbour switching the same way (hold).
+# 1.0 grounds the coupling as extracted, 2.0 has every neighbour switching the other way and 0.0 every neighbour
+# switching the same way.
 foreach factor $factors {
   progress "reading the parasitics at factor $factor"
   read_parasitics $factor
@@ -383,8 +506,9 @@ foreach factor $factors {
 }
 
 # Check that the factors took effect
-# Each factor must move the wire capacitance by (factor - 1) times the coupling that the SPEF sums. OpenSTA
-# 3.1.0 counts a negative coupling capacitor as zero, without a message, so a negative factor fails here.
+# Each factor must move the wire capacitance by (factor - 1) times the coupling that the SPEF sums, plus what a
+# negative factor's copy kept at the floor. OpenSTA 3.1.0 counts a negative capacitor as zero without a message,
+# so a copy that it did not take as written fails here.
 set coupling [dict get $coupling_sums [dict get $spef_files ss]]
 foreach factor $factors {
   set total($factor) 0.0
@@ -394,9 +518,12 @@ foreach factor $factors {
 }
 set wrong {}
 foreach factor $factors {
-  set expected [expr {$total(1.0) + ($factor - 1.0) * $coupling}]
-  progress [format "factor %s wire capacitance %.3f pF, expected %.3f pF (coupling %.3f pF)" $factor \
-    [expr {$total($factor) * 1e12}] [expr {$expected * 1e12}] [expr {$coupling * 1e12}]]
+  set floor_key $factor,[dict get $spef_files ss]
+  set kept [expr {[dict exists $floors $floor_key] ? [lindex [dict get $floors $floor_key] 1] : 0.0}]
+  set expected [expr {$total(1.0) + ($factor - 1.0) * $coupling + $kept}]
+  progress [format "factor %s wire capacitance %.3f pF, expected %.3f pF (coupling %.3f pF, floor %.3f pF)" \
+    $factor [expr {$total($factor) * 1e12}] [expr {$expected * 1e12}] [expr {$coupling * 1e12}] \
+    [expr {$kept * 1e12}]]
   if {$coupling <= 0.0 || abs($total($factor) - $expected) > 0.01 * $coupling} {
     lappend wrong $factor
   }
@@ -429,15 +556,24 @@ foreach corner $corners {
       $worst_hold($factor,$corner)]
   }
 }
-set setup_only [coupling_only $setup(1.0,ss) $setup($upper,ss)]
-set hold_only [coupling_only $hold(1.0,ff) $hold($lower,ff)]
-puts "\nEndpoints failing only under coupling: [dict size $setup_only] setup at SS at factor $upper,\
-  [dict size $hold_only] hold at FF at factor $lower"
-dict for {endpoint slack} $setup_only {
-  puts [format "  setup %-70s %8.1f" $endpoint $slack]
+dict for {key floor} $floors {
+  lassign [split $key ,] factor path
+  puts [format "Factor %s is an approximation: ground capacitance less the coupling, floored at zero at %d nodes\
+    (%.3f pF) of %s" $factor [lindex $floor 0] [expr {[lindex $floor 1] * 1e12}] $path]
 }
-dict for {endpoint slack} $hold_only {
-  puts [format "  hold  %-70s %8.1f" $endpoint $slack]
+
+# Judge setup at SS and hold at FF at both factors
+set checks [list setup ss $upper hold ff $lower setup ss $lower hold ff $upper]
+set counts {}
+foreach {check corner factor} $checks {
+  set only($check,$factor) [coupling_only [set ${check}(1.0,$corner)] [set ${check}($factor,$corner)]]
+  lappend counts "[dict size $only($check,$factor)] $check at [string toupper $corner] at factor $factor"
+}
+puts "\nEndpoints failing only under coupling: [join $counts {, }]"
+foreach {check corner factor} $checks {
+  foreach {endpoint slack} [lsort -real -stride 2 -index 1 $only($check,$factor)] {
+    puts [format "  %-5s %-5s %-70s %8.1f" $check $factor $endpoint $slack]
+  }
 }
 
 # List the nets that fail only under coupling
@@ -446,15 +582,21 @@ set net_only {}
 foreach key [array names slack_max 1.0,*] {
   set name [string range $key 4 end]
   if {$slack_max(1.0,$name) >= 0.0 && $slack_max($upper,$name) < 0.0} {
-    lappend net_only [list setup $name $slack_max($upper,$name)]
+    lappend net_only [list setup $upper $name $slack_max($upper,$name)]
   }
   if {$slack_min(1.0,$name) >= 0.0 && $slack_min($lower,$name) < 0.0} {
-    lappend net_only [list hold $name $slack_min($lower,$name)]
+    lappend net_only [list hold $lower $name $slack_min($lower,$name)]
+  }
+  if {$slack_max(1.0,$name) >= 0.0 && $slack_max($lower,$name) < 0.0} {
+    lappend net_only [list setup $lower $name $slack_max($lower,$name)]
+  }
+  if {$slack_min(1.0,$name) >= 0.0 && $slack_min($upper,$name) < 0.0} {
+    lappend net_only [list hold $upper $name $slack_min($upper,$name)]
   }
 }
-puts "Nets failing only under coupling: [llength $net_only] (setup at factor $upper, hold at factor $lower)"
-foreach entry [lsort -real -index 2 $net_only] {
-  puts [format "  %-5s %-70s %8.1f" {*}$entry]
+puts "Nets failing only under coupling: [llength $net_only] (setup and hold at factors $upper and $lower)"
+foreach entry [lsort -real -index 3 $net_only] {
+  puts [format "  %-5s %-5s %-70s %8.1f" {*}$entry]
 }
 
 # Split the wire capacitance of every net
@@ -563,6 +705,13 @@ foreach pattern [dict get $options buses] {
     $pattern [llength $members] [tcl::mathfunc::max {*}$lengths] \
     [expr {[tcl::mathop::+ {*}$shares] / [llength $shares]}] [tcl::mathfunc::max {*}$shares] \
     [expr {$worst_nominal}] [expr {$worst_bound}] $upper]
+  set worst {}
+  foreach factor $factors {
+    lappend worst [format "setup %.1f hold %.1f at %s" \
+      [tcl::mathfunc::min {*}[lmap name $members {set slack_max($factor,$name)}]] \
+      [tcl::mathfunc::min {*}[lmap name $members {set slack_min($factor,$name)}]] $factor]
+  }
+  puts "  worst slack (ps) at the drivers: [join $worst {, }]"
   puts $heading
   foreach name $members {
     puts [net_line $name]
