@@ -507,8 +507,10 @@ broadcasts, the stall and the spares' reach sound but for the rows below.
      - medium
      - Not changed. The screen reports the slack left under the bound (the output quads keep 134 ps, the broadcast
        buses 259 ps or more), which covers a larger factor on those nets, and the electrical check still holds every
-       slew limit. A screen with factors 3 and -1 was not run.
-     - crosstalk screen (run 045); sign-off's electrical item (run 046)
+       slew limit. From release 2.0 the screen also runs at factors 3 and -1 (-1 as ground capacitance less the
+       coupling, floored at zero). On release 2.0's top 444 setup ends fail at 3 (worst -168.9 ps) and 30 hold ends
+       at -1 (worst -9.2 ps); they are listed, not repaired.
+     - crosstalk screen (runs 045 and 051); sign-off's electrical item (run 046)
    * - N4
      - The screen scales clock nets like data, and the plan gave clock nets no spacing rule, so two leaves could
        drift apart under coupling by more than the 3 ps hold margin.
@@ -529,8 +531,10 @@ broadcasts, the stall and the spares' reach sound but for the rows below.
        allowance for coupling, eight times over.
      - medium
      - The tile's last repair also times it under the bound: setup +33.4 ps at SS with coupling doubled and hold
-       +2.3 ps at FF with it removed, so no cell was needed. The screen script itself was not run on the tile.
-     - the tile's ECO stage log (run 045); sign-off's slack item and flat timing (run 046)
+       +2.3 ps at FF with it removed, so no cell was needed. The screen itself ran on the tile in both modes from
+       release 2.0 on, and no end fails the bound.
+     - the tile's ECO stage log (run 045); sign-off's slack item and flat timing (run 046); crosstalk screen (run
+       051)
    * - N7
      - Grouping a chain by leaf could move the chain's last flop forward, and a spare flop could become last.
      - low
