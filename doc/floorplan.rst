@@ -14,7 +14,8 @@ The scripts in ``flow/top`` build this floorplan from the netlist. They find the
 master names and derive every position from the LEF sizes, so the outline follows the tile's abstract.
 ``floorplan.tcl`` sets the outline, places the blocks, gives the tiles their halos, cuts the rows over the memories
 and puts soft blockages at the channel ends. ``pdn.tcl`` adds the taps and the power grid. ``pins.tcl`` then places
-the pins clear of the grid and keeps the stream port registers under them, so it must run after scan insertion,
+the south pins at the positions of ``flow/pin_order.txt`` and the west pins in the order of
+``flow/pin_order_west.txt``, and keeps the stream port registers over their pins, so it must run after scan insertion,
 which replaces the flops. ``broadcast.tcl`` keeps each pair's broadcast copy and result capture beside the pair.
 ``power_sources.tcl`` writes the sign-off feed points.
 
@@ -261,8 +262,8 @@ Pins
 
 The south edge carries the input stream bus and then the output stream bus, west to east and LSB first, in the
 neighbours' pin order of ``flow/pin_order.txt``. Each bus is followed by its control bits (tuser, tlast, tvalid,
-tready). The 168 pins run from 86.940 to 270.732 um, 2 um clear of each stack, on M5 tracks that keep clear of the
-grid's M5 straps. The input bus ends at 160.668 um, under line macro 2, and the output bus runs from 161.772 um to the
+tready). The 168 pins run from 86.940 to 270.732 um, 2 um clear of each stack, on M5 tracks. The grid's M5 straps start at
+the core's edge, above the pins, so a pin under a strap's span meets no strap. The input bus ends at 160.668 um, under line macro 2, and the output bus runs from 161.772 um to the
 east spine.
 
 The 42 ring, clock, reset, scan and test pins are on M4 at the west edge, in the channel between tiles 0 and 1, two

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 This page is for you if you place Pocono-RMS in the SoC top. The block is ``rms_top``, a hard macro of
-357.696 x 273.510 um with its own power grid up to M9, and it contains eight copies of the hardened tile ``rms_tile``
+357.696 x 267.030 um from release 2.0 on (357.696 x 273.510 um in release 1.x) with its own power grid up to M9, and it contains eight copies of the hardened tile ``rms_tile``
 and six SRAM macros. Every figure that depends on a run names that run in ``runs/``, and unless it names another, it
 comes from run 023, the ``make signoff`` of release 1.0 (commit 77a3e0e) from a clean checkout, whose figures equal
 those of run 021. Release 1.1 (commit 11264c3, runs 031 and 032) is release 1.0 with ECO 1 on the top, which keeps
@@ -11,8 +11,10 @@ so. Release 1.2 (tag ``v1.2``, runs 039 and 040) builds ECO 1 from ``rtl/`` with
 keeps the ports, pins, outline and SRAMs; the sections Supply and power, Spare cells and Status give what it changes.
 Release 1.3 is release 1.2 with ECO 2 in the metal layers alone, which adds the frame done bit ``STATUS[6]``; the
 section ECO 2 gives the layers it changes. Release 1.4 (runs 046 and 047) is a new base with release 1.3's function
-built from ``rtl/``, and its views in ``build/handoff/`` are the ones to integrate; the section Release 1.4 gives
-what changes for you.
+built from ``rtl/``; the section Release 1.4 gives what changes for you. Release 2.0 (runs 052 and 053) is release
+1.4's function and tiles in a smaller outline for a floorplan that takes the block at that outline, and its views
+in ``build/handoff/`` are the ones to integrate there; the section Release 2.0 gives what changes. An SoC that holds
+release 1.x's outline integrates release 1.4, which tag ``v1.4`` rebuilds.
 
 Hand-off views
 --------------
@@ -356,11 +358,50 @@ slack at FF is smaller than in release 1.3 because the hold repair now aims at 3
 your top's timing at the block's pins should use the release 1.4 models. ECO 2's make target, configuration and
 hand-off folder belong to tag ``v1.3``.
 
+Release 2.0
+-----------
+
+Release 2.0 keeps release 1.4's function, ports, tiles, SRAMs and power grid pitch, and drops the south strip of
+6.48 um under the stacks, the north row and the memories (:doc:`plan`, Derivative outline). For your floorplan:
+
+- The outline is 357.696 x 267.030 um (95,516 um2, 1.340:1) against 357.696 x 273.510 um.
+- The 168 stream pins keep their positions along the south edge, counted from the die's south-west corner, and
+  their order (``flow/pin_order.txt``).
+- The 42 west pins keep their order and move into the channel of the west stack, which is 6.48 um lower:
+  from y = 88.236 to 92.172 um, 0.096 um apart, where release 1.4 has 94.236 to 99.132 um and ``scan_in[8]`` at
+  1.116 um (see Pins).
+- The M9 supply pins run the new height. ``scripts/compare_lef.py --list`` against release 1.4's LEF lists the
+  size, ``VDD``, ``VSS`` and the 42 west pins as the only differences.
+- ``ID`` reads 0x524D5320 (:doc:`interface`, Identification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 2.0
+   * - workload power at TT (estimate)
+     - 84.4 mW
+     - 83.5 mW
+   * - static IR drop, VDD and VSS
+     - 1.28%, 1.11%
+     - 1.10%, 1.19%
+   * - placed cells of the top, of a tile
+     - 31,069, 19,910
+     - 30,372, 19,910
+   * - setup slack at SS, hold slack at FF
+     - +127.9 ps, +2.2 ps
+     - +61.6 ps, +2.4 ps
+
+The netlist, SPEF, GDS and timing models of the top change. The tile's views do not. Use release 2.0's models for
+your top's timing at the block's pins: the stream output paths have about 30 ps less margin inside the block, and
+every stream port path keeps more than 100 ps at SS (run 051).
+
 Spare cells
 -----------
 
 From release 1.2 on, the tile and the top carry islands of spare cells for fixes in the metal layers alone: 16
-islands in each tile and 62 in the top's logic region, 15 cells each, on a 21.5 um grid (:doc:`plan`, Spare cells).
+islands in each tile and 62 in the top's logic region (54 from release 2.0 on), 15 cells each, on a 21.5 um grid (:doc:`plan`, Spare cells).
 They are named ``spare_C_R_KIND_N``; their inputs are tied low to the island's ``TIELOx1`` cells and their outputs
 are open, so they change no function and need no timing exception. The two ``SDFHx1`` flops of each island hang on
 ``clk`` and ``scan_en`` and sit inside the scan chains, never last, so the chains' lengths in the run record include
