@@ -439,3 +439,9 @@ Release 1.4 gave SIGNOFF PASS at ``rms_tile`` and ``rms_top`` in run 046, ``make
 and again with the release bars in run 047. Every own check passed but the top's utilization, which stands in
 ``signoff/pending`` (42.8% of the logic region against 52% +-3, since the repair and hold buffers went and the
 outline is fixed). The views in ``build/handoff/`` of that build are release 1.4's.
+
+Release 2.0 gave SIGNOFF PASS at ``rms_tile`` and ``rms_top`` in run 052, ``make signoff`` of commit e3f89a7 from a
+clean checkout, and again with the release bars in run 053. Every own check passed but the top's utilization, which
+stands in ``signoff/pending`` (45.8% of the logic region against 52% +-3, since the smallest outline that keeps
+release 1.4's tiles and stream pins leaves that much region). The views in ``build/handoff/`` of that build are
+release 2.0's.

@@ -8,3 +8,8 @@
 045,2026-12-25,rms_top,signoff --record,127.9,0,2.2,,0,6231.6,release 1.4 recovery on the working build (e7aa0f7): memory clock gates fed 4 levels ahead; chains by clock leaf; hold margin 3 ps without padding; crosstalk cures off with spacing and repair under the crosstalk bound (screen: 0 ends fail); west pins from release 1.3; SIGNOFF PASS rms_tile (+40.0/+2.4) and rms_top; 84.4 mW (98.1); tile 53.3%; top region 42.8% pending; hold buffers 896 (10970)
 046,2026-12-25,rms_top,signoff,127.9,0,2.2,,0,6231.6,release 1.4 (e135a0b): make signoff from a clean clone beside the lock in 68 min; SIGNOFF PASS rms_tile (28) and rms_top (30) with lock and record; own checks pass but utilization_top and floorplan_top (42.8% pending); final.def equal to run 045; LEF equal to release 1.3; v1.3 clone rebuilt run 042 databases; CI 10 of 10
 047,2026-12-25,rms_top,signoff --release,127.9,0,2.2,,0,6231.6,release bars on the build of run 046: SIGNOFF PASS at rms_tile (12 min) and rms_top (23 min); survivors top 2 and 29, tile 8 91 94 107
+048,2026-12-25,rms_top,eco,109.0,0,3.3,3,0,6083.0,release 2.0 first layout (86fe631): south strip dropped; die 357.696 x 267.030 (95516 um2 1.340:1); region 13186.1 um2 46.1%; floorplan check failed chains (CKINVDCx20 not traced) and spare_reach 25.5 um; both fixed
+049,2026-12-25,rms_top,groute,100.7,0,3.2,9,,5794.5,trial: stacks' channel cut to 4.368 um with the passage cut as much (first form without the passage cut: 132 tracks over); region 12990.0 um2 (48.0% on release 1.4's cells); not taken
+050,2026-12-25,rms_top,groute,92.3,0,3.3,2132,,5795.7,trial: north channels cut to 7.0 um; region 12114.0 um2 (51.4% on release 1.4's cells); overflow at the channel mouths and the east stack over six stream pins; not taken
+051,2026-12-25,rms_top,signoff --record,61.6,0,2.4,3,0,6035.4,release 2.0 working build (288c41f): spare grid kept against the blocks (reach 22.3 um); SIGNOFF PASS rms_tile and rms_top; 83.46 mW; clock tree 1329 cells (1917); crosstalk screen 2/0 none failing at both levels and modes; 3/-1 listed; review trials of V2 worse (64 and 79 tracks over)
+052,2026-12-25,rms_top,signoff,61.6,0,2.4,3,0,6035.4,release 2.0 (e3f89a7): make signoff from a clean clone beside the lock in 70 min; SIGNOFF PASS rms_tile (28) and rms_top (30) with lock record and goals; own checks pass but utilization_top and floorplan_top (45.8% pending); tile final.def equal to release 1.4; LEF differs from 1.4 in size supply pins and 42 west pins; v1.4 clone rebuilt run 046 databases; CI 10 of 10
