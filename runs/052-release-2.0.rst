@@ -124,7 +124,7 @@ Before and after
      - 3 tracks, 2,634 gcells
    * - mutant survivors: top, tile
      - 2 and 29; 8, 91, 94, 107
-     - see run 053
+     - 2 and 29; 8, 91, 94, 107 (run 053)
 
 The release 1.4 figures of the screen at 3 and -1 are from the screen before it judged hold at -1 (run 051's
 record names the runs). The top's setup slack is lower than release 1.4's, on a path inside the window

@@ -9,76 +9,87 @@ hardened on ASAP7 at 1.0625 GHz (941 ps at SS, 0.63 V, 100 C) as eight copies of
 
 ![Routed top: two tile stacks at the west and east edges, four tiles across the north, the memories between two spines](doc/rms_top.png)
 
-The picture is release 1.4's routed top, drawn by `make picture` from the build of run 045 (commit e7aa0f7), whose
-databases run 046 rebuilt.
+The picture is release 2.0's routed top, drawn by `make picture` from the build of run 051 (commit 288c41f), whose
+cells and wires run 052 rebuilt.
 
 ## Status
 
-Release 1.4 is a new base at release 1.3's function: ECO 2's frame done bit `STATUS[6]` is part of `rtl/`, and
-`ID` reads 0x524D5314, with its revision bits on tie cells that a fix in the metal layers can move
-(doc/interface.rst, Identification). It recovers power and area that release 1.3 spent without need (doc/plan.rst,
-Power and area recovery): the idle line store memories are no longer clocked, the scan chains follow the clock
-tree's leaves, the hold repairs aim at a margin derived in the plan, and the router no longer buffers nets against
-crosstalk that the project's own screen finds harmless. Workload power is 84.4 mW against release 1.3's 98.1 mW
-(-13.9%), the tile is used to 53.3% against 56.1%, and the top holds 31,069 cells against 48,157.
+Release 2.0 is release 1.4's function and tiles in an outline sized to the block's own cells, for a floorplan
+that takes the block at that outline: 357.70 x 267.03 um (95,516 um2, 1.340:1) against release 1.x's 357.70 x
+273.51 um (doc/plan.rst, Derivative outline). It drops release 1.x's south strip under the stacks and memories,
+keeps the stream pins at release 1.4's positions and the west pins in release 1.4's order, and `ID` reads
+0x524D5320. The tile is release 1.4's, database and all. The top's clock tree is back to 1,329 cells from
+release 1.4's 1,917, and workload power is 83.5 mW against 84.4 mW.
 
-Release 1.4 is signed off at commit e135a0b. `make signoff` from a clean checkout beside the lock (run 046, 68 min
-in one run) gave SIGNOFF PASS at `rms_tile` (28 checks) and `rms_top` (30), with the lock and record checks and the
-power goal of 88.3 mW, and `signoff run --release` passed on both (run 047). Every own check passed but the top's
-utilization, listed below. The top's LEF equals release 1.3's pin by pin, a clean clone of `v1.3` rebuilt run 042's
-databases, and CI passed 10 of 10 steps in 14 minutes. Tag `v1.4`.
+Release 2.0 is signed off at commit e3f89a7. `make signoff` from a clean checkout beside the lock (run 052, 70 min
+in one run) gave SIGNOFF PASS at `rms_tile` (28 checks) and `rms_top` (30), with the lock and record checks, the die
+goal of 96,000 um2 and the power goal of 88.3 mW, and `signoff run --release` passed on both (run 053). Every own
+check passed but the top's utilization, listed below. The top's LEF differs from release 1.4's in its size, its
+supply pins' length and the 42 west pins only (`scripts/compare_lef.py --list`). A clean clone of `v1.4` rebuilt
+run 046's databases, and CI passed 10 of 10 steps in 14 minutes. Later commits change documents only. Tag `v2.0`.
+
+Tag `v1.4` rebuilds release 1.4 for the SoC that holds release 1.x's outline: check it out and run `make signoff`.
 
 Open and known:
 
-- The top's logic region is used to 42.8%, outside its band of 52% +-3 points, because the repair and hold buffers
-  went and the outline is fixed by the SoC. `utilization_top` and `floorplan_top` stand in `signoff/pending`; no
-  cell is added to fill the region.
-- Crosstalk is not timed by the sign-off command. The project's screen (`scripts/crosstalk_screen.tcl`) bounds it
-  with every coupling capacitor doubled or removed and no timing windows; every end of the top passes that bound
-  (run 045), but the screen was run in mode func only, at SS and FF, on the top only. The tile passes the same bound
-  in its last repair.
-- Hold slack at FF is +2.2 ps at the top and +2.4 ps in the tile (3 ps margin in the flow), and flat timing gives
-  +1.4 ps. The margin is derived in the plan; a later corner or model with more spread needs it reviewed.
+- The top's logic region is used to 45.8%, below its band of 52% +-3 points. Release 2.0's outline is the
+  smallest that keeps release 1.4's tiles and south pins, and the attempts to shrink the region further
+  overflowed or reached 48.0% at best (runs 048 to 050). `utilization_top` and `floorplan_top` stand in
+  `signoff/pending`; no cell is added to fill the region.
+- Crosstalk is not timed by the sign-off command. The project's screen (`scripts/crosstalk_screen.tcl`) finds no
+  end failing at its bound (coupling doubled at SS, removed at FF) at either level, in either mode. At factors 3
+  and -1 the top fails 444 setup ends (worst -168.9 ps, the window broadcast into the spine and the collector's
+  FIFO) and 30 hold ends (worst -9.2 ps, mostly scan inputs), the tile one hold end (-1.2 ps). These are listed and
+  not repaired. The timer (OpenSTA 3.1.0) takes no negative capacitance, so -1 is read as ground capacitance less the
+  coupling, floored at zero, and its hold figures are optimistic (run 051).
+- Hold slack at FF is +2.4 ps at the top and in the tile (3 ps margin in the flow), and flat timing gives +3.0 ps.
+- The spare grid's origin clears four broadcast fences by 0.23 and 0.37 um only, and the spines where the review
+  found the densest routing hold islands that a later fix would route to; no trial fix was routed (doc/design_review.rst,
+  V1 and V4).
+- The drop figure assumes the SoC's bumps 50 um apart from the die's south-west corner (doc/integration.rst).
+- The tree builder's leaf sizing follows the placement unsteadily (doc/plan.rst, Clock tree size), so a later
+  placement can grow the tree again.
 - The SRAMs have typical timing views only, so paths through them and the power are estimates. The sign-off
   command counts each SRAM's view power and its fixed figure both.
-- The top's clock power rose by 0.9 mW (1,917 tree cells against 1,245, every clock net double-spaced); not
-  analysed further.
 - The tile's locked cell limit (52,000) and the top's (32,000) are twice the specification's estimates (26,000 and
   16,000); they are listed here and not changed.
-- The top's mutant survivors are 2 and 29 and the tile's 8, 91, 94 and 107.
+- The top's mutant survivors are 2 and 29 and the tile's 8, 91, 94 and 107 (run 053).
 - The bench's checks of a read and a write aimed at the cycle of a frame's last transfer assume that a write takes
   effect in the cycle in which a read sent the same way takes its value (doc/test_plan.rst, Frame done).
-- The bench takes 42 to 61 s for its twelve runs by sign-off's count (runs 045 and 046), above the 40 s that it asks for.
+- The bench takes 42 to 56 s for its runs by sign-off's count (runs 052 and 053), above the 40 s that it asks for.
+- The review of the derivative's floorplan (doc/design_review.rst, V1 to V10) read the first layout (run 048), since
+  a layout of the top takes minutes, and the released layout follows its rows.
 
-Release 1.3 (tag `v1.3`, runs 042 and 043) is release 1.2 with ECO 2 made in the metal layers alone. To rebuild
-it, check out `v1.3` and run `make signoff`, which builds release 1.2's tile and top and then the ECO; a clean
-clone of `v1.3` rebuilt run 042's three databases (run 046). Release 1.2 (tag `v1.2`, runs 039 and 040), release
+Release 1.4 (tag `v1.4`, runs 046 and 047) is release 1.3's function in release 1.x's outline with the power and
+area recovery. Release 1.3 (tag `v1.3`, runs 042 and 043) is release 1.2 with ECO 2 made in the metal layers
+alone; check out `v1.3` and run `make signoff` to rebuild it. Release 1.2 (tag `v1.2`, runs 039 and 040), release
 1.1 (tag `v1.1`, runs 031 and 032) and release 1.0 (tag `v1.0`, runs 023 and 024) are signed off the same way.
 
 ## Targets and results
 
-The figures come from run 046, `make signoff` of commit e135a0b from a clean checkout. Release 1.3's are run 042's.
+The figures come from run 052, `make signoff` of commit e3f89a7 from a clean checkout. Release 1.4's are run 046's.
 
-| target | limit | tile | top | top, release 1.3 |
+| target | limit | tile | top | top, release 1.4 |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 | sustained rate, 16 lanes, at 6,144 pixels | 8 cycles a quad | | 8.0 (long runs pass) | 8.0 |
 | MAC lanes | 12 to 16 | 16 | | |
-| cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 19,910 placed | 23,569 synthesized, 31,069 placed | 23,575, 48,157 |
-| hold buffers, crosstalk repair buffers | | 81, 4 | 896, 317 | 10,970, 8,219 |
-| setup slack at SS, 941 ps, 5% OCV | >= 0 | +40.0 ps | +127.9 ps | +52.5 ps |
-| hold slack at FF | >= 0 | +2.4 ps | +2.2 ps | +6.9 ps |
-| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +36.4 / +1.4 ps | +25.9 / +10.0 ps |
-| crosstalk screen, ends failing under the bound | none (own) | | 0 | 92 |
+| cells (estimate) | about 26,000 / 16,000 | 18,216 synthesized, 19,910 placed | 23,563 synthesized, 30,372 placed | 23,569, 31,069 |
+| clock tree cells, hold buffers | | | 1,329, 702 | 1,917, 896 |
+| setup slack at SS, 941 ps, 5% OCV | >= 0 | +40.0 ps | +61.6 ps | +127.9 ps |
+| hold slack at FF | >= 0 | +2.4 ps | +2.4 ps | +2.2 ps |
+| flat timing across the hierarchy, SS setup / FF hold | >= 0 | | +36.4 / +3.0 ps | +36.4 / +1.4 ps |
+| crosstalk screen at factors 2 and 0, ends failing | none (own) | 0 | 0 | 0 |
 | register file share of tile cell area | <= 40% | 9.9% | | |
 | weight latency | <= 5 cycles | | 4 cycles | 4 cycles |
-| static IR drop | 1% tile, 2% top | 0.20% | 1.28% | 1.35% |
-| SLVT share of cells | <= 25% | 7.6% | 3.3% | 5.5% |
-| utilization | tile at most 54%, top logic region 52% | 53.3% | 42.8% (pending) | 56.1%, 52.2% |
-| outline | about 4:3, top at most 98,500 um2 | 83.86 x 86.40 um | 357.70 x 273.51 um, LEF equal to release 1.3's | same |
+| static IR drop | 1% tile, 2% top | 0.20% | 1.19% | 1.28% |
+| SLVT share of cells | <= 25% | 7.6% | 2.7% | 3.3% |
+| utilization | tile at most 54%, top logic region 52% | 53.3% | 45.8% (pending) | 42.8% (pending) |
+| outline | about 4:3 (1.27 to 1.40), top at most 96,000 um2 | 83.86 x 86.40 um | 357.70 x 267.03 um, 95,516 um2, 1.340:1 | 357.70 x 273.51 um, 97,833 um2 |
+| south pins at release 1.4's positions | all 168 | | 168 | |
 | scan chains, shift simulation | every chain | 8 of 8 | 9 of 9 | 9 of 9 |
 | slow-sink widths with a wait of the sink | none of 26 | | 0 of 26 | 0 of 26 |
-| power on the workload at TT (estimate) | top at most 88.3 mW | 5.93 mW | 84.4 mW | 98.1 mW |
+| power on the workload at TT (estimate) | top at most 88.3 mW | 5.93 mW | 83.5 mW | 84.4 mW |
 
 ## Spare cells and later fixes
 
