@@ -242,9 +242,10 @@ The two resets of ``rms_config`` arrive already synchronized in their own domain
      - as for ``ring_rst_n``
      - as for ``rst_n``
 
-The node takes a packet whose header arrives in the first cycle in which its synchronized ``ring_rst_n`` is high. The
-first access after a core reset is performed normally once the reset copy has cleared, two to three ring cycles after
-the core leaves reset, which is before the last byte of a request sent in the first ring cycle after the release.
+The node takes a packet whose header arrives in the first cycle in which its synchronized ``ring_rst_n`` is high, if
+``ring_in_valid`` was low in the cycle before, and otherwise from the first idle cycle. The first access after a core
+reset is performed normally once the reset copy has cleared, two to three ring cycles after the core leaves reset,
+which is before the last byte of a request sent in the first ring cycle after the release.
 
 Register accesses
 ~~~~~~~~~~~~~~~~~

@@ -115,18 +115,19 @@ A frame is H lines of W pixels, where W and H are the values of the ``WIDTH`` an
 accepted start-of-frame beat. W is a multiple of 16 from 64 to 6,144 and H a multiple of 4 from 8 to 8,188. A line is W/4
 beats, and ``s_axis_tlast`` marks its last beat. ``s_axis_tuser`` marks the first beat of the frame.
 
-While ``CTRL.enable`` is low, ``s_axis_tready`` is low. A new frame's pixels enter the line store only once the previous
-frame's last window has been read, so a new frame waits while the old frame finishes its last two quad rows. Its
-start-of-frame beat may already be accepted into the four-beat input buffer, where it waits. This keeps a new width from
-overwriting rows that the old frame still needs. ``WIDTH``, ``HEIGHT`` and ``CTRL.bank`` travel with each accepted
-beat, so a frame uses the values that stood when its start-of-frame beat was accepted.
+While ``CTRL.enable`` is low, ``s_axis_tready`` is low, and a frame in progress goes on when enable is set again. A new
+frame's pixels enter the line store only once the previous frame's last window has been read, so a new frame waits
+while the old frame finishes its last two quad rows. Its start-of-frame beat may already be accepted into the four-beat
+input buffer, where it waits. This keeps a new width from overwriting rows that the old frame still needs. ``WIDTH``,
+``HEIGHT`` and ``CTRL.bank`` travel with each accepted beat, so a frame uses the values that stood when its
+start-of-frame beat was accepted.
 
 .. list-table:: Input errors
    :header-rows: 1
 
    * - case
      - outcome
-   * - a beat before the first ``s_axis_tuser`` after enable, or after a complete frame
+   * - a beat before the first ``s_axis_tuser`` after a core reset, or after a complete frame
      - accepted and dropped, ``STATUS.sof_missing`` set
    * - ``s_axis_tlast`` before W pixels (short line)
      - the rest of the line is filled with zero pixels, ``STATUS.short_line`` set
@@ -136,9 +137,10 @@ beat, so a frame uses the values that stood when its start-of-frame beat was acc
    * - ``s_axis_tuser`` inside a frame
      - the old frame is completed with zero lines, then the beat starts the new frame, ``STATUS.sof_in_frame`` set
 
-A beat with ``s_axis_tuser`` always starts a frame, also while the rest of a long line is being dropped. A start of
-frame inside a line fills the rest of that line with zero pixels and sets only ``STATUS.sof_in_frame``. Bits [63:48] of
-every beat are ignored, and so are the unused bits and words of the weight bank.
+A beat with ``s_axis_tuser`` always starts a frame, also while the rest of a long line is being dropped. When that line
+is the frame's last, the frame is complete, so neither the dropped beats nor that start of frame set another ``STATUS``
+bit. A start of frame inside a line fills the rest of that line with zero pixels and sets only ``STATUS.sof_in_frame``.
+Bits [63:48] of every beat are ignored, and so are the unused bits and words of the weight bank.
 
 The output frame always has (W/2) x (H/2) quads, so the Bayer front end keeps line and frame sync in every case.
 
@@ -212,7 +214,8 @@ its order. A request that follows the previous response is always taken.
 Registers
 ---------
 
-Registers are 32 bits wide and lie in the core domain. Bits not listed read as 0 and ignore writes.
+Registers are 32 bits wide and lie in the core domain. Bits not listed read as 0 and ignore writes. Every register
+but ``WIDTH`` and ``HEIGHT`` resets to 0.
 
 .. list-table::
    :header-rows: 1
@@ -232,17 +235,20 @@ Registers are 32 bits wide and lie in the core domain. Bits not listed read as 0
    * - 0x0008
      - ``WIDTH``
      - RW
-     - [12:0] frame width in pixels, reset 1920. Bits [3:0] are ignored, and the width is limited to 64..6,144
+     - [12:0] frame width in pixels, reset 1920. Bits [3:0] are ignored, and the width is limited to 64..6,144.
+       A read returns the 13 bits as written.
    * - 0x000C
      - ``HEIGHT``
      - RW
-     - [12:0] frame height in lines, reset 1080. Bits [1:0] are ignored, and the height is at least 8
+     - [12:0] frame height in lines, reset 1080. Bits [1:0] are ignored, and the height is at least 8. A read
+       returns the 13 bits as written.
    * - 0x0010
      - ``STATUS``
      - R, W1C
      - sticky: [0] parity error, [1] short line, [2] long line, [3] sof_in_frame, [4] weight write refused,
-       [5] sof_missing, [6] frame done (release 1.3 on, reads 0 in release 1.2). Read only: [8] bank in use,
-       [9] frame in progress
+       [5] sof_missing, [6] frame done (release 1.3 on, reads 0 in release 1.2). Read only: [8] bank in use, the
+       bank of the frame that the engine runs or ran last, 0 after a core reset, [9] frame in progress, until the
+       engine has computed the frame's last quads, which can still wait at the output
    * - 0x0014
      - ``PARITY_COUNT``
      - R
