@@ -87,7 +87,6 @@ module rms_input_unpacker
   logic        first_beat;
   logic        zero_frame;
   logic        drop_after;
-  logic        inject_used;
 
   // pixel accumulator, each pixel with its parity bit in [12]
   logic [1:0]  accumulator_count;
@@ -244,7 +243,9 @@ module rms_input_unpacker
         emit_pixel[2] = accumulator_pixel[2];
       end
     endcase
-    inject = emit && cfg_parity_inject && !inject_used;
+    // Skip only the cycle of the done pulse, in which the register bit has not cleared yet
+    // A CTRL write in that cycle is a new request and must flip the next word.
+    inject = emit && cfg_parity_inject && !parity_inject_done;
   end
 
   // Emit words with their parity
@@ -285,7 +286,6 @@ module rms_input_unpacker
       first_beat <= 1'b0;
       zero_frame <= 1'b0;
       drop_after <= 1'b0;
-      inject_used <= 1'b0;
       word_valid <= 1'b0;
       parity_inject_done <= 1'b0;
       ev_short_line <= 1'b0;
@@ -299,13 +299,6 @@ module rms_input_unpacker
       ev_long_line <= 1'b0;
       ev_sof_in_frame <= 1'b0;
       ev_sof_missing <= (state == WAIT_SOF) && beat_valid && !beat_user;
-
-      // Clear the inject guard once the register bit has dropped
-      if (inject) begin
-        inject_used <= 1'b1;
-      end else if (!cfg_parity_inject) begin
-        inject_used <= 1'b0;
-      end
 
       // Track the accumulator fill
       if (emit && !take_beat && !take_zero) begin

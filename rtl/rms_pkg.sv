@@ -52,7 +52,7 @@ package rms_pkg;
   // configuration ring
   localparam logic [3:0] RING_NODE_ID = 4'd5;
   localparam logic [23:0] CHIP_NAME     = 24'h524D53;
-  localparam logic [7:0]  CHIP_REVISION = 8'h20;
+  localparam logic [7:0]  CHIP_REVISION = 8'h21;
   localparam logic [31:0] CHIP_ID       = {CHIP_NAME, CHIP_REVISION};
 
 endpackage

@@ -279,14 +279,17 @@ module rms_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 1'b0;
-      status <= STATUS_DONE;
-      read_data <= 32'd0;
     end else begin
       done <= (access_start && !weight_start) || weight_finish;
-      if (access_start) begin
-        status <= !address_known ? STATUS_UNKNOWN : write_refused ? STATUS_REFUSED : STATUS_DONE;
-        read_data <= access_write ? 32'd0 : read_value;
-      end
+    end
+  end
+
+  // Keep the response through a core reset
+  // The ring side sees the reset up to three ring edges late and can take the response meanwhile.
+  always_ff @(posedge clk) begin
+    if (rst_n && access_start) begin
+      status <= !address_known ? STATUS_UNKNOWN : write_refused ? STATUS_REFUSED : STATUS_DONE;
+      read_data <= access_write ? 32'd0 : read_value;
     end
   end
 
