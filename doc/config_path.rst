@@ -171,12 +171,13 @@ store cycle.
      - lowers the request and ends the access with status 1, response in cycles 13 to 20
    * - the copy sets after the acknowledge was seen
      - 
-     - the response keeps the core's status
+     - the response keeps the status and read value that the core computed
 
-The ring side's copy of the core reset lags the core's synchronized reset by two to three ``ring_clk`` cycles. An
-access acknowledged within that lag and then cleared by the core reset is answered with status 0. A weight store write
-that a core reset interrupts may already have been written although its response has status 1, so write the word
-again.
+The ring side's copy of the core reset lags the core's synchronized reset by two to three ``ring_clk`` cycles. A core
+reset leaves the held result unchanged, so an access that the core acknowledged before the reset and the ring side
+sees within that lag is answered with the status and read value that the core computed. A write answered in this way
+was performed, and the reset then returned the register to its reset value. A weight store write that a core reset
+interrupts may already have been written although its response has status 1, so write the word again.
 
 Crossing handshake
 ~~~~~~~~~~~~~~~~~~
@@ -184,7 +185,8 @@ Crossing handshake
 Every control signal between the domains passes a two-flop synchronizer (``rms_sync``). The request goes into ``clk``,
 and the acknowledge and the core's reset state go into ``ring_clk``. The access fields (write, address, data) and the
 result (status, read data) are held data. Each is captured only under the synchronized request or acknowledge, and it
-is stable for at least one ``ring_clk`` cycle before that.
+is stable for at least one ``ring_clk`` cycle before that. The result has no reset, so that a core reset cannot change
+it while the ring side, which sees the reset two to three cycles late, can still take it.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +234,8 @@ The two resets of ``rms_config`` arrive already synchronized in their own domain
      - The node keeps forwarding all traffic. Two to three cycles after the core reset asserts, the reset copy is set.
        The access in progress ends with status 1, and every access that reaches the crossing while the copy is set
        ends at once with status 1.
-     - The registers, the handshake and ``ws_request`` return to reset. The core side takes no request until it has
-       seen the request low.
+     - The registers, the handshake and ``ws_request`` return to reset, and the held result keeps its value. The
+       core side takes no request until it has seen the request low.
    * - ``ring_rst_n`` alone
      - ``ring_out_valid`` is low from the first edge that sees the reset. Input is ignored, the bypass buffer and the
        access in progress are dropped without a response, and the request falls.
@@ -270,7 +272,7 @@ Register accesses
    * - an event in the cycle in which a ``STATUS`` write clears its bit
      - the bit stays set, and a parity error then leaves ``PARITY_COUNT`` at 1
    * - ``parity_inject_done`` in the cycle of a ``CTRL`` write
-     - ``CTRL[2]`` takes the written value
+     - ``CTRL[2]`` takes the written value, and a 1 written then flips the next word that the input unpacker writes
 
 The refusal is decided when the core performs the ``WCMD`` write. The engine reads the weight store in slot cycles 0 to
 55, and the bank in use changes only between frames, when the weight store is free and a waiting write is served at

@@ -276,7 +276,10 @@ Identification
 release number in two digits, [7:4] the major and [3:0] the minor one, and each of its eight bits is driven by a tie
 cell of its own, so that a release made in the metal layers alone can carry its own value. Releases 1.0 to 1.3 all
 read 0x01, so software cannot tell them apart by ``ID``. Release 2.0 is release 1.4's function in a smaller outline
-for a new floorplan, and its ``ID`` is the only register that tells the two apart.
+for a new floorplan, and its ``ID`` is the only register that tells the two apart. Release 2.1 differs from release
+2.0 in two outcomes of the register path. A ``CTRL`` write in the cycle of ``parity_inject_done`` arms a new parity
+inject, and a response that the ring side takes within its lag behind a core reset keeps the status and value that
+the core computed (:doc:`config_path`, Where packets meet).
 
 .. list-table::
    :header-rows: 1
@@ -289,6 +292,8 @@ for a new floorplan, and its ``ID`` is the only register that tells the two apar
      - 0x524D5314
    * - 2.0
      - 0x524D5320
+   * - 2.1
+     - 0x524D5321
 
 Frame done
 ~~~~~~~~~~
