@@ -82,7 +82,9 @@
       "+test=resets",
       "+test=rate",
       "+test=pages",
-      "+test=recycle"
+      "+test=recycle",
+      "+test=inject_race",
+      "+test=reset_lag"
     ],
     "timescale": "1ns/1ps"
   },

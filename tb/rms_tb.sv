@@ -143,6 +143,11 @@ module rms_tb;
   always @(posedge clk) clk_cycle <= clk_cycle + 1;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
+  // Keep the time of the last clock rise, to place ring edges among the core cycles
+  real clk_rise_ns = 0.0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
   // design under test
   rms_top dut (
     .clk           (clk),
@@ -526,6 +531,7 @@ module rms_tb;
   int           forward_ticket [$];
   int           forward_queue_count = 0;
   logic [63:0]  ring_last_response = '0;
+  real          response_seen_ns   = 0.0;
   bit           ring_loss_expected = 1'b0;
   int           forward_delay_last = 0;
   int           forward_delay_max  = 0;
@@ -579,6 +585,7 @@ module rms_tb;
                                                    packet[59:56] == OP_READ_RESPONSE)) begin
       response_queue.push_back(packet);
       responses_seen++;
+      response_seen_ns = $realtime;
     end else if (forward_queue.size() != 0) begin
       report_error($sformatf("ring packet %016h seen where %016h was to pass", packet, forward_queue[0]));
     end else begin
@@ -2958,6 +2965,324 @@ module rms_tb;
     end
   endtask
 
+  // parity inject against a racing CTRL write
+
+  // Tell which value clk_cycle takes at the first clock rise after a time
+  function automatic int cycle_after(input real at_ns);
+    int period_ps;
+    int since_ps;
+    period_ps = $rtoi(clk_ns * 1000.0 + 0.5);
+    since_ps = $rtoi((at_ns - clk_rise_ns) * 1000.0 + 0.5);
+    return clk_cycle + since_ps / period_ps + 1;
+  endfunction
+
+  // Send a CTRL access on the ring at its own period and let the source offer the frame's first beat lead core
+  // cycles before the request is seen at the crossing. The request rises at the crossing one ring edge after its
+  // last byte, and that edge is placed among the clock rises by time, so the aim holds at any phase of the clocks.
+  task automatic aimed_ctrl_access(input logic [3:0] op, input int lead, output logic [31:0] value,
+                                   output int cycles);
+    int  ticket;
+    real header_ns;
+    stream_setup(0, case_beats, 0, case_quads);
+    source_allow = 1;
+    source_start_cycle = 32'h7FFF_FFFF;
+    source_on = 1'b1;
+    wait (ring_tx_count == 0 && ring_done == ring_issued);
+    @(negedge ring_clk);
+    ticket = push_request(op, ADDR_CTRL, op == OP_WRITE ? 32'd5 : 32'd0, RESULT_DONE);
+
+    // Place the frame from the header's edge
+    wait (ring_in_valid === 1'b1);
+    header_ns = $realtime;
+    source_start_cycle = cycle_after(header_ns + 9.0 * ring_ns) - lead;
+    ring_wait(ticket);
+    value = result_value[ticket % RESULTS];
+    cycles = result_cycles[ticket % RESULTS];
+  endtask
+
+  // Request one inject on the idle block, play one frame with an aimed CTRL access, then read CTRL and
+  // PARITY_COUNT and clear the parity error
+  task automatic inject_frame(input logic [3:0] op, input int lead, output logic [31:0] aimed_value,
+                              output int aimed_cycles, output logic [31:0] ctrl, output logic [31:0] count);
+    logic [5:0] flags;
+    set_ring_period(RING_FAST_NS);
+    set_ctrl(1'b1, 0, 1'b1);
+    set_ring_period(RING_NS);
+    aimed_ctrl_access(op, lead, aimed_value, aimed_cycles);
+    set_ring_period(RING_FAST_NS);
+    wait_quads(case_quads);
+    wait_beats(case_beats);
+    check_quiet(100);
+    ring_read(ADDR_CTRL, ctrl);
+    ring_read(ADDR_PARITY_COUNT, count);
+    flags = input_flags(0, case_beats);
+    flags[0] = count != 32'd0;
+    check_status(flags, $sformatf("inject frame with lead %0d", lead));
+  endtask
+
+  // A fresh inject flips the frame's first word, which rows 0 and 1 read twice
+  task automatic judge_fresh_inject(input string label, input logic [31:0] ctrl, input logic [31:0] count);
+    if (ctrl !== 32'd1 || count !== 32'd2) begin
+      report_error($sformatf("%s: CTRL reads %08h and PARITY_COUNT %0d after a fresh inject, expected 00000001 and 2",
+                             label, ctrl, count));
+    end
+  endtask
+
+  // Name a core cycle by its distance from the done cycle
+  function automatic string race_cycle(input int offset);
+    if (offset == 0) begin
+      return "in the done cycle";
+    end else if (offset == -1) begin
+      return "1 cycle before the done cycle";
+    end else if (offset == 1) begin
+      return "1 cycle after the done cycle";
+    end else if (offset < 0) begin
+      return $sformatf("%0d cycles before the done cycle", -offset);
+    end
+    return $sformatf("%0d cycles after the done cycle", offset);
+  endfunction
+
+  // Write CTRL=5 in each core cycle around the done cycle of a frame's first inject. The done cycle is found
+  // first from reads of CTRL sent the same way, because a read takes its value in the cycle in which a write
+  // takes effect.
+  localparam int LEAD_FIRST = 4;
+  localparam int LEAD_LAST  = 36;
+  localparam int RACE_SPAN  = 3;
+
+  task automatic test_inject_race();
+    logic [31:0] value;
+    logic [31:0] ctrl;
+    logic [31:0] count;
+    int          read_cycles;
+    int          write_cycles;
+    int          lead_set;
+    int          lead_cleared;
+    int          middle;
+    int          done_lead;
+    int          offset;
+    int          words;
+    string       rule;
+    set_ring_period(RING_FAST_NS);
+    prepare_case("narrow");
+    sink_mode = SINK_ALWAYS;
+    source_mode = SOURCE_BURST;
+    set_ctrl(1'b1, 0);
+
+    // Search the largest lead at which the read still sees CTRL[2] set. With more lead the frame starts sooner
+    // and the read comes after the bit has cleared.
+    lead_set = LEAD_FIRST;
+    lead_cleared = LEAD_LAST;
+    while (lead_cleared - lead_set > 1) begin
+      middle = (lead_set + lead_cleared) / 2;
+      inject_frame(OP_READ, middle, value, read_cycles, ctrl, count);
+      judge_fresh_inject($sformatf("read of CTRL with lead %0d", middle), ctrl, count);
+      $display("inject race: read of CTRL with lead %0d returns %08h", middle, value);
+      if (value[2]) begin
+        lead_set = middle;
+      end else begin
+        lead_cleared = middle;
+      end
+    end
+    if (lead_set == LEAD_FIRST || lead_cleared == LEAD_LAST) begin
+      report_error($sformatf("no done cycle between leads %0d and %0d", LEAD_FIRST, LEAD_LAST));
+      return;
+    end
+    done_lead = lead_set;
+    $display("inject race: a read with lead %0d takes its value in the done cycle, one with lead %0d in the next",
+             done_lead, done_lead + 1);
+
+    // Write CTRL=5 from RACE_SPAN cycles before the done cycle to RACE_SPAN cycles after it. Before it the bit
+    // is still set and the request stays the same one. In or after it the write is a new request, which flips
+    // the next word as well, still in row 0.
+    for (offset = -RACE_SPAN; offset <= RACE_SPAN; offset++) begin
+      inject_frame(OP_WRITE, done_lead + offset, value, write_cycles, ctrl, count);
+      words = offset < 0 ? 1 : 2;
+      if (offset < 0) begin
+        rule = "the pending request kept, one word flipped";
+      end else begin
+        rule = "a new request, a second word flipped";
+      end
+      $display("inject race: CTRL=5 written %s, expected %s: CTRL reads %08h, PARITY_COUNT %0d", race_cycle(offset),
+               rule, ctrl, count);
+      if (ctrl !== 32'd1 || count !== 32'(2 * words)) begin
+        report_error($sformatf("CTRL=5 written %s: CTRL reads %08h and PARITY_COUNT %0d, expected 00000001 and %0d",
+                               race_cycle(offset), ctrl, count, 2 * words));
+      end
+    end
+    if (read_cycles != write_cycles) begin
+      report_error($sformatf("a read of CTRL takes %0d ring cycles and a write %0d, so the aim of the writes is not known",
+                             read_cycles, write_cycles));
+    end
+
+    // A fresh inject on the idle block flips exactly one word again, and the read in the done cycle still sees it
+    inject_frame(OP_READ, done_lead, value, read_cycles, ctrl, count);
+    judge_fresh_inject("inject after the race", ctrl, count);
+    if (value[2] !== 1'b1) begin
+      report_error($sformatf("read of CTRL in the done cycle returns %08h after the race", value));
+    end
+    $display("inject race: fresh inject after the race: CTRL reads %08h, PARITY_COUNT %0d", ctrl, count);
+  endtask
+
+  // core reset within the ring side's lag
+
+  localparam int LAG_KINDS       = 3;
+  localparam int LAG_STEPS       = 32;
+  localparam int LAG_DONE        = 0;
+  localparam int LAG_INTERRUPTED = 1;
+  localparam int LAG_WRONG       = 2;
+  localparam int LAG_REPORTED    = 4;
+
+  // Send a request and assert the core reset at its minimum length offset ns after the ring edge that samples the
+  // request's last byte. The fall lands on the next clock rise. Return the response, and the times of the fall and
+  // of the response's header, both counted from the last byte's edge.
+  task automatic request_then_reset(input logic [3:0] op, input logic [15:0] address, input logic [31:0] data,
+                                    input real offset, output logic [7:0] result, output logic [31:0] value,
+                                    output real fall_ns, output real header_ns);
+    int  ticket;
+    int  releases;
+    real last_byte_ns;
+    wait (ring_tx_count == 0 && ring_done == ring_issued);
+    @(negedge ring_clk);
+    releases = core_releases;
+    ticket = push_request(op, address, data, RESULT_ANY);
+    wait (ring_in_valid === 1'b1);
+    last_byte_ns = $realtime + 8.0 * ring_ns;
+    #(last_byte_ns + offset - $realtime);
+    core_reset_length = core_reset_edges();
+    core_reset_request = 1'b1;
+    wait (rst_n === 1'b0);
+    fall_ns = $realtime - last_byte_ns;
+    tready_must_be_low = 1'b1;
+    ring_wait(ticket);
+    header_ns = response_seen_ns - 7.0 * ring_ns - last_byte_ns;
+    wait (core_releases > releases);
+    result = result_status[ticket % RESULTS];
+    value = result_value[ticket % RESULTS];
+  endtask
+
+  // Sweep a core reset of minimum length over the eight ring cycles after a request's last byte, in steps of a
+  // quarter ring cycle, for a read of ID, a read of a written WADDR and a weight write to the bank in use. Every
+  // point restores the registers that the reset before it cleared.
+  task automatic test_reset_lag();
+    string       names [0:LAG_KINDS-1];
+    logic [3:0]  op;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] expected_value;
+    logic [7:0]  expected_result;
+    logic [7:0]  result;
+    logic [31:0] value;
+    real         offset;
+    real         fall_ns;
+    real         header_ns;
+    real         run_from;
+    real         run_to;
+    int          outcome;
+    int          run_outcome;
+    int          run_points;
+    int          counts [0:2];
+    int          late_done;
+    string       text;
+    string       run_text;
+    names = '{"read of ID", "read of WADDR after 0x23 was written", "WCMD=1 to the bank in use"};
+    set_ring_period(RING_NS);
+
+    for (int kind = 0; kind < LAG_KINDS; kind++) begin
+      counts = '{0, 0, 0};
+      late_done = 0;
+      run_points = 0;
+      run_outcome = -1;
+      run_text = "";
+      for (int step = 0; step < LAG_STEPS; step++) begin
+        offset = real'(step) * ring_ns / 4.0;
+
+        // Restore what the point needs on the fast ring. Bank 0 is in use after a core reset, and WADDR[7] is 0.
+        if (kind != 0) begin
+          set_ring_period(RING_FAST_NS);
+        end
+        case (kind)
+          0: begin
+            op = OP_READ;
+            address = ADDR_ID;
+            data = 32'd0;
+            expected_value = CHIP_ID;
+            expected_result = RESULT_DONE;
+          end
+          1: begin
+            ring_write(ADDR_WADDR, 32'h0000_0023);
+            op = OP_READ;
+            address = ADDR_WADDR;
+            data = 32'd0;
+            expected_value = 32'h0000_0023;
+            expected_result = RESULT_DONE;
+          end
+          default: begin
+            set_ctrl(1'b1, 0);
+            op = OP_WRITE;
+            address = ADDR_WCMD;
+            data = 32'd1;
+            expected_value = 32'd1;
+            expected_result = RESULT_REFUSED;
+          end
+        endcase
+        if (kind != 0) begin
+          set_ring_period(RING_NS);
+        end
+        request_then_reset(op, address, data, offset, result, value, fall_ns, header_ns);
+
+        // Accept the core's own outcome, or status 1 with a read's data 0
+        if (result == expected_result && value === expected_value) begin
+          outcome = LAG_DONE;
+          text = $sformatf("status %0d with %08h", result, value);
+          if (fall_ns < header_ns) begin
+            late_done++;
+          end
+        end else if (result == RESULT_RESET && value === (op == OP_WRITE ? data : 32'd0)) begin
+          outcome = LAG_INTERRUPTED;
+          text = $sformatf("status 1 with %08h", value);
+        end else begin
+          outcome = LAG_WRONG;
+          text = $sformatf("status %0d with %08h", result, value);
+          if (counts[LAG_WRONG] < LAG_REPORTED) begin
+            report_error($sformatf("%s, rst_n falling %0.1f ns after the last byte: status %0d with %08h, expected status %0d with %08h or status 1",
+                                   names[kind], fall_ns, result, value, expected_result, expected_value));
+          end
+        end
+        counts[outcome]++;
+
+        // Print each run of equal responses as it ends
+        if (outcome != run_outcome || text != run_text) begin
+          if (run_points > 0) begin
+            $display("reset lag: %s, rst_n falling %0.1f to %0.1f ns after the last byte: %s, %0d points",
+                     names[kind], run_from, run_to, run_text, run_points);
+          end
+          run_outcome = outcome;
+          run_text = text;
+          run_from = fall_ns;
+          run_points = 0;
+        end
+        run_to = fall_ns;
+        run_points++;
+      end
+      $display("reset lag: %s, rst_n falling %0.1f to %0.1f ns after the last byte: %s, %0d points", names[kind],
+               run_from, run_to, run_text, run_points);
+      $display("reset lag: %s over %0d points: %0d answered as performed (%0d with the response's header after the fall), %0d with status 1, %0d wrong",
+               names[kind], LAG_STEPS, counts[LAG_DONE], late_done, counts[LAG_INTERRUPTED], counts[LAG_WRONG]);
+      if (counts[LAG_WRONG] > LAG_REPORTED) begin
+        report_error($sformatf("%s: %0d wrong responses in all", names[kind], counts[LAG_WRONG]));
+      end
+      if (counts[LAG_DONE] == 0 || counts[LAG_INTERRUPTED] == 0) begin
+        report_error($sformatf("%s: the sweep did not span the access (%0d performed, %0d with status 1)",
+                               names[kind], counts[LAG_DONE], counts[LAG_INTERRUPTED]));
+      end
+    end
+
+    // The resets cleared what the points wrote
+    wait_core_ready();
+    ring_read_check(ADDR_WADDR, 32'd0);
+    ring_read_check(ADDR_CTRL, 32'd0);
+  endtask
+
   // Start each run in a process of its own, after the common reset
   bit bench_ready = 1'b0;
 
@@ -3059,6 +3384,22 @@ module rms_tb;
     end
   end
 
+  initial begin : run_inject_race
+    wait (bench_ready);
+    if (test_name == "inject_race") begin
+      test_inject_race();
+      finish_run();
+    end
+  end
+
+  initial begin : run_reset_lag
+    wait (bench_ready);
+    if (test_name == "reset_lag") begin
+      test_reset_lag();
+      finish_run();
+    end
+  end
+
   initial begin : run_long
     wait (bench_ready);
     if (test_name == "long") begin
@@ -3081,7 +3422,7 @@ module rms_tb;
       "workload", "narrow", "errors", "bankswap", "rewrite", "long", "rate", "pages", "recycle": begin
         ring_ns = RING_FAST_NS;
       end
-      "ring", "core_reset", "ring_reset", "resets": begin
+      "ring", "core_reset", "ring_reset", "resets", "inject_race", "reset_lag": begin
         ring_ns = RING_NS;
       end
       default: begin
