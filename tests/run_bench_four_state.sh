@@ -31,6 +31,10 @@ if [ "${#names[@]}" -gt 0 ]; then
   done
   runs=("${selected[@]}")
 fi
+if [ "${#runs[@]}" -eq 0 ]; then
+  echo "no run matches: ${names[*]}"
+  exit 1
+fi
 
 # Model the kit's clock gate cell, which the clock gate wrapper instantiates
 mkdir -p build/bench/cells
@@ -55,6 +59,22 @@ module AO22x1_ASAP7_75t_R (Y, A1, A2, B1, B2);
 endmodule
 MODEL
 
+# Model the kit's tie cells, which the revision bits of ID instantiate
+cat > build/bench/cells/TIEHIx1_ASAP7_75t_R.v <<'MODEL'
+// Tie-high cell, behaviour only
+module TIEHIx1_ASAP7_75t_R (H);
+  output H;
+  assign H = 1'b1;
+endmodule
+MODEL
+cat > build/bench/cells/TIELOx1_ASAP7_75t_R.v <<'MODEL'
+// Tie-low cell, behaviour only
+module TIELOx1_ASAP7_75t_R (L);
+  output L;
+  assign L = 1'b0;
+endmodule
+MODEL
+
 # Write the file list in its compile order
 list=$work/files.f
 {
@@ -65,6 +85,8 @@ list=$work/files.f
   ls sim/*.v
   echo build/bench/cells/ICGx1_ASAP7_75t_R.v
   echo build/bench/cells/AO22x1_ASAP7_75t_R.v
+  echo build/bench/cells/TIEHIx1_ASAP7_75t_R.v
+  echo build/bench/cells/TIELOx1_ASAP7_75t_R.v
   ls tb/*.sv
 } > "$list"
 
