@@ -25,21 +25,21 @@ rms_top,bench_quad_cycles_W256,8
 rms_top,bench_quad_cycles_burst_W256,7.5
 rms_top,bench_workload_from_ns,12052.3
 rms_top,bench_workload_to_ns,26335.8
-rms_top,cell_area_um2,6035.45
+rms_top,cell_area_um2,6087.25
 rms_top,core_area_um2,32882.7
 rms_top,die_area_um2,95515.6
-rms_top,excepted_endpoints,1666
+rms_top,excepted_endpoints,1664
 rms_top,exceptions,20
-rms_top,hold_slack_ns,0.002436
+rms_top,hold_slack_ns,0.002596
 rms_top,max_delays_ns,5.941
 rms_top,outline_aspect,1.33953
 rms_top,period_ns,0.941
-rms_top,power_mw,83.4573
+rms_top,power_mw,84.2459
 rms_top,quad_cycles_at_16_lanes,8
-rms_top,setup_slack_ns,0.061585
-rms_top,synth_cells,23563
-rms_top,timed_endpoints,48738
-rms_top,wire_length_um,610768
+rms_top,setup_slack_ns,0.074566
+rms_top,synth_cells,23612
+rms_top,timed_endpoints,48734
+rms_top,wire_length_um,596185
 rms_top_eco1,bench_cycles,28213
 rms_top_eco1,bench_mac_lanes,16
 rms_top_eco1,bench_quad_cycles,8
