@@ -272,7 +272,8 @@ Register accesses
    * - an event in the cycle in which a ``STATUS`` write clears its bit
      - the bit stays set, and a parity error then leaves ``PARITY_COUNT`` at 1
    * - ``parity_inject_done`` in the cycle of a ``CTRL`` write
-     - ``CTRL[2]`` takes the written value, and a 1 written then flips the next word that the input unpacker writes
+     - ``CTRL[2]`` takes the written value, and a 1 written is a new request, which flips the first word that the
+       input unpacker forms after that cycle
 
 The refusal is decided when the core performs the ``WCMD`` write. The engine reads the weight store in slot cycles 0 to
 55, and the bank in use changes only between frames, when the weight store is free and a waiting write is served at
