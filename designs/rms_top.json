@@ -82,9 +82,7 @@
       "+test=resets",
       "+test=rate",
       "+test=pages",
-      "+test=recycle",
-      "+test=inject_race",
-      "+test=reset_lag"
+      "+test=recycle"
     ],
     "timescale": "1ns/1ps"
   },

@@ -41,8 +41,16 @@ Runs
      - The narrowest frame (64 x 16) with stripes, steps and extreme values, from a random source and a random sink.
    * - ``errors``
      - Beats before a start of frame, a short line, a long line and a start of frame inside a frame, each with its
-       ``STATUS`` bit, then parity errors injected before and during a frame and counted in ``PARITY_COUNT``. A
-       polling driver counts the frame ends on ``STATUS[6]`` meanwhile, the cut frame's included.
+       ``STATUS`` bit, then parity errors injected before and during a frame and counted in ``PARITY_COUNT``. A polling
+       driver counts the frame ends on ``STATUS[6]`` meanwhile, the cut frame's included. The run ends with a parity
+       inject met by a ``CTRL`` write, on the ring clock at 20 ns and one 64 x 8 frame for each step. Reads of ``CTRL``
+       aimed at the frame's start find the core cycle in which ``CTRL[2]`` clears after the frame's first line store
+       write. The source offers the frame's first beat a chosen number of core cycles before the request reaches the
+       crossing, counted from the times of the edges of both clocks, so the aim holds at any phase between them.
+       ``CTRL`` = 5 is then written in each core cycle from 3 before that cycle to 3 after it, each time after a fresh
+       inject on the idle block. A write before it keeps the pending inject (``PARITY_COUNT`` 2), and a write in it or
+       after it is a new inject that flips the next word too (``PARITY_COUNT`` 4). ``CTRL`` reads 1 after every frame,
+       and a fresh inject after the sweep flips exactly one word.
    * - ``ring``
      - The ring protocol: forwarding delay, requests at full packet rate, a request that meets a busy node, packets
        around a due response, register reset values, unlisted bits, unknown addresses, both weight banks and a refused
@@ -59,7 +67,13 @@ Runs
    * - ``core_reset``
      - The core reset in mid-traffic, held while ring requests meet it, a beat and a ring access in the first cycle
        after it, the core reset at its minimum length in each ring cycle of a weight write, and at its minimum length
-       while a read stands at the crossing. Then the frame done bit across core resets at their minimum length.
+       while a read stands at the crossing. Then the frame done bit across core resets at their minimum length. The run
+       ends with a core reset of minimum length at 32 points a quarter ring cycle apart over the eight ring cycles
+       after a request's last byte, for a read of ``ID``, a read of ``WADDR`` after 0x23 was written and a ``WCMD`` = 1
+       write to the bank in use while ``CTRL.enable`` is high. Each point first restores the registers that the reset
+       before it cleared. Every response must carry status 1 with read data 0, or the outcome that the core computed,
+       which is status 0 with the value before the reset for a read and status 2 for the refused write. The run prints
+       the points of each outcome and fails on any other response, or when a request never gets both kinds of answer.
    * - ``ring_reset``
      - The ring reset in mid-traffic while the stream keeps running, a request cut by it, packets sent during it,
        an access in the first ring cycle after it, and the ring reset at its minimum length in each ring cycle of a
@@ -81,26 +95,6 @@ Runs
        a row can hold pages of different macros, so a wrapped read of word page 27 that also selected entry 0 would
        return the wrong page. The run ends with quad row 0, where every wrapped read must select exactly one entry.
        The change at entry 0 shows only from quad row 9 on, which the long run of this case checks.
-   * - ``inject_race``
-     - A parity inject met by a ``CTRL`` write in the cycle in which ``CTRL[2]`` clears, with the aimed accesses
-       on the ring clock at 20 ns and one 64 x 8 frame for each step. Reads of ``CTRL`` aimed at the frame's start find the cycle in
-       which the bit clears after the frame's first line store write. The source offers the frame's first beat a
-       chosen number of core cycles before the request reaches the crossing, counted from the times of the edges
-       of both clocks, so the aim holds at any phase between them. ``CTRL`` = 5 is then written in each core
-       cycle from 3 before that cycle to 3 after it, each time after a fresh inject on the idle block. A write
-       before it keeps the pending inject (``PARITY_COUNT`` 2), and a write in it or after it is a new inject
-       that flips the next word too (``PARITY_COUNT`` 4). ``CTRL`` reads 1 after every frame, and a fresh inject
-       after the sweep flips exactly one word. Release 2.0 keeps the bit set after a write in that cycle and flips
-       no word after it, so this run fails on its RTL.
-   * - ``reset_lag``
-     - A core reset of minimum length at 32 points a quarter ring cycle apart over the eight ring cycles after a
-       request's last byte, with the ring clock at 20 ns, for a read of ``ID``, a read of ``WADDR`` after 0x23
-       was written and a ``WCMD`` = 1 write to the bank in use while ``CTRL.enable`` is high. Each point first
-       restores the registers that the reset before it cleared. Every response must carry status 1 with read
-       data 0, or the outcome that the core computed, which is status 0 with the value before the reset for a read
-       and status 2 for the refused write. The run prints the points of each outcome and fails on any other response,
-       or when a request never gets both kinds of answer. Release 2.0 answers an access that the ring side takes
-       within its lag behind the reset with status 0 and the reset values, so this run fails on its RTL.
 
 The long runs in ``tb/long_runs`` take from 10 seconds to over 2 minutes each, too long for sign-off.
 ``tests/run_bench.sh --long`` adds them, and ``make check-long-runs`` runs them with the project's own checks.
@@ -306,7 +300,7 @@ the core clock, and both resets then take 85 edges.
      - It is asserted in each ring cycle of a register write. An answer that leaves before the reset says done and
        the value was written, and without an answer the register holds the new or the old value.
    * - core reset within the ring side's lag
-     - ``reset_lag``
+     - ``core_reset``
      - It is asserted at 32 points over the eight ring cycles after a request's last byte. A response with status
        0 or 2 carries what the core computed before the reset, and any other response has status 1.
    * - both resets in each cycle of a transfer between the clocks

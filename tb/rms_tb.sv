@@ -3306,6 +3306,7 @@ module rms_tb;
     wait (bench_ready);
     if (test_name == "errors") begin
       test_errors();
+      test_inject_race();
       finish_run();
     end
   end
@@ -3340,6 +3341,7 @@ module rms_tb;
     wait (bench_ready);
     if (test_name == "core_reset") begin
       test_core_reset();
+      test_reset_lag();
       finish_run();
     end
   end
@@ -3380,22 +3382,6 @@ module rms_tb;
     wait (bench_ready);
     if (test_name == "rate") begin
       test_rate();
-      finish_run();
-    end
-  end
-
-  initial begin : run_inject_race
-    wait (bench_ready);
-    if (test_name == "inject_race") begin
-      test_inject_race();
-      finish_run();
-    end
-  end
-
-  initial begin : run_reset_lag
-    wait (bench_ready);
-    if (test_name == "reset_lag") begin
-      test_reset_lag();
       finish_run();
     end
   end
