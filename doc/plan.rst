@@ -1158,7 +1158,9 @@ Clocks, resets and modes
 Ring register accesses cross by a four-phase request and acknowledge handshake with held data. The ring side keeps a
 synchronized copy of the core's reset state, and an access that meets the core in reset, or that a core reset
 interrupts, gets status 1. The core side takes a new request only after it has seen the request low once since its
-reset, so a request left standing by a core reset is never performed late. The reset lengths in :doc:`interface`
+reset, so a request left standing by a core reset is never performed late. The core's response has no reset, so an
+acknowledge that the ring side sees within its lag behind a core reset still carries the status and value that the
+core computed. The reset lengths in :doc:`interface`
 cover the two-flop synchronizers in both domains and the handshake's return to idle.
 
 The modes are ``func`` and ``shift``. Every flop is a scan flop. Core chains 0 to 7 each run through the same chain of
