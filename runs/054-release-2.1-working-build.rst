@@ -12,6 +12,12 @@ Release 2.1 mends two faults of release 2.0's register path, both found at the p
   that a core reset met within that lag was answered status 0 with the cleared values. The two registers now have no
   reset and load only while the core is out of reset.
 
+The other pulse handshake between the registers and the engine, the weight store's request and done, was read for
+the same kind of fault. Its guards (``access_cycle``, ``access_delay``, ``access_done``) cover exactly the three
+cycles in which the request stays high after its grant, and end with the request's fall, so none outlives its cycle.
+On the ring side the access fields have no reset and are taken by the core within three core cycles of the
+request's rise, so a ring reset cannot change them while the core can take them.
+
 Both changes and ``ID`` 0x524D5321 are in commit fdd7672. The bench runs ``inject_race`` and ``reset_lag`` (commit
 7c2df88) fail on release 2.0's RTL and pass on release 2.1's:
 
