@@ -17,3 +17,4 @@
 054,2026-12-25,rms_top,signoff --record,74.6,0,2.6,75,0,6087.3,release 2.1 working build (9eac4d2): parity inject guard covers only the done cycle and the held response has no reset (fdd7672); runs inject_race and reset_lag fail on 2.0 and pass; SIGNOFF PASS rms_tile and rms_top; 84.25 mW; clock tree 1473 cells (1329); tile database equal to 2.0; crosstalk 2/0 none failing; 3/-1 listed (291 setup and 14 hold ends)
 055,2026-12-25,rms_top,signoff,74.6,0,2.6,75,0,6087.3,release 2.1 first make signoff of 8a7e872 from a clean clone (46 min): databases equal to run 054; SIGNOFF PASS rms_tile; rms_top FAIL design (bench/runs 14 at most 12); every other top check passed; fixed in d002d93 by ending runs errors and core_reset with the two sweeps
 056,2026-12-25,rms_top,signoff,74.6,0,2.6,75,0,6087.3,release 2.1 (0d064c5): make signoff from a clean clone beside the lock in 84 min; SIGNOFF PASS rms_tile (28) and rms_top (30) with lock record and goals; own checks pass but utilization_top and floorplan_top (46.2% pending); long runs 22 and width classes 26 pass; databases equal to run 054; LEF and pin order equal to release 2.0; v2.0 clone rebuilt run 052 databases; CI 10 of 10
+057,2026-12-25,rms_top,signoff --release,74.6,0,2.6,75,0,6087.3,release bars on the build of run 056: SIGNOFF PASS at rms_tile (17 min) and rms_top (33 min); survivors top 2 and 29, tile 8 91 94 107
