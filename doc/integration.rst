@@ -13,8 +13,10 @@ Release 1.3 is release 1.2 with ECO 2 in the metal layers alone, which adds the 
 section ECO 2 gives the layers it changes. Release 1.4 (runs 046 and 047) is a new base with release 1.3's function
 built from ``rtl/``; the section Release 1.4 gives what changes for you. Release 2.0 (runs 052 and 053) is release
 1.4's function and tiles in a smaller outline for a floorplan that takes the block at that outline, and its views
-in ``build/handoff/`` are the ones to integrate there; the section Release 2.0 gives what changes. An SoC that holds
-release 1.x's outline integrates release 1.4, which tag ``v1.4`` rebuilds.
+in ``build/handoff/`` are the ones to integrate there; the section Release 2.0 gives what changes. Release 2.1 (runs
+056 and 057) is release 2.0 with two register path outcomes mended, in the same outline, pins and LEF, and it replaces
+release 2.0; the section Release 2.1 gives what changes. An SoC that holds release 1.x's outline integrates release
+1.4, which tag ``v1.4`` rebuilds.
 
 Hand-off views
 --------------
@@ -397,6 +399,42 @@ The netlist, SPEF, GDS and timing models of the top change. The tile's views do 
 your top's timing at the block's pins: the stream output paths have about 30 ps less margin inside the block, and
 every stream port path keeps more than 100 ps at SS (run 051).
 
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's ports, outline, pins, tiles, SRAMs and power grid, and its LEF equals release 2.0's
+(``scripts/compare_lef.py``, 212 pins and the rest of the macro). Two outcomes at the registers change
+(:doc:`config_path`, Register accesses and Where packets meet):
+
+- A ``CTRL`` write in the cycle of ``parity_inject_done`` that writes ``CTRL[2]`` = 1 is a new inject request, which
+  flips the next word and then clears. In release 2.0 it flipped nothing and left ``CTRL[2]`` set, and no later
+  inject worked until ``CTRL[2]`` was written 0.
+- A response that the ring side takes within its lag behind a core reset carries the status and value that the core
+  computed. In release 2.0 it read status 0 with data 0, also for a refused weight write or an unknown address.
+- ``ID`` reads 0x524D5321 (:doc:`interface`, Identification).
+
+The top was laid out again from its RTL, so its netlist, SPEF, GDS and timing models change. The tile's views do
+not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 2.1
+   * - workload power at TT (estimate)
+     - 83.5 mW
+     - 84.2 mW
+   * - placed cells of the top, of a tile
+     - 30,372, 19,910
+     - 30,989, 19,910
+   * - setup slack at SS, hold slack at FF
+     - +61.6 ps, +2.4 ps
+     - +74.6 ps, +2.6 ps
+   * - static IR drop, VDD and VSS
+     - 1.10%, 1.19%
+     - 1.21%, 0.89%
+
 Spare cells
 -----------
 
@@ -445,3 +483,9 @@ clean checkout, and again with the release bars in run 053. Every own check pass
 stands in ``signoff/pending`` (45.8% of the logic region against 52% +-3, since the smallest outline that keeps
 release 1.4's tiles and stream pins leaves that much region). The views in ``build/handoff/`` of that build are
 release 2.0's.
+
+Release 2.1 gave SIGNOFF PASS at ``rms_tile`` and ``rms_top`` in run 056, ``make signoff`` of commit 0d064c5 from a
+clean checkout, and again with the release bars in run 057. Every own check passed but the top's utilization, which
+stands in ``signoff/pending`` at 46.2%. The top's setup slack is +74.6 ps at SS and its hold slack +2.6 ps at FF,
+flat timing across the hierarchy gives +13.1 ps and +3.0 ps, and the drop is 1.21% (VDD) and 0.89% (VSS). The views
+in ``build/handoff/`` of that build are release 2.1's.
